@@ -211,3 +211,103 @@ Wrapper                Ports
 =====================  =======================================================================================
 
 A read on a single-port macro is ``ce`` high with ``we`` low, and ``rdata`` holds the word after the next edge.
+
+Resets
+------
+
+========================  ===================  ===============================================================
+Reset                     Minimum length       What it does alone
+========================  ===================  ===============================================================
+``rst_n``                 4 cycles of ``clk``  Clears every core-domain flop, ends every transfer of the core
+                                               ports, runs the initialization walk, and sets
+                                               ``RESYNC_REQUIRED``. The AXI half abandons a pending core access
+                                               with SLVERR.
+``axi_rst_n``             4 cycles of          Clears the AXI half. A core access in flight is abandoned, and
+                          ``axi_clk``          the register half drops its acknowledgement when the request
+                                               falls.
+========================  ===================  ===============================================================
+
+The minimum lengths cover the two synchronizer edges, one edge at which every flop of the domain sees the reset,
+and, for ``rst_n``, one ``axi_clk`` edge at which the AXI half sees the core in reset and drops its request. After
+an AXI reset the AXI half raises no new request until the register half's acknowledgement is low.
+
+Timing budgets
+--------------
+
+The core clock period is 1,176.5 ps, with 35 ps of setup and 8 ps of hold uncertainty and 5% derates on cells and
+nets (10% on the macros, which have typical views only). Port delays count from the mean clock arrival at the port
+registers, so the insertion delay of the tree does not enter the budgets, and every port register is placed beside
+its pins.
+
+==========  ==========  ===========  ===============================================================
+Ports       Edge        Outside      Left inside the block (period less outside less uncertainty)
+==========  ==========  ===========  ===============================================================
+``wr_``     west        765 ps       376 ps: input buffer, wire and setup, or clock to output and wire
+``rdesc``   east        530 ps       611 ps, which also carries ``rdescN_ready`` to the hold select
+                                     of 129 output flops
+``rack``    east        470 ps       671 ps
+``cpl_``    south       470 ps       671 ps
+``rsy_``    south       590 ps       551 ps
+``s_axi_``  north       1,180 ps     1,138 ps of the 2,353 ps ``axi_clk`` period
+==========  ==========  ===========  ===============================================================
+
+A macro read costs 218 ps clock to output, 240 ps with the derate, into a register that is placed beside the macro,
+which leaves about 850 ps of the period. Macro inputs need 50 ps of setup and 50 ps of hold at every corner. The
+hold is met by clocking each macro about 30 ps after its input registers, which the registered read path can afford,
+and by hold buffers where that is not enough.
+
+Size
+----
+
+The estimate at 32 windows is 13,500 flops and 42,000 synthesized cells: the outstanding-write table 16,000 (its
+scoreboard alone is 6,144 flops), the overlap unit and holding queue 8,000 (about 200 cells a window), the ingress
+5,500, fan-out and queues 4,500, the register block 3,000, bitmap and scanner 3,700 and the rest 1,300. Repair, clock
+and hold buffers bring it to about 50,000 placed cells. The window count is set within 16 to 48 after trial
+synthesis to come nearest 50,000 placed cells, without padding the design or cutting its function.
+
+The cell area is about 9,000 um2 and the macro area 14,045 um2 (ten 16.72 x 42 um, four 16.72 x 84 um and six
+8.36 x 28 um macros), so 52% utilization gives a core of about 210 x 210 um. The outline is fixed from the measured
+area at RTL freeze.
+
+Floorplan
+---------
+
+Every macro has its signal pins on one long edge on M4 and blocks M1 to M4, so signals cross macros on M5 to M7.
+Macros stand in columns flush with the north and south core edges, in back-to-back pairs whose pin edges face outward
+into logic channels that run north to south. Orientation is R0 (pins west) or MY (pins east). Vertical gaps between
+macros are zero or at least 14 um, so that every row gets taps. From west to east:
+
+==========  ===========  ==================================================================================
+Band        Width (um)   Contents
+==========  ===========  ==================================================================================
+west band   25           ingress registers and FIFO, map address and output registers, region stage
+pair A      33.4         map x2 at mid-height, pins west; bitmap x4, pins east
+channel 1   32           overlap unit, holding queue, bitmap controller, scanner; ``rsy_`` pins at its
+                         south end, the register block and ``s_axi_`` pins at its north end
+pair B      33.4         bitmap x4, pins west; table records x2, pins east
+channel 2   35           fan-out, scoreboard and acknowledgement merge, completion; ``cpl_`` pins at its
+                         south end
+pair C      25.1         table records x2, pins west; queues x6, pins east
+east band   25           queue control, ``rdesc`` and ``rack`` port registers
+==========  ===========  ==================================================================================
+
+``clk`` and ``axi_clk`` enter at the north end of channel 1. The power grid has M1 and M2 followpins, straps on M5
+and M6 (M7 only for via stacks) and a mesh on M8 and M9 that carries the block's supply pins. Static IR drop is at
+most 2% per rail with 2.5 mW in each macro. Signals and clocks route on M2 to M7.
+
+Clock trees
+-----------
+
+One tree is built from each clock port with LVT buffers, and clock wires are estimated on M5. Macro clock pins join
+the register tree, each about 30 ps after its input registers. The ``axi_clk`` tree is built to the insertion delay
+of the ``clk`` tree, and registers on port paths stay within 30 ps of the mean arrival. Clock slew is at most 60 ps
+at the typical corner, which is about 90 ps at the slow corner for LVT buffers.
+
+Scan
+----
+
+About 13,500 flops are swapped for scan flops after synthesis and stitched by location after global placement into
+16 chains of about 850. No chain mixes ``clk`` and ``axi_clk``, and none ends on a synchronizer's first stage. The
+kit's scan flop has only an inverted output, so chains invert between stages. Sign-off times shift mode with
+``scan_en`` held at 1. The flow's own shift constraints leave ``scan_en`` free, because the timer passes no edge
+through a clock gate whose test enable is held at 1 and would leave gated registers untimed.
