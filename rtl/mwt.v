@@ -1,5 +1,5 @@
 module mwt #(
-  parameter WINDOWS = 32
+  parameter WINDOWS = 16
 ) (
   input          clk,
   input          axi_clk,

@@ -1,0 +1,93 @@
+# timing ECO on the routed block: repair against extracted parasitics, then route only what changed
+source flow/scripts/open.tcl
+source flow/scripts/backend.tcl
+
+set ::clock_tree_built 1
+open_stage $::env(BUILD_DIR)/5_route.odb
+set_propagated_clock [all_clocks]
+set report [stage_report eco.txt]
+file delete $report
+set eco_dir $::env(BUILD_DIR)/eco
+file mkdir $eco_dir
+
+proc extract_both {} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::tech_platform/rcx_patterns.rules
+  write_spef $::eco_dir/eco.spef
+  foreach corner {ss ff} {
+    read_spef -corner $corner $::eco_dir/eco.spef
+  }
+}
+
+extract_both
+stage_timing "routed" $report
+set setup [expr {[sta::worst_slack_scene ss max] * 1e12}]
+set hold [expr {min([sta::worst_slack_scene ss min], [sta::worst_slack_scene ff min]) * 1e12}]
+if {$setup >= 0 && $hold >= $::env(ECO_HOLD_MARGIN)} {
+  puts "eco: nothing to mend, setup $setup ps, hold $hold ps"
+  write_stage $::env(BUILD_DIR)/5_2_eco.odb
+  exit
+}
+
+# Existing cells stay locked while the new and resized ones are legalized, so that only their nets move.
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -setup_margin 0 -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# new wiring for every net on a changed cell
+set nets [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: [llength $changed] cells changed, [dict size $nets] nets to route again"
+global_route -end_incremental -congestion_report_file [stage_report eco_congestion.rpt]
+set_thread_count $::env(ROUTE_THREADS)
+detailed_route \
+  -output_drc [stage_report eco_drc.rpt] \
+  -bottom_routing_layer $::min_routing_layer \
+  -top_routing_layer $::max_routing_layer \
+  -droute_end_iter 64 \
+  -verbose 1
+filler_placement $::fill_cells
+check_placement -verbose
+global_connect
+
+extract_both
+stage_timing "after the ECO" $report
+set channel [open $report a]
+puts $channel "cells changed [llength $changed], nets routed again [dict size $nets]"
+puts $channel "router violations [drt::detailed_route_num_drvs]"
+close $channel
+write_stage $::env(BUILD_DIR)/5_2_eco.odb

@@ -1,0 +1,138 @@
+# procs shared by the stages after placement and by the sign-off checks
+
+proc ps {seconds} {
+  return [format %.1f [expr {$seconds * 1e12}]]
+}
+
+proc stage_timing {title file} {
+  set channel [open $file a]
+  puts $channel "$title"
+  foreach scene {ss ff} {
+    set setup [sta::worst_slack_scene $scene max]
+    set hold [sta::worst_slack_scene $scene min]
+    set setup_tns [sta::total_negative_slack_scene_cmd $scene max]
+    set hold_tns [sta::total_negative_slack_scene_cmd $scene min]
+    set line [format "  %s setup wns %8s ps tns %10s ps  hold wns %8s ps tns %10s ps" $scene \
+      [ps $setup] [ps $setup_tns] [ps $hold] [ps $hold_tns]]
+    puts $channel $line
+    puts "$title:$line"
+  }
+  close $channel
+  report_checks -scenes ss -path_delay max -group_path_count 3 -format full_clock_expanded \
+    -fields {slew cap fanout} >> $file
+  report_checks -scenes ff -path_delay min -group_path_count 3 -format full_clock_expanded \
+    -fields {slew cap fanout} >> $file
+}
+
+# setup slack of every constrained endpoint, in ps, for the stage-margin check
+proc write_endpoint_slacks {file} {
+  set channel [open $file w]
+  set count 0
+  foreach pin [sta::endpoints] {
+    set slack [get_property $pin slack_max]
+    if {$slack eq "" || abs($slack) > 1e6} {
+      continue
+    }
+    puts $channel [format "%s %.2f" [get_full_name $pin] $slack]
+    incr count
+  }
+  close $channel
+  return $count
+}
+
+# clock network: every pin from the clock ports through buffers, inverters and clock gates to the sinks
+proc clock_tree_pins {} {
+  set block [ord::get_db_block]
+  set queue {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set net [$block findNet [get_full_name $source]]
+      if {$net ne "NULL"} {
+        lappend queue $net
+      }
+    }
+  }
+  set found {}
+  set seen [dict create]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend found "[$inst getName]/[[$iterm getMTerm] getName]"
+      if {[$iterm isOutputSignal] || ![regexp {^(BUF|INV|ICG|HB)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
+# register and macro clock pins in the tree, with the latency of each at each scene (ps)
+proc sink_latencies {} {
+  set result {}
+  foreach pin [sta::all_registers -clock_pins] {
+    set vertex [lindex [$pin vertices] 0]
+    dict for {clock corners} [::clock_arrival::at_vertex $vertex rise 1] {
+      dict for {corner time} $corners {
+        dict lappend result $clock,$corner [expr {$time * 1e12}]
+      }
+    }
+  }
+  return $result
+}
+
+proc latency_summary {file} {
+  set channel [open $file a]
+  puts $channel [format "%-8s %-6s %7s %8s %8s %8s %8s" clock scene sinks min mean max spread]
+  dict for {key values} [sink_latencies] {
+    lassign [split $key ,] clock corner
+    set low [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set line [format "%-8s %-6s %7d %8.1f %8.1f %8.1f %8.1f" $clock $corner [llength $values] $low $mean $high \
+      [expr {$high - $low}]]
+    puts $channel $line
+    puts "latency: $line"
+  }
+  close $channel
+}
+
+# routed length (um) and wire capacitance (fF) of the longest signal nets; lengths from the global route,
+# or from the detailed route once wires exist
+proc write_net_caps {file count scene} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set rows {}
+  foreach net [get_nets *] {
+    set db_net [sta::sta_to_db_net $net]
+    if {[$db_net getSigType] ni {SIGNAL CLOCK} || [$db_net isSpecial]} {
+      continue
+    }
+    if {[$db_net getWire] ne "NULL"} {
+      set lengths [drt::route_layer_lengths [$db_net getWire]]
+    } else {
+      set lengths [grt::route_layer_lengths $db_net]
+    }
+    set length [tcl::mathop::+ 0 {*}$lengths]
+    if {$length > 0} {
+      lappend rows [list $net [expr {$length / double($dbu)}]]
+    }
+  }
+  set channel [open $file w]
+  puts $channel "# net length_um wire_cap_ff at $scene"
+  foreach row [lrange [lsort -real -decreasing -index 1 $rows] 0 [expr {$count - 1}]] {
+    lassign $row net length
+    set cap [$net wire_capacitance [sta::find_scene $scene] max]
+    puts $channel [format "%s %.3f %.4f" [get_full_name $net] $length [expr {$cap * 1e15}]]
+  }
+  close $channel
+  return [llength $rows]
+}

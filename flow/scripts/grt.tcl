@@ -1,0 +1,50 @@
+source flow/scripts/open.tcl
+source flow/scripts/backend.tcl
+
+set ::clock_tree_built 1
+open_stage $::env(BUILD_DIR)/4_cts.odb
+set_propagated_clock [all_clocks]
+set report [stage_report grt.txt]
+file delete $report
+
+# Signals and clocks stay on M2 to M7, since M8 and M9 carry only the supply mesh. M2 is cut to half because
+# the M1 pins are reached from it and its followpins take a track; M3 loses less for the same access. M4 to M7
+# keep the platform's 0.25.
+set_routing_layers -signal $::min_routing_layer-$::max_routing_layer \
+  -clock $::min_clock_routing_layer-$::max_routing_layer
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-M7 0.25
+
+pin_access
+global_route -congestion_iterations 100 -congestion_report_file [stage_report grt_congestion.rpt] -verbose
+estimate_parasitics -global_routing
+stage_timing "global route" $report
+
+# repair against the global route
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file [stage_report grt_congestion_design.rpt]
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -repair_tns 100 -verbose
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file [stage_report grt_congestion_timing.rpt]
+check_placement -verbose
+
+# estimates for the correlation with extraction
+estimate_parasitics -global_routing
+stage_timing "global route repaired" $report
+set channel [open [stage_report grt_wns.txt] w]
+puts $channel [format "wns_ss_ps %s" [ps [sta::worst_slack_scene ss max]]]
+puts $channel [format "tns_ss_ps %s" [ps [sta::total_negative_slack_scene_cmd ss max]]]
+puts $channel [format "hold_wns_ff_ps %s" [ps [sta::worst_slack_scene ff min]]]
+close $channel
+set nets [write_net_caps [stage_report grt_net_caps.txt] 2000 ss]
+puts "grt: $nets routed nets, the 2000 longest in [stage_report grt_net_caps.txt]"
+grt::report_layer_wire_lengths
+
+write_stage $::env(BUILD_DIR)/5_1_grt.odb

@@ -1,0 +1,95 @@
+# global-route estimates against OpenRCX at the slow corner: wire capacitance of the longest nets, and WNS
+source scripts/checks/common.tcl
+
+set cap_limit [expr {[info exists ::env(CAP_LIMIT_PCT)] ? $::env(CAP_LIMIT_PCT) : 10.0}]
+set wns_limit [expr {[info exists ::env(WNS_LIMIT_PS)] ? $::env(WNS_LIMIT_PS) : 58.8}]
+need_file $::env(GRT_CAPS)
+need_file $::env(GRT_WNS)
+load_layout ss $::env(BUILD_DIR)/6_final.odb $::env(FLOW_SDC) $::env(BUILD_DIR)/6_final_ss.spef
+
+set by_name [dict create]
+foreach net [get_nets *] {
+  dict set by_name [get_full_name $net] $net
+}
+
+# wire capacitance
+set scene [sta::find_scene ss]
+set count 0
+set missing 0
+set sum 0.0
+set sum_abs 0.0
+set rows {}
+set channel [open $::env(GRT_CAPS)]
+while {[gets $channel line] >= 0} {
+  if {[string match "#*" $line] || [string trim $line] eq ""} {
+    continue
+  }
+  if {[llength $line] != 3 || ![string is double [lindex $line 2]]} {
+    check_fail "unparsed line in $::env(GRT_CAPS): $line"
+  }
+  lassign $line name length grt_cap
+  if {![dict exists $by_name $name]} {
+    incr missing
+    continue
+  }
+  set rcx_cap [expr {[[dict get $by_name $name] wire_capacitance $scene max] * 1e15}]
+  if {$rcx_cap <= 0.0} {
+    incr missing
+    continue
+  }
+  set error [expr {($grt_cap - $rcx_cap) / $rcx_cap * 100.0}]
+  set sum [expr {$sum + $error}]
+  set sum_abs [expr {$sum_abs + abs($error)}]
+  lappend rows [list $name $length $grt_cap $rcx_cap $error]
+  incr count
+}
+close $channel
+if {$count == 0} {
+  check_fail "no net of $::env(GRT_CAPS) is in the final layout"
+}
+set mean [expr {$sum / $count}]
+set mean_abs [expr {$sum_abs / $count}]
+puts [format "capacitance: %d nets compared, %d gone since global route" $count $missing]
+puts [format "capacitance: mean error %+.2f %% (limit %.1f %%), mean absolute error %.2f %%" $mean $cap_limit $mean_abs]
+puts "  worst nets (length um, global route fF, extracted fF, error %):"
+set ranked {}
+foreach row $rows {
+  lappend ranked [list [expr {abs([lindex $row 4])}] $row]
+}
+foreach item [lrange [lsort -real -decreasing -index 0 $ranked] 0 4] {
+  puts [format "  %-48s %8.1f %8.3f %8.3f %+7.1f" {*}[lindex $item 1]]
+}
+
+# worst setup slack
+set grt_wns ""
+set channel [open $::env(GRT_WNS)]
+while {[gets $channel line] >= 0} {
+  if {[lindex $line 0] eq "wns_ss_ps"} {
+    set grt_wns [lindex $line 1]
+  }
+}
+close $channel
+if {![string is double -strict $grt_wns]} {
+  check_fail "no wns_ss_ps in $::env(GRT_WNS)"
+}
+set rcx_wns [ps [sta::worst_slack_scene ss max]]
+set gap [expr {abs($grt_wns - $rcx_wns)}]
+puts [format "wns: global route %.1f ps, extracted %.1f ps, apart %.1f ps (limit %.1f ps)" $grt_wns $rcx_wns $gap $wns_limit]
+
+set failed 0
+if {$missing > $count / 10} {
+  puts "FAIL: $missing of [expr {$count + $missing}] nets could not be compared"
+  set failed 1
+}
+if {abs($mean) > $cap_limit} {
+  puts [format "FAIL: capacitance mean error %+.2f %% over %.1f %%" $mean $cap_limit]
+  set failed 1
+}
+if {$gap > $wns_limit} {
+  puts [format "FAIL: WNS apart by %.1f ps, over %.1f ps" $gap $wns_limit]
+  set failed 1
+}
+if {$failed} {
+  exit 1
+}
+puts "PASS: rc_correlation"
