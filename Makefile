@@ -7,22 +7,16 @@ export NUM_CORES
 SIGNOFF := signoff
 CONFIG := signoff/mwt.toml
 
-.PHONY: all test ci bench mutants early model signoff check-floorplan clean
+.PHONY: all test bench mutants early model clean
 
 all: place
 
 include flow/flow.mk
 include model/model.mk
+include scripts/checks/checks.mk
 
 # the test command of the README, run by .ci/run
 test: ci
-
-ci:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants
-	$(MAKE) place
-	$(MAKE) flow-checks
-	$(SIGNOFF) run $(CONFIG) --early build/mwt/3_place.odb
-	$(MAKE) check-floorplan
 
 bench:
 	$(SIGNOFF) run $(CONFIG) --only design,bench

@@ -2,16 +2,18 @@ Jhansi-MWT design review
 ========================
 
 The plan was reviewed against the requirements by working concrete cases through it: areas and pin counts against
-the floorplan, timing budgets across boundaries and corners, clock and power plans, and the block's own hazards. Each
-finding below has its failing case, a severity, the fix that the specification now carries (or the reason for none),
-and the test or run that covers it. Bench runs are named by their plusargs.
+the floorplan, timing budgets across boundaries and corners, clock and power plans, and the block's own hazards. A
+second review covered the later changes to map handling, replica failure and scan timing. Each finding below has its
+failing case, a severity, the fix that the specification now carries (or the reason for none), and the test or run
+that covers it. Bench runs are named by their ``+test=`` value in the top-level testbench. Own checks are named by
+their make target, all of which ``make signoff`` runs.
 
 Serious findings
 ----------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 35 8 30 22
+   :widths: 5 33 8 32 22
 
    * - Id
      - Failing case
@@ -26,127 +28,168 @@ Serious findings
      - serious
      - A write takes its slot at commit in the decision stage, pointers are 11 bits, and the barrier is met when
        the reclaim pointer equals the pointer saved at window open.
-     - pipeline model; bench run with a full queue at window open
+     - pipeline model, ``holds`` (full replica queue at window open)
    * - R2
      - W1 on regions 10 and 11 waits for window X on 10. Window Z opens on 11 while W1 waits, and W1's hit bits,
        registered once, never see Z. X closes, W1 commits during Z's copy, and Z's clear hides W1's miss.
      - serious
-     - Every newly opened window is compared with the writes in the region, compare and decision stages and in the
-       holding queue; a closing window clears its hit bits.
-     - pipeline model; bench run opening a window on a held write's second region
+     - A window that opens sets its hit bit in the writes of the region and compare registers that cover its
+       region, later writes are compared with it, and no window opens on a region that a held write covers. A
+       closing window clears its hit bits.
+     - pipeline model, ``holds`` (windows that open while spanning writes wait)
    * - R3
-     - Back-to-back writes fill the map pipeline while one is held; the macro output lasts one cycle and the next
+     - Back-to-back writes fill the map pipeline while one is held. The macro output lasts one cycle and the next
        entry has no register to land in, so a write leaves with another write's entry.
      - serious
      - A macro read starts only when a register is sure to take its data, for map, table, bitmap and queue reads.
-       This fixes the free cycles for register access.
-     - bench runs with holds, backpressure and AXI4-Lite map reads during back-to-back traffic
+       Map lookups are limited to three in four cycles, which leaves the fourth for register and scanner access.
+     - ``back_to_back``, ``random_ready``
    * - R4
      - The kit's memory models OR each write into the old word and drive X when idle, so a reused table slot
        returns a mixed host tag and a bitmap clear never clears.
      - serious
      - The project models all three macros with plain overwrite and stated read-during-write and idle behaviour,
        named in the sign-off configuration.
-     - bench runs with table slot wrap and bitmap clear
+     - ``wrap`` (2,600 parents through the table, bitmap cleared by command)
    * - R5
-     - A write to a region under copy is held; with strict in-order processing every later write of any volume
+     - A write to a region under copy is held. With strict in-order processing every later write of any volume
        waits for the drain and the copy, which can take over 10,000 cycles.
      - serious
      - Held writes move to a 4-entry holding queue, later writes to other regions go on, held writes commit in
        arrival order per region, and only a full holding queue stalls.
-     - pipeline model; bench run measuring other volumes' rate while one is held
+     - pipeline model, ``holds`` (rate of other volumes while one write is held)
    * - R6
      - A duplicate acknowledgement counts down a parent twice, and after a core reset an old acknowledgement or
        copy-done lands on a new parent or window.
      - serious
      - The scoreboard keeps a pending mask per port and a generation per slot, windows carry a generation,
        returns echo both, unmatched returns are dropped and counted, and a core reset is a link reset.
-     - message model; bench run with duplicate, unexpected and stale acknowledgements and copy-dones
+     - ``drops`` (duplicate, unexpected and stale returns, also across a core reset)
    * - R7
      - After a core reset alone the FIFO's descriptors and credits are lost, and 8 new credits overflow the FIFO of
        a sender that still holds 3.
      - serious
      - ``wr_link_up`` is low during reset and walk, the sender holds its count at zero while it is low, and the
        block returns 8 credits one a cycle after the walk.
-     - bench reset runs with a sender that follows the rule, and an access in the first cycle after each reset
+     - ``resets`` (core reset mid traffic, descriptors sent while the link is down, an access in the first cycle
+       after each reset)
    * - R8
      - A volume's region shift changes while a bit is set, so the scanner copies the wrong range and a window
        opened under the old shift no longer covers new writes.
      - serious
      - A valid entry cannot be rewritten. A volume is invalidated, drained, its windows closed and its bitmap
-       prepared before it is mapped again, and the entry is written whole from a staging register.
-     - message model; bench runs with refused and permitted map changes
+       prepared before it is mapped again, and the entry is written whole from the staging registers.
+     - ``map_change`` (refused and permitted changes)
    * - R9
      - A registered valid/ready output either drops a word when ready falls or sends it twice when ready stays
        high, if ready reaches only a flop.
      - serious
      - A ready input drives the hold select of its own interface's output registers, within the port budget.
-     - bench run with random ready on every output interface and a scoreboard counting each transfer once
+     - ``random_ready`` (random ready on every output, every transfer checked once)
    * - R10
      - With port bands on every edge and logic channels between every macro column, the twenty macros do not fit
        a 210 um core.
      - serious
      - Macro columns flush with the north and south edges in back-to-back pairs, channels north to south, port
        bands only west and east.
-     - floorplan run and its check in CI
+     - floorplan run, ``floorplan-checks`` in CI
 
 Minor findings
 --------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 5 33 8 32 22
 
-   * - Failing case
+   * - Id
+     - Failing case
+     - Severity
      - Fix
      - Covered by
-   * - Flops behind a clock gate that is off during reset never reset.
-     - Every gate is enabled while its domain is in reset.
-     - four-state simulation after reset
-   * - An AXI4-Lite access to core state during a core reset would hang.
+   * - M1
+     - Flops behind a clock gate that is off during reset never reset.
+     - minor
+     - Every gate in front of a flop with a reset value is enabled while its domain is in reset.
+     - ``check-netlist-reset`` (four-state netlist simulation through reset)
+   * - M2
+     - An AXI4-Lite access to core state during a core reset would hang.
+     - minor
      - It completes with SLVERR.
-     - bench reset runs
-   * - One-cycle core events are lost or doubled across the 2:1 clock boundary.
-     - Requests and replies are level handshakes and counters are in the core domain.
-     - bench reset runs in each cycle of a transfer between clocks
-   * - A write at LBA 2^48-1 of length 2 wraps its end region.
-     - The end is computed with its carry; length zero is an error.
-     - bench error run
-   * - The bitmap does not survive a core reset.
+     - ``resets``, ``cdc``
+   * - M3
+     - One-cycle core events are lost or doubled across the 2:1 clock boundary.
+     - minor
+     - Requests and replies are level handshakes, and counters are in the core domain.
+     - ``cdc`` (a reset in each cycle of a register access between the clocks)
+   * - M4
+     - A write at LBA 2^48-1 of length 2 wraps its end region.
+     - minor
+     - The end is computed with its carry, and length zero is an error.
+     - ``errors``
+   * - M5
+     - The bitmap does not survive a core reset.
+     - minor
      - The specification states it, ``RESYNC_REQUIRED`` reports it, and ``BITMAP_SET`` is required before
-       mapping.
-     - bench map run
-   * - A replica that never acknowledges stops in-order reclaim for every volume.
-     - An age counter raises ``REPLICA_STALLED``, and ``PORT_RETIRE`` lets the other replicas complete.
-     - bench silent-replica run
-   * - A region whose copy keeps failing starves a held write.
-     - The scanner never opens a window on a region that a held write waits for.
-     - bench overlap run with repeated failed copies
-   * - Macro inputs need 50 ps of hold at every corner, about 5,300 buffers if fixed by buffering.
-     - Macro clock pins are clocked about 30 ps after their input registers, and remaining buffers are counted.
-     - the first routed run's hold report
-   * - Acceptance to the first replica descriptor is exactly 8 cycles.
+       mapping (see S1).
+     - ``map_change``, ``resets``
+   * - M6
+     - A replica that never acknowledges stops in-order reclaim for every volume.
+     - minor
+     - An age counter raises ``REPLICA_STALLED``, and ``PORT_RETIRE`` lets the other replicas complete (see S3).
+     - ``stall``
+   * - M7
+     - A region whose copy keeps failing starves a held write.
+     - minor
+     - No window opens on a region that a held write covers.
+     - ``holds`` (a write held under a failing copy)
+   * - M8
+     - Macro inputs need 50 ps of hold at every corner, about 5,300 buffers if fixed by buffering.
+     - minor
+     - Macro clock pins are placed about 30 ps after their input registers, and remaining buffers are counted.
+     - hold report of the first routed run (not run yet)
+   * - M9
+     - The flop estimate was low, so scan chains are longer than planned.
+     - minor
+     - Synthesis at 16 windows has 14,629 flops, and the chains are about 970 long.
+     - ``check-scan-chains`` (shift simulation through every chain)
+   * - M10
+     - Acceptance to the first replica descriptor is exactly 8 cycles with no spare stage.
+     - minor
      - Fan-out loads the east output register directly.
-     - bench latency assertion
-   * - A throughput measured at an offered rate of one write in four cycles shows only the offer.
-     - The workload offers writes as fast as credits allow over at least 4,000 cycles.
-     - bench workload run
-   * - LVT clock buffers show about 1.5 times their typical slew at the slow corner.
+     - ``workload`` (latency assertion on every uncontended write)
+   * - M11
+     - A throughput measured at an offered rate of one write in four cycles shows only the offer.
+     - minor
+     - The workload offers writes as fast as credits allow and measures over 5,000 cycles.
+     - ``workload``
+   * - M12
+     - LVT clock buffers show about 1.5 times their typical slew at the slow corner.
+     - minor
      - The tree is built to 60 ps at typical, and any clock-path slew limit is measured at every corner.
-     - own clock slew script in sign-off
-   * - The 1,024 slots cover only a bounded replica round trip.
-     - The specification states the round trip for which the rate holds (about 4,000 cycles).
-     - specification, Return path
-   * - A map entry written as two 32-bit halves can be seen half-written.
-     - It is committed whole from a staging register.
-     - bench map run
+     - ``check-clock-slew``
+   * - M13
+     - With ``scan_en`` held at 1 in the flow, the timer leaves gated registers untimed in shift mode.
+     - minor
+     - The flow's shift constraints leave ``scan_en`` free, and sign-off's modes hold it (see S4).
+     - ``check-shift-hold``
+   * - M14
+     - The 1,024 slots cover only a bounded replica round trip.
+     - minor
+     - The specification states the round trip for which the rate holds, about 4,000 cycles.
+     - specification, Return path (derivation). The ``workload`` run acknowledges 40 to 300 cycles late and does
+       not approach the bound.
+   * - M15
+     - A map entry written as two 32-bit halves can be seen half-written.
+     - minor
+     - It is committed whole from the staging registers.
+     - ``back_to_back``, ``map_change``
 
 Second review
 -------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 35 8 30 22
+   :widths: 5 33 8 32 22
 
    * - Id
      - Failing case
@@ -154,31 +197,31 @@ Second review
      - Fix
      - Covered by
    * - S1
-     - A volume on A, B and C has a stale region on B. C is replaced by D, which needs the volume invalidated, its
-       words cleared and remapped, and the stale record is lost and D never filled. A core reset clears the whole
-       bitmap with no command to set bits again.
+     - A volume on replicas A, B and C has a stale region on B. C is replaced by D, which needs the volume
+       invalidated, its words cleared and the entry rewritten, so the stale record is lost and D is never filled.
+       A core reset clears the whole bitmap with no command to set the bits again.
      - serious
      - ``BITMAP_SET`` sets all four words of a volume. Mapping after a core reset or with a changed replica set
-       requires it; ``BITMAP_CLEAR`` permits mapping only with the same replica set and shift.
-     - message model; bench map run
+       requires it, and ``BITMAP_CLEAR`` permits mapping only with the same replica set and shift.
+     - ``map_change`` (nothing prepared after reset, changed set refused until set)
    * - S2
      - A write that has read its map entry but holds no slot escapes the drain barrier of an invalidation, and
        later reaches the old replicas and marks a region under the old shift.
      - serious
      - ``INVALIDATE`` clears the valid bit first, waits until no write of the volume remains between map read and
-       commit, and only then saves the allocation pointer and waits for the barrier.
-     - message model; bench map run with a held write
+       commit, and only then saves the allocation pointer and waits for the barrier and the volume's windows.
+     - ``map_change`` (``INVALIDATE`` behind a held write)
    * - S3
      - One silent replica stops every volume once the table fills, no drain can complete, and the only way out, a
        core reset, destroys the bitmap.
      - serious
      - ``PORT_RETIRE`` counts the port's pending, queued and new descriptors as rejected, so dirty bits are set and
        parents complete, and drops its acknowledgements until ``PORT_RESTORE``.
-     - bench silent-replica run
+     - ``stall``
    * - S4
      - Shift mode is timed with ``scan_en`` at 1, so registers behind clock gates get no hold check on extracted
        parasitics, and a 10 ps hold miss between two scan flops on different gated branches passes sign-off.
      - serious
-     - The own checks of ``make signoff`` also time shift hold with ``scan_en`` free on the extracted final layout
-       at the slow and fast corners with OCV, and fail on any violation or unclocked scan register.
-     - own shift-hold check in ``make signoff`` (not built yet)
+     - An own check times shift hold with ``scan_en`` free on the extracted final layout at the slow and fast
+       corners with OCV, and fails on any violation or unclocked scan register.
+     - ``check-shift-hold``

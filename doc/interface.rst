@@ -3,57 +3,64 @@ Jhansi-MWT interface
 
 Jhansi-MWT is seen from outside through a credit link for host writes, three replica descriptor ports, three replica
 acknowledgement ports, a host completion port, a resync port pair and an AXI4-Lite slave. This manual gives every port,
-field and register, and the outcome wherever two requests meet on one address or resource. Timing budgets and the
-floorplan are in the Jhansi-MWT specification.
+field and register, and the outcome wherever two requests meet on one address or resource. Timing budgets, the
+pipeline and the consistency rules are in the Jhansi-MWT specification.
+
+Every valid/ready port transfers in a cycle in which valid and ready are both high. Every output of the block is
+driven from a register, and an output valid, once high, holds with its data until the transfer.
 
 Clocks and resets
 -----------------
 
-==============  =========  ======================================================================================
-Port            Direction  Description
-==============  =========  ======================================================================================
-``clk``         in         Core clock, 850 MHz. Every unit and every macro runs on it.
-``axi_clk``     in         AXI4-Lite clock, 425 MHz, divided from ``clk`` outside the block. Its rising edges
-                           coincide with every second rising edge of ``clk``.
-``rst_n``       in         Core reset, active low, asserted asynchronously and released synchronously inside.
-``axi_rst_n``   in         AXI4-Lite reset, active low, the same way on ``axi_clk``.
-``scan_en``     in         Scan shift enable. Held low in functional operation.
-``scan_in``     in [15:0]  Scan chain inputs.
-``scan_out``    out [15:0] Scan chain outputs. Low in functional operation.
-==============  =========  ======================================================================================
+==============  ==========  ====================================================================================
+Port            Direction   Description
+==============  ==========  ====================================================================================
+``clk``         in          Core clock, 850 MHz. Every unit and every macro runs on it.
+``axi_clk``     in          AXI4-Lite clock, 425 MHz, divided from ``clk`` outside the block. Its rising edges
+                            coincide with every second rising edge of ``clk``.
+``rst_n``       in          Core reset, active low, asserted asynchronously and released synchronously inside.
+``axi_rst_n``   in          AXI4-Lite reset, active low, the same way on ``axi_clk``.
+``scan_en``     in          Scan shift enable. Held low in functional operation.
+``scan_in``     in [15:0]   Scan chain inputs. Chain 15 is on ``axi_clk``, the others on ``clk``.
+``scan_out``    out [15:0]  Scan chain outputs. Not defined in functional operation.
+==============  ==========  ====================================================================================
 
-``rst_n`` must stay low for at least 4 cycles of ``clk`` and ``axi_rst_n`` for at least 4 cycles of ``axi_clk``. Either
-may be asserted at any time, alone or together with the other.
+``rst_n`` must stay low for at least 4 cycles of ``clk`` and ``axi_rst_n`` for at least 4 cycles of ``axi_clk``.
+Either may be asserted at any time, alone or together with the other. In shift mode both clocks run in phase at up
+to 100 MHz.
 
-While ``rst_n`` is low and during the initialization walk that follows it (256 cycles of ``clk``), ``wr_link_up`` is
-low, no credit is returned, every ready output of the core domain (``rdesc*_valid``, ``rack*_ready``, ``cpl_valid``,
-``rsy_copy_valid``, ``rsy_done_ready``) is low, and every AXI4-Lite access to core registers completes with SLVERR. A
-core reset clears the replica map, the dirty-region bitmap, the outstanding-write table, the windows, the queues and
-the counters, and sets ``STATUS.RESYNC_REQUIRED``. It is also a link reset. The write sender, the replicas and the
-resync engine must drop their link state with it: the sender sets its credit count to zero, the replicas drop every
-descriptor received before it and send no acknowledgement for one, and the resync engine sends no copy-done for a copy
-issued before it.
+While ``rst_n`` is low and during the initialization walk that follows it (256 cycles of ``clk``), ``wr_link_up``
+is low, no credit is returned, the valid and ready outputs of the core ports (``rdesc*_valid``, ``rack*_ready``,
+``cpl_valid``, ``rsy_copy_valid``, ``rsy_done_ready``) are low, and every AXI4-Lite access to a core register
+completes with SLVERR. A core reset clears the replica map, the dirty-region bitmap, the outstanding-write table,
+the windows, the queues, the registers and the counters, and sets ``STATUS.RESYNC_REQUIRED``. It is also a link
+reset, and the write sender, the replicas and the resync engine must follow the link reset contract of the
+specification (section Resets).
 
 While ``axi_rst_n`` is low, the AXI4-Lite outputs are low and the slave accepts nothing. An access in flight when
-``axi_rst_n`` falls is abandoned. A register write that had reached the core may have taken effect. The core domain is
-not otherwise affected by an AXI4-Lite reset.
+``axi_rst_n`` falls is abandoned without a response. A register write that had reached the core may have taken
+effect, and a command that had started runs to its end. The core domain is not otherwise affected by an AXI4-Lite
+reset.
 
 Write ingress (west)
 --------------------
 
-==============  =========  ===================================================================================
-Port            Direction  Description
-==============  =========  ===================================================================================
-``wr_valid``    in         A descriptor is presented in this cycle. The sender needs one credit for each.
-``wr_desc``     in [255:0] Write descriptor.
-``wr_credit``   out        One credit is returned in this cycle.
-``wr_link_up``  out        The link is up. Registered.
-==============  =========  ===================================================================================
+==============  ==========  =================================================================================
+Port            Direction   Description
+==============  ==========  =================================================================================
+``wr_valid``    in          A descriptor is presented in this cycle. The sender needs one credit for each.
+``wr_desc``     in [255:0]  Write descriptor.
+``wr_credit``   out         One credit is returned in this cycle.
+``wr_link_up``  out         The link is up.
+==============  ==========  =================================================================================
 
-The link carries 8 credits. While ``wr_link_up`` is low the sender holds its credit count at zero and
-``wr_valid`` is ignored. After the initialization walk ``wr_link_up`` rises and the block returns the 8 credits on 8
-consecutive cycles. Afterwards one credit is returned for every descriptor that leaves the ingress FIFO. A
-``wr_valid`` without a credit overflows the FIFO, and the result is undefined.
+The link carries 8 credits and at most one descriptor a cycle. While ``wr_link_up`` is low the sender holds its
+credit count at zero, and a ``wr_valid`` driven in a cycle with ``wr_link_up`` low is ignored. ``wr_link_up`` rises
+after the initialization walk, and the block returns the 8 credits on the 8 cycles that start one cycle later.
+Afterwards one credit is returned in the cycle after each descriptor leaves the ingress FIFO. A credit for a
+departing descriptor that falls in the initial 8 cycles takes the place of an initial credit, which follows one
+cycle later, so the sender sees at most one credit a cycle and the total is kept. A ``wr_valid`` without a credit
+overflows the FIFO, and the result is undefined.
 
 Write descriptor fields (bits not listed are ignored):
 
@@ -67,19 +74,21 @@ Bits        Field         Description
 [127:96]    tag           Host tag, returned in the completion.
 ==========  ============  ===============================================================================
 
+Without contention, a write raises ``rdescN_valid`` on its replica ports 8 cycles after the cycle in which
+``wr_valid`` was driven, and never later.
+
 Replica descriptors (east)
 --------------------------
 
-Three ports, N = 0, 1, 2, each valid/ready. ``rdescN_valid`` and ``rdescN_data`` are registered and hold until
-``rdescN_ready`` is high in a cycle with ``rdescN_valid`` high.
+Three ports, N = 0, 1, 2, each valid/ready.
 
-==================  ==========  ==================================
-Port                Direction   Description
-==================  ==========  ==================================
-``rdescN_valid``    out         Descriptor valid.
-``rdescN_data``     out [127:0] Replica descriptor.
-``rdescN_ready``    in          The replica takes the descriptor.
-==================  ==========  ==================================
+==================  ===========  ==================================
+Port                Direction    Description
+==================  ===========  ==================================
+``rdescN_valid``    out          Descriptor valid.
+``rdescN_data``     out [127:0]  Replica descriptor.
+``rdescN_ready``    in           The replica takes the descriptor.
+==================  ===========  ==================================
 
 ==========  ==========  ==========================================================================
 Bits        Field       Description
@@ -94,18 +103,19 @@ Bits        Field       Description
 [127:96]    tag         Host tag.
 ==========  ==========  ==========================================================================
 
-Descriptors of one port leave in commit order. The order across ports is free.
+Descriptors of one port leave in commit order. The order across ports is free. A retired port presents no
+descriptor.
 
 Replica acknowledgements (east)
 -------------------------------
 
-==================  ==========  =========================================
-Port                Direction   Description
-==================  ==========  =========================================
-``rackN_valid``     in          Acknowledgement valid.
-``rackN_data``      in [63:0]   Acknowledgement.
-``rackN_ready``     out         The block takes the acknowledgement.
-==================  ==========  =========================================
+==================  ===========  =========================================
+Port                Direction    Description
+==================  ===========  =========================================
+``rackN_valid``     in           Acknowledgement valid.
+``rackN_data``      in [63:0]    Acknowledgement.
+``rackN_ready``     out          The block takes the acknowledgement.
+==================  ===========  =========================================
 
 ==========  ==========  ================================================================
 Bits        Field       Description
@@ -118,19 +128,19 @@ Bits        Field       Description
 Bits [63:12] are ignored. An acknowledgement counts only when its slot is live (allocated and not yet reclaimed),
 its generation equals the slot's, and the slot still waits for port N. Any other acknowledgement (a duplicate, one
 for a free slot, one of the wrong generation, one from a port that the parent did not use, one from a retired port)
-is taken and dropped, and ``ACKS_DROPPED`` counts it. Acknowledgements of one parent may arrive in any order and on
+is taken and dropped, and ``ACKS_DROPPED`` counts it. Acknowledgements of one parent may arrive in any order and in
 the same cycle on different ports.
 
 Host completion (south)
 -----------------------
 
-==============  ==========  ==============================================
-Port            Direction   Description
-==============  ==========  ==============================================
-``cpl_valid``   out         Completion valid, held until taken.
-``cpl_data``    out [63:0]  Completion.
-``cpl_ready``   in          The host takes the completion.
-==============  ==========  ==============================================
+==============  ===========  ==============================================
+Port            Direction    Description
+==============  ===========  ==============================================
+``cpl_valid``   out          Completion valid.
+``cpl_data``    out [63:0]   Completion.
+``cpl_ready``   in           The host takes the completion.
+==============  ===========  ==============================================
 
 ==========  ==========  =====================================================================
 Bits        Field       Description
@@ -148,7 +158,7 @@ held by the overlap check commits after later writes to other regions, so comple
 =======  ============  ===========================================================================================
 Status   Name          Meaning
 =======  ============  ===========================================================================================
-0        OK            Every replica accepted the write.
+0        OK            Every replica of the volume accepted the write.
 1        PARTIAL       Some replicas accepted. The regions are marked in the bitmap before the completion.
 2        FAILED        No replica accepted. No bitmap bit is set.
 3        UNMAPPED      The volume is not valid in the map. Nothing was sent.
@@ -158,23 +168,23 @@ Status   Name          Meaning
 =======  ============  ===========================================================================================
 
 When several errors apply, the lowest status number above 2 is given. An error write takes a slot and completes in
-commit order like any other.
+commit order like any other. A region covers 2^shift blocks of the volume, with the shift from its map entry.
 
 Resync copies (south)
 ---------------------
 
-=====================  ==========  =====================================================================
-Port                   Direction   Description
-=====================  ==========  =====================================================================
-``rsy_copy_valid``     out         Copy descriptor valid, held until taken.
-``rsy_copy_data``      out [127:0] Copy descriptor.
-``rsy_copy_ready``     in          The resync engine takes the copy.
-``rsy_done_valid``     in          Copy-done valid.
-``rsy_done_window``    in [5:0]    Window id of the copy, echoed.
-``rsy_done_gen``       in          Window generation bit, echoed.
-``rsy_done_status``    in          0 when the copy succeeded, 1 when it failed.
-``rsy_done_ready``     out         The block takes the copy-done.
-=====================  ==========  =====================================================================
+=====================  ===========  =====================================================================
+Port                   Direction    Description
+=====================  ===========  =====================================================================
+``rsy_copy_valid``     out          Copy descriptor valid.
+``rsy_copy_data``      out [127:0]  Copy descriptor.
+``rsy_copy_ready``     in           The resync engine takes the copy.
+``rsy_done_valid``     in           Copy-done valid.
+``rsy_done_window``    in [5:0]     Window id of the copy, echoed.
+``rsy_done_gen``       in           Window generation bit, echoed.
+``rsy_done_status``    in           0 when the copy succeeded, 1 when it failed.
+``rsy_done_ready``     out          The block takes the copy-done.
+=====================  ===========  =====================================================================
 
 ==========  ==========  ==========================================================================
 Bits        Field       Description
@@ -191,10 +201,14 @@ Bits        Field       Description
 [127:112]   target2     Target of port 2.
 ==========  ==========  ==========================================================================
 
-A region covers 2^shift blocks. A copy-done counts only for a window that has issued its copy and has the same
-generation. Any other copy-done is taken, dropped and counted in ``DONES_DROPPED``. A successful copy-done clears the
-region's bitmap bit and then closes the window. A failed one closes the window and leaves the bit set, and the
-scanner finds the region again on a later pass.
+The resync engine copies the region's 2^shift blocks from a replica that holds them to the others, and reports one
+copy-done for the copy. At most one copy for each open window is outstanding, so at most ``WINDOWS`` (16) copies
+are outstanding at once. A copy-done counts only for a window that has issued its copy and has the same generation.
+Any other copy-done (a duplicate, one for a window id of 16 or more, one of the wrong generation) is taken, dropped
+and counted in ``DONES_DROPPED``. A successful copy-done clears the region's bitmap bit and then closes the window.
+A failed one closes the window and leaves the bit set, and the scanner finds the region again on a later pass.
+``rsy_done_ready`` is low while the block handles the previous copy-done. No copy is issued for a volume that is
+not valid when the copy would be issued. Its window closes without a copy and leaves the bit as it is.
 
 AXI4-Lite slave (north)
 -----------------------
@@ -202,12 +216,11 @@ AXI4-Lite slave (north)
 The slave has 12 address bits and 32-bit data, runs on ``axi_clk`` and serves one read and one write at a time.
 ``AWVALID`` and ``WVALID`` may come in either order or together. The address is word aligned (bits [1:0] are
 ignored). Writes honour ``WSTRB`` per byte on read-write registers. A write to a read-only register is ignored with
-OKAY. A read or write of an address not listed gives SLVERR. When a read and a write are both waiting, the order in
-which they are served is free.
+OKAY. A read or write of an address not listed gives SLVERR.
 
 ``ID`` and ``CORE_STATE`` are held in the ``axi_clk`` domain and always answer OKAY. Every other register is held in
 the core domain. An access to it while the core is in reset or in its initialization walk completes with SLVERR and
-has no effect.
+has no effect. The response time of an access is not specified.
 
 Register map
 ~~~~~~~~~~~~
@@ -217,14 +230,16 @@ Offset    Name                 Access  Reset     Description
 ========  ===================  ======  ========  ===================================================================
 0x000     ID                   RO      4D575431  Block identifier.
 0x004     CORE_STATE           RO      0         [0] core ready: out of reset and the initialization walk done.
-0x008     CONTROL              RW      0         [0] SCAN_ENABLE: the scanner walks the bitmap and issues copies.
+0x008     CONTROL              RW      0         [0] SCAN_ENABLE: the scanner walks the bitmap and opens windows.
+                                                 Clearing it stops new windows. Open windows finish their copies.
 0x00C     STATUS               mixed   1         See below.
-0x010     AGE_LIMIT            RW      FFFFF     [19:0] cycles after which an unacknowledged oldest parent raises
-                                                 ``STATUS.REPLICA_STALLED``.
+0x010     AGE_LIMIT            RW      FFFFF     [19:0] cycles without a completion, while parents are
+                                                 outstanding, after which ``STATUS.REPLICA_STALLED`` is raised.
 0x014     MAP_VOLUME           RW      0         [8:0] volume used by ``COMMAND``.
 0x018     MAP_DATA_LO          RW      0         Staging register, map entry bits [31:0].
 0x01C     MAP_DATA_HI          RW      0         Staging register, map entry bits [63:32].
-0x020     COMMAND              RW      0         Writing starts a command, see below. Reads the last command written.
+0x020     COMMAND              RW      0         [3:0] opcode, [5:4] port. Writing byte 0 starts a command, see
+                                                 below. Reads the last command accepted.
 0x024     SCAN_POSITION        RO      0         [10:0] bitmap word that the scanner reads next.
 0x028     WINDOWS_OPEN         RO      0         [6:0] number of open windows.
 0x040     PARENTS_COMPLETED    RO      0         Completions taken by the host.
@@ -237,7 +252,8 @@ Offset    Name                 Access  Reset     Description
 0x05C     COPIES_FAILED        RO      0         Failed copy-dones.
 ========  ===================  ======  ========  ===================================================================
 
-Counters are 32 bits and wrap.
+Counters are 32 bits and wrap. Each counts in the cycle after its event, so a read issued right after an event may
+not show it.
 
 STATUS bits:
 
@@ -245,9 +261,9 @@ STATUS bits:
 Bit     Name                Access  Description
 ======  ==================  ======  =================================================================================
 0       RESYNC_REQUIRED     W1C     Set by a core reset. Every volume needs a full resync (``BITMAP_SET``).
-1       REPLICA_STALLED     RO      The oldest outstanding parent has waited longer than ``AGE_LIMIT``.
+1       REPLICA_STALLED     RO      The table has gone longer than ``AGE_LIMIT`` cycles without a completion.
 2       COMMAND_BUSY        RO      A command is running.
-3       COMMAND_REFUSED     W1C     The last command was refused. Its write got SLVERR.
+3       COMMAND_REFUSED     W1C     A command was refused since this bit was last cleared.
 6:4     PORT_RETIRED        RO      Ports that are retired.
 ======  ==================  ======  =================================================================================
 
@@ -262,8 +278,9 @@ Bits        Field       Description
 [0]         valid       The volume is mapped.
 [3:1]       ports       Replica ports of the volume. Two or three bits set.
 [9:4]       shift       Region shift, 0 to 40. A region covers 2^shift blocks.
-[11:10]     prepared    Set by the block. 0 none, 1 bitmap cleared, 2 bitmap set. Ignored on write.
-[15:12]     (zero)
+[11:10]     prepared    Set by the block. 0 none, 1 bitmap cleared, 2 bitmap set. Written as 0 by
+                        ``MAP_WRITE``.
+[15:12]     (zero)      Written as 0 by ``MAP_WRITE``.
 [31:16]     target0     Target sent on port 0.
 [47:32]     target1     Target sent on port 1.
 [63:48]     target2     Target sent on port 2.
@@ -272,54 +289,82 @@ Bits        Field       Description
 Commands
 ~~~~~~~~
 
-A write to ``COMMAND`` gives the opcode in bits [3:0] and a port number in bits [5:4]. The volume comes from
-``MAP_VOLUME``. A command written while another runs is refused. A refused command gets SLVERR and sets
-``STATUS.COMMAND_REFUSED``, and nothing changes.
+A write to ``COMMAND`` with ``WSTRB[0]`` set gives the opcode in bits [3:0] and a port number in bits [5:4]. The
+volume comes from ``MAP_VOLUME`` at the time of the write. A command is refused when another is running, when the
+opcode is not listed, when the port number is 3 for ``PORT_RETIRE`` or ``PORT_RESTORE``, or for the reasons in the
+table. A refused command gets SLVERR, sets ``STATUS.COMMAND_REFUSED`` and changes nothing. The write response
+comes at the point given in the table, and ``STATUS.COMMAND_BUSY`` stays set until the command ends.
 
-======  ================  =========================================================================================
-Code    Name              Action
-======  ================  =========================================================================================
-1       MAP_READ          Copies the entry into ``MAP_DATA_LO`` and ``MAP_DATA_HI``. Done before the write response.
-2       MAP_WRITE         Writes the staging register into the entry, done before the write response. Refused when
-                          the entry is valid, when the new entry is not valid, when ``ports`` has fewer than two bits
-                          set or ``shift`` exceeds 40, and unless the volume was prepared: by ``BITMAP_SET``, or by
-                          ``BITMAP_CLEAR`` with ``ports``, ``shift`` and targets equal to those of the stored entry.
-3       INVALIDATE        Clears the entry's valid bit at once, then waits until no write of the volume remains
-                          between its map read and its commit, then until every write that committed before has
-                          completed to the host and every window on the volume has closed. Refused when the
-                          entry is not valid.
-4       BITMAP_CLEAR      Clears the volume's 256 region bits and records ``prepared`` = 1. Refused when the entry
-                          is valid.
-5       BITMAP_SET        Sets the volume's 256 region bits and records ``prepared`` = 2. Refused when the entry is
-                          valid.
-6       PORT_RETIRE       Retires the port: its queue is emptied, every parent still waiting for it counts it as
-                          rejected, new parents count it as rejected at commit, and its acknowledgements are
-                          dropped.
-7       PORT_RESTORE      Returns a retired port to service. Used after the replica's link is reset.
-======  ================  =========================================================================================
+======  ================  ==================================================================  ====================
+Code    Name              Action                                                              Write response
+======  ================  ==================================================================  ====================
+1       MAP_READ          Copies the entry into ``MAP_DATA_LO`` and ``MAP_DATA_HI``.          when done
+2       MAP_WRITE         Writes the staging registers into the entry. Refused when the       when done
+                          stored entry is valid, when the new entry is not valid, when
+                          ``ports`` has fewer than two bits set, when ``shift`` exceeds 40,
+                          and unless the volume was prepared by ``BITMAP_SET``, or by
+                          ``BITMAP_CLEAR`` with ``ports``, ``shift`` and targets equal to
+                          those of the stored entry.
+3       INVALIDATE        Clears the entry's valid bit, then waits until no write of the      when the valid bit
+                          volume remains between its map read and its commit, then until      is cleared
+                          every write that committed before has completed to the host and
+                          every window on the volume has closed. Refused when the entry is
+                          not valid.
+4       BITMAP_CLEAR      Clears the volume's 256 region bits, then records ``prepared`` =    when accepted
+                          1. Refused when the entry is valid.
+5       BITMAP_SET        Sets the volume's 256 region bits, then records ``prepared`` = 2.   when accepted
+                          Refused when the entry is valid.
+6       PORT_RETIRE       Retires the port: its queue is emptied, every parent still          when accepted
+                          waiting for it counts it as rejected, new parents count it as
+                          rejected at commit, and its acknowledgements are dropped. Ends
+                          when every live slot has been walked.
+7       PORT_RESTORE      Returns a retired port to service. Used only after the replica's    when accepted
+                          link has been reset.
+======  ================  ==================================================================  ====================
 
-A core reset leaves every entry invalid with ``prepared`` = 0, so each volume must be set with ``BITMAP_SET`` before
-it is mapped again, and the scanner then copies every region of it.
+A core reset leaves every entry invalid with ``prepared`` = 0 and every field zero, so each volume must be set with
+``BITMAP_SET`` before it is mapped again, and the scanner then copies every region of it. The rules behind the
+commands are in the specification (sections Map changes and Replica retirement).
 
 Requests that meet on one resource
 ----------------------------------
 
-========================================================  ========================================================
-Case                                                      Outcome
-========================================================  ========================================================
-Bitmap set, clear and scan read on one word, one cycle    Applied in the order set, clear, scan read. The scan
-                                                          read returns the word after both. No set is lost.
-Set and clear of one bit, one cycle                       The set wins and the bit stays set; the copy's clear
-                                                          is lost, which only causes another copy.
-Map lookup and register access, one cycle                 The lookup goes first. The register access waits for
-                                                          a cycle in which no lookup is started.
-Register write of an entry and a lookup of it             A lookup started before the write reads the old
-                                                          entry, one started after it the new entry.
-Two acknowledgements for one slot, one cycle              Both are merged; ports are taken in the order 0, 1, 2.
-Acknowledgement and retirement of its port                The acknowledgement is dropped if it is merged after the
-                                                          retirement starts.
-Window opening and a write committing, one cycle          The write is a prior write of the window, and the
-                                                          window's barrier waits for it.
-Held and new writes ready to commit, one cycle            The held write commits first.
-Copy-done and window close by another copy-done           The second copy-done is dropped.
-========================================================  ========================================================
+==========================================================  ========================================================
+Case                                                        Outcome
+==========================================================  ========================================================
+Bitmap set, clear and scan read of one word in one cycle    One access. The word becomes ``(old & ~clear) | set``,
+                                                            and the scan read returns that word.
+Set and clear of one bit in one cycle                       The bit stays set. The copy still closes its window,
+                                                            and the region is copied again on a later pass.
+Bitmap accesses to one word in successive cycles            Applied in issue order, set before clear before scan
+                                                            read when they arrive together. No set is lost.
+Volume command and other bitmap accesses                    The command waits until earlier accesses have been
+                                                            written, and later ones wait for the command.
+Map lookup and register or scanner access in one cycle      The lookup goes first. The other access starts within
+                                                            the next three cycles, the register access ahead of
+                                                            the scanner's.
+Register write of an entry and a lookup of it               A lookup started before the write reads the old entry,
+                                                            one started after it the new entry.
+Acknowledgements of one slot on two ports in one cycle      Both count, merged one a cycle. The order is free and
+                                                            does not change the outcome.
+Two acknowledgements of one slot from one port              The first counts and the second is dropped, also when
+                                                            they follow each other in successive cycles.
+Acknowledgement and ``PORT_RETIRE`` of its port             An acknowledgement merged before the retirement counts
+                                                            and the walk then leaves its slot alone. One merged
+                                                            after it is dropped.
+Window opening and a write committing in one cycle          The write is a prior write of the window, and the
+                                                            window's barrier waits for its completion.
+Window opening and a held write on the region               The opening is refused.
+Window opening and a write on the region not yet held       The write waits for the window, unless it commits in
+                                                            the same cycle.
+Window closing and a write held by it                       The hit bit clears in the closing cycle, and the write
+                                                            can commit from the next cycle.
+Held and new writes ready to commit in one cycle            The held write commits first, the oldest eligible one.
+                                                            The new write waits in the decision stage.
+Two writes on one region                                    They commit in arrival order.
+Two copy-dones of one copy                                  The first counts and the second is dropped.
+Command written while another runs                          Refused.
+AXI4-Lite read and write waiting together                   Served one after the other. The order is free.
+Core reset and an AXI4-Lite access to a core register       The access completes with SLVERR.
+``wr_valid`` while ``wr_link_up`` is low                    The descriptor is ignored.
+==========================================================  ========================================================

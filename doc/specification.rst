@@ -6,7 +6,8 @@ on a credit link, holds any write that overlaps a resync copy in flight, looks u
 descriptor to each of two or three replica ports, merges their acknowledgements into one host completion, and
 records in a dirty-region bitmap every region that some replica missed. A resync scanner walks the bitmap and issues
 copy descriptors. The block is one flat level, ``mwt``, in Verilog, implemented on ASAP7 at 850 MHz (SS, 0.63 V,
-100 C, 5% OCV). Ports, fields and registers are defined in the Jhansi-MWT interface manual.
+100 C, 5% OCV). Ports, fields, registers and commands are defined in the Jhansi-MWT interface manual, and the
+chip-level rules in the Jhansi-MWT integration notes.
 
 Sizes
 -----
@@ -18,12 +19,39 @@ Volumes                   512          9-bit volume number
 Regions per volume        256          131,072 regions, bitmap index {volume, region}
 Parent slots              1,024        11-bit allocation and reclaim pointers
 Replica ports             3            a volume uses two or three
-Queue depth               64           per replica port
+Queue depth               64           per replica port, plus the output register
 Ingress credits           8            8-entry descriptor FIFO
-Windows                   ``WINDOWS``  parameter of ``mwt``, 16 to 48, set after trial synthesis
+Windows                   16           parameter ``WINDOWS`` of ``mwt``, allowed range 16 to 48
 Holding queue             4            entries
 Scan chains               16
 ========================  ===========  ==============================================================
+
+Units
+-----
+
+Every unit is one module in its own file and runs on ``clk``, except the AXI4-Lite half of ``mwt_csr``.
+
+=====================  ============================  ==================================================================
+Module                 Instance                      Contents
+=====================  ============================  ==================================================================
+``mwt``                top                           ports, the two reset synchronizers, unit wiring, scan ports
+``mwt_ingress``        ``u_ingress``                 input register, 8-entry descriptor FIFO, credit return, link state
+``mwt_map``            ``u_map``                     replica map macros, lookup pipeline, register and scanner map
+                                                     ports, initialization walk
+``mwt_overlap``        ``u_overlap``                 region stage, window compare, decision and commit, holding queue,
+                                                     window table, allocation pointer
+``mwt_fanout``         ``u_fanout``                  fan-out register, parent record, replica descriptors
+``mwt_replica_queue``  ``u_queue0`` to ``u_queue2``  64-entry queue and east output register of one replica port
+``mwt_owt``            ``u_owt``                     record macros, scoreboard, acknowledgement merge, reclaim
+                                                     pointer, age counter, retirement walk
+``mwt_completion``     ``u_completion``              final status, bitmap set before completion, completion register
+``mwt_bitmap``         ``u_bitmap``                  bitmap banks, read-modify-write pipeline, volume commands
+``mwt_scanner``        ``u_scanner``                 bitmap walk, window requests, copy issue, copy-done handling
+``mwt_csr``            ``u_csr``                     AXI4-Lite slave, registers, commands, event counters
+=====================  ============================  ==================================================================
+
+The wrappers ``mwt_sram_256x64``, ``mwt_sram_256x128``, ``mwt_regfile_64x64``, ``mwt_clock_gate``, ``mwt_sync`` and
+``mwt_reset_sync`` hold every macro, clock gate and synchronizer.
 
 Write path
 ----------
@@ -37,16 +65,32 @@ Cycle  Stage                    Unit                    Register at the end of t
 2      map address              ``mwt_map``             map address register beside the map macros
 3      map read                 ``mwt_map``             macro output
 4      map output               ``mwt_map``             map output register
-5      region                   ``mwt_overlap``         start region, span and error status
-6      compare                  ``mwt_overlap``         one hit bit per window and region
+5      region                   ``mwt_overlap``         region register: start region, span and carries
+6      compare                  ``mwt_overlap``         compare register: one hit bit per window
 7      decision                 ``mwt_overlap``         commit into the fan-out register, slot taken
 8      queue output             ``mwt_replica_queue``   east output register, ``rdescN_valid`` rises
 =====  =======================  ======================  ==================================================
 
-A descriptor accepted at the clock edge that ends cycle 1 is therefore presented on every replica port that it uses
-after the edge that ends cycle 8, with no spare cycle. The ingress FIFO is bypassed when it is empty, and the replica
-queue is bypassed into its output register when it is empty. Fan-out loads the output register from the fan-out
-register directly.
+A descriptor accepted at the clock edge that ends cycle 1 is presented on every replica port that it uses after the
+edge that ends cycle 8, with no spare cycle. The ingress FIFO is bypassed when it is empty, and a replica queue that
+is empty, with its output register free, is bypassed from the fan-out register into the output register.
+
+Map lookups
+~~~~~~~~~~~
+
+A macro output lasts one cycle, so the map unit starts a read only when a register is sure to take the data. It
+counts the lookups in the address register, in the macro read and in the output register with its two-entry skid
+buffer, and starts a lookup only while that count is below three. Lookups are therefore limited to three in any four
+cycles, and the fourth cycle is free for the register port and the scanner port. The same rule applies to every
+macro read in the block (map, table records, bitmap and queues).
+
+The register port (from ``mwt_csr``) has a request, a write flag, a volume and 64 bits of write data, and the
+scanner port a request and a volume. An access is started in a cycle with no lookup start, the register port ahead of
+the scanner port, and never during the initialization walk. The acknowledgement is a one-cycle pulse in the third
+cycle after the start, and read data is valid with it. Read data changes only on a read of that port. The requester
+lowers its request in the cycle after the acknowledgement, and a request still high then starts another access.
+An access started before a register write of the same entry reads the old entry, and one started after it the new
+entry.
 
 Stalls
 ~~~~~~
@@ -58,79 +102,92 @@ Only these conditions stall the write path:
 - The decision stage must hold a write and the holding queue is full.
 - The fan-out register waits until every queue that the parent needs has room.
 
-A stall at the decision stage holds the compare and region stages. The map unit starts a macro read only when a
-register is sure to take the data, because the macro output lasts one cycle. It counts the entries in its output
-register and its two-entry skid buffer together with the reads in flight, and starts a read only while that count
-is below three. The same rule holds for every macro read in the block (map, table records, bitmap and queues), and
-it fixes which cycles are free for register accesses and the scanner.
+A stall at the decision stage holds the compare and region stages, and the map unit then stops starting lookups as
+above. Apart from these, the limit of three lookups in four cycles holds every fourth write of a back-to-back burst
+in the FIFO for one cycle.
 
 Region stage
 ~~~~~~~~~~~~
 
-The region stage computes from the LBA, the length and the entry's shift:
+The region stage computes the start region ``s = lba >> shift`` and the end region
+``e = (lba + length - 1) >> shift`` from the LBA, the length and the entry's shift, with the sum taken to 49 bits.
+It gives the bitmap index ``{volume, s[7:0]}``, the span flag ``e != s`` and the error status, checked in the order
+UNMAPPED (entry not valid), LENGTH_ZERO, RANGE (the sum carries out of 48 bits, or ``e > 255``) and SPAN
+(``e - s > 1``).
 
-- start region ``s = lba >> shift`` and end region ``e = (lba + length - 1) >> shift``, with the sum taken to 49 bits;
-- the error status, in the order UNMAPPED (entry not valid), LENGTH_ZERO, RANGE (the sum carries out of 48 bits, or
-  ``e > 255``), SPAN (``e - s > 1``);
-- the bitmap index ``{volume, s[7:0]}`` and the span flag ``e != s``.
-
-An error write is never held and never compared. It commits in its turn, takes a slot and completes with its status.
+An error write is never held and never compared. It commits in its turn, takes a slot, sends no descriptor and
+completes with its status.
 
 Overlap check and commit
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each window holds a 17-bit region index, a state (free, barrier, ready, issued), a generation bit and the allocation
-pointer saved when it opened. The compare stage registers one hit bit per window for each of the write's two
-regions. The decision stage reduces the hit bits and compares the write's regions with those of the writes in the
-holding queue.
+pointer saved when it opened. The write in the region register is compared with every open window, and one hit bit
+per window is registered in the compare register. The decision stage reduces the hit bits and compares the write's
+regions with those of the writes in the holding queue.
 
 - A write with no hit and no older held write on its regions commits. It takes the slot given by the allocation
   pointer, whose top bit is the slot's generation, and the pointer advances.
-- Otherwise the write enters the holding queue. Entries keep their own hit bits, which are updated every cycle.
+- Otherwise the write enters the holding queue. Each entry keeps its hit bits and a mask of the older entries that
+  share a region with it.
 - A held write commits when its hit bits are clear and no older held write shares a region with it. Held writes
-  commit ahead of the write in the decision stage, at most one commit a cycle.
+  commit ahead of the write in the decision stage, the oldest eligible first, at most one commit a cycle.
 
-A window that opens in cycle t is compared in cycle t+1 with the writes in the region, compare and decision stages
-and in the holding queue, and sets their hit bits. A write that commits in cycle t is a prior write of that window,
-and the allocation pointer saved by the window already counts its slot. A window that closes clears its hit bits
-in every stage in the same cycle.
+A window that opens in cycle t sets its hit bit, at the edge that ends cycle t, in the write of the region register
+and in the write of the compare register when they cover its region, whether they move on, stay or enter the
+holding queue. A write that reaches the region register later is compared with the window there. A window is not
+opened while a held write covers its region. A window that closes clears its hit bits in the compare register and
+in the holding queue in the same cycle.
 
 Windows and copies
 ~~~~~~~~~~~~~~~~~~
 
-The scanner reads bitmap words in order, one word at a time, and for each set bit reads the volume's map entry. It
-skips a region of a volume that is not valid. Otherwise it asks the overlap unit to open a window on the region. The
-overlap unit refuses when no window is free, when a window is open on the region, or when a held write waits for the
-region, and the scanner then moves on and returns to the region on a later pass. An open window waits in state
-barrier until the reclaim pointer equals its saved pointer, which means that every write that committed before the
-window opened has completed to the host. It then becomes ready, and the scanner issues the copy on ``rsy_copy``.
+While ``CONTROL.SCAN_ENABLE`` is set, the scanner reads bitmap words in order, one word at a time, and reads the
+volume's map entry once for each word that has a set bit. It skips the word when the volume is not valid.
+Otherwise it asks the overlap unit to open a window on each set region of the word in turn. The overlap unit
+refuses when no window is free, when a window is open on the region, or when a held write covers the region. The
+scanner then moves on and finds the region again on a later pass.
 
-A successful copy-done makes the scanner clear the region's bit, wait until the clear has been written to its macro,
-and then close the window. A failed copy-done closes the window and leaves the bit set. A window's generation bit
-flips every time it opens.
+A window that opens in cycle t takes the lowest free window number, flips its generation bit, saves the allocation
+pointer as it stands after the commits of cycle t, and enters state barrier. Every write that commits in cycle t+1
+or later and covers the region waits for it. A write that commits in cycle t or earlier is a prior write.
+The window becomes ready when the reclaim pointer equals its saved pointer, which means that every prior write has
+completed to the host.
+
+The scanner serves, in this order, a copy-done, then a ready window whose copy can be issued, then the bitmap walk.
+To issue a copy it reads the volume's map entry for the shift, ports and targets, presents the copy on
+``rsy_copy``, and marks the window issued. When the entry is no longer valid, because the volume was invalidated
+after the window opened, the window is closed without a copy and the bit is left as it is. A successful copy-done makes the scanner clear the region's bit, wait
+until the clear has been written to its macro, and then close the window. A failed copy-done closes the window and
+leaves the bit set. A copy-done that matches no issued window of the same generation is dropped.
 
 Return path
 -----------
 
-The fan-out unit writes the parent's 128-bit record and initializes its scoreboard entry in the commit cycle. The
-scoreboard entry is held in flops and has a 3-bit mask of ports still pending, a 3-bit mask of ports that rejected,
-a flag for any acceptance and the slot's generation. A port that is retired at commit is counted as rejected.
+The fan-out unit writes the parent's 128-bit record and initializes its scoreboard entry in the cycle after the
+commit. The scoreboard entry is held in flops and has a 3-bit mask of ports still pending and a 3-bit mask of ports
+that rejected. A port that is retired at that time is counted as rejected and not as pending.
 
 Acknowledgements pass a two-entry skid buffer per port. One merge pipeline takes one acknowledgement a cycle,
-choosing the ports in turn, and updates the scoreboard. It forwards its own result to a following acknowledgement of
-the same slot.
+choosing round robin among the three ports and the retirement walk, and writes the scoreboard three cycles later.
+It forwards its own results to a following acknowledgement of the same slot. An acknowledgement counts only when its
+slot lies between the reclaim pointer and the last written slot, with a matching generation, and its port is still
+pending. It then clears the port's pending bit and, when the replica rejected, sets its rejected bit.
 
-The reclaim pointer walks the slots in order. When the slot at the read pointer has nothing pending, the table reads
-its record and passes it, with the accepted and rejected masks, to the completion unit. A parent with status
-PARTIAL first sends its one or two regions to the bitmap as a set, and the completion is presented only after the
-bitmap reports that the set reached its macro. The reclaim pointer advances when the host takes the completion.
+The table reads, in slot order, each record whose slot has nothing pending, and passes it with the masks to the
+completion unit. A recorded error status (3 to 6) is kept. Otherwise the status is OK when no port rejected,
+PARTIAL when some port accepted and some rejected, and FAILED when every port rejected.
 
-An age counter counts the cycles in which the table is not empty and the reclaim pointer does not move. When it
-exceeds ``AGE_LIMIT`` the table raises ``STATUS.REPLICA_STALLED``.
+A PARTIAL parent first sends its one or two regions to the bitmap as a set, and the completion is presented only
+after the bitmap reports that the set reached its macro. A FAILED parent sets no bit, because no replica holds the
+new data. The reclaim pointer advances after the host takes the completion.
+
+An age counter counts the cycles since the last completion while the table is not empty. When it exceeds
+``AGE_LIMIT`` the table raises ``STATUS.REPLICA_STALLED``.
 
 The table holds 1,024 parents. At the sustained rate of one parent every four cycles this covers a replica round
-trip of up to about 4,000 cycles, from commit to the last acknowledgement. A longer round trip lowers the rate in
-proportion.
+trip of up to about 4,000 cycles (1,024 x 4 = 4,096) from commit to the host taking the completion. A longer round
+trip lowers the rate in proportion.
 
 Bitmap
 ------
@@ -139,57 +196,157 @@ The 131,072 bits are 2,048 words of 64 bits in eight 256-word banks. Word ``w = 
 ``w[2:0]``, macro address ``w[10:3]``, bit ``region[5:0]``. The four words of one volume lie in four banks at one
 address, so a volume command writes them in one cycle.
 
-The bitmap controller serves sets from the completion unit, clears from the scanner, scan reads from the scanner,
-volume commands and the initialization walk. Sets and clears are read-modify-write. Accesses to one word are applied
-in the order set, clear, scan read, with forwarding between accesses that are in flight on the same word, so no set
-is lost to a clear or a scan read.
+The bitmap controller serves the initialization walk, volume commands (``BITMAP_SET`` and ``BITMAP_CLEAR``), sets
+from the completion unit, clears from the scanner and scan reads from the scanner, in that priority. A volume
+command waits until the read-modify-write pipeline is empty and holds new accesses meanwhile. Sets and clears are
+read-modify-write over three stages, one access a cycle. A clear or a scan read of the word that the set in the same
+cycle addresses is taken with it, and the merged word is ``(old & ~clear) | set``, so a set and a clear of one bit
+leave it set. A scan read returns the merged word. Forwarding between the last two writes and the next read keeps
+accesses to one word in issue order, so no set is lost to a clear or a scan read. A set whose second region starts
+the next word is split into two accesses. Each request is reported done after the edge that writes its macro.
 
-Register access and commands
-----------------------------
+Register access
+---------------
 
 ``mwt_csr`` has an AXI4-Lite half on ``axi_clk`` and a register half on ``clk``. Every access to a core register is
-passed from one half to the other by a level handshake: the AXI half raises a request with address, data and strobes
-and holds it until the register half raises its acknowledgement with the read data and response, which it holds
-until the request falls. The two clocks are synchronous and these paths are timed in one core period. The AXI half
-answers SLVERR without a request while the core is in reset or in its walk, and it abandons a pending request with
-SLVERR when the core enters reset.
+passed from one half to the other by a level handshake. The AXI half raises a request with address, data and strobes
+and holds it until the register half raises its acknowledgement with the read data and response, which the register
+half holds until the request falls. The two clocks are synchronous and these paths are timed in one core period.
+The AXI half answers ``ID``, ``CORE_STATE`` and unlisted addresses itself, and answers SLVERR without a request while
+the core is in reset or in its walk. It abandons a pending request with SLVERR when the core enters reset. When a
+read and a write wait together, the AXI half alternates between them.
 
-The register half runs the commands. Map reads and writes go through the map unit's register port, which uses
-cycles in which no lookup is started. ``INVALIDATE`` writes the entry with valid clear, then waits until neither the
-map unit nor the overlap unit holds a write of the volume, then saves the allocation pointer, and finishes when the
-reclaim pointer equals it and no window of the volume is open.
+The register half runs the commands through the map unit's register port, the bitmap controller and the table.
+Their rules follow.
 
-Clocks, resets and scan
------------------------
+Consistency rules
+-----------------
+
+The overlap, completion, bitmap and scanner units keep these rules.
+
+1. Writes are checked in arrival order. A write that overlaps an open window, or an older held write, is held until
+   every overlapping window has closed and the older held writes on its regions have committed.
+2. A window opened in cycle t is compared with every write that commits in cycle t+1 or later, wherever it waits.
+   A write that commits in cycle t or earlier has taken its slot in that cycle and is a prior write.
+3. A copy leaves the block only after every prior write of its window has completed to the host, which is when the
+   reclaim pointer reaches the allocation pointer saved at window open.
+4. The bitmap set of a PARTIAL parent reaches its macro before that parent's completion is presented.
+5. A successful copy-done clears the region bit in its macro before its window closes, and held writes are released
+   only after that. A failed copy leaves the bit set and closes the window.
+6. No region has two windows open.
+7. Bitmap accesses to one word are applied in a fixed order, and no set is lost to a clear or a scan read.
+8. An acknowledgement or copy-done counts once, only against a live slot or an issued window of the same
+   generation.
+9. A valid map entry's region shift and replica set do not change.
+10. No window opens on a region that a held write covers, so a copy that keeps failing cannot starve that write.
+
+Map changes
+-----------
+
+A map entry is written whole from the staging registers ``MAP_DATA_LO`` and ``MAP_DATA_HI`` by ``MAP_WRITE``, so a
+lookup never sees half an entry. A valid entry is never rewritten. To change a volume's shift, replica set or targets,
+software runs ``INVALIDATE``, prepares the volume's bitmap words with ``BITMAP_SET`` or ``BITMAP_CLEAR``, and then
+writes the new entry with ``MAP_WRITE``.
+
+``INVALIDATE`` proceeds in four steps:
+
+1. The entry is written with its valid bit clear. Every lookup started after this write sees the volume unmapped.
+2. The command waits until no write of the volume remains between its map read and its commit, that is, in the map
+   pipeline, the region and compare registers or the holding queue. Such a write read the old entry and will still
+   reach the replicas.
+3. The allocation pointer is then saved.
+4. The command finishes once the reclaim pointer has reached the saved pointer and no window of the volume is open.
+
+The bitmap records the regions that one of the volume's replicas missed, so it is only meaningful for the replica set
+that it was recorded against. A core reset clears it, and a new replica holds none of the data. ``MAP_WRITE`` is
+therefore accepted only on a prepared volume. After ``BITMAP_SET``, which sets all 256 region bits of the volume,
+any new entry is accepted. After ``BITMAP_CLEAR``, which clears them, only an entry with the same ports, shift and
+targets as the stored one is accepted.
+
+``BITMAP_SET`` is thus required before mapping a volume after a core reset and before mapping it with a changed
+replica set, and the scanner then copies every region of the volume. ``BITMAP_CLEAR`` discards the volume's record,
+so it is meant for a volume whose replicas are known to hold the same data. ``MAP_WRITE`` and ``INVALIDATE`` leave
+the entry unprepared.
+
+Replica retirement
+------------------
+
+A replica that never acknowledges would hold the reclaim pointer, fill the table and stop every volume.
+``PORT_RETIRE`` takes the port out of service. The port's queue is emptied and stays empty, and new parents count
+the port as rejected at commit. A retirement walk passes every live slot through the merge pipeline as a rejection
+from that port, so every waiting parent completes as PARTIAL or FAILED and its regions are marked in the bitmap. The
+port's acknowledgements are taken and dropped.
+
+``PORT_RESTORE`` returns the port to service at once. Software restores a port only after the replica's link has been
+reset, so that no acknowledgement of a retired descriptor arrives afterwards. The regions that the replica missed are
+copied by the scanner.
+
+Resets
+------
 
 ``clk`` clocks every unit and every macro. ``axi_clk`` clocks only the AXI half of ``mwt_csr``. Each reset goes
 through ``mwt_reset_sync``, which asserts its output at once and releases it after two edges of its clock. Those two
 flops are the only ones with an asynchronous clear and stay off the scan chains. Every other flop is reset
-synchronously or not at all.
+synchronously or not at all. A flop without a reset holds only data that a reset valid flag qualifies. Every clock
+gate in front of a flop with a reset value is enabled while its domain is in reset.
 
-After the core reset is released, the map unit walks the 256 addresses of every map and bitmap macro and writes
-zero. ``wr_link_up`` rises after the walk, and the ingress unit then returns 8 credits, one a cycle.
+========================  ===================  ===============================================================
+Reset                     Minimum length       What it does alone
+========================  ===================  ===============================================================
+``rst_n``                 4 cycles of ``clk``  Clears every core-domain flop, ends every transfer of the core
+                                               ports, runs the initialization walk, and sets
+                                               ``RESYNC_REQUIRED``. The AXI half abandons a pending core access
+                                               with SLVERR.
+``axi_rst_n``             4 cycles of          Clears the AXI half. A core access in flight is abandoned. A
+                          ``axi_clk``          command already started in the core runs to its end, and its
+                                               response is dropped.
+========================  ===================  ===============================================================
 
-Clock gates are instances of ``mwt_clock_gate``, whose test enable is ``scan_en``. Every gate is enabled while the
-core is in reset, so every flop sees the reset.
+The synchronizer keeps the internal reset high for at least two edges after the pin rises, and every flop of the
+domain, including those behind clock gates, is reset at the first of them. The core's walk then lasts 256 cycles,
+so the AXI half always sees the core in reset and drops a pending request. The minimum lengths of four cycles add
+margin for the pulse width at the synchronizer's asynchronous clear. After an AXI reset the AXI half raises no new
+request until the register half's acknowledgement is low.
+
+After the core reset is released, the map unit walks the 256 addresses and writes zero into both map macros and all
+eight bitmap banks through their own address, write-enable and data registers. The walk takes 256 cycles. Its last
+write reaches the macros one cycle after ``init_busy`` falls, at the edge at which ``wr_link_up`` rises. The ingress
+unit then returns 8 credits on 8 consecutive cycles, the first one cycle after ``wr_link_up`` rises, and afterwards
+one credit in the cycle after each descriptor leaves the FIFO. A descriptor counts only if ``wr_link_up`` was high in
+the cycle in which the sender drove it.
+
+Link reset contract
+~~~~~~~~~~~~~~~~~~~
+
+A core reset loses every descriptor, parent, window and credit in the block, so it is also a reset of every link.
+The partners must follow these rules:
+
+- The write sender holds its credit count at zero while ``wr_link_up`` is low and sends nothing. When
+  ``wr_link_up`` rises it counts the returned credits from zero. Writes that had no completion before the reset
+  are lost and must be resubmitted.
+- A replica drops every descriptor received before the reset and sends no acknowledgement for one.
+- The resync engine drops every copy received before the reset and sends no copy-done for one.
+
+The generation bits make a late return harmless when its slot or window has not been reused, but they cannot tell
+two uses of one slot apart, so the contract is required. An AXI4-Lite reset alone is not a link reset.
 
 Memories
 --------
 
-======================  ===========  =========================  ==========================================
-Store                   Size         Macros                     Wrapper
-======================  ===========  =========================  ==========================================
-Replica map             512 x 64     2 x fakeram_256x64         ``mwt_sram_256x64``, bank by volume bit 8
-Replica queues          3 x 64 x 128 6 x fakeregfile_64x64      ``mwt_regfile_64x64``, two per queue
-Outstanding-write table 1,024 x 128  4 x fakeram_256x128        ``mwt_sram_256x128``, by slot bits [1:0]
-Dirty-region bitmap     131,072 bits 8 x fakeram_256x64         ``mwt_sram_256x64``
-======================  ===========  =========================  ==========================================
+=======================  ============  =====================  ============================================
+Store                    Size          Macros                 Wrapper
+=======================  ============  =====================  ============================================
+Replica map              512 x 64      2 x fakeram_256x64     ``mwt_sram_256x64``, bank by volume bit 8
+Replica queues           3 x 64 x 128  6 x fakeregfile_64x64  ``mwt_regfile_64x64``, two per queue
+Outstanding-write table  1,024 x 128   4 x fakeram_256x128    ``mwt_sram_256x128``, by slot bits [1:0]
+Dirty-region bitmap      131,072 bits  8 x fakeram_256x64     ``mwt_sram_256x64``, bank by word bits [2:0]
+=======================  ============  =====================  ============================================
 
-The project's models of the three macros behave as follows. A write replaces the word. ``rd_out`` (``rdata_out``)
-changes only at an edge with a read: a read returns the stored word, a write leaves the output unchanged, and an
-idle cycle leaves it unchanged. On the register file a read and a write of one address at one edge return the old
-word. The design never relies on the output of an idle or write cycle: every macro output is registered in the cycle
-after its read and not used otherwise.
+The project's models of the three macros behave as follows. A write replaces the word. Contents are unknown (X)
+until written. ``rd_out`` (``rdata_out``) changes only at an edge with a read: a read returns the stored word, and a
+write or an idle cycle leaves the output unchanged. On the register file a read and a write of one address at one
+edge return the old word. The design never relies on the output of an idle or write cycle: every macro output is
+registered in the cycle after its read and not used otherwise.
 
 Every macro input is driven from a register placed beside the macro, and every macro output is registered before
 logic, because the macro views are typical only (clock to output 218 ps). Figures that rest on these views are
@@ -212,25 +369,6 @@ Wrapper                Ports
 
 A read on a single-port macro is ``ce`` high with ``we`` low, and ``rdata`` holds the word after the next edge.
 
-Resets
-------
-
-========================  ===================  ===============================================================
-Reset                     Minimum length       What it does alone
-========================  ===================  ===============================================================
-``rst_n``                 4 cycles of ``clk``  Clears every core-domain flop, ends every transfer of the core
-                                               ports, runs the initialization walk, and sets
-                                               ``RESYNC_REQUIRED``. The AXI half abandons a pending core access
-                                               with SLVERR.
-``axi_rst_n``             4 cycles of          Clears the AXI half. A core access in flight is abandoned, and
-                          ``axi_clk``          the register half drops its acknowledgement when the request
-                                               falls.
-========================  ===================  ===============================================================
-
-The minimum lengths cover the two synchronizer edges, one edge at which every flop of the domain sees the reset,
-and, for ``rst_n``, one ``axi_clk`` edge at which the AXI half sees the core in reset and drops its request. After
-an AXI reset the AXI half raises no new request until the register half's acknowledgement is low.
-
 Timing budgets
 --------------
 
@@ -243,13 +381,20 @@ its pins.
 Ports       Edge        Outside      Left inside the block (period less outside less uncertainty)
 ==========  ==========  ===========  ===============================================================
 ``wr_``     west        765 ps       376 ps: input buffer, wire and setup, or clock to output and wire
-``rdesc``   east        530 ps       611 ps, which also carries ``rdescN_ready`` to the hold select
-                                     of 129 output flops
+``rdesc``   east        530 ps       611 ps
 ``rack``    east        470 ps       671 ps
 ``cpl_``    south       470 ps       671 ps
 ``rsy_``    south       590 ps       551 ps
 ``s_axi_``  north       1,180 ps     1,138 ps of the 2,353 ps ``axi_clk`` period
 ==========  ==========  ===========  ===============================================================
+
+On the ``rdesc``, ``cpl_`` and ``rsy_copy`` ports and the AXI4-Lite B and R channels, the ready input also drives
+the hold select of its own output registers (129 flops on each ``rdesc`` port) within the same budget.
+
+The credit loop of the west link is unpipelined. A descriptor driven in cycle c is in the input register after the
+edge that ends c, leaves it in c+1 when the FIFO is empty, and its credit is driven in c+2. The 8 credits therefore
+cover the loop with the sender's own cycles to spare, and the map unit's three lookups in four cycles bound the rate
+in any case.
 
 A macro read costs 218 ps clock to output, 240 ps with the derate, into a register that is placed beside the macro,
 which leaves about 850 ps of the period. Macro inputs need 50 ps of setup and 50 ps of hold at every corner. The
@@ -259,14 +404,48 @@ and by hold buffers where that is not enough.
 Size
 ----
 
-The estimate at 32 windows is 13,500 flops and 42,000 synthesized cells: the outstanding-write table 16,000 (its
-scoreboard alone is 6,144 flops), the overlap unit and holding queue 8,000 (about 200 cells a window), the ingress
-5,500, fan-out and queues 4,500, the register block 3,000, bitmap and scanner 3,700 and the rest 1,300. Repair, clock
-and hold buffers bring it to about 50,000 placed cells. The window count is set within 16 to 48 after trial
-synthesis to come nearest 50,000 placed cells, without padding the design or cutting its function.
+The first estimate was 13,500 flops and 42,000 synthesized cells at 32 windows, about 50,000 placed with repair and
+hold buffers. Trial synthesis at 32 windows (runs record) gave 71,877 cells, and the same RTL at 16 windows gave
+67,714. Each window therefore costs about 260 cells and 37 flops (state, region, saved pointer, generation, hit bits
+in the compare register and the holding queue, issued flag), and the window count was set to 16, the end of the
+allowed range nearest to 50,000 placed cells. Synthesis of the current RTL at 16 windows (runs record) gave:
 
-The cell area is about 9,000 um2 and the macro area 14,045 um2 (ten 16.72 x 42 um, four 16.72 x 84 um and six
-8.36 x 28 um macros), so 52% utilization gives a core of about 210 x 210 um. The outline is fixed from the measured
+=============================  ==============  ==============  ==========================================
+Item                           32 windows      16 windows      Notes
+=============================  ==============  ==============  ==========================================
+Cells                          71,877          64,691          estimate 42,000 at 32 windows
+Flops                          15,217          14,620          estimate 13,500, plus 4 synchronizers
+Clock gates                    1,122           1,106           1,024 of them on scoreboard entries
+Inverters                      11,145          10,312          the kit's flop has only an inverted output
+Buffers                        5,551           4,301
+Standard cell area             9,587 um2       8,839 um2       estimate 9,000 um2
+=============================  ==============  ==============  ==========================================
+
+Most of the difference lies in the outstanding-write table. Each of its 1,024 scoreboard entries has a clock gate,
+an update multiplexer and its share of the select trees that read the scoreboard for the merge (three bits an entry)
+and for the in-order probe (four bits an entry), none of which the estimate counted. The kit's flop, which has only
+an inverted output, also adds an inverter behind most flops. The first placement at 16 windows (runs record) holds
+66,326 cells at 55% utilization, before the clock trees and hold buffers, so the block will end near 70,000 cells
+rather than 50,000. Nothing is padded or cut to move the count. The flop count follows from the RTL at 16 windows:
+
+======================================  ======  ==========================================================
+Unit                                    Flops   Largest part
+======================================  ======  ==========================================================
+``mwt_owt``                             7,103   scoreboard, 1,024 x 6
+``mwt_overlap``                         1,789   holding queue, 4 x 186, and 37 per window
+``mwt_bitmap``                          1,425   bank input and output registers, 8 x 138
+``mwt_replica_queue`` x 3               1,263   write, held and output registers, 3 x 384
+``mwt_ingress``                         1,032   FIFO, 8 x 113
+``mwt_map``                             975     output register and skid buffer, 3 x 177
+``mwt_csr``                             595     event counters, 8 x 32
+``mwt_scanner``                         312     copy descriptor, 128
+``mwt_fanout`` and ``mwt_completion``   373
+reset synchronizers                     4
+total                                   14,871  synthesis keeps about 14,600, dropping constant bits
+======================================  ======  ==========================================================
+
+The macro area is 14,045 um2 (ten 16.72 x 42 um, four 16.72 x 84 um and six 8.36 x 28 um macros). With 8,839 um2
+of cells at 52% utilization the core needs 44,007 um2, about 210 x 210 um. The outline is fixed from the measured
 area at RTL freeze.
 
 Floorplan
@@ -281,19 +460,19 @@ macros are zero or at least 14 um, so that every row gets taps. From west to eas
 Band        Width (um)   Contents
 ==========  ===========  ==================================================================================
 west band   25           ingress registers and FIFO, map address and output registers, region stage
-pair A      33.4         map x2 at mid-height, pins west; bitmap x4, pins east
-channel 1   32           overlap unit, holding queue, bitmap controller, scanner; ``rsy_`` pins at its
-                         south end, the register block and ``s_axi_`` pins at its north end
-pair B      33.4         bitmap x4, pins west; table records x2, pins east
-channel 2   35           fan-out, scoreboard and acknowledgement merge, completion; ``cpl_`` pins at its
-                         south end
-pair C      25.1         table records x2, pins west; queues x6, pins east
+pair A      33.4         map x2 at mid-height (pins west), bitmap x4 (pins east)
+channel 1   32           overlap unit, holding queue, bitmap controller, scanner, with ``rsy_`` pins at
+                         its south end and the register block and ``s_axi_`` pins at its north end
+pair B      33.4         bitmap x4 (pins west), table records x2 (pins east)
+channel 2   35           fan-out, scoreboard and acknowledgement merge, completion, with ``cpl_`` pins
+                         at its south end
+pair C      25.1         table records x2 (pins west), queues x6 (pins east)
 east band   25           queue control, ``rdesc`` and ``rack`` port registers
 ==========  ===========  ==================================================================================
 
-``clk`` and ``axi_clk`` enter at the north end of channel 1. The power grid has M1 and M2 followpins, straps on M5
-and M6 (M7 only for via stacks) and a mesh on M8 and M9 that carries the block's supply pins. Static IR drop is at
-most 2% per rail with 2.5 mW in each macro. Signals and clocks route on M2 to M7.
+The bands add up to 209 um. ``clk`` and ``axi_clk`` enter at the north end of channel 1. The power grid has M1 and
+M2 followpins, straps on M5 and M6 (M7 only for via stacks) and a mesh on M8 and M9 that carries the block's supply
+pins. Static IR drop is at most 2% per rail with 2.5 mW in each macro. Signals and clocks route on M2 to M7.
 
 Clock trees
 -----------
@@ -306,8 +485,27 @@ at the typical corner, which is about 90 ps at the slow corner for LVT buffers.
 Scan
 ----
 
-About 13,500 flops are swapped for scan flops after synthesis and stitched by location after global placement into
-16 chains of about 850. No chain mixes ``clk`` and ``axi_clk``, and none ends on a synchronizer's first stage. The
-kit's scan flop has only an inverted output, so chains invert between stages. Sign-off times shift mode with
-``scan_en`` held at 1. The flow's own shift constraints leave ``scan_en`` free, because the timer passes no edge
-through a clock gate whose test enable is held at 1 and would leave gated registers untimed.
+After global placement the 14,629 flops are swapped for scan flops on the database and stitched by location into
+16 chains. Chains 0 to 14 hold the ``clk`` flops, about 970 each, and chain 15 holds the ``axi_clk`` flops, so no
+chain mixes the two clocks. The four synchronizer flops stay off the chains. The kit's scan flop has only an inverted
+output, so chains invert between stages. In shift mode both clock ports run at 100 MHz in phase.
+
+Sign-off times shift mode with ``scan_en`` held at 1. The timer passes no edge through a clock gate whose test enable
+is held at 1 and would leave gated registers untimed, so the flow's own shift constraints leave ``scan_en`` free, and
+``make signoff`` also checks shift hold with ``scan_en`` free on the extracted final layout at the slow and fast
+corners.
+
+Protocol models
+---------------
+
+The overlap and commit pipeline is model-checked in Murphi (``make model``, with rumur) at the smallest size at which
+requests collide: two regions, two windows, a four-entry holding queue and two parent slots, with writes to either
+region or spanning both. Each rule firing is one clock cycle of the region register, compare register, decision
+stage, holding queue, fan-out register, window table and pointers, with fan-out back-pressure, completion and window
+open and close chosen freely. The model checks that a ready window has no prior write outstanding, that no region has
+two windows, that the table never overfills, that no write commits under a covering window or overtakes an older
+held write on its regions, that the decision stage stalls only for the causes above, that no window opens on a
+region that a held write covers, and that the pipeline always drains.
+
+The model leaves out volumes and the map, error writes, acknowledgements (a parent completes when the model chooses),
+the bitmap, copy issue and copy-done (a ready window may close at any time), generation bits and resets.

@@ -1,4 +1,4 @@
-# back end after placement: tree, global and detailed route, ECO, final layout, views and own checks
+# back end after placement: tree, global and detailed route, ECO, final layout and views
 # (included after flow/flow.mk, whose stamps, directories and settings it uses)
 
 KLAYOUT ?= klayout
@@ -20,8 +20,6 @@ ROUTE_THREADS ?= 4
 CORNERS = ss tt ff
 SPEFS = $(foreach corner,$(CORNERS),$(BUILD_DIR)/6_final_$(corner).spef)
 VIEW_DIR = $(BUILD_DIR)/views
-CHECK_DIR = $(BUILD_DIR)/checks
-SELFTEST_DIR = $(BUILD_DIR)/selftest
 
 BACKEND_ENV = $(FLOW_ENV) CTS_SETUP_MARGIN=$(CTS_SETUP_MARGIN) CTS_HOLD_MARGIN=$(CTS_HOLD_MARGIN) \
 	GRT_SETUP_MARGIN=$(GRT_SETUP_MARGIN) GRT_HOLD_MARGIN=$(GRT_HOLD_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
@@ -29,9 +27,7 @@ BACKEND_ENV = $(FLOW_ENV) CTS_SETUP_MARGIN=$(CTS_SETUP_MARGIN) CTS_HOLD_MARGIN=$
 
 BACKEND_SCRIPTS = flow/scripts/open.tcl flow/scripts/backend.tcl $(FLOW_SDC) $(FUNC_SDC) $(TECH_TCL)
 
-.PHONY: cts grt route eco finish gds views signoff own-checks checks-selftest rc-fit \
-	check-rc-correlation check-stage-margins check-slvt-share check-outline check-clock-slew \
-	check-shift-hold check-netlist-sim
+.PHONY: cts grt route eco finish gds views
 
 define backend_stage
 	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
@@ -148,84 +144,3 @@ $(VIEW_DIR)/$(TOP).lef: $(STAMP_DIR)/views.hash
 	@for file in $(VIEW_FILES); do test -s $$file || { echo "views: no $$file"; exit 1; }; done
 
 views: $(VIEW_DIR)/$(TOP).lef
-
-# own sign-off checks on the final layout
-CHECK_ENV = $(BACKEND_ENV) CHECK_DIR=$(CHECK_DIR) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC)
-FINAL = $(BUILD_DIR)/6_final.odb $(SPEFS)
-
-define run_check
-	@mkdir -p $(CHECK_DIR)
-	@echo "check $(1)"
-	@$(CHECK_ENV) $(2) > $(CHECK_DIR)/$(1).log 2>&1; status=$$?; grep -E '^(PASS|FAIL|  |[a-z_ ]+:)' $(CHECK_DIR)/$(1).log | grep -v '^\[' ; \
-		[ $$status -eq 0 ] || { echo "check $(1) FAILED (log $(CHECK_DIR)/$(1).log)"; exit 1; }
-endef
-
-check-rc-correlation: $(FINAL)
-	$(call run_check,rc_correlation,GRT_CAPS=$(REPORT_DIR)/grt_net_caps.txt GRT_WNS=$(REPORT_DIR)/grt_wns.txt \
-		$(OPENROAD) -exit -no_init scripts/checks/rc_correlation.tcl)
-
-$(CHECK_DIR)/final_endpoint_slacks.txt: $(FINAL)
-	@mkdir -p $(CHECK_DIR)
-	@$(CHECK_ENV) CHECK_CORNER=ss CHECK_ODB=$(BUILD_DIR)/6_final.odb CHECK_SDC=$(FLOW_SDC) \
-		CHECK_SPEF=$(BUILD_DIR)/6_final_ss.spef CHECK_OUT=$@.tmp \
-		$(OPENROAD) -exit -no_init scripts/checks/endpoint_slacks.tcl > $(CHECK_DIR)/final_endpoints.log 2>&1 \
-		|| { tail -20 $(CHECK_DIR)/final_endpoints.log; exit 1; }
-	@mv $@.tmp $@
-
-check-stage-margins: $(CHECK_DIR)/final_endpoint_slacks.txt
-	$(call run_check,stage_margins,$(PYTHON) scripts/checks/stage_margins.py --target $(CTS_SETUP_MARGIN) \
-		--limit 23.5 $(REPORT_DIR)/cts_endpoint_slacks.txt $<)
-
-check-slvt-share: $(BUILD_DIR)/6_final.v
-	$(call run_check,slvt_share,$(PYTHON) scripts/checks/slvt_share.py --limit 28 $<)
-
-check-outline: $(BUILD_DIR)/6_final.odb
-	$(call run_check,outline,CHECK_ODB=$< CORE_UTILIZATION=$(CORE_UTILIZATION) \
-		$(OPENROAD) -exit -no_init scripts/checks/outline.tcl)
-
-check-clock-slew: $(FINAL)
-	$(call run_check,clock_slew,$(PYTHON) scripts/checks/clock_slew.py --odb $(BUILD_DIR)/6_final.odb \
-		--spef-prefix $(BUILD_DIR)/6_final_ --sdc func=$(FUNC_SDC) --sdc shift=$(SHIFT_SDC) --corners $(CORNERS) \
-		--work $(CHECK_DIR)/clock_slew)
-
-check-shift-hold: $(FINAL)
-	$(call run_check,shift_hold,$(PYTHON) scripts/checks/shift_hold.py --odb $(BUILD_DIR)/6_final.odb \
-		--spef-prefix $(BUILD_DIR)/6_final_ --sdc $(SHIFT_SDC) --corners ss ff --work $(CHECK_DIR)/shift_hold)
-
-check-netlist-sim: $(BUILD_DIR)/6_final.v
-	$(call run_check,netlist_sim,$(PYTHON) scripts/checks/netlist_sim.py --netlist $< --top $(TOP) \
-		--bench tests/cases/netlist_reset_tb.v --models $(PLATFORM_DIR)/verilog/stdcell \
-		--macros "$(wildcard tb/models/fake*.v)" --work $(CHECK_DIR)/netlist_sim)
-
-OWN_CHECKS = check-rc-correlation check-stage-margins check-slvt-share check-outline check-clock-slew \
-	check-shift-hold check-netlist-sim
-
-own-checks:
-	@failed=""; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
-		if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks passed"
-
-# per-layer R and C of M1 to M7 fitted to the extraction; RC_FIT_OUT=flow/tech/rc_fit.tcl renews the committed fit
-RC_FIT_OUT ?= $(REPORT_DIR)/rc_fit.tcl
-
-$(CHECK_DIR)/net_geometry.csv: $(FINAL)
-	@mkdir -p $(CHECK_DIR)
-	@$(CHECK_ENV) CHECK_ODB=$(BUILD_DIR)/6_final.odb CHECK_SPEF=$(BUILD_DIR)/6_final_tt.spef CHECK_OUT=$@.tmp \
-		$(OPENROAD) -exit -no_init scripts/checks/net_geometry.tcl > $(CHECK_DIR)/net_geometry.log 2>&1 \
-		|| { tail -20 $(CHECK_DIR)/net_geometry.log; exit 1; }
-	@mv $@.tmp $@
-
-rc-fit: $(CHECK_DIR)/net_geometry.csv
-	$(PYTHON) flow/tech/rc_fit.py --out $(RC_FIT_OUT) $<
-
-# each own check on a bad input, which it must fail
-checks-selftest: $(FINAL) $(BUILD_DIR)/6_final.v $(CHECK_DIR)/final_endpoint_slacks.txt
-	@$(CHECK_ENV) SELFTEST_DIR=$(SELFTEST_DIR) REPORT_DIR=$(REPORT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
-		CTS_SETUP_MARGIN=$(CTS_SETUP_MARGIN) sh scripts/checks/selftest.sh
-
-# everything from a clean checkout to GDS, then sign-off and the own checks; no failure stops the rest
-signoff:
-	@failed=""; \
-	$(MAKE) --no-print-directory finish views || failed="$$failed flow"; \
-	$(SIGNOFF) run $(CONFIG) || failed="$$failed signoff"; \
-	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
-	if [ -n "$$failed" ]; then echo "signoff target failed:$$failed"; exit 1; fi; echo "signoff target passed"

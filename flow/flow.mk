@@ -19,8 +19,7 @@ SCAN_SCRIPT ?= flow/scripts/scan.tcl
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 .DELETE_ON_ERROR:
-.PHONY: tech synth floorplan place cts route finish check-floorplan check-floorplan-selftest ci-checks \
-	clean-flow flow-force
+.PHONY: tech synth floorplan place clean-flow flow-force
 
 # settings the stage scripts read
 FLOW_ENV = BLOCK=$(BLOCK) TOP=$(TOP) WINDOWS=$(WINDOWS) NUM_CORES=$(NUM_CORES) \
@@ -83,7 +82,7 @@ synth: $(BUILD_DIR)/1_synth.v
 
 # floorplan: outline, macros, pins, grid, taps, scan flops
 FLOORPLAN_INPUTS = $(BUILD_DIR)/1_synth.v flow/scripts/open.tcl flow/scripts/floorplan.tcl \
-	flow/$(BLOCK)/floorplan.tcl flow/$(BLOCK)/pins.tcl flow/$(BLOCK)/pdn.tcl $(FLOW_SDC) $(TECH_TCL) \
+	flow/$(BLOCK)/floorplan.tcl flow/$(BLOCK)/pins.tcl flow/$(BLOCK)/pdn.tcl $(FLOW_SDC) $(FUNC_SDC) $(TECH_TCL) \
 	$(wildcard $(SCAN_SCRIPT))
 FLOORPLAN_VARS = $(TOP) $(CORE_UTILIZATION) $(CORE_ASPECT_RATIO) $(CORE_MIN_WIDTH) $(CORE_MIN_HEIGHT) \
 	$(CORE_MARGIN) $(PORT_BAND) $(CHANNEL_SHARES) $(MACRO_HALO) $(MACRO_GAP_MIN) \
@@ -99,7 +98,7 @@ floorplan: $(BUILD_DIR)/2_floorplan.odb
 
 # placement: global, scan chains, repair, detailed
 PLACE_INPUTS = $(BUILD_DIR)/2_floorplan.odb flow/scripts/open.tcl flow/scripts/place.tcl \
-	flow/$(BLOCK)/pins.tcl $(FLOW_SDC) $(TECH_TCL) $(wildcard $(SCAN_SCRIPT))
+	flow/$(BLOCK)/pins.tcl $(FLOW_SDC) $(FUNC_SDC) $(TECH_TCL) $(wildcard $(SCAN_SCRIPT))
 PLACE_VARS = $(PLACE_DENSITY) $(PLACE_PAD) $(PIN_LAYER_HORIZONTAL) $(PIN_LAYER_VERTICAL)
 
 $(STAMP_DIR)/3_place.hash: flow-force $(BUILD_DIR)/2_floorplan.odb
@@ -110,20 +109,7 @@ $(BUILD_DIR)/3_place.odb: $(STAMP_DIR)/3_place.hash
 
 place: $(BUILD_DIR)/3_place.odb
 
-# later stages are not written yet
-cts route finish:
-	@echo "$@: stage not written yet, the flow ends at placement"; exit 1
-
-# floorplan and flow checks
-check-floorplan: $(BUILD_DIR)/3_place.odb
-	@$(FLOW_ENV) PLACED_ODB=$< $(OPENROAD) -exit -no_init tests/floorplan/check_floorplan.tcl \
-		> $(REPORT_DIR)/check_floorplan.log 2>&1; status=$$?; cat $(REPORT_DIR)/check_floorplan.log; exit $$status
-
-check-floorplan-selftest: $(BUILD_DIR)/3_place.odb
-	@$(FLOW_ENV) PLACED_ODB=$< SELFTEST_DIR=$(BUILD_DIR)/selftest sh tests/floorplan/selftest.sh
-
-ci-checks: $(BUILD_DIR)/3_place.odb
-	@$(FLOW_ENV) PLACED_ODB=$< CHECK_DIR=$(BUILD_DIR)/ci sh tests/flow/ci_checks.sh
-
 clean-flow:
 	rm -rf $(BUILD_DIR)
+
+include flow/backend.mk

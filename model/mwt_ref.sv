@@ -106,6 +106,7 @@ package mwt_ref;
     bit        overtaken;
     bit        completed;
     bit        lost;
+    bit        may_unmap;
 
     function bit touches(bit [16:0] r);
       if (status != ST_NORMAL) return 0;
@@ -271,6 +272,23 @@ package mwt_ref;
         if (bitmap[w] != 0 && map_valid[w >> 2]) n += $countones(bitmap[w]);
       end
       return n;
+    endfunction
+
+    function string dirty_list();
+      string text;
+      int n;
+      text = "";
+      n = 0;
+      for (int w = 0; w < 2048 && n < 6; w++) begin
+        if (bitmap[w] == 0 || !map_valid[w >> 2]) continue;
+        for (int b = 0; b < 64 && n < 6; b++) begin
+          if (bitmap[w][b]) begin
+            text = {text, " ", region_name({w[10:0], b[5:0]})};
+            n++;
+          end
+        end
+      end
+      return text;
     endfunction
 
     function int dirty_regions_of(int volume);
@@ -483,6 +501,10 @@ package mwt_ref;
       if (data[47:46] != 0 || data[63:57] != 0) return $sformatf("completion of %s has reserved bits set: %016h",
                                                                   w.name(), data);
       if (data[56:48] != w.volume) return $sformatf("completion of %s gives volume %0d", w.name(), data[56:48]);
+      if (w.may_unmap && data[39:32] == ST_UNMAPPED && w.desc_seen == 0) begin
+        w.status = ST_UNMAPPED;
+        w.regions = 0;
+      end
       err = bind_slot(w, completions);
       if (err != "") return $sformatf("completion out of commit order: %s", err);
       status = expected_status(w, accepted, rejected, err);
@@ -704,6 +726,13 @@ package mwt_ref;
         CMD_INVALIDATE: begin
           map_valid[volume] = 0;
           invalidate_running[volume] = 1;
+
+          // a write that had not reached its map read when the entry was cleared completes as UNMAPPED
+          foreach (pending[i]) begin
+            if (pending[i].volume == volume && pending[i].status == ST_NORMAL && pending[i].desc_seen == 0) begin
+              pending[i].may_unmap = 1;
+            end
+          end
         end
         CMD_BITMAP_CLEAR: begin
           for (int w = volume * 4; w < volume * 4 + 4; w++) bitmap[w] = '0;

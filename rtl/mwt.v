@@ -409,6 +409,7 @@ module mwt #(
     .clk            (clk),
     .rst            (core_rst),
     .scan_en        (scan_en),
+    .init_busy      (init_busy),
     .rec_write      (rec_write),
     .rec_slot       (rec_slot),
     .rec_gen        (rec_gen),

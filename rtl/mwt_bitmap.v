@@ -70,7 +70,7 @@ module mwt_bitmap (
   // last two merged words, for forwarding
   reg        hist1_valid;
   reg [10:0] hist1_word;
-  reg [63:0] hist1_data;
+  reg [63:0] write_word;
   reg [63:0] hist2_data;
 
   reg        set_write_seen;
@@ -202,21 +202,24 @@ module mwt_bitmap (
       stored = stored | ({64{s3_bank[b]}} & bank_out[64*b +: 64]);
   end
 
-  wire [63:0] old_word = s3_hit1 ? hist1_data : (s3_hit2 ? hist2_data : stored);
-  wire [63:0] set_one = {63'd0, s3_set} << s3_set_bit;
+  wire [63:0] old_word = s3_hit1 ? write_word : (s3_hit2 ? hist2_data : stored);
+  // masks are gated by their request flags, so an idle index never reaches the stored word
+  wire [63:0] set_one = {64{s3_set}} & (64'd1 << s3_set_bit);
   wire [63:0] set_mask = set_one | ({64{s3_set_pair}} & {set_one[62:0], 1'b0});
-  wire [63:0] clr_mask = {63'd0, s3_clr} << s3_clr_bit;
+  wire [63:0] clr_mask = {64{s3_clr}} & (64'd1 << s3_clr_bit);
   wire [63:0] merged = (old_word & ~clr_mask) | set_mask;
 
-  // forwarding history
-  wire hist1_clk;
-  wire hist2_clk;
+  // forwarding history; the write register of the banks is also the newest history entry
+  wire        fill = init_busy | bcmd_go;
+  wire [63:0] fill_word = {64{bcmd_set & ~init_busy}};
+  wire        write_clk;
+  wire        hist2_clk;
 
-  mwt_clock_gate u_hist1_gate (
+  mwt_clock_gate u_write_gate (
     .clk         (clk),
-    .enable      (s3_write | rst),
+    .enable      (s3_write | fill | rst),
     .test_enable (scan_en),
-    .gclk        (hist1_clk)
+    .gclk        (write_clk)
   );
 
   mwt_clock_gate u_hist2_gate (
@@ -235,11 +238,11 @@ module mwt_bitmap (
     hist1_word <= s3_word;
   end
 
-  always @(posedge hist1_clk)
-    hist1_data <= merged;
+  always @(posedge write_clk)
+    write_word <= fill ? fill_word : merged;
 
   always @(posedge hist2_clk)
-    hist2_data <= hist1_data;
+    hist2_data <= write_word;
 
   // scan read result
   wire scan_data_clk;
@@ -279,10 +282,8 @@ module mwt_bitmap (
   wire [7:0] read_bank = {8{issue}} & (8'd1 << lead_word[2:0]);
   wire [7:0] merge_bank = {8{s3_write}} & s3_bank;
   wire [7:0] volume_bank = {8{bcmd_go}} & {{4{bcmd_volume[0]}}, {4{~bcmd_volume[0]}}};
-  wire       fill = init_busy | bcmd_go;
   wire [7:0] fill_addr = init_busy ? init_addr : bcmd_volume[8:1];
   wire [7:0] idle_addr = fill ? fill_addr : lead_word[10:3];
-  wire [63:0] fill_word = {64{bcmd_set & ~init_busy}};
 
   genvar g;
   generate
@@ -290,19 +291,10 @@ module mwt_bitmap (
       reg        ce_q;
       reg        we_q;
       reg [7:0]  addr_q;
-      reg [63:0] wdata_q;
       reg [63:0] out_q;
       wire [63:0] rdata;
-      wire       write_clk;
       wire       out_clk;
       wire       write_now = init_busy | volume_bank[g] | merge_bank[g];
-
-      mwt_clock_gate u_write_gate (
-        .clk         (clk),
-        .enable      (write_now | rst),
-        .test_enable (scan_en),
-        .gclk        (write_clk)
-      );
 
       mwt_clock_gate u_out_gate (
         .clk         (clk),
@@ -322,9 +314,6 @@ module mwt_bitmap (
         addr_q <= merge_bank[g] ? s3_word[10:3] : idle_addr;
       end
 
-      always @(posedge write_clk)
-        wdata_q <= fill ? fill_word : merged;
-
       always @(posedge out_clk)
         out_q <= rdata;
 
@@ -333,7 +322,7 @@ module mwt_bitmap (
         .ce    (ce_q),
         .we    (we_q),
         .addr  (addr_q),
-        .wdata (wdata_q),
+        .wdata (write_word),
         .rdata (rdata)
       );
 

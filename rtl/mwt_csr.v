@@ -275,6 +275,7 @@ module mwt_csr (
   reg [5:0]  cmd_code;
   reg [8:0]  cmd_volume;
   reg [10:0] cmd_alloc;
+  reg        drained;
   reg        pend;
   reg        req_lost;
 
@@ -491,7 +492,7 @@ module mwt_csr (
         end
 
         C_DRAIN: begin
-          if (reclaim_ptr == cmd_alloc & ~ovl_volume_windows)
+          if ((drained | reclaim_ptr == cmd_alloc) & ~ovl_volume_windows)
             cmd_state <= C_IDLE;
         end
 
@@ -522,6 +523,14 @@ module mwt_csr (
     end
     if (cmd_state == C_HOLD)
       cmd_alloc <= alloc_ptr;
+  end
+
+  // the reclaim pointer may pass the saved pointer while a window of the volume is still open
+  always @(posedge clk) begin
+    if (cmd_state != C_DRAIN)
+      drained <= 1'b0;
+    else if (reclaim_ptr == cmd_alloc)
+      drained <= 1'b1;
   end
 
   // entry staging for the map port; a new entry is stored with prepared 0

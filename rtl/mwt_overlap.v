@@ -322,14 +322,15 @@ module mwt_overlap #(
   // hit bits follow every window close
   assign dec_hit_kept = dec_hit & ~win_close_hit;
 
+  // a window opened at this edge also sets the hit bit of the write that will be in the decision stage
   always @(posedge clk) begin
     if (dec_take) begin
-      dec_hit <= cmp_hit;
-      dec_hit_any <= |cmp_hit;
+      dec_hit <= cmp_hit | open_select & {WINDOWS{open_cmp}};
+      dec_hit_any <= |cmp_hit | open_ok & open_cmp;
       dec_wait <= cmp_wait & ~held_leave;
     end else begin
-      dec_hit <= dec_hit_kept;
-      dec_hit_any <= |dec_hit_kept;
+      dec_hit <= dec_hit_kept | open_select & {WINDOWS{open_dec}};
+      dec_hit_any <= |dec_hit_kept | open_ok & open_dec;
       dec_wait <= dec_wait & ~held_leave;
     end
   end
@@ -397,8 +398,8 @@ module mwt_overlap #(
 
     for (j = 0; j < 4; j = j + 1) begin
       if (held_insert[j]) begin
-        held_hit[j] <= dec_hit_kept;
-        held_hit_any[j] <= |dec_hit_kept;
+        held_hit[j] <= dec_hit_kept | open_select & {WINDOWS{open_dec}};
+        held_hit_any[j] <= |dec_hit_kept | open_ok & open_dec;
         held_wait[j] <= dec_wait & ~held_leave;
         held_older[j] <= held_valid & ~held_leave;
       end else begin
@@ -475,7 +476,7 @@ module mwt_overlap #(
     end
   end
 
-  // an open is refused while any write waiting past the map could still reach the region
+  // an open is refused while a held write waits for the region
   assign open_prev = win_open_region[7:0] - 8'd1;
 
   always @* begin : open_check
@@ -491,7 +492,7 @@ module mwt_overlap #(
                     ((cmp_start == win_open_region[7:0]) | cmp_span2 & (cmp_next == win_open_region[7:0]));
   assign open_dec = dec_valid & (dec_status == STATUS_OK) & (dec_volume == win_open_region[16:8]) &
                     ((dec_start == win_open_region[7:0]) | dec_span2 & (dec_next == win_open_region[7:0]));
-  assign open_ok = win_open_valid & free_seen & ~|win_same_region & ~open_cmp & ~open_dec & ~|held_opens;
+  assign open_ok = win_open_valid & free_seen & ~|win_same_region & ~|held_opens;
   assign open_select = win_first_free & {WINDOWS{open_ok}};
   assign close_live = |win_close_hit;
 

@@ -148,25 +148,22 @@ module mwt_owt (
     end
   end
 
-  // round-robin choice among the three ports and the walk
-  reg  [1:0]  last;
+  // round-robin choice among the three ports and the walk, starting above the last grant
+  reg  [3:0]  above;
   wire [3:0]  request = {walk_run, skid_count[2] != 2'd0, skid_count[1] != 2'd0, skid_count[0] != 2'd0};
-  wire [7:0]  request_twice = {request, request};
-  wire [7:0]  rotated = request_twice >> (last + 2'd1);
-  wire [3:0]  order = rotated[3:0] & ~(rotated[3:0] - 4'd1);
-  wire [7:0]  order_twice = {order, order};
-  wire [7:0]  unrotated = order_twice << (last + 2'd1);
+  wire [3:0]  upper = request & above;
+  wire [3:0]  candidates = (|upper) ? upper : request;
 
-  assign grant = unrotated[7:4];
+  assign grant = candidates & ~(candidates - 4'd1);
 
   wire [1:0]  grant_index = {grant[3] | grant[2], grant[3] | grant[1]};
   wire [11:0] grant_word = grant[3] ? {1'b1, walk_index} : skid_head[grant_index];
 
   always @(posedge clk) begin
     if (rst)
-      last <= 2'd3;
+      above <= 4'd0;
     else if (|request)
-      last <= grant_index;
+      above <= ~((grant << 1) - 4'd1);
   end
 
   // merge stage 1, low half of the scoreboard select
@@ -192,11 +189,11 @@ module mwt_owt (
     m1_low <= 64'd1 << grant_word[5:0];
   end
 
-  // scoreboard, pending in [2:0] and rejected in [5:3]
-  wire [6143:0] board;
+  // scoreboard reads, pending bits for the merge and a summary for the probe
+  wire [3071:0] board;
   wire [4095:0] summary;
 
-  reg  [95:0] merge_group;
+  reg  [47:0] merge_group;
   reg  [63:0] probe_group;
   reg  [63:0] probe_low;
 
@@ -205,10 +202,10 @@ module mwt_owt (
     integer k;
     integer j;
     for (g = 0; g < 16; g = g + 1) begin
-      for (k = 0; k < 6; k = k + 1) begin
-        merge_group[g * 6 + k] = 1'b0;
+      for (k = 0; k < 3; k = k + 1) begin
+        merge_group[g * 3 + k] = 1'b0;
         for (j = 0; j < 64; j = j + 1) begin
-          merge_group[g * 6 + k] = merge_group[g * 6 + k] | (m1_low[j] & board[(g * 64 + j) * 6 + k]);
+          merge_group[g * 3 + k] = merge_group[g * 3 + k] | (m1_low[j] & board[(g * 64 + j) * 3 + k]);
         end
       end
     end
@@ -234,7 +231,7 @@ module mwt_owt (
   reg  [1:0]  m2_port;
   reg         m2_live;
   reg  [15:0] m2_high;
-  reg  [95:0] m2_group;
+  reg  [47:0] m2_group;
   wire [10:0] m1_distance = {m1_gen, m1_slot} - reclaim_ptr;
 
   always @(posedge clk) begin
@@ -254,31 +251,34 @@ module mwt_owt (
     m2_group <= merge_group;
   end
 
-  // merge stage 3, forwarding and update
+  // merge stage 3, with the two writes that the read has not seen forwarded
   reg         m3_valid;
   reg  [9:0]  m3_slot;
-  reg  [5:0]  m3_value;
+  reg  [1:0]  m3_port;
+  reg  [2:0]  m3_clear;
+  reg  [2:0]  m3_set;
   reg         m4_valid;
   reg  [9:0]  m4_slot;
-  reg  [5:0]  m4_value;
-  reg  [5:0]  stored;
+  reg  [1:0]  m4_port;
+
+  reg  [2:0]  stored_bits;
 
   always @* begin : merge_pick
     integer g;
     integer k;
-    for (k = 0; k < 6; k = k + 1) begin
-      stored[k] = 1'b0;
+    for (k = 0; k < 3; k = k + 1) begin
+      stored_bits[k] = 1'b0;
       for (g = 0; g < 16; g = g + 1) begin
-        stored[k] = stored[k] | (m2_high[g] & m2_group[g * 6 + k]);
+        stored_bits[k] = stored_bits[k] | (m2_high[g] & m2_group[g * 3 + k]);
       end
     end
   end
 
-  wire [5:0]  current = (m3_valid & (m3_slot == m2_slot)) ? m3_value : ((m4_valid & (m4_slot == m2_slot)) ? m4_value : stored);
   wire [2:0]  port_bit = 3'd1 << m2_port;
-  wire        counts = m2_valid & m2_live & (|(current[2:0] & port_bit)) & (m2_walk | ~(|(port_retired & port_bit)));
-  wire [2:0]  pending_next = current[2:0] & ~port_bit;
-  wire [2:0]  rejected_next = current[5:3] | (port_bit & {3{m2_reject}});
+  wire        stored = |(stored_bits & port_bit);
+  wire        cleared3 = m3_valid & (m3_slot == m2_slot) & (m3_port == m2_port);
+  wire        cleared4 = m4_valid & (m4_slot == m2_slot) & (m4_port == m2_port);
+  wire        counts = m2_valid & m2_live & stored & ~cleared3 & ~cleared4 & (m2_walk | ~(|(port_retired & port_bit)));
 
   always @(posedge clk) begin
     if (rst) begin
@@ -294,9 +294,11 @@ module mwt_owt (
 
   always @(posedge clk) begin
     m3_slot <= m2_slot;
-    m3_value <= {rejected_next, pending_next};
+    m3_port <= m2_port;
+    m3_clear <= port_bit;
+    m3_set <= port_bit & {3{m2_reject}};
     m4_slot <= m3_slot;
-    m4_value <= m3_value;
+    m4_port <= m3_port;
   end
 
   // scoreboard writes, initialization from fan-out and update from the merge
@@ -304,14 +306,17 @@ module mwt_owt (
   wire [31:0] init_high = {31'd0, rec_write} << rec_slot[9:5];
   wire [31:0] merge_low = 32'd1 << m3_slot[4:0];
   wire [31:0] merge_high = {31'd0, m3_valid} << m3_slot[9:5];
-  wire [5:0]  init_value = {rec_rejected | (rec_pending & port_retired), rec_pending & ~port_retired};
+  wire [2:0]  init_pending = rec_pending & ~port_retired;
+  wire [2:0]  init_rejected = rec_rejected | (rec_pending & port_retired);
 
+  // a merge clears its pending bit and sets its rejected bit in place, so the read needs no other bits
   generate
     for (i = 0; i < 1024; i = i + 1) begin : g_entry
       wire      init_hit = init_low[i % 32] & init_high[i / 32];
       wire      merge_hit = merge_low[i % 32] & merge_high[i / 32];
       wire      entry_clk;
-      reg [5:0] entry;
+      reg [2:0] pending;
+      reg [2:0] rejected;
 
       mwt_clock_gate u_gate (
         .clk         (clk),
@@ -321,11 +326,12 @@ module mwt_owt (
       );
 
       always @(posedge entry_clk) begin
-        entry <= init_hit ? init_value : m3_value;
+        pending <= init_hit ? init_pending : (pending & ~m3_clear);
+        rejected <= init_hit ? init_rejected : (rejected | m3_set);
       end
 
-      assign board[i * 6 +: 6] = entry;
-      assign summary[i * 4 +: 4] = {entry[5:3], ~(|entry[2:0])};
+      assign board[i * 3 +: 3] = pending;
+      assign summary[i * 4 +: 4] = {rejected, ~(|pending)};
     end
   endgenerate
 

@@ -83,21 +83,21 @@ module mwt_replica_queue (
 
   mwt_clock_gate u_store_gate (
     .clk         (clk),
-    .enable      (store),
+    .enable      (rst | store),
     .test_enable (scan_en),
     .gclk        (store_clk)
   );
 
   mwt_clock_gate u_held_gate (
     .clk         (clk),
-    .enable      (arriving),
+    .enable      (rst | arriving),
     .test_enable (scan_en),
     .gclk        (held_clk)
   );
 
   mwt_clock_gate u_out_gate (
     .clk         (clk),
-    .enable      (load),
+    .enable      (rst | load),
     .test_enable (scan_en),
     .gclk        (out_clk)
   );

@@ -181,7 +181,7 @@ module mwt_scanner #(
           if (done_full) begin
             select <= done_window;
             state <= DONE_CHECK;
-          end else if ((|issue_pending) & ~rsy_copy_valid) begin
+          end else if ((|issue_pending) & ~rsy_copy_valid & ~win_close_valid) begin
             select <= issue_id;
             state <= ISSUE_READ;
           end else if (scan_enable & ~init_busy) begin
@@ -237,10 +237,18 @@ module mwt_scanner #(
           state <= ISSUE_MAP;
         end
 
+        // a volume invalidated since the window opened gets no copy, and its bit stays set;
+        // the window still reads ready in the cycle of its close, so IDLE holds off issue for that cycle
         ISSUE_MAP: begin
           if (maps_ack) begin
             maps_req <= 1'b0;
-            state <= ISSUE_LBA;
+            if (maps_rdata[0]) begin
+              state <= ISSUE_LBA;
+            end else begin
+              win_close_valid <= 1'b1;
+              win_close_id <= select;
+              state <= IDLE;
+            end
           end
         end
 

@@ -16,6 +16,7 @@ detailed_placement
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
+check_constraints
 estimate_parasitics -placement
 stage_timing "tree built" $report
 

@@ -65,9 +65,17 @@ foreach tie [list $::tie_lo $::tie_hi] {
   repair_tie_fanout $library/$cell/$port
 }
 
+# The new ties sit at their loads' origin while nothing is placed, off the rows and off the grid. Global
+# placement places them.
+foreach inst [$block getInsts] {
+  if {[string match TIE* [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus NONE
+  }
+}
+
 source flow/$::env(BLOCK)/floorplan.tcl
 source flow/$::env(BLOCK)/pins.tcl
-place_block_pins -random
+place_block_pins
 
 # scan flops are swapped in before the grid exists
 if {[file exists $::env(SCAN_SCRIPT)]} {

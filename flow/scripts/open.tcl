@@ -16,10 +16,27 @@ proc read_physical {} {
   }
 }
 
+# a constraint whose object is missing is an error, not the timer's warning
 proc read_constraints {} {
+  utl::teeStringBegin
   read_sdc $::env(FLOW_SDC)
+  set log [utl::teeStringEnd]
+  set unmatched [regexp -all -line {not found|no valid objects} $log]
+  if {$unmatched} {
+    error "constraints: $unmatched names in $::env(FLOW_SDC) match nothing"
+  }
   source $::rc_file
   set_dont_use $::dont_use
+}
+
+# every endpoint constrained, every register clocked, no loop
+proc check_constraints {} {
+  utl::teeStringBegin
+  check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops -multiple_clock
+  set log [string trim [utl::teeStringEnd]]
+  if {$log ne ""} {
+    error "constraints: check_setup is not clean"
+  }
 }
 
 proc open_stage {odb} {
@@ -40,7 +57,7 @@ proc stage_report {name} {
 # setup at the slow corner, with the constraints' uncertainty and derates
 proc report_setup {title file} {
   set scene [sta::find_scene ss]
-  set wns [expr {min(0.0, [sta::worst_slack_scene $scene max]) * 1e12}]
+  set wns [expr {[sta::worst_slack_scene $scene max] * 1e12}]
   set tns [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e12}]
   set line [format "%s: slow-corner setup WNS %.1f ps, TNS %.1f ps" $title $wns $tns]
   set channel [open $file a]
@@ -48,4 +65,43 @@ proc report_setup {title file} {
   close $channel
   report_checks -scenes ss -path_delay max -group_path_count 3 -fields {slew cap fanout} >> $file
   puts $line
+}
+
+# cell counts by kind, taps and fill left out of the total
+proc write_cell_counts {file} {
+  set counts [dict create cells 0 macros 0 flops 0 clock_gates 0 buffers 0 inverters 0 ties 0 taps 0 fill 0 \
+    lvt 0 slvt 0 rvt 0]
+  set area 0.0
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[$master isBlock]} {
+      dict incr counts macros
+      continue
+    }
+    switch -glob $name {
+      TAPCELL* { dict incr counts taps; continue }
+      FILLER* - DECAP* { dict incr counts fill; continue }
+      DFF* - SDF* { dict incr counts flops }
+      ICG* { dict incr counts clock_gates }
+      BUF* - HB* { dict incr counts buffers }
+      INV* { dict incr counts inverters }
+      TIE* { dict incr counts ties }
+    }
+    switch -glob $name {
+      *_ASAP7_75t_L { dict incr counts lvt }
+      *_ASAP7_75t_SL { dict incr counts slvt }
+      *_ASAP7_75t_R { dict incr counts rvt }
+    }
+    dict incr counts cells
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+  }
+  set channel [open $file w]
+  dict for {key value} $counts {
+    puts $channel [format "%-12s %d" $key $value]
+  }
+  puts $channel [format "%-12s %.1f" cell_area $area]
+  close $channel
+  puts "cells: [dict get $counts cells] placed, [dict get $counts buffers] buffers, [dict get $counts inverters] inverters"
 }

@@ -21,7 +21,10 @@ if {[file exists $::env(SCAN_SCRIPT)]} {
   set ::scan_step stitch
   source $::env(SCAN_SCRIPT)
 }
+check_constraints
 
+# the chains' nets are new to the estimator
+estimate_parasitics -placement
 repair_design
 estimate_parasitics -placement
 report_setup "repair_design" $timing_report
@@ -34,7 +37,7 @@ estimate_parasitics -placement
 report_setup "detailed placement" $timing_report
 report_check_types -max_slew -max_capacitance -max_fanout -violators > [stage_report place_drv.rpt]
 report_design_area
-report_design_area > [stage_report place_area.txt]
+write_cell_counts [stage_report place_cells.txt]
 
 write_stage $::env(BUILD_DIR)/3_place.odb
 

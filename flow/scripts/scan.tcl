@@ -145,8 +145,19 @@ proc mwt_scan_stitch {report {netlist ""}} {
       error "scan: chain $chain is empty"
     }
 
-    # scan_in, then each flop's QN into the next SI
-    set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    # scan_in through its own buffer, then each flop's QN into the next SI
+    set in_port [$block findBTerm "scan_in\[$chain\]"]
+    set in_net [$in_port getNet]
+    if {$in_net eq "NULL"} {
+      set in_net [odb::dbNet_create $block "scan_in_port_$chain"]
+      $in_port connect $in_net
+    }
+    set previous [odb::dbNet_create $block "scan_in_buffered_$chain"]
+    set in_buffer [odb::dbInst_create $block $buffer "scan_in_buffer_$chain"]
+    $in_buffer setLocation {*}[[lindex $flops 0] getLocation]
+    $in_buffer setPlacementStatus PLACED
+    [$in_buffer findITerm A] connect $in_net
+    [$in_buffer findITerm Y] connect $previous
     foreach flop $flops {
       [$flop findITerm SI] connect $previous
       set output [$flop findITerm QN]
@@ -231,5 +242,17 @@ proc mwt_scan_drop {inst} {
     if {[$net getBTermCount] == 0 && $driver ne "NULL" && [$net getITermCount] == 1} {
       mwt_scan_drop [$driver getInst]
     }
+  }
+}
+
+switch -- $::scan_step {
+  swap {
+    mwt_scan_swap
+  }
+  stitch {
+    mwt_scan_stitch [file join $::env(REPORT_DIR) scan_chains.txt] [file join $::env(BUILD_DIR) scan.v]
+  }
+  default {
+    error "scan: unknown step $::scan_step"
   }
 }

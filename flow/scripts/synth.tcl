@@ -11,8 +11,8 @@ proc env_or {name default} {
 }
 
 set root [file normalize [env_or REPO_ROOT [pwd]]]
-set results [file normalize [env_or RESULTS_DIR $root/build/mwt]]
-set reports [file normalize [env_or REPORTS_DIR $results/reports]]
+set results [file normalize [env_or BUILD_DIR $root/build/mwt]]
+set reports [file normalize [env_or REPORT_DIR $results/reports]]
 file mkdir $results $reports
 source [file normalize [env_or TECH_TCL $root/build/tech/tech.tcl]]
 

@@ -3,7 +3,7 @@ source scripts/checks/common.tcl
 
 load_layout tt $::env(CHECK_ODB) $::env(FUNC_SDC) $::env(CHECK_SPEF)
 set tech [ord::get_db_tech]
-set dbu [double [[ord::get_db_block] getDbUnitsPerMicron]]
+set dbu [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
 set columns {}
 foreach layer [$tech getLayers] {
   set name [$layer getName]

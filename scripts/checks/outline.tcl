@@ -4,7 +4,7 @@ source scripts/checks/common.tcl
 need_file $::env(CHECK_ODB)
 read_db $::env(CHECK_ODB)
 set block [ord::get_db_block]
-set dbu [double [$block getDbUnitsPerMicron]]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set core [$block getCoreArea]
 set width [expr {[$core dx] / $dbu}]
 set height [expr {[$core dy] / $dbu}]

@@ -9,9 +9,10 @@ create_generated_clock -name axi_clk -source [get_ports clk] -divide_by 2 [get_p
 set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# scan shift is off in functional operation, so chains and clock gate test enables carry no functional path.
-# The flow's own constraints leave scan_en free instead (mwt_flow.sdc).
+# scan enable
 if {![info exists ::mwt_scan_en_free] || !$::mwt_scan_en_free} {
+  # Scan shift is off in functional operation, so chains and clock gate test enables carry no functional path.
+  # The flow's own constraints leave scan_en free and time those paths too.
   set_case_analysis 0 [get_ports scan_en]
 }
 

@@ -108,6 +108,7 @@ module overlap_tb;
     bit [2:0]  status;
     bit [7:0]  start;
     bit        span2;
+    bit        held;
   } write_t;
 
   function automatic write_t make_write(bit [31:0] tag, bit [8:0] volume, bit [47:0] lba, bit [15:0] length,
@@ -131,6 +132,7 @@ module overlap_tb;
     e = last >> shift;
     w.start = s[7:0];
     w.span2 = e != s;
+    w.held = 1'b0;
     if (!valid) begin
       w.status = 3'd3;
     end else if (length == 16'd0) begin
@@ -268,7 +270,7 @@ module overlap_tb;
         end
       end
       foreach (pending[p]) begin
-        if (covers(pending[p], win_open_region)) begin
+        if (pending[p].held && covers(pending[p], win_open_region)) begin
           open_ok = 1'b0;
         end
       end
@@ -324,6 +326,11 @@ module overlap_tb;
 
       if (ev_held) begin
         held_events++;
+        foreach (pending[p]) begin
+          if (pending[p].tag == dut.dec_tag) begin
+            pending[p].held = 1'b1;
+          end
+        end
       end
       if (map_valid && !map_ready) begin
         stall_cycles++;
@@ -556,7 +563,7 @@ module overlap_tb;
     end
     close_window(id);
 
-    // same region as the committing write is refused
+    // a write committing in the open cycle on the same region is a prior write, not held
     cmt_ready = 1'b0;
     w = region_write(9'd1, 8'h41);
     send(w);
@@ -564,8 +571,12 @@ module overlap_tb;
       step();
     end
     cmt_ready = 1'b1;
-    open_window({9'd1, 8'h41}, 1'b0, id);
+    opened = cycle + 1;
     open_window({9'd1, 8'h41}, 1'b1, id);
+    if (!is_committed(w.tag) || commit_cycle[w.tag] != opened) begin
+      fail("write on the region did not commit in the cycle the window opened");
+    end
+    open_window({9'd1, 8'h41}, 1'b0, slot);
     close_window(id);
     auto_reclaim = 1'b1;
     drain();
@@ -605,18 +616,34 @@ module overlap_tb;
     close_window(second);
     drain();
 
-    // writes in the compare and decision stages refuse an open
+    // a window opened over a write in the compare stage holds it
+    events = held_events;
     w = region_write(9'd2, 8'h40);
     send(w);
-    step();
-    open_window({9'd2, 8'h40}, 1'b0, second);
+    while (!handshake_cycle.exists(w.tag)) begin
+      step();
+    end
+    open_window({9'd2, 8'h40}, 1'b1, second);
+    step(10);
+    if (is_committed(w.tag) || held_events != events + 1) begin
+      fail("write in the compare stage at the open was not held");
+    end
+    close_window(second);
     drain();
+
+    // and one waiting in the decision stage
+    events = held_events;
     cmt_ready = 1'b0;
-    w = region_write(9'd2, 8'h41);
+    w = region_write(9'd2, 8'h48);
     send(w);
     step(4);
-    open_window({9'd2, 8'h41}, 1'b0, second);
+    open_window({9'd2, 8'h48}, 1'b1, second);
     cmt_ready = 1'b1;
+    step(10);
+    if (is_committed(w.tag) || held_events != events + 1) begin
+      fail("write stalled in the decision stage at the open was not held");
+    end
+    close_window(second);
     drain();
   endtask
 

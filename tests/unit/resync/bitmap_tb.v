@@ -460,6 +460,27 @@ module bitmap_tb;
     wait_cycles(2);
     compare_all;
 
+    // the index of an idle clear is unknown, as it is after reset at the top level
+    clr_index = 17'bx;
+    set_valid <= 1'b1;
+    set_index <= {9'd8, 8'd3};
+    set_span2 <= 1'b0;
+    set_busy = 1'b1;
+    set_idx = {9'd8, 8'd3};
+    set_two = 1'b0;
+    @(posedge clk);
+    while (set_busy)
+      @(posedge clk);
+    scan_rd_valid <= 1'b1;
+    scan_rd_word <= {9'd8, 2'd0};
+    @(posedge clk);
+    while (scan_rd_valid)
+      @(posedge clk);
+    checks = checks + 1;
+    if (^macro_word({9'd8, 2'd0}) === 1'bx || ^dut.scan_rd_data === 1'bx)
+      fail("an idle clear index made a bitmap word unknown");
+    clr_index = 17'd0;
+
     meet_on_one_word;
     span_across_words;
     volume_command(1'b1, 9'd7);

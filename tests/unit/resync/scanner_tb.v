@@ -210,6 +210,8 @@ module scanner_tb;
   integer     issues = 0;
   integer     closes = 0;
   integer     closes_ok = 0;
+  integer     closes_unissued = 0;
+  reg         barrier_hold = 1'b0;
   reg         found;
   reg  [5:0]  free_id;
   reg         expect_clear [0:WINDOWS-1];
@@ -241,7 +243,7 @@ module scanner_tb;
       win_open_ok <= 1'b0;
       for (w = 0; w < WINDOWS; w = w + 1) begin
         if (state[w] == 2'd1) begin
-          if (barrier[w] == 0)
+          if (barrier[w] == 0 && !barrier_hold)
             state[w] <= 2'd2;
           else
             barrier[w] = barrier[w] - 1;
@@ -285,14 +287,19 @@ module scanner_tb;
         issues = issues + 1;
       end
       if (win_close_valid) begin
-        if (win_close_id >= WINDOWS || state[win_close_id] != 2'd3)
+        if (win_close_id < WINDOWS && state[win_close_id] == 2'd2 && entry[area[win_close_id][16:8]][0] !== 1'b1) begin
+          state[win_close_id] <= 2'd0;
+          closes_unissued = closes_unissued + 1;
+          if (!region_bit(area[win_close_id]))
+            fail("window of an invalidated volume cleared its region bit");
+        end else if (win_close_id >= WINDOWS || state[win_close_id] != 2'd3)
           fail("close of a window that has not issued");
         else begin
           state[win_close_id] <= 2'd0;
           if (expect_clear[win_close_id]) begin
             closes_ok = closes_ok + 1;
             if (region_bit(area[win_close_id]))
-              fail("window closed mark its region bit was cleared");
+              fail("window closed before its region bit was cleared");
           end else if (!region_bit(area[win_close_id])) begin
             fail("failed copy cleared its region bit");
           end
@@ -311,10 +318,12 @@ module scanner_tb;
   integer     queue_tail = 0;
   integer     fail_percent = 0;
   reg         fail_next = 1'b0;
+  reg         stale_first = 1'b0;
   integer     copies = 0;
   integer     dones_ok = 0;
   integer     dones_failed = 0;
   integer     dropped = 0;
+  integer     copy_window;
   reg  [16:0] copy_area;
   reg  [63:0] copy_entry;
   reg  [47:0] copy_lba;
@@ -343,13 +352,14 @@ module scanner_tb;
 
       if (rsy_copy_valid && rsy_copy_ready) begin
         copies = copies + 1;
-        w = rsy_copy_data[5:0];
-        copy_area = area[w];
+        copy_window = rsy_copy_data[5:0];
+        copy_area = area[copy_window];
         copy_entry = entry[copy_area[16:8]];
         copy_lba = {40'd0, copy_area[7:0]} << copy_entry[9:4];
-        if (state[w] != 2'd3)
+        // the window may turn issued at the edge that transfers the copy
+        if (state[copy_window] != 2'd3 && !(state[copy_window] == 2'd2 && win_issue_valid && win_issue_id == copy_window))
           fail("copy presented for a window that is not issued");
-        if (rsy_copy_data[6] !== win_gen[w])
+        if (rsy_copy_data[6] !== win_gen[copy_window])
           fail("copy generation differs from the window");
         if (rsy_copy_data[15:7] !== copy_area[16:8])
           fail("copy volume differs from the window region");
@@ -361,9 +371,15 @@ module scanner_tb;
           fail("copy lba is not region << shift");
         if (rsy_copy_data[127:80] !== copy_entry[63:16])
           fail("copy targets differ from the map entry");
-        expect_clear[w] = ~(fail_next | ($unsigned($random) % 100 < fail_percent));
+        expect_clear[copy_window] = ~(fail_next | ($unsigned($random) % 100 < fail_percent));
         fail_next = 1'b0;
-        push_done(w, rsy_copy_data[6], ~expect_clear[w], $unsigned($random) % 30);
+        if (stale_first) begin
+          push_done(copy_window, ~rsy_copy_data[6], 1'b1, 0);
+          stale_first = 1'b0;
+          push_done(copy_window, rsy_copy_data[6], ~expect_clear[copy_window], 30);
+        end else begin
+          push_done(copy_window, rsy_copy_data[6], ~expect_clear[copy_window], $unsigned($random) % 30);
+        end
       end
 
       if (rsy_done_valid && rsy_done_ready) begin
@@ -445,6 +461,17 @@ module scanner_tb;
         @(posedge clk);
     end
   endtask
+
+  // any dirty bit left in the valid volumes 5, 6 and 511
+  function valid_dirty;
+    input dummy;
+    integer q;
+    begin
+      valid_dirty = 1'b0;
+      for (q = 0; q < 4; q = q + 1)
+        valid_dirty = valid_dirty | (|macro_word({9'd5, q[1:0]})) | (|macro_word({9'd6, q[1:0]})) | (|macro_word({9'd511, q[1:0]}));
+    end
+  endfunction
 
   integer mark;
   reg [7:0] random_region;
@@ -537,6 +564,19 @@ module scanner_tb;
     if (dropped - mark_drop != 1 || closes - mark_closes != 1)
       fail("duplicate copy-done not dropped");
 
+    // a copy-done of the wrong generation for an issued window is dropped
+    stale_first = 1'b1;
+    mark_drop = dropped;
+    mark_closes = closes;
+    mark = dones_ok;
+    set_region({9'd7, 8'd9});
+    wait_pass;
+    wait_quiet(2000);
+    if (dropped - mark_drop != 1 || closes - mark_closes != 1 || dones_ok - mark != 1)
+      fail("copy-done of the wrong generation not dropped");
+    if (region_bit({9'd7, 8'd9}))
+      fail("region not cleared by its own copy-done");
+
     // refused opens are retried on a later pass
     refuse_on = 1'b1;
     refuse_region = {9'd511, 8'd128};
@@ -551,6 +591,28 @@ module scanner_tb;
     if (region_bit({9'd511, 8'd128}))
       fail("refused region not copied on a later pass");
 
+    // a volume invalidated while its window waits gets no copy and keeps its bit
+    entry[8] = {16'hC008, 16'hB008, 16'hA008, 4'd0, 2'd2, 6'd5, 3'b011, 1'b1};
+    barrier_hold = 1'b1;
+    mark = opens;
+    mark_closes = copies;
+    set_region({9'd8, 8'd200});
+    while (opens == mark)
+      @(posedge clk);
+    entry[8][0] = 1'b0;
+    barrier_hold = 1'b0;
+    wait_pass;
+    wait_quiet(2000);
+    if (closes_unissued != 1 || copies != mark_closes)
+      fail("window of an invalidated volume was not closed without a copy");
+    if (!region_bit({9'd8, 8'd200}))
+      fail("invalidated volume lost its bit");
+    entry[8][0] = 1'b1;
+    wait_pass;
+    wait_quiet(2000);
+    if (region_bit({9'd8, 8'd200}) || copies != mark_closes + 1)
+      fail("region of a remapped volume not copied");
+
     // random: whole volumes set, random failures and backpressure
     fail_percent = 30;
     ready_random = 1'b1;
@@ -562,7 +624,7 @@ module scanner_tb;
       set_region({9'd511, random_region});
     end
     mark = 0;
-    while (mark < 12 && (macro_word({9'd5, 2'd0}) | macro_word({9'd5, 2'd3}) | macro_word({9'd6, 2'd1}) | macro_word({9'd511, 2'd2})) != 64'd0) begin
+    while (mark < 12 && valid_dirty(0)) begin
       wait_pass;
       mark = mark + 1;
     end
@@ -579,7 +641,7 @@ module scanner_tb;
         fail("window left open");
 
     $display("scanner: %0d opens, %0d refused, %0d copies, %0d ok, %0d failed, %0d dropped, %0d closes", opens, refusals, copies, dones_ok, dones_failed, dropped, closes);
-    if (copies != dones_ok + dones_failed || closes != copies)
+    if (copies != dones_ok + dones_failed || closes != copies + closes_unissued)
       fail("copies, copy-dones and closes do not balance");
     if (errors == 0 && dones_failed > 50 && dones_ok > 500)
       $display("PASS scanner_tb");

@@ -142,10 +142,21 @@ module tb_queue;
     ready_rate = 10;
     step(200);
     driving = 1'b0;
+    out_ready = 1'b0;
+    for (int n = 0; n < 80 && room; n++) begin
+      push = 1'b1;
+      push_desc = {96'd0, 32'(5000 + n)};
+      step(1);
+    end
     push = 1'b0;
     @(negedge clk);
+    if (room)
+      fail("room while full before the flush");
     flush = 1'b1;
     expected.delete();
+    #0.1;
+    if (!room)
+      fail("a full queue gives no room in the first cycle of its flush");
     step(1);
     push = 1'b1;
     push_desc = 128'hdead;

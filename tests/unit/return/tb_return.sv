@@ -552,6 +552,29 @@ module tb_return;
       fail($sformatf("forwarding case dropped %0d acknowledgements, expected 1", drops_seen - mark));
     silent = '{0, 0, 0};
 
+    // a duplicate from one port one and two merges behind its first, caught only by forwarding
+    silent = '{1, 1, 1};
+    first = committed;
+    for (int n = 0; n < 3; n++)
+      offer(make_parent(0, 3'b111, 1'b0));
+    step(12);
+    mark = drops_seen;
+    send(0, good(first));
+    inject(0, {1'b0, 1'(first >> 10), 10'(first)});
+    step(10);
+    send(0, good(first + 1));
+    send(0, good(first + 2));
+    inject(0, {1'b0, 1'((first + 1) >> 10), 10'(first + 1)});
+    step(10);
+    for (int n = 0; n < 3; n++) begin
+      send(1, good(first + n));
+      send(2, good(first + n));
+    end
+    settle(200);
+    if (drops_seen - mark != 2)
+      fail($sformatf("one-port duplicates dropped %0d acknowledgements, expected 2", drops_seen - mark));
+    silent = '{0, 0, 0};
+
     // acknowledgements that must be dropped
     silent = '{1, 1, 1};
     first = committed;
@@ -636,6 +659,8 @@ module tb_return;
     retire_valid = 1'b1;
     step(1);
     retire_valid = 1'b0;
+    for (int n = committed - 3; n < committed; n++)
+      inject(2, {1'b0, 1'(n >> 10), 10'(n)});
     start_cycle = cycle;
     while (!retire_done && cycle - start_cycle < 5000)
       step(1);

@@ -1,0 +1,176 @@
+Jhansi-MWT integration notes
+============================
+
+Jhansi-MWT is delivered as one hard block, ``mwt``, for the storage DPU on ASAP7, one instance per storage pipeline.
+It is a near-square block of about 211 x 211 um with 20 SRAM macros inside, signal pins on M4 and M5 and supply pins
+on the M8 and M9 mesh. These notes give what the chip must provide around it. Ports and registers are defined in the
+Jhansi-MWT interface manual and the block's behaviour in the Jhansi-MWT specification.
+
+Clocks
+------
+
+=============  ===========  ======================================================================================
+Clock          Frequency    Source
+=============  ===========  ======================================================================================
+``clk``        850 MHz      Core clock of the storage pipeline.
+``axi_clk``    425 MHz      ``clk`` divided by two outside the block, rising on every second rising edge of
+                            ``clk``.
+=============  ===========  ======================================================================================
+
+The block's constraints define ``axi_clk`` on its own port as a clock generated from the ``clk`` port by division
+by two, with no latency of its own. The chip must therefore deliver both clocks to the block's pins with the same
+insertion delay. Any skew between the two pins falls on the request and acknowledgement paths between the two halves
+of the register block, which are timed in one core period. Inside the block the ``axi_clk`` tree is built to the
+insertion delay of the ``clk`` tree. Both clock pins sit together on the north edge, at the north end of the first
+logic channel.
+
+In scan shift both clock ports are driven by the tester in phase at up to 100 MHz, with ``scan_en`` high. There are
+16 chains between ``scan_in[N]`` and ``scan_out[N]``. Chain 15 holds the ``axi_clk`` flops, and chains 0 to 14 the
+``clk`` flops. The kit's scan flop has only an inverted output, so each chain inverts at every stage. ``scan_en`` must
+be low in functional operation.
+
+Resets
+------
+
+``rst_n`` (core) and ``axi_rst_n`` (register slave) are active low, may be asserted asynchronously and are released
+through a two-flop synchronizer inside the block. ``rst_n`` must stay low for at least 4 cycles of ``clk`` and
+``axi_rst_n`` for at least 4 cycles of ``axi_clk``. They may be asserted alone or together. The constraints bound
+each reset input to one period of its own clock from the pin to the synchronizer.
+
+After ``rst_n`` is released the block clears its memories in an initialization walk of 256 cycles. The register
+slave answers SLVERR to every core register until ``CORE_STATE`` reads 1. The bitmap is lost, and
+``STATUS.RESYNC_REQUIRED`` is set. Software then maps each volume again:
+
+1. Wait until ``CORE_STATE`` reads 1.
+2. For each volume, write ``MAP_VOLUME`` and the entry into ``MAP_DATA_LO`` and ``MAP_DATA_HI``, then run
+   ``BITMAP_SET`` and ``MAP_WRITE``.
+3. Set ``CONTROL.SCAN_ENABLE`` so that the scanner copies every region, and clear ``STATUS.RESYNC_REQUIRED``.
+
+An AXI4-Lite reset alone loses only the access in flight.
+
+Link reset contract
+~~~~~~~~~~~~~~~~~~~
+
+A core reset of the block is a reset of every link around it, because the block forgets every descriptor, parent,
+window and credit. The write sender, the three replicas and the resync engine must drop their link state with it, as
+the specification sets out (section Resets). The simplest way is to take ``wr_link_up`` as the link state of all
+five partners. It falls at the first ``clk`` edge of a core reset and rises after the walk.
+
+- The write sender sets its credit count to zero while ``wr_link_up`` is low, and resubmits every write that had no
+  completion.
+- A replica drops every descriptor received before the reset and sends no acknowledgement for it.
+- The resync engine drops every copy received before the reset and sends no copy-done for it.
+
+The write sender and the resync engine are reset only together with the block's core, because the block cannot
+return lost credits or forget a copy on its own. A replica can be reset alone. It is first taken out of service with
+``PORT_RETIRE``, and returned with ``PORT_RESTORE`` once its link has been reset, and the regions that it missed are
+then copied.
+
+Write sender (west)
+-------------------
+
+The submission block sits across the die, and the link is unpipelined. Every ``wr_`` pin has its register inside the
+block within a few microns of the pin, and the chip has 765 ps of the period for each direction.
+
+The sender keeps a credit count, which is zero while ``wr_link_up`` is low. The count rises by one in every cycle
+in which ``wr_credit`` is high, and the first 8 credits come in the 8 cycles that follow the rise of ``wr_link_up``.
+It falls by one in each cycle in which the sender drives ``wr_valid``, which the sender does only with a count above
+zero and while ``wr_link_up`` is high.
+
+The FIFO drains into the map lookup at up to three descriptors in four cycles, and credits return as descriptors
+leave it. The sustained rate at triple replication is one parent every four cycles. A sender that drives
+``wr_valid`` without a credit overflows the block's FIFO.
+
+Replicas (east)
+---------------
+
+Each replica port is a valid/ready pair for 128-bit descriptors out and 64-bit acknowledgements in, with 530 ps
+and 470 ps for the chip. A replica returns exactly one acknowledgement for each descriptor, on the same port,
+echoing its slot and generation bit. It sets the rejected bit when it did not write the data, and acknowledges a
+descriptor as accepted only after writing its data.
+
+Acknowledgements may come in any order. The block sustains one parent every four cycles while the round trip from
+the parent's commit to the host taking its completion stays under about 4,000 cycles (1,024 parent slots at four
+cycles each). A longer round trip lowers the rate in proportion, and a replica that stops acknowledging stops every
+volume after about 1,024 parents until it is retired. ``STATUS.REPLICA_STALLED`` reports a table that has not
+completed a parent for ``AGE_LIMIT`` cycles.
+
+Resync engine (south)
+---------------------
+
+The copy port is valid/ready for 128-bit copy descriptors, and the copy-done port carries the window id, its
+generation bit and a status, with 590 ps for the chip. A copy names a region of 2^shift blocks of one volume, with
+the volume's ports and their targets. The resync engine chooses the replica that holds the current data and copies
+the region to the others. It returns exactly one copy-done for each copy, echoing the window id and generation bit,
+with status 0 only when every replica of the volume now holds the same data. At most 16 copies are outstanding.
+A failed copy is retried by the block on a later pass of its scanner.
+
+Host completion (south)
+-----------------------
+
+The completion port is valid/ready for 64-bit completions, with 470 ps for the chip. Completions come in commit
+order, one for each write that the block accepted, including writes that end in an error status. A host that holds
+``cpl_ready`` low stops reclaim, and the block stops accepting writes once 1,024 parents are outstanding.
+
+Register slave (north)
+----------------------
+
+The AXI4-Lite slave runs on ``axi_clk`` with 12 address bits and 32-bit data, and the chip has 1,180 ps of the
+2,353 ps period. Its pins lie on the north edge beside the clock pins, together with ``rst_n`` and ``axi_rst_n``.
+
+Port budgets
+------------
+
+Budgets are the chip's share of the period at each pin, counted from the mean clock arrival at the block's port
+registers, for input and output alike. The block's timing models carry its own share. The constraints assume a
+``BUFx4_ASAP7_75t_L`` driving each input and a 4 fF load on each output.
+
+============================  =====  ===========  ========  =====================================
+Ports                         Edge   Clock        Budget    Pins
+============================  =====  ===========  ========  =====================================
+``wr_*``                      west   ``clk``      765 ps    along the west edge
+``rdesc*``                    east   ``clk``      530 ps    along the east edge
+``rack*``                     east   ``clk``      470 ps    along the east edge
+``rsy_*``                     south  ``clk``      590 ps    south end of the first logic channel
+``cpl_*``                     south  ``clk``      470 ps    south end of the second logic channel
+``s_axi_*``                   north  ``axi_clk``  1,180 ps  north end of the first logic channel
+``rst_n``                     north  ``clk``      590 ps    beside ``s_axi_*``
+``axi_rst_n``                 north  ``axi_clk``  590 ps    beside ``s_axi_*``
+``scan_*`` of chains 0 to 14  north  ``clk``      590 ps    north end of the second logic channel
+``scan_*`` of chain 15        north  ``axi_clk``  590 ps    north end of the second logic channel
+============================  =====  ===========  ========  =====================================
+
+In shift mode every port has 5 ns of the 10 ns period.
+
+Power
+-----
+
+The block's supply pins are the straps of its M8 and M9 mesh, which the chip grid connects to from above. Signals
+stay on M7 and below. The block is held to 2% static IR drop per rail on its own grid, with 2.5 mW in each active SRAM
+macro. Drops of the chip grid and the block grid add, so the chip must keep the drop at the block's supply pins
+within the chip's own share of the rail budget.
+
+Hand-off views
+--------------
+
+``make finish`` writes the final layout of the routed block, and ``make views`` builds the other views from it. Every file is written
+under ``build/mwt`` and none is kept in the repository.
+
+=============================  ================================================================================
+File                           Contents
+=============================  ================================================================================
+``6_final.gds``                Layout. The SRAM macros appear as empty cells to be filled from the kit.
+``views/mwt.lef``              Abstract: outline, pins, and blockages over every layer in use.
+``views/mwt_ss.lib``           Timing model at the slow corner, from the extracted layout and the functional
+                               constraints.
+``views/mwt_tt.lib``           Timing model at the typical corner.
+``views/mwt_ff.lib``           Timing model at the fast corner.
+``views/mwt.v``                Final netlist with scan chains and clock trees, without physical-only cells.
+``views/mwt_ss.spef`` and      Parasitics extracted at each corner.
+the tt and ff files
+``views/mwt.sdc``              Functional constraints of the block, without the assumed driving cells.
+=============================  ================================================================================
+
+The SRAM macros have typical timing views only, so every timing model of the block, and every figure derived from
+it, is an estimate at the slow and fast corners. The README states the block's sign-off status and the run that the
+views come from.

@@ -1,0 +1,145 @@
+# own checks beside the sign-off command, the CI sequence and the whole sign-off run
+# (included after flow/flow.mk, whose directories, tools and settings they use)
+
+FLOW_HOME ?= /opt/orfs/flow
+SIGNOFF ?= signoff
+CONFIG ?= signoff/mwt.toml
+CHECK_DIR = build/checks
+CHECK_THREADS ?= 2
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+.PHONY: ci flow-checks floorplan-checks own-checks checks-selftest signoff rc-fit \
+	check-scan-chains check-netlist-reset check-slvt-share check-outline check-clock-slew \
+	check-rc-correlation check-stage-margins check-shift-hold
+
+# CI: bench and mutants, the flow to placement, the flow's constraints and supplies on the placed design,
+# sign-off's early checks, and the floorplan targets; every step runs, and any failure fails CI
+CI_DIR = $(CHECK_DIR)/ci
+
+ci:
+	@failed=""; \
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out $(CI_DIR)/signoff || failed="$$failed signoff"; \
+	if $(MAKE) --no-print-directory place; then \
+		$(MAKE) --no-print-directory flow-checks || failed="$$failed flow-checks"; \
+		$(SIGNOFF) run $(CONFIG) --early $(BUILD_DIR)/3_place.odb --out $(CI_DIR)/early || failed="$$failed early"; \
+		$(MAKE) --no-print-directory floorplan-checks || failed="$$failed floorplan-checks"; \
+	else \
+		failed="$$failed place"; \
+	fi; \
+	if [ -n "$$failed" ]; then echo "ci failed:$$failed"; exit 1; fi; echo "ci passed"
+
+flow-checks:
+	@mkdir -p $(CI_DIR)
+	@$(FLOW_ENV) PLACED_ODB=$(BUILD_DIR)/3_place.odb CHECK_DIR=$(CI_DIR)/flow FUNC_SDC=$(FUNC_SDC) \
+		SHIFT_SDC=$(SHIFT_SDC) sh tests/flow/ci_checks.sh
+
+floorplan-checks:
+	@mkdir -p $(CI_DIR)
+	@$(FLOW_ENV) PLACED_ODB=$(BUILD_DIR)/3_place.odb $(OPENROAD) -exit -no_init -threads $(CHECK_THREADS) \
+		tests/floorplan/check_floorplan.tcl > $(CI_DIR)/floorplan.log 2>&1; status=$$?; \
+		grep -v '^\[INFO' $(CI_DIR)/floorplan.log; \
+		$(FLOW_ENV) PLACED_ODB=$(BUILD_DIR)/3_place.odb SELFTEST_DIR=$(CI_DIR)/floorplan_selftest \
+			OPENROAD=$(OPENROAD) sh tests/floorplan/selftest.sh || status=1; \
+		exit $$status
+
+# own checks on the final layout; each prints its figures and a last PASS or FAIL line, and its log is
+# $(CHECK_DIR)/NAME.log
+FINAL = $(BUILD_DIR)/6_final
+CHECK_CORNERS = ss tt ff
+CHECK_ENV = $(FLOW_ENV) FLOW_HOME=$(FLOW_HOME) PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DIR=$(CHECK_DIR) \
+	FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) OPENROAD=$(OPENROAD) PYTHON=$(PYTHON)
+
+define run_check
+	@mkdir -p $(CHECK_DIR)
+	@echo "check $(1)"
+	@$(CHECK_ENV) $(2) > $(CHECK_DIR)/$(1).log 2>&1; status=$$?; \
+		grep -E '^(PASS|FAIL|  |[a-z][a-z0-9_ ]*:)' $(CHECK_DIR)/$(1).log; \
+		last=$$(grep -E '^(PASS|FAIL)' $(CHECK_DIR)/$(1).log | tail -1); \
+		if [ $$status -ne 0 ] || [ "$${last#PASS}" = "$$last" ]; then \
+			[ "$${last#FAIL}" != "$$last" ] || echo "FAIL: $(1) ended without a verdict (exit $$status)"; \
+			echo "check $(1) failed, log $(CHECK_DIR)/$(1).log"; exit 1; fi
+endef
+
+check-scan-chains:
+	$(call run_check,scan_chains,$(PYTHON) tests/scan/run_scan.py --netlist $(FINAL).v --top $(TOP) \
+		--kit $(PLATFORM_DIR)/verilog/stdcell --work $(CHECK_DIR)/scan_chains)
+
+check-netlist-reset:
+	$(call run_check,netlist_reset,$(PYTHON) scripts/checks/netlist_sim.py --netlist $(FINAL).v \
+		--bench tests/cases/netlist_reset_tb.v --kit $(PLATFORM_DIR)/verilog/stdcell --work $(CHECK_DIR)/netlist_reset)
+
+check-slvt-share:
+	$(call run_check,slvt_share,$(PYTHON) scripts/checks/slvt_share.py --limit 28 $(FINAL).v)
+
+check-outline:
+	$(call run_check,outline,CHECK_ODB=$(FINAL).odb $(OPENROAD) -exit -no_init scripts/checks/outline.tcl)
+
+check-clock-slew:
+	$(call run_check,clock_slew,$(PYTHON) scripts/checks/clock_slew.py --odb $(FINAL).odb \
+		--spef-prefix $(FINAL)_ --sdc func=$(FUNC_SDC) --sdc shift=$(SHIFT_SDC) --corners $(CHECK_CORNERS) \
+		--work $(CHECK_DIR)/clock_slew)
+
+check-rc-correlation:
+	$(call run_check,rc_correlation,GRT_CAPS=$(REPORT_DIR)/grt_net_caps.txt GRT_WNS=$(REPORT_DIR)/grt_wns.txt \
+		CHECK_ODB=$(FINAL).odb CHECK_SPEF=$(FINAL)_ss.spef CHECK_SDC=$(FLOW_SDC) \
+		$(OPENROAD) -exit -no_init scripts/checks/rc_correlation.tcl)
+
+check-stage-margins:
+	$(call run_check,stage_margins,$(PYTHON) scripts/checks/stage_margins.py --limit 23.5 \
+		--cts $(REPORT_DIR)/cts_endpoint_slacks.txt --odb $(FINAL).odb --spef $(FINAL)_ss.spef --sdc $(FLOW_SDC) \
+		--work $(CHECK_DIR)/stage_margins)
+
+check-shift-hold:
+	$(call run_check,shift_hold,$(PYTHON) scripts/checks/shift_hold.py --odb $(FINAL).odb \
+		--spef-prefix $(FINAL)_ --sdc $(SHIFT_SDC) --corners ss ff --work $(CHECK_DIR)/shift_hold)
+
+OWN_CHECKS = check-scan-chains check-netlist-reset check-slvt-share check-outline check-clock-slew \
+	check-rc-correlation check-stage-margins check-shift-hold
+
+own-checks:
+	@mkdir -p $(CHECK_DIR)
+	@failed=""; rm -f $(CHECK_DIR)/own_checks.txt; \
+	for check in $(OWN_CHECKS); do \
+		if $(MAKE) --no-print-directory $$check; then verdict=PASS; else verdict=FAIL; failed="$$failed $$check"; fi; \
+		echo "$$verdict $$check" >> $(CHECK_DIR)/own_checks.txt; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks passed"
+
+# per-layer R and C of M1 to M7 fitted to the extraction, recorded in $(CHECK_DIR)/rc_fit.tcl
+RC_FIT_OUT ?= $(CHECK_DIR)/rc_fit.tcl
+
+rc-fit:
+	@mkdir -p $(CHECK_DIR)
+	@$(CHECK_ENV) CHECK_ODB=$(FINAL).odb CHECK_SPEF=$(FINAL)_tt.spef CHECK_OUT=$(CHECK_DIR)/net_geometry.csv \
+		$(OPENROAD) -exit -no_init scripts/checks/net_geometry.tcl > $(CHECK_DIR)/net_geometry.log 2>&1 \
+		|| { tail -5 $(CHECK_DIR)/net_geometry.log; echo "FAIL: rc_fit has no net geometry"; exit 1; }
+	@$(PYTHON) flow/tech/rc_fit.py --platform-rc $(PLATFORM_DIR)/setRC.tcl --out $(RC_FIT_OUT) \
+		$(CHECK_DIR)/net_geometry.csv 2>&1 | tee $(CHECK_DIR)/rc_fit.log; \
+		[ $${PIPESTATUS[0]} -eq 0 ] || { echo "FAIL: rc_fit"; exit 1; }
+
+# each own check on a bad input made from the final layout, which it must fail
+checks-selftest:
+	@$(CHECK_ENV) SELFTEST_DIR=$(CHECK_DIR)/selftest REPORT_DIR=$(REPORT_DIR) FINAL=$(FINAL) \
+		sh scripts/checks/selftest.sh
+
+# everything from a clean checkout to GDS, then sign-off in every mode and group, the own checks and
+# their selftest; no failure stops the rest, and $(CHECK_DIR)/signoff_summary.txt lists each verdict
+SIGNOFF_SUMMARY = $(CHECK_DIR)/signoff_summary.txt
+
+signoff:
+	@mkdir -p $(CHECK_DIR)
+	@failed=""; summary=$(SIGNOFF_SUMMARY); rm -f $$summary; \
+	if $(MAKE) --no-print-directory finish views; then echo "PASS flow to GDS and views" >> $$summary; \
+		else failed="$$failed flow"; echo "FAIL flow to GDS and views" >> $$summary; fi; \
+	$(SIGNOFF) run $(CONFIG) --out build/signoff 2>&1 | tee $(CHECK_DIR)/signoff.log; \
+	verdict=$$(grep -E '^SIGNOFF ' $(CHECK_DIR)/signoff.log | tail -1); \
+	echo "$${verdict:-SIGNOFF ERROR: no verdict} (build/signoff)" >> $$summary; \
+	[ "$$verdict" = "SIGNOFF PASS" ] || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
+	cat $(CHECK_DIR)/own_checks.txt >> $$summary; \
+	if $(MAKE) --no-print-directory rc-fit; then echo "PASS rc-fit, recorded in $(RC_FIT_OUT)" >> $$summary; \
+		else failed="$$failed rc-fit"; echo "FAIL rc-fit" >> $$summary; fi; \
+	if $(MAKE) --no-print-directory checks-selftest; then echo "PASS checks-selftest" >> $$summary; \
+		else failed="$$failed checks-selftest"; echo "FAIL checks-selftest" >> $$summary; fi; \
+	echo; cat $$summary; \
+	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; echo "make signoff passed"

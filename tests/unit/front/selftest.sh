@@ -1,0 +1,47 @@
+#!/bin/sh
+# each broken copy of the sources must make run.sh fail
+set -u
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../../.." && pwd)
+out=${OUT:-$root/build/rtlw/selftest/front}
+rm -rf "$out"
+mkdir -p "$out"
+
+status=0
+
+mutant() {
+  name=$1
+  file=$2
+  from=$3
+  to=$4
+  dir=$out/$name
+  mkdir -p "$dir"
+  cp -r "$root/rtl" "$dir/rtl"
+  if ! grep -qF -- "$from" "$dir/rtl/$file"; then
+    echo "FAIL selftest $name: pattern not found in $file"
+    status=1
+    return
+  fi
+  python3 -c "import sys; p, a, b = sys.argv[1:]; s = open(p).read(); open(p, 'w').write(s.replace(a, b, 1))" \
+    "$dir/rtl/$file" "$from" "$to"
+  if RTL=$dir/rtl OUT=$dir/run sh "$here/run.sh" > "$dir/run.log" 2>&1; then
+    echo "FAIL selftest $name: the benches pass on the broken copy"
+    status=1
+  else
+    echo "caught $name: $(grep '^FAIL' "$dir/run.log" | head -1)"
+  fi
+}
+
+mutant credits_seven mwt_ingress.v "owed <= 4'd8;" "owed <= 4'd7;"
+mutant pop_when_empty mwt_ingress.v "wire pop = ~empty & ing_ready;" "wire pop = ing_ready;"
+mutant late_link mwt_ingress.v "wire accepted = arrived & link_was_up;" "wire accepted = arrived & link_up;"
+mutant skid_overflow mwt_map.v "(held < 3'd3)" "(held < 3'd4)"
+mutant control_over_lookup mwt_map.v "~walking & ~lookup_start;" "~walking;"
+mutant short_walk mwt_map.v "walk_addr != 8'd255" "walk_addr != 8'd254"
+mutant stale_hold mwt_map.v "wire hold_skid1 = (skid_count == 2'd2)" "wire hold_skid1 = 1'b0"
+mutant write_mask mwt_regfile_64x64.v ".wmask_in  ({64{1'b1}})" ".wmask_in  ({32'd0, {32{1'b1}}})"
+
+if [ $status -eq 0 ]; then
+  echo "PASS front selftest"
+fi
+exit $status
