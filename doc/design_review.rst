@@ -64,7 +64,7 @@ Serious findings
      - serious
      - The scoreboard keeps a pending mask per port and a generation per slot, windows carry a generation,
        returns echo both, unmatched returns are dropped and counted, and a core reset is a link reset.
-     - ``drops`` (duplicate, unexpected and stale returns, also across a core reset)
+     - message model, ``drops`` (duplicate, unexpected and stale returns, also across a core reset)
    * - R7
      - After a core reset alone the FIFO's descriptors and credits are lost, and 8 new credits overflow the FIFO of
        a sender that still holds 3.
@@ -79,7 +79,7 @@ Serious findings
      - serious
      - A valid entry cannot be rewritten. A volume is invalidated, drained, its windows closed and its bitmap
        prepared before it is mapped again, and the entry is written whole from the staging registers.
-     - ``map_change`` (refused and permitted changes)
+     - message model, ``map_change`` (refused and permitted changes)
    * - R9
      - A registered valid/ready output either drops a word when ready falls or sends it twice when ready stays
        high, if ready reaches only a flop.
@@ -92,7 +92,7 @@ Serious findings
      - serious
      - Macro columns flush with the north and south edges in back-to-back pairs, channels north to south, port
        bands only west and east.
-     - floorplan run, ``floorplan-checks`` in CI
+     - place-w16 (runs record), ``floorplan-checks`` in CI
 
 Minor findings
 --------------
@@ -145,12 +145,14 @@ Minor findings
    * - M8
      - Macro inputs need 50 ps of hold at every corner, about 5,300 buffers if fixed by buffering.
      - minor
-     - Macro clock pins are placed about 30 ps after their input registers, and remaining buffers are counted.
+     - Macro clock pins are placed about 40 ps before their input registers, and remaining buffers are counted.
+       The plan placed them 30 ps after, which adds to the hold requirement instead of covering it, so the sign
+       was reversed.
      - hold report of the first routed run (not run yet)
    * - M9
      - The flop estimate was low, so scan chains are longer than planned.
      - minor
-     - Synthesis at 16 windows has 14,629 flops, and the chains are about 970 long.
+     - The first placement at 16 windows (place-w16) has 14,620 flops, in chains of 970 or 971 and one of 101.
      - ``check-scan-chains`` (shift simulation through every chain)
    * - M10
      - Acceptance to the first replica descriptor is exactly 8 cycles with no spare stage.
@@ -203,21 +205,21 @@ Second review
      - serious
      - ``BITMAP_SET`` sets all four words of a volume. Mapping after a core reset or with a changed replica set
        requires it, and ``BITMAP_CLEAR`` permits mapping only with the same replica set and shift.
-     - ``map_change`` (nothing prepared after reset, changed set refused until set)
+     - message model, ``map_change`` (nothing prepared after reset, changed set refused until set)
    * - S2
      - A write that has read its map entry but holds no slot escapes the drain barrier of an invalidation, and
        later reaches the old replicas and marks a region under the old shift.
      - serious
      - ``INVALIDATE`` clears the valid bit first, waits until no write of the volume remains between map read and
        commit, and only then saves the allocation pointer and waits for the barrier and the volume's windows.
-     - ``map_change`` (``INVALIDATE`` behind a held write)
+     - message model, ``map_change`` (``INVALIDATE`` behind a held write)
    * - S3
      - One silent replica stops every volume once the table fills, no drain can complete, and the only way out, a
        core reset, destroys the bitmap.
      - serious
      - ``PORT_RETIRE`` counts the port's pending, queued and new descriptors as rejected, so dirty bits are set and
        parents complete, and drops its acknowledgements until ``PORT_RESTORE``.
-     - ``stall``
+     - message model, ``stall``
    * - S4
      - Shift mode is timed with ``scan_en`` at 1, so registers behind clock gates get no hold check on extracted
        parasitics, and a 10 ps hold miss between two scan flops on different gated branches passes sign-off.

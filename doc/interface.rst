@@ -103,8 +103,9 @@ Bits        Field       Description
 [127:96]    tag         Host tag.
 ==========  ==========  ==========================================================================
 
-Descriptors of one port leave in commit order. The order across ports is free. A retired port presents no
-descriptor.
+Descriptors of one port leave in commit order. The order across ports is free. ``PORT_RETIRE`` withdraws a
+descriptor that is presented on the port without a transfer, so ``rdescN_valid`` may fall while ``rdescN_ready`` is
+low once the command has started. A retired port presents no descriptor until ``PORT_RESTORE``.
 
 Replica acknowledgements (east)
 -------------------------------
@@ -321,6 +322,12 @@ Code    Name              Action                                                
 7       PORT_RESTORE      Returns a retired port to service. Used only after the replica's    when accepted
                           link has been reset.
 ======  ================  ==================================================================  ====================
+
+A write of a volume whose ``wr_valid`` is driven after the write response of ``INVALIDATE`` completes with
+UNMAPPED. A write driven earlier completes normally when its map lookup started before the valid bit was cleared,
+and with UNMAPPED otherwise. That boundary is not visible at the ports, but a write that has presented a replica
+descriptor before the response has read the valid entry. ``MAP_WRITE`` works the same way for writes that read the
+new entry.
 
 A core reset leaves every entry invalid with ``prepared`` = 0 and every field zero, so each volume must be set with
 ``BITMAP_SET`` before it is mapped again, and the scanner then copies every region of it. The rules behind the

@@ -272,10 +272,11 @@ Replica retirement
 ------------------
 
 A replica that never acknowledges would hold the reclaim pointer, fill the table and stop every volume.
-``PORT_RETIRE`` takes the port out of service. The port's queue is emptied and stays empty, and new parents count
-the port as rejected at commit. A retirement walk passes every live slot through the merge pipeline as a rejection
-from that port, so every waiting parent completes as PARTIAL or FAILED and its regions are marked in the bitmap. The
-port's acknowledgements are taken and dropped.
+``PORT_RETIRE`` takes the port out of service. The port's queue and output register are emptied and stay empty. A
+descriptor presented on the port is withdrawn without a transfer, since the replica no longer counts. New parents
+count the port as rejected at commit. A retirement walk passes every live slot through the merge pipeline as a
+rejection from that port, so every waiting parent completes as PARTIAL or FAILED and its regions are marked in the
+bitmap. The port's acknowledgements are taken and dropped.
 
 ``PORT_RESTORE`` returns the port to service at once. Software restores a port only after the replica's link has been
 reset, so that no acknowledgement of a retired descriptor arrives afterwards. The regions that the replica missed are
@@ -398,41 +399,42 @@ in any case.
 
 A macro read costs 218 ps clock to output, 240 ps with the derate, into a register that is placed beside the macro,
 which leaves about 850 ps of the period. Macro inputs need 50 ps of setup and 50 ps of hold at every corner. The
-hold is met by clocking each macro about 30 ps after its input registers, which the registered read path can afford,
-and by hold buffers where that is not enough.
+hold is met by clocking each macro about 40 ps before its input registers at the slow corner, so that their data
+changes well after the macro's edge, and by hold buffers where that is not enough. A later macro clock would add to
+the hold requirement. The early clock costs the read path the same 40 ps, which its 850 ps of slack can afford.
 
 Size
 ----
 
 The first estimate was 13,500 flops and 42,000 synthesized cells at 32 windows, about 50,000 placed with repair and
-hold buffers. Trial synthesis at 32 windows (runs record) gave 71,877 cells, and the same RTL at 16 windows gave
-67,714. Each window therefore costs about 260 cells and 37 flops (state, region, saved pointer, generation, hit bits
-in the compare register and the holding queue, issued flag), and the window count was set to 16, the end of the
-allowed range nearest to 50,000 placed cells. Synthesis of the current RTL at 16 windows (runs record) gave:
+hold buffers. Trial synthesis at 32 windows (runs record, place-w16) gave 71,877 cells. Each window costs 37 flops
+(state, region, saved pointer, generation, hit bits in the compare register and the holding queue, issued flag) and
+its comparators, so the window count was set to 16, the end of the allowed range nearest to 50,000 placed cells.
+Synthesis and the first placement at 16 windows (runs record, place-w16) gave:
 
-=============================  ==============  ==============  ==========================================
-Item                           32 windows      16 windows      Notes
-=============================  ==============  ==============  ==========================================
-Cells                          71,877          64,691          estimate 42,000 at 32 windows
-Flops                          15,217          14,620          estimate 13,500, plus 4 synchronizers
-Clock gates                    1,122           1,106           1,024 of them on scoreboard entries
-Inverters                      11,145          10,312          the kit's flop has only an inverted output
-Buffers                        5,551           4,301
-Standard cell area             9,587 um2       8,839 um2       estimate 9,000 um2
-=============================  ==============  ==============  ==========================================
+=============================  ==============  ==============  ==============  ==============================
+Item                           Synthesis, 32   Synthesis, 16   Placement, 16   Notes
+=============================  ==============  ==============  ==============  ==============================
+Cells                          71,877          64,691          66,427          estimate 42,000 at 32 windows
+Flops                          15,217          14,620          14,620          estimate 13,500
+Clock gates                    1,122           1,106           1,106
+Inverters                      11,145          10,312          10,312          about 6,300 behind flops
+Buffers                        5,551           4,301           5,400
+Cell area (um2)                9,587           9,047           10,094          estimate 9,000
+=============================  ==============  ==============  ==============  ==============================
 
 Most of the difference lies in the outstanding-write table. Each of its 1,024 scoreboard entries has a clock gate,
-an update multiplexer and its share of the select trees that read the scoreboard for the merge (three bits an entry)
-and for the in-order probe (four bits an entry), none of which the estimate counted. The kit's flop, which has only
-an inverted output, also adds an inverter behind most flops. The first placement at 16 windows (runs record) holds
-66,326 cells at 55% utilization, before the clock trees and hold buffers, so the block will end near 70,000 cells
-rather than 50,000. Nothing is padded or cut to move the count. The flop count follows from the RTL at 16 windows:
+an update multiplexer and its share of the select trees that read the scoreboard for the merge (three bits an
+entry) and for the in-order probe (four bits an entry), none of which the estimate counted. The kit's scan-ready
+flop has only an inverted output, and about 6,300 inverters stay between a flop and its logic. With the clock trees
+and hold buffers still to come, the block will end above 70,000 cells rather than 50,000. Nothing is padded or cut
+to move the count. The flop count follows from the RTL at 16 windows:
 
 ======================================  ======  ==========================================================
 Unit                                    Flops   Largest part
 ======================================  ======  ==========================================================
-``mwt_owt``                             7,103   scoreboard, 1,024 x 6
-``mwt_overlap``                         1,789   holding queue, 4 x 186, and 37 per window
+``mwt_owt``                             7,118   scoreboard, 1,024 x 6
+``mwt_overlap``                         1,821   holding queue, 4 x 186, and 37 per window
 ``mwt_bitmap``                          1,425   bank input and output registers, 8 x 138
 ``mwt_replica_queue`` x 3               1,263   write, held and output registers, 3 x 384
 ``mwt_ingress``                         1,032   FIFO, 8 x 113
@@ -441,11 +443,11 @@ Unit                                    Flops   Largest part
 ``mwt_scanner``                         312     copy descriptor, 128
 ``mwt_fanout`` and ``mwt_completion``   373
 reset synchronizers                     4
-total                                   14,871  synthesis keeps about 14,600, dropping constant bits
+total                                   14,918  synthesis keeps about 14,600, dropping constant bits
 ======================================  ======  ==========================================================
 
-The macro area is 14,045 um2 (ten 16.72 x 42 um, four 16.72 x 84 um and six 8.36 x 28 um macros). With 8,839 um2
-of cells at 52% utilization the core needs 44,007 um2, about 210 x 210 um. The outline is fixed from the measured
+The macro area is 14,045 um2 (ten 16.72 x 42 um, four 16.72 x 84 um and six 8.36 x 28 um macros). With 9,047 um2
+of cells at 52% utilization the core needs 44,406 um2, and place-w16 uses a core of 210.8 x 211.7 um. The outline is fixed from the measured
 area at RTL freeze.
 
 Floorplan
@@ -478,17 +480,17 @@ Clock trees
 -----------
 
 One tree is built from each clock port with LVT buffers, and clock wires are estimated on M5. Macro clock pins join
-the register tree, each about 30 ps after its input registers. The ``axi_clk`` tree is built to the insertion delay
+the register tree, each about 40 ps before its input registers, for the macro input hold. The ``axi_clk`` tree is built to the insertion delay
 of the ``clk`` tree, and registers on port paths stay within 30 ps of the mean arrival. Clock slew is at most 60 ps
 at the typical corner, which is about 90 ps at the slow corner for LVT buffers.
 
 Scan
 ----
 
-After global placement the 14,629 flops are swapped for scan flops on the database and stitched by location into
-16 chains. Chains 0 to 14 hold the ``clk`` flops, about 970 each, and chain 15 holds the ``axi_clk`` flops, so no
-chain mixes the two clocks. The four synchronizer flops stay off the chains. The kit's scan flop has only an inverted
-output, so chains invert between stages. In shift mode both clock ports run at 100 MHz in phase.
+The 14,620 flops are swapped for scan flops on the database at floorplan and stitched by location after global
+placement into 16 chains. Chains 0 to 14 hold the ``clk`` flops, 970 or 971 each, and chain 15 the 101 ``axi_clk``
+flops, so no chain mixes the two clocks. The four synchronizer flops stay off the chains. The kit's scan flop has
+only an inverted output, so chains invert between stages. In shift mode both clock ports run at 100 MHz in phase.
 
 Sign-off times shift mode with ``scan_en`` held at 1. The timer passes no edge through a clock gate whose test enable
 is held at 1 and would leave gated registers untimed, so the flow's own shift constraints leave ``scan_en`` free, and
@@ -498,14 +500,24 @@ corners.
 Protocol models
 ---------------
 
-The overlap and commit pipeline is model-checked in Murphi (``make model``, with rumur) at the smallest size at which
-requests collide: two regions, two windows, a four-entry holding queue and two parent slots, with writes to either
-region or spanning both. Each rule firing is one clock cycle of the region register, compare register, decision
-stage, holding queue, fan-out register, window table and pointers, with fan-out back-pressure, completion and window
-open and close chosen freely. The model checks that a ready window has no prior write outstanding, that no region has
-two windows, that the table never overfills, that no write commits under a covering window or overtakes an older
-held write on its regions, that the decision stage stalls only for the causes above, that no window opens on a
-region that a held write covers, and that the pipeline always drains.
+Two Murphi models are checked with rumur by ``make model``, outside CI, at the smallest sizes at which requests
+collide. ``make model-selftest`` builds broken variants of each, selected by the constant ``BUG``, and fails unless
+every variant reports an error.
 
-The model leaves out volumes and the map, error writes, acknowledgements (a parent completes when the model chooses),
-the bitmap, copy issue and copy-done (a ready window may close at any time), generation bits and resets.
+The pipeline model runs the overlap and commit pipeline one clock cycle per rule firing: region register, compare
+register, decision stage, holding queue, fan-out register, window table and pointers, with two regions, two
+windows, a four-entry holding queue and two parent slots. Fan-out back-pressure, completions and window opens and
+closes are chosen freely. It checks that no write commits on the region of an open window or overtakes an older held
+write on its regions, that the decision stage stalls only for the causes above, that a copy leaves with no write of
+its region outstanding, that no region has two windows, that the table never overfills, and that the pipeline
+drains. It leaves out volumes, the map, error writes, acknowledgements, the bitmap, copy-dones, generations and
+resets.
+
+The message model covers one volume of two regions with two replica ports, two parent slots and one write between
+map read and commit, and takes one message or one unit step per rule: writes, commits, acknowledgements (accepted
+or rejected), completions with their bitmap sets, the scanner, windows, copies and copy-dones, the map commands,
+``PORT_RETIRE``, ``PORT_RESTORE`` and core resets. A message that its receiver does not expect, such as an
+acknowledgement or copy-done that matches nothing pending, is an error. It checks that every stale region of a
+replica of a valid volume is covered by its bitmap bit or an open window, that no return from before a core reset
+is counted, and that every unit goes idle when new work stops. It leaves out the clock-level timing, which the
+pipeline model covers, the credit link, error statuses, more than one volume and the AXI4-Lite side.

@@ -15,7 +15,7 @@ CTS_HOLD_MARGIN ?= 10
 GRT_SETUP_MARGIN ?= 10
 GRT_HOLD_MARGIN ?= 5
 ECO_HOLD_MARGIN ?= 2
-ROUTE_THREADS ?= 4
+ROUTE_THREADS ?= 8
 
 CORNERS = ss tt ff
 SPEFS = $(foreach corner,$(CORNERS),$(BUILD_DIR)/6_final_$(corner).spef)

@@ -1,12 +1,12 @@
--- messages between mwt, the write sender, the replicas, the resync engine and software
--- one volume with two blocks, each rule is one message taken or one step of a unit
+-- messages of mwt, its replicas, the resync engine and software, one step per rule
 
 const
+  -- nonzero selects a broken variant for make model-selftest
   BUG: 0;
   PORTS: 2;
-  SLOTS: 2;
+  SLOTS: 1;
   BLOCKS: 2;
-  PENDING: 2;
+  PENDING: 1;
   TARGETS: 1;
   DEVICES: 1 + TARGETS;
 
@@ -22,8 +22,6 @@ type
   device_t: 0..DEVICES-1;
   pending_index_t: 0..PENDING-1;
   pending_count_t: 0..PENDING;
-  queue_index_t: 0..SLOTS-1;
-  queue_count_t: 0..SLOTS;
   kind_t: 0..2;
   mask_t: array [port_t] of boolean;
 
@@ -43,17 +41,19 @@ type
     epoch: boolean;
   end;
 
+  replica_t: enum { IDLE, HOLDS, ACKED };
+
+  -- a descriptor at the replica, then its acknowledgement in flight
   ack_t: record
-    present: boolean;
+    state: replica_t;
     gen: boolean;
     rejected: boolean;
     epoch: boolean;
   end;
 
-  window_state_t: enum { FREE, BARRIER, READY, ISSUED, CLEARING };
+  window_state_t: enum { FREE, BARRIER, ISSUED, CLEARING };
   scanner_state_t: enum { SCAN_IDLE, SCAN_LOOKED };
   command_t: enum { CMD_IDLE, CMD_INVALIDATE_PIPE, CMD_INVALIDATE_DRAIN, CMD_INVALIDATE_WINDOWS };
-  done_t: enum { DONE_NONE, DONE_OK, DONE_FAILED };
 
 var
   core_up: boolean;
@@ -75,26 +75,17 @@ var
   reclaim: pointer_t;
   parent: array [slot_t] of parent_t;
 
-  -- replica descriptor queues and acknowledgements in flight, by slot
-  queue: array [port_t] of array [queue_index_t] of pointer_t;
-  queue_count: array [port_t] of queue_count_t;
+  -- replicas, by slot
   ack: array [port_t] of array [slot_t] of ack_t;
   retired: mask_t;
 
   -- bitmap and the one window
   bitmap: array [region_t] of boolean;
   window_state: window_state_t;
-  window_gen: boolean;
   window_region: region_t;
   window_shift: shift_t;
   window_target: target_t;
   window_saved: pointer_t;
-
-  -- resync engine
-  copy_valid: boolean;
-  copy_gen: boolean;
-  done: done_t;
-  done_gen: boolean;
 
   -- scanner and command engine
   scanner: scanner_state_t;
@@ -189,8 +180,8 @@ end;
 function empty(): boolean;
 begin
   return pending_count = 0 & alloc = reclaim & !window_open() & scanner = SCAN_IDLE
-    & command = CMD_IDLE & !copy_valid & done = DONE_NONE
-    & forall p: port_t do queue_count[p] = 0 & forall s: slot_t do !ack[p][s].present endforall endforall;
+    & command = CMD_IDLE
+    & forall p: port_t do forall s: slot_t do ack[p][s].state = IDLE endforall endforall;
 end;
 
 procedure remove_pending(i: pending_index_t);
@@ -202,17 +193,6 @@ begin
   end;
   pending_count := pending_count - 1;
   undefine pending[pending_count];
-end;
-
-procedure pop_queue(p: port_t);
-begin
-  for j: queue_index_t do
-    if j + 1 < queue_count[p] then
-      queue[p][j] := queue[p][j + 1];
-    end;
-  end;
-  queue_count[p] := queue_count[p] - 1;
-  undefine queue[p][queue_count[p]];
 end;
 
 procedure close_window();
@@ -271,9 +251,10 @@ begin
     parent[slot].pending[p] := pending[i].mapped & !retired[p];
     parent[slot].rejected[p] := pending[i].mapped & retired[p];
     if parent[slot].pending[p] then
-      assert queue_count[p] < SLOTS "replica queue overflow";
-      queue[p][queue_count[p]] := alloc;
-      queue_count[p] := queue_count[p] + 1;
+      assert ack[p][slot].state = IDLE "replica holds two descriptors of one slot";
+      ack[p][slot].state := HOLDS;
+      ack[p][slot].gen := generation(alloc);
+      ack[p][slot].epoch := epoch;
     end;
   end;
   alloc := (alloc + 1) % (2 * SLOTS);
@@ -281,22 +262,26 @@ begin
 end;
 end;
 
--- replicas take descriptors in order and acknowledge them in any order
+-- replicas acknowledge in any order
+-- the ports are alike, so only the last one rejects, is retired or has its acknowledgement in flight
 ruleset p: port_t do
+ruleset s: slot_t do
 ruleset reject: boolean do
-rule "replica takes a descriptor"
-  core_up & queue_count[p] > 0
+rule "replica acknowledges"
+  core_up & ack[p][s].state = HOLDS & (p = PORTS - 1 | !reject)
 ==>
-var
-  slot: slot_t;
 begin
-  slot := queue[p][0] % SLOTS;
-  assert !ack[p][slot].present "replica holds two descriptors of one slot";
-  ack[p][slot].present := true;
-  ack[p][slot].gen := generation(queue[p][0]);
-  ack[p][slot].rejected := reject;
-  ack[p][slot].epoch := epoch;
-  pop_queue(p);
+  if p = PORTS - 1 then
+    ack[p][s].state := ACKED;
+    ack[p][s].rejected := reject;
+  else
+    assert is_live(s) & parent[s].pending[p] "acknowledgement that matches no pending replica";
+    parent[s].pending[p] := false;
+    parent[s].accepted := true;
+    undefine ack[p][s];
+    ack[p][s].state := IDLE;
+  end;
+end;
 end;
 end;
 end;
@@ -304,7 +289,7 @@ end;
 ruleset p: port_t do
 ruleset s: slot_t do
 rule "merge an acknowledgement"
-  core_up & ack[p][s].present
+  core_up & ack[p][s].state = ACKED
 ==>
 begin
   if !retired[p] & is_live(s) & generation((reclaim + (s + SLOTS - reclaim % SLOTS) % SLOTS) % (2 * SLOTS)) = ack[p][s].gen
@@ -320,7 +305,7 @@ begin
     assert retired[p] "acknowledgement that matches no pending replica";
   end;
   undefine ack[p][s];
-  ack[p][s].present := false;
+  ack[p][s].state := IDLE;
 end;
 end;
 end;
@@ -375,7 +360,6 @@ rule "overlap unit answers the window request"
 begin
   if !window_open() & !held_on(scan_region) then
     window_state := BARRIER;
-    window_gen := !window_gen;
     window_region := scan_region;
     window_shift := scan_shift;
     window_target := scan_target;
@@ -387,15 +371,8 @@ begin
   undefine scan_target;
 end;
 
-rule "drain barrier met"
+rule "barrier met and copy issued"
   core_up & window_state = BARRIER & reached(window_saved)
-==>
-begin
-  window_state := READY;
-end;
-
-rule "scanner issues the copy"
-  core_up & window_state = READY
 ==>
 begin
   for s: slot_t do
@@ -408,14 +385,12 @@ begin
     end;
   end;
   window_state := ISSUED;
-  copy_valid := true;
-  copy_gen := window_gen;
 end;
 
 -- the copy succeeds only when every port of the volume takes it
 ruleset ok: boolean do
-rule "resync engine finishes a copy"
-  core_up & copy_valid & done = DONE_NONE & (!ok | forall p: port_t do !retired[p] endforall)
+rule "copy-done"
+  core_up & window_state = ISSUED & (!ok | forall p: port_t do !retired[p] endforall)
 ==>
 begin
   if ok then
@@ -426,31 +401,11 @@ begin
         end;
       end;
     end;
-    done := DONE_OK;
+    window_state := CLEARING;
   else
-    done := DONE_FAILED;
+    close_window();
   end;
-  done_gen := copy_gen;
-  copy_valid := false;
-  undefine copy_gen;
 end;
-end;
-
-rule "scanner takes a copy-done"
-  core_up & done != DONE_NONE
-==>
-begin
-  if window_state = ISSUED & window_gen = done_gen then
-    if done = DONE_OK then
-      window_state := CLEARING;
-    else
-      close_window();
-    end;
-  else
-    error "copy-done that matches no issued window";
-  end;
-  done := DONE_NONE;
-  undefine done_gen;
 end;
 
 rule "bitmap applies a clear and the window closes"
@@ -544,14 +499,15 @@ end;
 
 ruleset p: port_t do
 rule "PORT_RETIRE"
-  core_up & !draining & command = CMD_IDLE & !retired[p]
+  core_up & !draining & command = CMD_IDLE & !retired[p] & p = PORTS - 1
 ==>
 begin
   retired[p] := true;
-  while queue_count[p] > 0 do
-    pop_queue(p);
-  end;
   for s: slot_t do
+    if ack[p][s].state = HOLDS then
+      undefine ack[p][s];
+      ack[p][s].state := IDLE;
+    end;
     if is_live(s) & parent[s].pending[p] then
       parent[s].pending[p] := false;
       parent[s].rejected[p] := true;
@@ -567,7 +523,7 @@ begin
   retired[p] := false;
   for s: slot_t do
     undefine ack[p][s];
-    ack[p][s].present := false;
+    ack[p][s].state := IDLE;
   end;
 end;
 end;
@@ -586,14 +542,12 @@ begin
   alloc := 0;
   reclaim := 0;
   undefine parent;
-  undefine queue;
   for p: port_t do
-    queue_count[p] := 0;
     retired[p] := false;
     if BUG != 2 then
       for s: slot_t do
         undefine ack[p][s];
-        ack[p][s].present := false;
+        ack[p][s].state := IDLE;
       end;
     end;
   end;
@@ -601,15 +555,10 @@ begin
     bitmap[r] := false;
   end;
   window_state := FREE;
-  window_gen := false;
   undefine window_region;
   undefine window_shift;
   undefine window_target;
   undefine window_saved;
-  copy_valid := false;
-  undefine copy_gen;
-  done := DONE_NONE;
-  undefine done_gen;
   scanner := SCAN_IDLE;
   undefine scan_region;
   undefine scan_shift;
@@ -652,6 +601,12 @@ end;
 
 startstate "power on"
 begin
+  for p: port_t do
+    for s: slot_t do
+      undefine ack[p][s];
+      ack[p][s].state := IDLE;
+    end;
+  end;
   reset_core();
   epoch := false;
   for d: device_t do

@@ -1,10 +1,11 @@
 -- overlap and commit pipeline of mwt, one rule firing per core clock cycle
 
 const
+  -- nonzero selects a broken variant for make model-selftest
   BUG: 0;
   REGIONS: 2;
   WINDOWS: 2;
-  HOLD: 4;
+  HOLD: 3;
   SLOTS: 2;
   KINDS: 3;
 

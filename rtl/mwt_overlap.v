@@ -127,7 +127,6 @@ module mwt_overlap #(
   wire        cmp_wide;
   wire        cmp_error;
   reg  [2:0]  cmp_status;
-  wire [7:0]  cmp_prev;
   reg  [WINDOWS-1:0] cmp_hit;
   reg  [3:0]  cmp_share;
   wire        cmp_share_dec;
@@ -159,11 +158,11 @@ module mwt_overlap #(
   wire [4*HELD_BITS-1:0] held_word;
   reg  [3:0]            held_valid;
   reg  [WINDOWS-1:0]    held_hit    [0:3];
-  reg  [3:0]            held_hit_any;
   reg  [3:0]            held_wait   [0:3];
   reg  [3:0]            held_older  [0:3];
   reg  [8:0]            held_volume [0:3];
   reg  [7:0]            held_start  [0:3];
+  reg  [7:0]            held_next   [0:3];
   reg  [3:0]            held_span2;
   reg  [3:0]            held_clear;
   reg  [3:0]            held_first;
@@ -177,7 +176,6 @@ module mwt_overlap #(
   wire                  held_go;
 
   // window open
-  wire [7:0]  open_prev;
   wire        open_cmp;
   wire        open_dec;
   wire        open_ok;
@@ -271,14 +269,12 @@ module mwt_overlap #(
   end
 
   // older held writes on a shared region
-  assign cmp_prev = cmp_start - 8'd1;
-
   always @* begin : held_share
     integer j;
 
     for (j = 0; j < 4; j = j + 1) begin
       cmp_share[j] = held_valid[j] & ~cmp_error & (held_volume[j] == cmp_volume) &
-                     ((held_start[j] == cmp_start) | held_span2[j] & (held_start[j] == cmp_prev) |
+                     ((held_start[j] == cmp_start) | held_span2[j] & (held_next[j] == cmp_start) |
                       cmp_span2 & (held_start[j] == cmp_next));
     end
   end
@@ -369,7 +365,6 @@ module mwt_overlap #(
       held_volume[j] = held_word[j*HELD_BITS+HELD_VOLUME +: 9];
       held_start[j] = held_word[j*HELD_BITS+HELD_START +: 8];
       held_span2[j] = held_word[j*HELD_BITS];
-      held_clear[j] = held_valid[j] & ~held_hit_any[j] & ~|held_wait[j];
     end
     for (j = 0; j < 4; j = j + 1) begin
       held_first[j] = held_clear[j] & ~|(held_older[j] & held_clear);
@@ -385,11 +380,24 @@ module mwt_overlap #(
     held_insert = held_free & {4{dec_enter}};
   end
 
-  always @(posedge clk) begin
+  // an entry is clear when it has no hit and waits for no older entry; it is registered to keep the
+  // decision shallow, since commit fans out to the map, the table pointer, the windows and the fan-out register
+  always @(posedge clk) begin : held_state
+    integer j;
+
     if (rst) begin
       held_valid <= 4'd0;
+      held_clear <= 4'd0;
     end else begin
       held_valid <= held_insert | held_valid & ~held_leave;
+      for (j = 0; j < 4; j = j + 1) begin
+        if (held_insert[j]) begin
+          held_clear[j] <= ~|dec_hit_kept & ~(open_ok & open_dec) & ~|(dec_wait & ~held_leave);
+        end else begin
+          held_clear[j] <= held_valid[j] & ~held_leave[j] & ~|(held_hit[j] & ~win_close_hit) &
+                           ~|(held_wait[j] & ~held_leave);
+        end
+      end
     end
   end
 
@@ -399,12 +407,11 @@ module mwt_overlap #(
     for (j = 0; j < 4; j = j + 1) begin
       if (held_insert[j]) begin
         held_hit[j] <= dec_hit_kept | open_select & {WINDOWS{open_dec}};
-        held_hit_any[j] <= |dec_hit_kept | open_ok & open_dec;
         held_wait[j] <= dec_wait & ~held_leave;
         held_older[j] <= held_valid & ~held_leave;
+        held_next[j] <= dec_next;
       end else begin
         held_hit[j] <= held_hit[j] & ~win_close_hit;
-        held_hit_any[j] <= |(held_hit[j] & ~win_close_hit);
         held_wait[j] <= held_wait[j] & ~held_leave;
         held_older[j] <= held_older[j] & ~held_leave;
       end
@@ -477,14 +484,13 @@ module mwt_overlap #(
   end
 
   // an open is refused while a held write waits for the region
-  assign open_prev = win_open_region[7:0] - 8'd1;
-
   always @* begin : open_check
     integer j;
 
     for (j = 0; j < 4; j = j + 1) begin
       held_opens[j] = held_valid[j] & (held_volume[j] == win_open_region[16:8]) &
-                      ((held_start[j] == win_open_region[7:0]) | held_span2[j] & (held_start[j] == open_prev));
+                      ((held_start[j] == win_open_region[7:0]) |
+                       held_span2[j] & (held_next[j] == win_open_region[7:0]));
     end
   end
 

@@ -307,7 +307,7 @@ module mwt_owt (
   wire [31:0] merge_low = 32'd1 << m3_slot[4:0];
   wire [31:0] merge_high = {31'd0, m3_valid} << m3_slot[9:5];
   wire [2:0]  init_pending = rec_pending & ~port_retired;
-  wire [2:0]  init_rejected = rec_rejected | (rec_pending & port_retired);
+  wire [2:0]  retired_at_commit = rec_rejected | (rec_pending & port_retired);
 
   // a merge clears its pending bit and sets its rejected bit in place, so the read needs no other bits
   generate
@@ -327,7 +327,7 @@ module mwt_owt (
 
       always @(posedge entry_clk) begin
         pending <= init_hit ? init_pending : (pending & ~m3_clear);
-        rejected <= init_hit ? init_rejected : (rejected | m3_set);
+        rejected <= init_hit ? 3'd0 : (rejected | m3_set);
       end
 
       assign board[i * 3 +: 3] = pending;
@@ -388,9 +388,9 @@ module mwt_owt (
   reg  [7:0]   wait_addr [0:3];
   reg  [3:0]   arriving;
   reg  [3:0]   record_valid;
-  wire [67:0]  record [0:3];
+  wire [70:0]  record [0:3];
   reg  [2:0]   rejected [0:3];
-  reg  [67:0]  write_data;
+  reg  [70:0]  write_data;
   reg  [1:0]   head;
   wire [127:0] macro_data [0:3];
   wire         write_clk;
@@ -403,7 +403,7 @@ module mwt_owt (
   );
 
   always @(posedge write_clk) begin
-    write_data <= rec_data[67:0];
+    write_data <= {retired_at_commit, rec_data[67:0]};
   end
 
   wire pop = done_valid & done_ready;
@@ -414,7 +414,7 @@ module mwt_owt (
       wire pass_here = pass & (p1_ptr[1:0] == i);
       wire read_here = pass_here | read_wait[i];
       wire record_clk;
-      reg  [67:0] record_word;
+      reg  [70:0] record_word;
 
       always @(posedge clk) begin
         if (rst) begin
@@ -453,7 +453,7 @@ module mwt_owt (
       );
 
       always @(posedge record_clk) begin
-        record_word <= macro_data[i][67:0];
+        record_word <= macro_data[i][70:0];
       end
 
       assign record[i] = record_word;
@@ -463,7 +463,7 @@ module mwt_owt (
         .ce    (bank_ce[i]),
         .we    (bank_we[i]),
         .addr  (bank_addr[i]),
-        .wdata ({60'd0, write_data}),
+        .wdata ({57'd0, write_data}),
         .rdata (macro_data[i])
       );
     end
@@ -471,9 +471,11 @@ module mwt_owt (
 
   // records to the completion unit in slot order
   assign done_valid = record_valid[head];
-  assign done_record = {60'd0, record[head]};
-  assign done_rejected = rejected[head];
-  assign done_accepted = record[head][61:59] & ~rejected[head];
+  wire [2:0] head_rejected = rejected[head] | record[head][70:68];
+
+  assign done_record = {60'd0, record[head][67:0]};
+  assign done_rejected = head_rejected;
+  assign done_accepted = record[head][61:59] & ~head_rejected;
 
   always @(posedge clk) begin
     if (rst) begin

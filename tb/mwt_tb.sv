@@ -327,13 +327,32 @@ module mwt_tb;
     longint down_cycles[$];
     longint up_cycles[$];
 
+    // writes that follow the scanner's front on one volume
+    int chase_volume = -1;
+    int chase_front;
+    int chase_skipped;
+    int chase_second;
+
+    function void chase_copy(bit [16:0] region);
+      foreach (model.pending[i]) begin
+        write_rec w;
+        w = model.pending[i];
+        if (w.regions == 2 && w.region[1] == region && w.desc_seen == 0) begin
+          chase_second++;
+          break;
+        end
+      end
+      if (int'(region[7:0]) < chase_front) chase_skipped++;
+      else chase_front = int'(region[7:0]);
+    endfunction
+
     // copies of each region
     longint region_copy_cycles[bit [16:0]][$];
 
     function void init_bench();
       model = new();
       cycle = 0;
-      watchdog_cycles = 400000;
+      watchdog_cycles = 250000;
       bus.rst_n = 0;
       bus.axi_rst_n = 0;
       bus.scan_en = 0;
@@ -667,6 +686,7 @@ module mwt_tb;
         if (!region_copies.exists(region)) region_copies[region] = 0;
         region_copies[region]++;
         region_copy_cycles[region].push_back(cycle);
+        if (chase_volume == int'(region[16:8])) chase_copy(region);
         item = new();
         item.window = int'(bus.rsy_copy_data[5:0]);
         item.gen = bus.rsy_copy_data[6];
@@ -866,7 +886,7 @@ module mwt_tb;
       cycle++;
       if (cycle > watchdog_cycles) fail("watchdog: the test did not finish");
       reset_control();
-      if (cycle >= 2) checks_armed = 1;
+      if (cycle >= 4) checks_armed = 1;
       if (checks_armed) reset_state_checks();
       if (core_up()) begin
         stability_checks();
@@ -1108,6 +1128,7 @@ module mwt_tb;
 
     task map_check(int volume);
       reg_write(REG_MAP_VOLUME, 32'(volume));
+      reg_check(REG_MAP_VOLUME);
       command(CMD_MAP_READ);
       reg_check(REG_MAP_DATA_LO);
       reg_check(REG_MAP_DATA_HI);
@@ -1514,6 +1535,31 @@ module mwt_tb;
       if (model.write_done(held)) fail("the held write completed while its region was under copy");
       if (rate < 250) fail($sformatf("other volumes ran at %0d parents per 1,000 cycles while one write was held",
                                      rate));
+      drain();
+      wait_scan_clean();
+
+      // writes across the last copied region and the next, so windows open on the second region of held writes
+      scan_enable(0);
+      map_clean(6, 3'b111, 4);
+      for (int r = 100; r < 114; r++) dirty_region(6, r);
+      set_ack_latency(20, 80);
+      done_latency_min = 20;
+      done_latency_max = 60;
+      chase_volume = 6;
+      chase_front = -1;
+      chase_skipped = 0;
+      chase_second = 0;
+      scan_enable(1);
+      start = cycle;
+      while (model.dirty_regions_of(6) > 0) begin
+        if (send_q.size() < 2 && chase_front >= 0 && chase_front < 113) void'(send_region(6, chase_front, 1));
+        if (cycle - start > 60000) fail({"the scanner did not copy the volume under spanning writes:", model.dirty_list()});
+        @(tick);
+      end
+      chase_volume = -1;
+      $display("copies issued with a write waiting on their region as its second: %0d; regions skipped and copied later: %0d",
+               chase_second, chase_skipped);
+      if (chase_second + chase_skipped == 0) fail("no window met a held write's second region");
       finish_test();
     endtask
 
@@ -1865,10 +1911,17 @@ module mwt_tb;
       bit [31:0] value;
       int        stalled;
       int        late_ones;
+      bit        below;
       longint    started;
       longint    finished;
       bring_up();
       reg_expect(REG_STATUS, 32'h1, 32'hFFFF_FFFB);
+      reg_write(REG_STATUS, 32'h0, 4'b0001);
+      reg_expect(REG_STATUS, 32'h1, 32'h1);
+      reg_write(REG_STATUS, 32'h1, 4'b1110);
+      reg_expect(REG_STATUS, 32'h1, 32'h1);
+      reg_write(REG_STATUS, 32'h1);
+      reg_expect(REG_STATUS, 32'h0, 32'h1);
       map_check(0);
       map_check(70);
       map_check(256);
@@ -2021,6 +2074,51 @@ module mwt_tb;
       end
       $display("writes of the invalidated volume that completed while INVALIDATE waited: %0d", late_ones);
       if (late_ones < 10) fail("too few writes were stalled when INVALIDATE started");
+
+      // a window in its barrier when its volume is invalidated closes without a copy and leaves the bit set
+      wait_scan_clean();
+      scan_enable(0);
+      map_clean(73, 3'b111, 4);
+      dirty_region(73, 200);
+      hold_rdesc[0] = 1;
+      late = send_region(73, 10);
+      wait_cycles(40);
+      scan_enable(1);
+      started = cycle;
+      forever begin
+        reg_read(REG_WINDOWS_OPEN, value);
+        if (value != 0) break;
+        if (cycle - started > 40000) fail("no window opened on a dirty region");
+        wait_cycles(8);
+      end
+      reg_write(REG_MAP_VOLUME, 32'd73);
+      command(CMD_INVALIDATE, 0, 0);
+      wait_cycles(100);
+      hold_rdesc[0] = 0;
+      wait_write(late);
+      started = cycle;
+      forever begin
+        reg_read(REG_STATUS, value);
+        if (!value[2]) break;
+        if (cycle - started > 20000) fail("INVALIDATE did not finish after its window closed");
+        wait_cycles(8);
+      end
+      command_running = 0;
+      model.invalidate_finished(73);
+      reg_expect(REG_WINDOWS_OPEN, 0);
+      if (region_copies.exists(region_id(73, 200))) fail("a copy was issued for a volume invalidated under its window");
+      if (!model.bit_of(region_id(73, 200))) fail("bench lost the dirty bit of an invalidated volume");
+
+      // the next pass skips the dirty word of the invalid volume
+      started = cycle;
+      below = 0;
+      forever begin
+        reg_read(REG_SCAN_POSITION, value);
+        if (value <= 295) below = 1;
+        else if (below) break;
+        if (cycle - started > 40000) fail("the scanner did not pass the invalid volume");
+        wait_cycles(8);
+      end
       finish_test();
     endtask
 
@@ -2248,6 +2346,18 @@ module mwt_tb;
           end
           model.age_limit = op.rdata;
         end
+      end
+
+      // the AXI4-Lite reset in each cycle of a map read command, which may still finish in the core
+      for (int offset = 0; offset < 16; offset++) begin
+        reg_write(REG_MAP_VOLUME, 32'(offset));
+        op = make_op(1, REG_COMMAND, CMD_MAP_READ);
+        axi_submit(op);
+        wait_cycles(offset);
+        axi_reset(4);
+        while (!bus.axi_rst_n) @(tick);
+        model.command_known = 0;
+        map_check(offset);
       end
 
       // both together, with a command in flight

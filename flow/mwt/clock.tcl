@@ -1,11 +1,11 @@
-# clock trees of mwt: LVT buffers, trunks estimated on M5, macros hung on the register tree
+# clock trees of mwt: LVT buffers, trunks estimated on M5, macros hung on the register tree ahead of their registers
 # (Jhansi-MWT specification, Clock trees)
 
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_delay_buffer BUFx2_ASAP7_75t_L
 set macro_clock_pins {clk wclk rclk}
-set macro_offset_target 30.0
+set macro_lead_target 40.0
 set_wire_rc -clock -layer M5
 
 proc macro_insts {} {
@@ -111,6 +111,7 @@ proc leaf_root {net} {
 
 # macro clock arrival less the mean of its input registers, in ps, per scene
 proc macro_offsets {name} {
+  sta::worst_slack_cmd max
   lassign [dict get $::macro_clock_nets $name] root registers
   set block [ord::get_db_block]
   set inst [$block findInst $name]
@@ -164,30 +165,34 @@ proc attach_macro_clocks {} {
   }
 }
 
-# Delay buffers between the leaf and the macro until the macro is clocked about 30 ps after its input
-# registers at the slow corner; the macro's 50 ps hold needs that, and the registered read path pays it.
-proc offset_macro_clocks {} {
+# A macro is clocked ahead of its input registers, because its inputs need 50 ps of hold and the 218 ps clock to
+# output of its read keeps the other side's hold with room to spare. Each macro climbs the tree from its registers'
+# leaf, one buffer at a time, until it leads them by the target at the slow corner.
+proc lead_macro_clocks {} {
   set block [ord::get_db_block]
-  dict for {name record} $::macro_clock_nets {
-    for {set count 0} {$count < 4} {incr count} {
-      estimate_parasitics -placement
+  set climbing [dict keys $::macro_clock_nets]
+  for {set level 0} {$level < 8 && [llength $climbing]} {incr level} {
+    estimate_parasitics -placement
+    set next {}
+    foreach name $climbing {
       set offsets [macro_offsets $name]
-      if {![dict exists $offsets ss]} {
-        break
-      }
-      set offset [dict get $offsets ss]
-      if {$offset >= $::macro_offset_target - 8.0} {
-        break
+      if {![dict exists $offsets ss] || [dict get $offsets ss] <= -$::macro_lead_target} {
+        continue
       }
       set inst [$block findInst $name]
-      set loads {}
-      foreach iterm [macro_clock_iterms $inst] {
-        lappend loads [get_pins $name/[[$iterm getMTerm] getName]]
+      set iterms [macro_clock_iterms $inst]
+      set driver [[[lindex $iterms 0] getNet] getFirstOutput]
+      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        continue
       }
-      set net [[lindex [macro_clock_iterms $inst] 0] getNet]
-      insert_buffer -buffer_cell $::clock_delay_buffer -net [get_nets [$net getName]] -load_pins $loads \
-        -location [iterm_location [lindex [macro_clock_iterms $inst] 0]]
+      set parent [[[$driver getInst] findITerm A] getNet]
+      foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $parent
+      }
+      lappend next $name
     }
+    set climbing $next
   }
 }
 
@@ -234,5 +239,5 @@ clock_tree_synthesis \
   -apply_ndr none
 set_propagated_clock [all_clocks]
 attach_macro_clocks
-offset_macro_clocks
+lead_macro_clocks
 balance_axi_clock

@@ -34,7 +34,7 @@ latency_summary $report
 report_clock_skew -setup >> $report
 report_clock_skew -hold >> $report
 set channel [open $report a]
-puts $channel "macro clock offsets after their input registers (ps)"
+puts $channel "macro clock arrival less the mean of its input registers (ps)"
 dict for {name record} $::macro_clock_nets {
   set offsets [macro_offsets $name]
   set line [format "  %-32s ss %6.1f  ff %6.1f" $name [dict get $offsets ss] [dict get $offsets ff]]

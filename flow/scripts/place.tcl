@@ -41,6 +41,11 @@ write_cell_counts [stage_report place_cells.txt]
 
 write_stage $::env(BUILD_DIR)/3_place.odb
 
+# the functional mode as sign-off reads it, with scan_en held at 0
+read_sdc $::env(FUNC_SDC)
+estimate_parasitics -placement
+report_setup "functional mode" $timing_report
+
 write_def $::env(BUILD_DIR)/3_place.def
 exec klayout -zz -r flow/scripts/picture.py -rd def_file=$::env(BUILD_DIR)/3_place.def \
   -rd tech_lef=$::tech_lef -rd lefs=[join [concat $::sc_lefs $::macro_lefs] ,] \

@@ -14,7 +14,6 @@ set_routing_layers -signal $::min_routing_layer-$::max_routing_layer \
   -clock $::min_clock_routing_layer-$::max_routing_layer
 detailed_route \
   -output_drc [stage_report route_drc.rpt] \
-  -output_maze [stage_report route_maze.log] \
   -bottom_routing_layer $::min_routing_layer \
   -top_routing_layer $::max_routing_layer \
   -droute_end_iter 64 \

@@ -17,16 +17,18 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 CI_DIR = $(CHECK_DIR)/ci
 
 ci:
-	@failed=""; \
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out $(CI_DIR)/signoff || failed="$$failed signoff"; \
-	if $(MAKE) --no-print-directory place; then \
-		$(MAKE) --no-print-directory flow-checks || failed="$$failed flow-checks"; \
-		$(SIGNOFF) run $(CONFIG) --early $(BUILD_DIR)/3_place.odb --out $(CI_DIR)/early || failed="$$failed early"; \
-		$(MAKE) --no-print-directory floorplan-checks || failed="$$failed floorplan-checks"; \
-	else \
-		failed="$$failed place"; \
-	fi; \
-	if [ -n "$$failed" ]; then echo "ci failed:$$failed"; exit 1; fi; echo "ci passed"
+	@passed=0; failed=""; \
+	step() { name=$$1; shift; echo "== ci step $$name"; \
+		if "$$@"; then passed=$$((passed + 1)); else failed="$$failed $$name"; fi; }; \
+	step signoff $(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out $(CI_DIR)/signoff; \
+	step place $(MAKE) --no-print-directory place; \
+	step flow-checks $(MAKE) --no-print-directory flow-checks; \
+	step early $(SIGNOFF) run $(CONFIG) --early $(BUILD_DIR)/3_place.odb --out $(CI_DIR)/early; \
+	step floorplan-checks $(MAKE) --no-print-directory floorplan-checks; \
+	count=$$(echo $$failed | wc -w); \
+	[ -z "$$failed" ] || echo "ci steps failed:$$failed"; \
+	echo "$$passed passed, $$count failed"; \
+	[ -z "$$failed" ]
 
 flow-checks:
 	@mkdir -p $(CI_DIR)
@@ -43,7 +45,7 @@ floorplan-checks:
 		exit $$status
 
 # own checks on the final layout; each prints its figures and a last PASS or FAIL line, and its log is
-# $(CHECK_DIR)/NAME.log
+# $(CHECK_DIR)/NAME.log. A miss that is known stands in signoff/pending under NAME alone, and still fails.
 FINAL = $(BUILD_DIR)/6_final
 CHECK_CORNERS = ss tt ff
 CHECK_ENV = $(FLOW_ENV) FLOW_HOME=$(FLOW_HOME) PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DIR=$(CHECK_DIR) \
@@ -100,7 +102,9 @@ own-checks:
 	@mkdir -p $(CHECK_DIR)
 	@failed=""; rm -f $(CHECK_DIR)/own_checks.txt; \
 	for check in $(OWN_CHECKS); do \
+		key=$${check#check-}; key=$${key//-/_}; \
 		if $(MAKE) --no-print-directory $$check; then verdict=PASS; else verdict=FAIL; failed="$$failed $$check"; fi; \
+		if [ $$verdict = FAIL ] && grep -qs "^$$key[[:space:]]" signoff/pending; then verdict="FAIL (listed in signoff/pending)"; fi; \
 		echo "$$verdict $$check" >> $(CHECK_DIR)/own_checks.txt; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks passed"

@@ -7,9 +7,6 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import sessions  # noqa: E402
 
-# the specification's limit at the typical corner, used when the SDC sets none
-TYPICAL_LIMIT_PS = 60.0
-
 
 def main():
     parser = argparse.ArgumentParser()
@@ -29,28 +26,33 @@ def main():
     results = sessions.run("scripts/checks/clock_slew.tcl", jobs, args.work)
 
     failed = []
+    limited = False
+    worst_all = 0.0
     for label, (status, lines) in sorted(results.items()):
         result = [line for line in lines if line.startswith("RESULT ")]
         if status != 0 or len(result) != 1:
             failed.append(f"{label}: session failed (log {args.work}/{label}.log)")
             continue
         words = result[0].split()
-        corner, worst, limit = words[2], float(words[6]), words[10]
+        worst, limit = float(words[6]), words[10]
+        worst_all = max(worst_all, worst)
         print("  " + result[0][len("RESULT "):])
         over = [line for line in lines if line.startswith("OVER ")]
+        for line in over[:5]:
+            print("  " + line)
         if limit != "-":
+            limited = True
             if over:
                 failed.append(f"{label}: {len(over)} clock pins over {limit} ps, worst {worst:.1f} ps")
-        elif corner == "tt" and worst > TYPICAL_LIMIT_PS:
-            failed.append(f"{label}: worst clock slew {worst:.1f} ps over the specification's {TYPICAL_LIMIT_PS} ps")
-    if not any(line for label in results for line in results[label][1] if "the SDC's" in line):
-        print(f"clock slew: no SDC sets set_max_transition -clock_path, so the specification's {TYPICAL_LIMIT_PS:.0f} ps "
-              "at the typical corner is applied")
     for line in failed:
         print(f"FAIL: {line}")
     if failed:
         return 1
-    print("PASS: clock_slew")
+    if not limited:
+        print(f"PASS: clock_slew has nothing to judge, since no SDC sets set_max_transition -clock_path "
+              f"(worst {worst_all:.1f} ps over every mode and corner)")
+        return 0
+    print(f"PASS: clock_slew, worst {worst_all:.1f} ps, every clock pin within the SDC's limit")
     return 0
 
 

@@ -1,11 +1,12 @@
 # global-route estimates against OpenRCX at the slow corner: wire capacitance of the longest nets, and WNS
 source scripts/checks/common.tcl
 
-set cap_limit [expr {[info exists ::env(CAP_LIMIT_PCT)] ? $::env(CAP_LIMIT_PCT) : 10.0}]
-set wns_limit [expr {[info exists ::env(WNS_LIMIT_PS)] ? $::env(WNS_LIMIT_PS) : 58.8}]
+# the specification's limits: 10 % mean error, 5 % of the core period
+set cap_limit 10.0
+set wns_limit 58.8
 need_file $::env(GRT_CAPS)
 need_file $::env(GRT_WNS)
-load_layout ss $::env(BUILD_DIR)/6_final.odb $::env(FLOW_SDC) $::env(BUILD_DIR)/6_final_ss.spef
+load_layout ss $::env(CHECK_ODB) $::env(CHECK_SDC) $::env(CHECK_SPEF)
 
 set by_name [dict create]
 foreach net [get_nets *] {
@@ -50,7 +51,8 @@ if {$count == 0} {
 set mean [expr {$sum / $count}]
 set mean_abs [expr {$sum_abs / $count}]
 puts [format "capacitance: %d nets compared, %d gone since global route" $count $missing]
-puts [format "capacitance: mean error %+.2f %% (limit %.1f %%), mean absolute error %.2f %%" $mean $cap_limit $mean_abs]
+puts [format "capacitance: mean absolute error %.2f %% (limit %.1f %%), mean signed error %+.2f %%" $mean_abs $cap_limit \
+  $mean]
 puts "  worst nets (length um, global route fF, extracted fF, error %):"
 set ranked {}
 foreach row $rows {
@@ -81,8 +83,8 @@ if {$missing > $count / 10} {
   puts "FAIL: $missing of [expr {$count + $missing}] nets could not be compared"
   set failed 1
 }
-if {abs($mean) > $cap_limit} {
-  puts [format "FAIL: capacitance mean error %+.2f %% over %.1f %%" $mean $cap_limit]
+if {$mean_abs > $cap_limit} {
+  puts [format "FAIL: capacitance mean absolute error %.2f %% over %.1f %%" $mean_abs $cap_limit]
   set failed 1
 }
 if {$gap > $wns_limit} {
@@ -92,4 +94,4 @@ if {$gap > $wns_limit} {
 if {$failed} {
   exit 1
 }
-puts "PASS: rc_correlation"
+puts [format "PASS: rc_correlation, capacitance %.2f %% apart, WNS %.1f ps apart" $mean_abs $gap]

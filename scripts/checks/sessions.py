@@ -13,8 +13,8 @@ def run(script, jobs, work, timeout=3600):
         environment = dict(os.environ, **jobs[label])
         log = os.path.join(work, f"{label}.log")
         try:
-            done = subprocess.run(["openroad", "-exit", "-no_init", script], env=environment, capture_output=True,
-                                  text=True, timeout=timeout)
+            done = subprocess.run([os.environ.get("OPENROAD", "openroad"), "-exit", "-no_init", script],
+                                  env=environment, capture_output=True, text=True, timeout=timeout)
             output = done.stdout + done.stderr
             status = done.returncode
         except subprocess.TimeoutExpired:

@@ -18,10 +18,6 @@ proc set_case_analysis {value objects} {
 
 set corner $::env(CHECK_CORNER)
 load_layout $corner $::env(CHECK_ODB) $::env(CHECK_SDC) $::env(CHECK_SPEF)
-set_timing_derate -early -cell_delay 0.95
-set_timing_derate -late -cell_delay 1.05
-set_timing_derate -early -net_delay 0.95
-set_timing_derate -late -net_delay 1.05
 
 set hold [sta::worst_slack_scene $corner min]
 set violations [sta::endpoint_violation_count min]

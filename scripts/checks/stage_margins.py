@@ -76,9 +76,9 @@ def main():
     met = [name for name in common if cts[name] >= target]
     misses = sorted((target - final[name], name) for name in met if final[name] < target - args.limit)
     losses = sorted((cts[name] - final[name], name) for name in common)
-    worst = max((target - final[name], name) for name in met) if met else (0.0, "-")
+    worst = max([(0.0, "-")] + [(target - final[name], name) for name in met])
     print(f"endpoints: {len(common)} compared, {len(met)} met the post-CTS target of {target:.1f} ps")
-    print(f"loss from post-CTS to extracted: median {losses[len(losses) // 2][0]:.1f} ps, largest {losses[-1][0]:.1f} ps"
+    print(f"loss after the tree: median {losses[len(losses) // 2][0]:.1f} ps, largest {losses[-1][0]:.1f} ps"
           f" at {losses[-1][1]}")
     print(f"worst final slack: {min(final[name] for name in common):.1f} ps")
     for miss, name in misses[-10:][::-1]:

@@ -71,11 +71,24 @@ foreach inst [$block getInsts] {
   }
 }
 
-# utilization, setting and placed design
+# the flow's floorplan settings
 set before $failures
 if {$::env(CORE_UTILIZATION) != $target_utilization} {
   failure "CORE_UTILIZATION is $::env(CORE_UTILIZATION), the target is $target_utilization %"
 }
+if {$::env(CORE_ASPECT_RATIO) < [lindex $aspect_limits 0] || $::env(CORE_ASPECT_RATIO) > [lindex $aspect_limits 1]} {
+  failure "CORE_ASPECT_RATIO is $::env(CORE_ASPECT_RATIO), outside $aspect_limits"
+}
+if {$::env(PORT_BAND) < $band_min} {
+  failure "PORT_BAND is $::env(PORT_BAND) um, the bands are at least $band_min um"
+}
+if {$::env(MACRO_GAP_MIN) < $gap_min} {
+  failure "MACRO_GAP_MIN is $::env(MACRO_GAP_MIN) um, a vertical gap is zero or at least $gap_min um"
+}
+verdict settings $before
+
+# utilization of the placed design
+set before $failures
 set area 0.0
 foreach inst [concat $macros $cells] {
   set master [$inst getMaster]
@@ -88,8 +101,8 @@ set core_area [expr {[$core dx] * double([$core dy])}]
 set utilization [expr {100.0 * $area / $core_area}]
 puts [format "utilization: %.1f %% of a %.1f x %.1f um core (setting %s %%, placed at most %s %%)" $utilization \
   [um [$core dx]] [um [$core dy]] $::env(CORE_UTILIZATION) $placed_utilization_max]
-if {$utilization > $placed_utilization_max || $utilization < $target_utilization - 2} {
-  failure [format "placed utilization %.1f %% outside %s to %s %%" $utilization [expr {$target_utilization - 2}] \
+if {$utilization > $placed_utilization_max || $utilization < $target_utilization} {
+  failure [format "placed utilization %.1f %% outside %s to %s %%" $utilization $target_utilization \
     $placed_utilization_max]
 }
 verdict utilization $before

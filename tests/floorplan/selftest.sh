@@ -144,12 +144,13 @@ TCL
 
 DAMAGED_ODB="$work/damaged.odb" $openroad -exit -no_init "$work/damage.tcl" > "$work/damage.log" 2>&1 \
   || { tail -5 "$work/damage.log"; echo "FAIL: selftest could not damage the placed design"; exit 1; }
-PLACED_ODB="$work/damaged.odb" TECH_TCL="$work/tech.tcl" CORE_UTILIZATION=45 \
-  $openroad -exit -no_init tests/floorplan/check_floorplan.tcl > "$work/damaged.log" 2>&1
+PLACED_ODB="$work/damaged.odb" TECH_TCL="$work/tech.tcl" CORE_UTILIZATION=45 CORE_ASPECT_RATIO=1.5 \
+  PORT_BAND=20 MACRO_GAP_MIN=10 $openroad -exit -no_init tests/floorplan/check_floorplan.tcl > "$work/damaged.log" 2>&1
 code=$?
 
 status=0
-for expected in 'CORE_UTILIZATION is' 'orientation R180' 'pins west, east expected' 'vertical gap of' \
+for expected in 'CORE_UTILIZATION is' 'CORE_ASPECT_RATIO is' 'PORT_BAND is' 'MACRO_GAP_MIN is' \
+  'orientation R180' 'pins west, east expected' 'vertical gap of' \
   'keep-out around the macros' 'on the east edge, west expected' 'routes signals up to M8' \
   'supply pin layers' 'is clocked by' 'breaks after' 'on no chain' 'differ in length' \
   'synchronizer first stage' 'neither a scan flop'; do

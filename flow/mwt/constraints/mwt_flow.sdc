@@ -4,3 +4,4 @@
 # their hold repair.
 set ::mwt_scan_en_free 1
 source [file join [file dirname [file normalize [info script]]] mwt_func.sdc]
+unset ::mwt_scan_en_free

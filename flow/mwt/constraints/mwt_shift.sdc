@@ -50,18 +50,12 @@ proc port_budget {clock budget ports} {
 }
 
 # axi4-lite ports and chain 15, which holds the axi_clk flops
-set axi_ports [get_ports {s_axi_* axi_rst_n scan_in[15] scan_out[15]}]
-port_budget $axi 5000 $axi_ports
+port_budget $axi 5000 [get_ports {s_axi_* axi_rst_n scan_in[15] scan_out[15]}]
 
 # every other port on clk
-set clock_ports [get_ports {clk axi_clk}]
-set core_ports {}
-foreach port [get_ports *] {
-  if {$port ni $axi_ports && $port ni $clock_ports} {
-    lappend core_ports $port
-  }
-}
-port_budget $core 5000 $core_ports
+port_budget $core 5000 [get_ports {wr_* rdesc* rack* cpl_* rsy_* rst_n scan_en}]
+port_budget $core 5000 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+port_budget $core 5000 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
 
 # Both resets are asserted asynchronously and only clear their two-flop synchronizer, whose release is clocked.
 # Bound each to one shift period, and drop the removal check, which the synchronizer makes moot.

@@ -5,7 +5,7 @@ here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 rtl=${RTL:-$root/rtl}
 models=${MODELS:-$root/tb/models}
-out=${OUT:-$root/build/front/unit}
+out=${OUT:-$root/build/rtlw/front}
 mkdir -p "$out"
 
 status=0
@@ -38,5 +38,7 @@ run models_tb "$rtl/mwt_sram_256x64.v" "$rtl/mwt_regfile_64x64.v" "$rtl/mwt_cloc
 run ingress_tb "$rtl/mwt_ingress.v" "$rtl/mwt_clock_gate.v" "$models/asap7_cells.v"
 run map_tb "$rtl/mwt_map.v" "$rtl/mwt_sram_256x64.v" "$rtl/mwt_clock_gate.v" "$models/fakeram_256x64.v" \
   "$models/asap7_cells.v"
+run csr_tb "$rtl/mwt_csr.v" "$rtl/mwt_map.v" "$rtl/mwt_sram_256x64.v" "$rtl/mwt_clock_gate.v" \
+  "$models/fakeram_256x64.v" "$models/asap7_cells.v"
 
 exit $status

@@ -39,6 +39,13 @@ mutant skid_overflow mwt_map.v "(held < 3'd3)" "(held < 3'd4)"
 mutant control_over_lookup mwt_map.v "~walking & ~lookup_start;" "~walking;"
 mutant short_walk mwt_map.v "walk_addr != 8'd255" "walk_addr != 8'd254"
 mutant stale_hold mwt_map.v "wire hold_skid1 = (skid_count == 2'd2)" "wire hold_skid1 = 1'b0"
+mutant drain_missed mwt_csr.v "((drained | reclaim_ptr == cmd_alloc) & ~ovl_volume_windows)" "((reclaim_ptr == cmd_alloc) & ~ovl_volume_windows)"
+mutant invalidate_no_wait mwt_csr.v "if (~map_holds_volume & ~ovl_holds_volume)" "if (~ovl_holds_volume)"
+mutant no_abandon mwt_csr.v "wire req_abandon = req & ~ack & core_busy;" "wire req_abandon = 1'b0;"
+mutant walk_not_busy mwt_csr.v "wire core_busy = rst | init_busy;" "wire core_busy = rst;"
+mutant busy_not_refused mwt_csr.v "(command_busy | ~(new_map_op | new_port_op))" "(~(new_map_op | new_port_op))"
+mutant unprepared_write mwt_csr.v "wire        prepared_ok = (stored_prepared == 2'd2)" "wire        prepared_ok = 1'b1 | (stored_prepared == 2'd2)"
+mutant age_strobe mwt_csr.v "if (write_age & strobe[2])" "if (write_age)"
 mutant write_mask mwt_regfile_64x64.v ".wmask_in  ({64{1'b1}})" ".wmask_in  ({32'd0, {32{1'b1}}})"
 
 if [ $status -eq 0 ]; then

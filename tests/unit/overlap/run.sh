@@ -5,7 +5,7 @@ here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 rtl=${RTL:-$root/rtl}
 models=${MODELS:-$root/tb/models}
-out=${OUT:-$root/build/overlap/unit}
+out=${OUT:-$root/build/rtlw/overlap}
 sizes=${WINDOWS:-"32 16 48"}
 seed=${SEED:-1}
 

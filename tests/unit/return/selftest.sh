@@ -57,9 +57,18 @@ broken retired_acks_count mwt_owt.v tb_return \
 broken skid_overflow mwt_owt.v tb_return \
   "rack_ready[i] <= ~count_next[1] & ~init_busy;" \
   "rack_ready[i] <= ~init_busy;"
+broken retired_at_commit_lost mwt_owt.v tb_return \
+  "wire [2:0] head_rejected = rejected[head] | record[head][70:68];" \
+  "wire [2:0] head_rejected = rejected[head];"
 broken completion_before_set mwt_completion.v tb_return \
   "wire        parent_go = parent_valid & ~set_valid & ~spare_valid;" \
   "wire        parent_go = parent_valid & ~spare_valid;"
+broken no_stall_flag mwt_owt.v tb_return \
+  "owt_stalled <= age > age_limit;" \
+  "owt_stalled <= 1'b0;"
+broken partial_event mwt_completion.v tb_return \
+  "ev_partial <= cpl_valid & cpl_ready & (cpl_status == 3'd1 | cpl_status == 3'd2);" \
+  "ev_partial <= cpl_valid & cpl_ready & (cpl_status == 3'd1);"
 broken queue_flush_ignored mwt_replica_queue.v tb_queue \
   "assign room = ~full | flush;" \
   "assign room = ~full;"

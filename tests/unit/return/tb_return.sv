@@ -207,6 +207,10 @@ module tb_return;
   int      sets_seen = 0;
   int      partials_seen = 0;
   int      failed_seen = 0;
+  int      errors_seen = 0;
+  int      events_completed = 0;
+  int      events_partial = 0;
+  int      events_error = 0;
   int      stall_cycles = 0;
 
   // replica behaviour knobs
@@ -463,8 +467,20 @@ module tb_return;
           partials_seen <= partials_seen + 1;
         if (status == 3'd2)
           failed_seen <= failed_seen + 1;
+        if (status > 3'd2)
+          errors_seen <= errors_seen + 1;
       end
     end
+  end
+
+  // event pulses for the counters
+  always @(posedge clk) begin
+    if (ev_completed)
+      events_completed <= events_completed + 1;
+    if (ev_partial)
+      events_partial <= events_partial + 1;
+    if (ev_error)
+      events_error <= events_error + 1;
   end
 
   task automatic step(input int n);
@@ -696,6 +712,29 @@ module tb_return;
     if (partials_seen != mark)
       fail("restored port still rejects");
 
+    // a silent replica raises the stall flag after AGE_LIMIT cycles without a completion
+    age_limit = 20'd100;
+    ack_min = 2;
+    ack_max = 2;
+    silent = '{0, 1, 0};
+    first = committed;
+    offer(make_parent(0, 3'b011, 1'b0));
+    step(60);
+    if (owt_stalled)
+      fail("stall flag raised before AGE_LIMIT");
+    step(80);
+    if (!owt_stalled)
+      fail("stall flag not raised after AGE_LIMIT cycles without a completion");
+    send(1, good(first));
+    settle(200);
+    if (owt_stalled)
+      fail("stall flag held after a completion");
+    step(300);
+    if (owt_stalled)
+      fail("stall flag raised on an empty table");
+    silent = '{0, 0, 0};
+    age_limit = 20'd3000;
+
     // sustained rate at triple replication
     ack_min = 30;
     ack_max = 60;
@@ -713,6 +752,9 @@ module tb_return;
 
     if (drops_expected() != drops_seen)
       fail($sformatf("drops seen %0d, expected %0d", drops_seen, drops_expected()));
+    if (events_completed != completed || events_partial != partials_seen + failed_seen || events_error != errors_seen)
+      fail($sformatf("event pulses %0d completed, %0d partial, %0d error; expected %0d, %0d, %0d", events_completed,
+                     events_partial, events_error, completed, partials_seen + failed_seen, errors_seen));
     if (errors == 0)
       $display("PASS tb_return parents %0d partial %0d failed %0d sets %0d drops %0d", completed, partials_seen, failed_seen, sets_seen, drops_seen);
     else

@@ -1,0 +1,14 @@
+Implementation runs
+===================
+
+Every run that decided something about the flow or the floorplan has a row here and a record of its own beside
+this file. Times are in ps at the slow corner (SS, 0.63 V, 100 C) against the flow's constraints, with ideal clocks
+before the tree and propagated clocks after it. Hold is the worse of the slow and fast corners. Cells are placed
+standard cells without taps, fill and macros. A dash means that the stage does not yet give the figure.
+
+=============  ==========  =========  ======  ======  ========  ========  =====  ===========  ======
+Run            Date        Stage      WNS     TNS     Hold WNS  Overflow  DRC    Core (um2)   Cells
+=============  ==========  =========  ======  ======  ========  ========  =====  ===========  ======
+place-w16      2026-12-25  place      +85.1   0       \-        \-        \-     44,626       66,427
+abc-sizing     2026-12-25  place      +65.1   0       \-        \-        \-     44,626       65,963
+=============  ==========  =========  ======  ======  ========  ========  =====  ===========  ======
