@@ -506,18 +506,43 @@ every variant reports an error.
 
 The pipeline model runs the overlap and commit pipeline one clock cycle per rule firing: region register, compare
 register, decision stage, holding queue, fan-out register, window table and pointers, with two regions, two
-windows, a four-entry holding queue and two parent slots. Fan-out back-pressure, completions and window opens and
+windows, a three-entry holding queue and two parent slots. Fan-out back-pressure, completions and window opens and
 closes are chosen freely. It checks that no write commits on the region of an open window or overtakes an older held
 write on its regions, that the decision stage stalls only for the causes above, that a copy leaves with no write of
 its region outstanding, that no region has two windows, that the table never overfills, and that the pipeline
-drains. It leaves out volumes, the map, error writes, acknowledgements, the bitmap, copy-dones, generations and
-resets.
+drains. The holding queue is one entry shorter than the design's, because four entries did not finish within five
+minutes, and the full-queue stall is reached at three as well. A window has one region, so the model keeps one hit
+bit per window and write. It leaves out volumes, the map, error writes, acknowledgements, the bitmap, copy-dones,
+generations and resets.
 
-The message model covers one volume of two regions with two replica ports, two parent slots and one write between
-map read and commit, and takes one message or one unit step per rule: writes, commits, acknowledgements (accepted
-or rejected), completions with their bitmap sets, the scanner, windows, copies and copy-dones, the map commands,
-``PORT_RETIRE``, ``PORT_RESTORE`` and core resets. A message that its receiver does not expect, such as an
-acknowledgement or copy-done that matches nothing pending, is an error. It checks that every stale region of a
-replica of a valid volume is covered by its bitmap bit or an open window, that no return from before a core reset
-is counted, and that every unit goes idle when new work stops. It leaves out the clock-level timing, which the
-pipeline model covers, the credit link, error statuses, more than one volume and the AXI4-Lite side.
+The message model covers one volume of two regions with two replica ports, one parent slot (whose generation flips
+on every reuse), one write between map read and commit and one window, and takes one message or one unit step per
+rule: writes, commits, acknowledgements (accepted or rejected), completions with their bitmap sets, the scanner,
+windows, copies and copy-dones, the map commands, ``PORT_RETIRE``, ``PORT_RESTORE`` and core resets. A message
+that its receiver does not expect, such as an acknowledgement that matches nothing pending, is an error. It checks
+that every stale region of a replica of a valid volume is covered by its bitmap bit or an open window, that no
+return from before a core reset is counted, and that every unit goes idle when new work stops. Only port 1 rejects,
+is retired or has an acknowledgement in flight, since the ports are alike, and only the region shift of an entry
+changes between mappings. A copy-done is taken by the scanner in the step that sends it, so window generations are
+not modelled. Two parent slots did not finish within five minutes, so parents that are live together are covered
+only by the pipeline model. It leaves out the clock-level timing, the credit link, error statuses other than
+``UNMAPPED``, more than one volume, the order of accesses to one bitmap word (a bench case) and the AXI4-Lite side.
+
+Deadlock is checked in both models by a drain mode, in which new work stops, every port is served and every copy
+finishes, and a state that can no longer change before everything is idle is an error. A livelock over several
+states would not be found this way.
+
+The models fixed these rules, which the sections above state:
+
+- A window opened in cycle t is compared directly with the writes in the compare register and the holding queue
+  by the decision stage in cycle t+1. Registering its hit bits at the end of t+1 would let a write commit on its
+  region.
+- ``INVALIDATE`` latches the reclaim pointer's arrival at the saved pointer and then waits for the volume's
+  windows, because the pointer can pass the saved value while a window is still open.
+- A window whose volume is no longer valid at copy issue closes without a copy and leaves its bit set, so a map
+  entry read by the scanner just before ``INVALIDATE`` cannot lead to a copy under the old entry.
+- An accepted ``MAP_WRITE`` clears the entry's prepared bits, so every new mapping needs a fresh ``BITMAP_SET`` or
+  ``BITMAP_CLEAR``.
+- ``BITMAP_CLEAR`` states that every replica of the volume holds the same data, which the block cannot check.
+- A generation bit does not protect a return across a core reset, since pointers and window generations restart
+  at zero. The link reset contract keeps old returns out.

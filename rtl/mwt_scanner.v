@@ -119,6 +119,18 @@ module mwt_scanner #(
   wire [WINDOWS-1:0] issue_pending = win_ready & ~issued;
   wire [5:0]         issue_id = lowest64({{(64-WINDOWS){1'b0}}, issue_pending});
   wire               word_empty = ~(|word_bits);
+  wire               issue_wanted = (|issue_pending) & ~rsy_copy_valid & ~win_close_valid;
+
+  // the scanner alone opens and closes windows, so it counts them and asks only while one is free
+  reg  [6:0]         windows_used;
+  wire               window_free = {25'd0, windows_used} != WINDOWS;
+
+  always @(posedge clk) begin
+    if (rst)
+      windows_used <= 7'd0;
+    else
+      windows_used <= windows_used + {6'd0, win_open_done & win_open_ok} - {6'd0, win_close_valid};
+  end
 
   // copy descriptor fields
   wire [5:0]  copy_shift = rsy_copy_data[21:16];
@@ -181,7 +193,7 @@ module mwt_scanner #(
           if (done_full) begin
             select <= done_window;
             state <= DONE_CHECK;
-          end else if ((|issue_pending) & ~rsy_copy_valid & ~win_close_valid) begin
+          end else if (issue_wanted) begin
             select <= issue_id;
             state <= ISSUE_READ;
           end else if (scan_enable & ~init_busy) begin
@@ -195,7 +207,7 @@ module mwt_scanner #(
               maps_req <= 1'b1;
               maps_volume <= scan_position[10:2];
               state <= SCAN_MAP;
-            end else begin
+            end else if (window_free) begin
               bit_index <= lowest64(word_bits);
               state <= SCAN_OPEN;
             end
@@ -260,12 +272,17 @@ module mwt_scanner #(
           state <= IDLE;
         end
 
+        // an empty word is passed over with the read request held, unless a copy-done or an issue waits
         SCAN_READ: begin
           if (scan_rd_done) begin
-            scan_rd_valid <= 1'b0;
-            word_loaded <= 1'b1;
-            word_mapped <= 1'b0;
-            state <= IDLE;
+            if (~(|scan_rd_data) & ~done_full & ~issue_wanted & scan_enable) begin
+              scan_position <= scan_position + 11'd1;
+            end else begin
+              scan_rd_valid <= 1'b0;
+              word_loaded <= 1'b1;
+              word_mapped <= 1'b0;
+              state <= IDLE;
+            end
           end
         end
 

@@ -30,13 +30,14 @@ proc read_constraints {} {
 }
 
 # every endpoint constrained, every register clocked, no loop. axi_clk is generated on its own port with no path
-# from clk, so the generated-clock check would always complain and is left out.
+# from clk, so the generated-clock check and its warning on every timing update (STA-1062) are left out.
 proc check_constraints {} {
   utl::teeStringBegin
   check_setup -verbose -unconstrained_endpoints -no_clock -loops -multiple_clock
-  set log [string trim [utl::teeStringEnd]]
-  if {$log ne ""} {
-    error "constraints: check_setup is not clean"
+  set log [utl::teeStringEnd]
+  set findings [lsearch -all -inline -not -regexp [split [string trim $log] \n] {STA-1062|^\s*$}]
+  if {[llength $findings]} {
+    error "constraints: check_setup is not clean: [lrange $findings 0 9]"
   }
 }
 

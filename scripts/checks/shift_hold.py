@@ -32,7 +32,7 @@ def main():
         words = result[0].split()
         hold, violations, scan, unclocked = float(words[3]), int(words[5]), int(words[7]), int(words[9])
         for line in lines:
-            if line.startswith("UNCLOCKED "):
+            if line.startswith("UNCLOCKED ") or line.startswith("shift hold:"):
                 print("  " + line)
         if scan == 0:
             failed.append(f"{corner}: no scan register found")

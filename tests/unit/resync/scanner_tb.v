@@ -211,6 +211,10 @@ module scanner_tb;
   integer     closes = 0;
   integer     closes_ok = 0;
   integer     closes_unissued = 0;
+  integer     in_use;
+  integer     most_in_use = 0;
+  integer     refused_full = 0;
+  integer     done_delay = -1;
   reg         barrier_hold = 1'b0;
   reg         found;
   reg  [5:0]  free_id;
@@ -263,6 +267,14 @@ module scanner_tb;
         end
         if (refuse_on && win_open_region == refuse_region)
           found = 1'b0;
+        in_use = 0;
+        for (w = 0; w < WINDOWS; w = w + 1)
+          if (state[w] != 2'd0)
+            in_use = in_use + 1;
+        if (in_use == WINDOWS)
+          refused_full = refused_full + 1;
+        if (in_use + 1 > most_in_use)
+          most_in_use = in_use + 1;
         if (entry[win_open_region[16:8]][0] !== 1'b1)
           fail("window asked for a volume that is not valid");
         if (!region_bit(win_open_region))
@@ -378,7 +390,7 @@ module scanner_tb;
           stale_first = 1'b0;
           push_done(copy_window, rsy_copy_data[6], ~expect_clear[copy_window], 30);
         end else begin
-          push_done(copy_window, rsy_copy_data[6], ~expect_clear[copy_window], $unsigned($random) % 30);
+          push_done(copy_window, rsy_copy_data[6], ~expect_clear[copy_window], done_delay >= 0 ? done_delay : $unsigned($random) % 30);
         end
       end
 
@@ -441,7 +453,7 @@ module scanner_tb;
     integer n;
     begin
       n = 0;
-      while (n < limit && (queue_head != queue_tail || rsy_done_valid || rsy_copy_valid || dut.state != 4'd0 || dut.done_full)) begin
+      while (n < limit && (queue_head != queue_tail || rsy_done_valid || rsy_copy_valid || (dut.state != 4'd0 && dut.state != 4'd6) || dut.done_full)) begin
         @(posedge clk);
         n = n + 1;
       end
@@ -470,6 +482,16 @@ module scanner_tb;
       valid_dirty = 1'b0;
       for (q = 0; q < 4; q = q + 1)
         valid_dirty = valid_dirty | (|macro_word({9'd5, q[1:0]})) | (|macro_word({9'd6, q[1:0]})) | (|macro_word({9'd511, q[1:0]}));
+    end
+  endfunction
+
+  function valid_dirty_7;
+    input dummy;
+    integer q;
+    begin
+      valid_dirty_7 = 1'b0;
+      for (q = 0; q < 4; q = q + 1)
+        valid_dirty_7 = valid_dirty_7 | (|macro_word({9'd7, q[1:0]}));
     end
   endfunction
 
@@ -557,6 +579,8 @@ module scanner_tb;
     scan_enable <= 1'b1;
     while (copies < 4)
       @(posedge clk);
+    // let the engine queue the copy's own copy-done first
+    #1;
     push_done(queue_window[(queue_tail - 1) % 256], queue_gen[(queue_tail - 1) % 256], 1'b0, 40);
     mark_drop = dropped;
     mark_closes = closes;
@@ -613,6 +637,19 @@ module scanner_tb;
     if (region_bit({9'd8, 8'd200}) || copies != mark_closes + 1)
       fail("region of a remapped volume not copied");
 
+    // slow copies fill every window; the scanner then waits for a free one instead of being refused
+    done_delay = 600;
+    mark = copies;
+    volume_command(1'b1, 9'd7);
+    while (copies < mark + 3 * WINDOWS)
+      @(posedge clk);
+    done_delay = -1;
+    while (valid_dirty_7(0))
+      wait_pass;
+    wait_quiet(2000);
+    if (most_in_use != WINDOWS || refused_full != 0)
+      fail("scanner asked for a window while every window was in use");
+
     // random: whole volumes set, random failures and backpressure
     fail_percent = 30;
     ready_random = 1'b1;
@@ -640,6 +677,7 @@ module scanner_tb;
       if (state[k] != 2'd0)
         fail("window left open");
 
+    $display("scanner: at most %0d windows in use, %0d asked while all were", most_in_use, refused_full);
     $display("scanner: %0d opens, %0d refused, %0d copies, %0d ok, %0d failed, %0d dropped, %0d closes", opens, refusals, copies, dones_ok, dones_failed, dropped, closes);
     if (copies != dones_ok + dones_failed || closes != copies + closes_unissued)
       fail("copies, copy-dones and closes do not balance");

@@ -57,6 +57,9 @@ broken idle_clear_mask mwt_bitmap.v bitmap_tb \
 broken done_generation mwt_scanner.v scanner_tb \
   "wire             done_match = issued_table[select] & (select_gen == done_gen);" \
   "wire             done_match = issued_table[select];"
+broken asks_when_full mwt_scanner.v scanner_tb \
+  "wire               window_free = {25'd0, windows_used} != WINDOWS;" \
+  "wire               window_free = 1'b1;"
 broken close_before_clear mwt_scanner.v scanner_tb \
   "          if (clr_done) begin
             clr_valid <= 1'b0;" \
