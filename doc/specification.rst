@@ -253,9 +253,12 @@ writes the new entry with ``MAP_WRITE``.
 1. The entry is written with its valid bit clear. Every lookup started after this write sees the volume unmapped.
 2. The command waits until no write of the volume remains between its map read and its commit, that is, in the map
    pipeline, the region and compare registers or the holding queue. Such a write read the old entry and will still
-   reach the replicas.
+   reach the replicas. Only writes that read a valid entry are counted, so a stream of writes that complete
+   ``UNMAPPED`` cannot hold the command.
 3. The allocation pointer is then saved.
 4. The command finishes once the reclaim pointer has reached the saved pointer and no window of the volume is open.
+   The pointer's arrival is latched, because other volumes' parents can move the pointer past the saved value
+   while a window is still open.
 
 The bitmap records the regions that one of the volume's replicas missed, so it is only meaningful for the replica set
 that it was recorded against. A core reset clears it, and a new replica holds none of the data. ``MAP_WRITE`` is

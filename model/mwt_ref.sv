@@ -675,6 +675,8 @@ package mwt_ref;
       volume = int'(map_volume[8:0]);
       staged = {map_data_hi, map_data_lo};
       if (busy) return 1;
+      if (op < CMD_MAP_READ || op > CMD_PORT_RESTORE) return 1;
+      if ((op == CMD_PORT_RETIRE || op == CMD_PORT_RESTORE) && value[5:4] == 2'd3) return 1;
       case (op)
         CMD_MAP_WRITE: begin
           if (map_valid[volume] || !staged[0] || count_ports(staged[3:1]) < 2 || staged[9:4] > 40) return 1;
@@ -693,7 +695,6 @@ package mwt_ref;
 
     function void command_refuse();
       command_refused = 1;
-      command_known = 0;
     endfunction
 
     function void command_apply(bit [31:0] value, longint cycle);
@@ -712,7 +713,7 @@ package mwt_ref;
           map_data_lo = {map_target[volume][0], 4'd0, 2'(map_prepared[volume]), map_shift[volume],
                          map_ports[volume], map_valid[volume]};
           map_data_hi = {map_target[volume][2], map_target[volume][1]};
-          map_data_lo_mask = (map_prepared[volume] < 0) ? 32'hFFFF_F3FF : 32'hFFFF_FFFF;
+          map_data_lo_mask = '1;
         end
         CMD_MAP_WRITE: begin
           map_valid[volume] = 1;
@@ -721,10 +722,11 @@ package mwt_ref;
           map_target[volume][0] = staged[31:16];
           map_target[volume][1] = staged[47:32];
           map_target[volume][2] = staged[63:48];
-          map_prepared[volume] = -1;
+          map_prepared[volume] = 0;
         end
         CMD_INVALIDATE: begin
           map_valid[volume] = 0;
+          map_prepared[volume] = 0;
           invalidate_running[volume] = 1;
 
           // a write that had not reached its map read when the entry was cleared completes as UNMAPPED
@@ -759,7 +761,8 @@ package mwt_ref;
       invalidate_running[volume] = 0;
     endfunction
 
-    // register write with strobes; returns the expected response
+    // register write with strobes; returns the expected response. COMMAND comes here only without byte 0, which
+    // starts nothing
     function bit [1:0] register_write(bit [11:0] address, bit [31:0] data, bit [3:0] strobe);
       bit [31:0] mask;
       for (int b = 0; b < 4; b++) mask[b*8 +: 8] = {8{strobe[b]}};
@@ -775,6 +778,7 @@ package mwt_ref;
           map_data_lo_mask = map_data_lo_mask | mask;
         end
         REG_MAP_DATA_HI: map_data_hi = (map_data_hi & ~mask) | (data & mask);
+        REG_COMMAND: ;
         REG_STATUS: begin
           if (strobe[0] && data[0]) resync_required = 0;
           if (strobe[0] && data[3]) command_refused = 0;

@@ -513,6 +513,7 @@ module mwt #(
     .win_open_id     (win_open_id),
     .win_ready       (win_ready),
     .win_gen         (win_gen),
+    .port_retired    (port_retired),
     .win_region      (win_region),
     .win_issue_valid (win_issue_valid),
     .win_issue_id    (win_issue_id),

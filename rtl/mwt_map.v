@@ -314,13 +314,13 @@ module mwt_map (
   assign map_valid = o_valid;
   assign {map_volume, map_lba, map_length, map_flags, map_tag, map_entry} = o_word;
 
-  // writes of a volume still inside the map pipeline
-  wire hold_address = a_lookup & ({a_bank, a_addr} == chk_volume);
-  wire hold_read = r_lookup & (r_fields[FIELDS-1:FIELDS-9] == chk_volume);
-  wire hold_output = o_valid & (o_word[FIELDS+63:FIELDS+55] == chk_volume);
-  wire hold_skid0 = ~skid_empty & (skid0[FIELDS+63:FIELDS+55] == chk_volume);
-  wire hold_skid1 = (skid_count == 2'd2) & (skid1[FIELDS+63:FIELDS+55] == chk_volume);
+  // lookups of the volume that read a valid entry
+  // The register half asks only after its entry write is acknowledged, and a lookup then in the address or read
+  // stage reads the written entry. Those stages are left out, so a stream of unmapped writes cannot hold the check.
+  wire hold_output = o_valid & o_word[0] & (o_word[FIELDS+63:FIELDS+55] == chk_volume);
+  wire hold_skid0 = ~skid_empty & skid0[0] & (skid0[FIELDS+63:FIELDS+55] == chk_volume);
+  wire hold_skid1 = (skid_count == 2'd2) & skid1[0] & (skid1[FIELDS+63:FIELDS+55] == chk_volume);
 
-  assign map_holds_volume = hold_address | hold_read | hold_output | hold_skid0 | hold_skid1;
+  assign map_holds_volume = hold_output | hold_skid0 | hold_skid1;
 
 endmodule

@@ -380,8 +380,9 @@ module mwt_overlap #(
     held_insert = held_free & {4{dec_enter}};
   end
 
-  // an entry is clear when it has no hit and waits for no older entry; it is registered to keep the
-  // decision shallow, since commit fans out to the map, the table pointer, the windows and the fan-out register
+  // holding queue state
+  // The clear bit (no hit, no older entry on a shared region) is registered to keep the decision shallow,
+  // because commit fans out to the map, the table pointer, the windows and the fan-out register.
   always @(posedge clk) begin : held_state
     integer j;
 
@@ -584,8 +585,9 @@ module mwt_overlap #(
     end
   end
 
-  assign ovl_holds_volume = cmp_valid & (cmp_volume == chk_volume) |
-                            dec_valid & (dec_volume == chk_volume) |
+  // writes that read an invalid entry commit as unmapped and are not waited for
+  assign ovl_holds_volume = cmp_valid & cmp_entry[0] & (cmp_volume == chk_volume) |
+                            dec_valid & dec_entry[0] & (dec_volume == chk_volume) |
                             |held_of_volume;
   assign ovl_volume_windows = |win_of_volume;
 

@@ -28,6 +28,7 @@ module mwt_scanner #(
   input      [5:0]           win_open_id,
   input      [WINDOWS-1:0]   win_ready,
   input      [WINDOWS-1:0]   win_gen,
+  input      [2:0]           port_retired,
   input      [WINDOWS*17-1:0] win_region,
   output reg                 win_issue_valid,
   output reg [5:0]           win_issue_id,
@@ -92,6 +93,8 @@ module mwt_scanner #(
   reg [3:0]          state;
   reg [5:0]          select;
   reg [WINDOWS-1:0]  issued;
+  reg [WINDOWS-1:0]  tainted;
+  reg [3*WINDOWS-1:0] window_ports;
 
   // scan context
   reg        word_loaded;
@@ -114,6 +117,8 @@ module mwt_scanner #(
   wire [16:0]      select_region = region_table[17*select +: 17];
   wire             select_gen = gen_table[select];
   wire             done_match = issued_table[select] & (select_gen == done_gen);
+  wire [63:0]      tainted_table = {{(64-WINDOWS){1'b0}}, tainted};
+  wire             done_good = done_match & ~done_status & ~tainted_table[select];
   wire [WINDOWS-1:0] select_hot = {{(WINDOWS-1){1'b0}}, 1'b1} << select;
 
   wire [WINDOWS-1:0] issue_pending = win_ready & ~issued;
@@ -139,7 +144,7 @@ module mwt_scanner #(
 
   // copy-done capture, ready only while the register is free
   wire done_take = rsy_done_valid & rsy_done_ready;
-  wire done_release = (state == DONE_CHECK & ~(done_match & ~done_status)) | (state == CLEAR & clr_done);
+  wire done_release = (state == DONE_CHECK & ~done_good) | (state == CLEAR & clr_done);
   wire done_full_next = done_take | (done_full & ~done_release);
 
   always @(posedge clk) begin
@@ -219,7 +224,7 @@ module mwt_scanner #(
           if (~done_match) begin
             ev_done_dropped <= 1'b1;
             state <= IDLE;
-          end else if (~done_status) begin
+          end else if (done_good) begin
             clr_valid <= 1'b1;
             clr_index <= select_region;
             ev_copy_ok <= 1'b1;
@@ -326,6 +331,20 @@ module mwt_scanner #(
       word_bits <= word_bits & ~(64'd1 << bit_index);
     else if (clear_in_word)
       word_bits <= word_bits & ~(64'd1 << clr_index[5:0]);
+  end
+
+  // a copy that overlaps the retirement of one of its volume's ports counts as failed, because the retired
+  // replica may have missed it; the mark is cleared at issue and read only while the window is issued
+  always @(posedge clk) begin : copy_taint
+    integer w;
+    for (w = 0; w < WINDOWS; w = w + 1) begin
+      if (state == ISSUE_MAP && maps_ack && select == w[5:0])
+        window_ports[3 * w +: 3] <= maps_rdata[3:1];
+      if (state == ISSUE_LBA && select == w[5:0])
+        tainted[w] <= 1'b0;
+      else if (issued[w] && (|(window_ports[3 * w +: 3] & port_retired)))
+        tainted[w] <= 1'b1;
+    end
   end
 
   // copy descriptor, built in place while rsy_copy_valid is low

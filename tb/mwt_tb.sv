@@ -320,8 +320,9 @@ module mwt_tb;
     bit port_dead[3];
     bit port_retiring[3];
 
-    // copy-dones answered twice
+    // copy-dones answered twice, and acknowledgements repeated at once
     bit dup_dones;
+    int ack_repeat_pct;
 
     // core reset history for judging register responses
     longint down_cycles[$];
@@ -424,6 +425,7 @@ module mwt_tb;
       traffic_region_low = 0;
       traffic_region_high = 255;
       dup_dones = 0;
+      ack_repeat_pct = 0;
       for (int p = 0; p < 3; p++) begin
         port_dead[p] = 0;
         port_retiring[p] = 0;
@@ -573,9 +575,10 @@ module mwt_tb;
       end
       if (!sender_open) begin
         if (cycle >= link_up_cycle + 12) begin
-          if (credits_after_up != 8 || last_credit_cycle - first_credit_cycle != 7) begin
-            fail($sformatf("after the walk %0d credits came over cycles %0d to %0d, expected 8 on consecutive cycles",
-                           credits_after_up, first_credit_cycle, last_credit_cycle));
+          if (credits_after_up != 8 || first_credit_cycle != link_up_cycle + 1 ||
+              last_credit_cycle - first_credit_cycle != 7) begin
+            fail($sformatf("wr_link_up rose at cycle %0d and %0d credits came over cycles %0d to %0d, expected 8 from the next cycle on",
+                           link_up_cycle, credits_after_up, first_credit_cycle, last_credit_cycle));
           end
           sender_open = 1;
         end
@@ -657,7 +660,18 @@ module mwt_tb;
               void'(recent_ack_port.pop_front());
             end
           end
-          ack_cur[p] = null;
+
+          // the same acknowledgement again in the next cycle
+          if (!ack_cur[p].junk && chance(ack_repeat_pct)) begin
+            ack_item again;
+            again = new();
+            again.due = cycle;
+            again.data = ack_cur[p].data;
+            again.junk = 1;
+            ack_cur[p] = again;
+          end else begin
+            ack_cur[p] = null;
+          end
         end
       end
     endfunction
@@ -1420,12 +1434,12 @@ module mwt_tb;
         sent_at = last_send_cycle;
         wait_write(tag);
         latency = int'(first_desc_cycle[tag] - sent_at);
-        if (latency > 8) fail($sformatf("write %08h took %0d cycles from acceptance to its first replica descriptor",
-                                        tag, latency));
+        if (latency != 8) fail($sformatf("write %08h took %0d cycles from wr_valid to its first replica descriptor",
+                                         tag, latency));
         if (latency > worst) worst = latency;
         wait_cycles(range(12, 30));
       end
-      $display("latency from acceptance to the first replica descriptor: %0d cycles at most", worst);
+      $display("latency from wr_valid to the first replica descriptor: %0d cycles", worst);
 
       set_ack_latency(40, 300);
       window_cycles = 5000;
@@ -1773,10 +1787,12 @@ module mwt_tb;
       set_ack_latency(20, 200);
       traffic_volumes = '{50, 51};
       traffic_region_low = 20;
+      ack_repeat_pct = 10;
       start_traffic();
       stale_acks();
       stop_traffic();
       drain();
+      ack_repeat_pct = 0;
       reg_check(REG_ACKS_DROPPED);
 
       // copy-dones
@@ -1956,6 +1972,18 @@ module mwt_tb;
       stage_entry(70, 1, 3'b101, 6'd40, 16'h1111, 16'h2222, 16'h3333);
       command(CMD_MAP_WRITE);
       map_check(70);
+
+      // opcodes that are not listed, port 3, and a write that leaves byte 0 alone
+      command(0);
+      command(8);
+      command(15);
+      command(CMD_PORT_RETIRE, 3);
+      command(CMD_PORT_RESTORE, 3);
+      expect_refused_flag(1);
+      reg_write(REG_STATUS, 32'h8);
+      reg_write(REG_COMMAND, CMD_BITMAP_SET, 4'b1110);
+      reg_expect(REG_STATUS, 32'h0, 32'h4);
+      reg_check(REG_COMMAND);
 
       // a live entry cannot change
       stage_entry(70, 1, 3'b101, 6'd20, 16'h1111, 16'h2222, 16'h3333);

@@ -460,6 +460,9 @@ module csr_tb;
       command(6'd3, OKAY, "INVALIDATE volume 5");
       if (stored(9'd5) !== {original[63:1], 1'b0}) fail("INVALIDATE did not clear the valid bit first");
       if (map_entry[0] !== 1'b1) fail("the lookup started before INVALIDATE lost its entry");
+
+      // from here on a stream of lookups of volume 5 reads the invalid entry
+      ing_valid = 1'b1;
       read_expect(STATUS, 32'h4, 32'h4, OKAY, "busy while writes of the volume wait");
       command(6'd1, SLVERR, "command during INVALIDATE");
       read_expect(STATUS, 32'hc, 32'hc, OKAY, "refused flag");
@@ -474,8 +477,12 @@ module csr_tb;
       // the lookup moves on into the overlap unit and waits there
       map_ready = 1'b1;
       ovl_holds = 1'b1;
+      core_cycles(1);
+      if (map_entry[0] !== 1'b0) fail("lookup after INVALIDATE read a valid entry");
+      map_ready = 1'b0;
       core_cycles(3);
-      if (map_holds_volume) fail("map still holds volume 5");
+      if (!map_valid) fail("unmapped lookups do not wait on the map output");
+      if (map_holds_volume) fail("map holds volume 5 with only unmapped lookups");
       alloc_ptr = 11'd100;
       core_cycles(30);
       read_expect(STATUS, 32'h4, 32'h4, OKAY, "busy while the overlap unit holds a write");
@@ -505,6 +512,8 @@ module csr_tb;
       ovl_windows = 1'b0;
       started = cycle;
       wait_idle(20);
+      ing_valid = 1'b0;
+      map_ready = 1'b1;
       command(6'd1, OKAY, "MAP_READ after INVALIDATE");
       read_expect(MAP_DATA_LO, {original[31:1], 1'b0}, 32'hffff_ffff, OKAY, "entry after INVALIDATE");
       read_expect(COMMAND, 32'd1, 32'hffff_ffff, OKAY, "COMMAND after MAP_READ");

@@ -198,12 +198,13 @@ module map_tb;
 
     #0.1;
 
-    // volumes inside the pipeline
+    // volumes with a valid entry on the output or in the skid buffer; the newest lookups are still in the
+    // address and read stages
     begin : holds
       reg found;
       found = 0;
-      for (k = popped; k < pushed; k = k + 1) begin
-        if (expect_fifo[k % 1024][176:168] == chk_volume) found = 1;
+      for (k = popped; k < pushed - dut.a_lookup - dut.r_lookup; k = k + 1) begin
+        if (expect_fifo[k % 1024][176:168] == chk_volume && expect_fifo[k % 1024][0]) found = 1;
       end
       if (map_holds_volume !== found) fail("map_holds_volume");
     end

@@ -46,6 +46,7 @@ mutant walk_not_busy mwt_csr.v "wire core_busy = rst | init_busy;" "wire core_bu
 mutant busy_not_refused mwt_csr.v "(command_busy | ~(new_map_op | new_port_op))" "(~(new_map_op | new_port_op))"
 mutant unprepared_write mwt_csr.v "wire        prepared_ok = (stored_prepared == 2'd2)" "wire        prepared_ok = 1'b1 | (stored_prepared == 2'd2)"
 mutant age_strobe mwt_csr.v "if (write_age & strobe[2])" "if (write_age)"
+mutant unmapped_holds mwt_map.v "wire hold_output = o_valid & o_word[0] &" "wire hold_output = o_valid &"
 mutant write_mask mwt_regfile_64x64.v ".wmask_in  ({64{1'b1}})" ".wmask_in  ({32'd0, {32{1'b1}}})"
 
 if [ $status -eq 0 ]; then

@@ -243,7 +243,7 @@ module overlap_tb;
         holds = 1'b0;
         owns = 1'b0;
         foreach (pending[p]) begin
-          holds |= pending[p].volume == chk_volume;
+          holds |= pending[p].volume == chk_volume && pending[p].entry[0];
         end
         for (int k = 0; k < WINDOWS; k++) begin
           owns |= model_state[k] != 2'd0 && model_region[k][16:8] == chk_volume;

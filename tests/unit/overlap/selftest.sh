@@ -38,6 +38,9 @@ mutant saved_before_commit "saved <= alloc_next;" "saved <= alloc_q;"
 mutant held_out_of_order "held_first[j] = held_clear[j] & ~|(held_older[j] & held_clear);" "held_first[j] = held_clear[j];"
 mutant close_keeps_hits "assign dec_hit_kept = dec_hit & ~win_close_hit;" "assign dec_hit_kept = dec_hit;"
 mutant second_region_ignored "cmp_span2 & (win_region[i*17 +: 8] == cmp_next)" "1'b0"
+mutant clear_ignores_wait "held_clear[j] <= ~|dec_hit_kept & ~(open_ok & open_dec) & ~|(dec_wait & ~held_leave);" "held_clear[j] <= ~|dec_hit_kept & ~(open_ok & open_dec);"
+mutant second_region_of_held "held_next[j] <= dec_next;" "held_next[j] <= dec_start;"
+mutant unmapped_holds "cmp_valid & cmp_entry[0] & (cmp_volume == chk_volume)" "cmp_valid & (cmp_volume == chk_volume)"
 mutant end_carry_lost "cmp_range = cmp_beyond | cmp_carry_range;" "cmp_range = cmp_beyond;"
 
 if [ $status -eq 0 ]; then

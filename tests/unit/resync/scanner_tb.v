@@ -9,6 +9,7 @@ module scanner_tb;
 
   reg         rst;
   reg         init_busy;
+  reg  [2:0]  port_retired = 3'd0;
   reg  [7:0]  init_addr;
   reg         scan_enable;
   wire [10:0] scan_position;
@@ -107,6 +108,7 @@ module scanner_tb;
     .win_open_id     (win_open_id),
     .win_ready       (win_ready),
     .win_gen         (win_gen),
+    .port_retired    (port_retired),
     .win_region      (win_region),
     .win_issue_valid (win_issue_valid),
     .win_issue_id    (win_issue_id),
@@ -331,6 +333,9 @@ module scanner_tb;
   integer     fail_percent = 0;
   reg         fail_next = 1'b0;
   reg         stale_first = 1'b0;
+  reg         taint_next = 1'b0;
+  reg  [16:0] last_copied = 17'd0;
+  integer     n_wait;
   integer     copies = 0;
   integer     dones_ok = 0;
   integer     dones_failed = 0;
@@ -366,6 +371,7 @@ module scanner_tb;
         copies = copies + 1;
         copy_window = rsy_copy_data[5:0];
         copy_area = area[copy_window];
+        last_copied = copy_area;
         copy_entry = entry[copy_area[16:8]];
         copy_lba = {40'd0, copy_area[7:0]} << copy_entry[9:4];
         // the window may turn issued at the edge that transfers the copy
@@ -383,8 +389,9 @@ module scanner_tb;
           fail("copy lba is not region << shift");
         if (rsy_copy_data[127:80] !== copy_entry[63:16])
           fail("copy targets differ from the map entry");
-        expect_clear[copy_window] = ~(fail_next | ($unsigned($random) % 100 < fail_percent));
+        expect_clear[copy_window] = ~(fail_next | taint_next | ($unsigned($random) % 100 < fail_percent));
         fail_next = 1'b0;
+        taint_next = 1'b0;
         if (stale_first) begin
           push_done(copy_window, ~rsy_copy_data[6], 1'b1, 0);
           stale_first = 1'b0;
@@ -636,6 +643,42 @@ module scanner_tb;
     wait_quiet(2000);
     if (region_bit({9'd8, 8'd200}) || copies != mark_closes + 1)
       fail("region of a remapped volume not copied");
+
+    // a successful copy-done counts as failed when a port of the volume was retired during the copy
+    done_delay = 60;
+    taint_next = 1'b1;
+    mark = dones_failed;
+    set_region({9'd5, 8'd40});
+    n_wait = 0;
+    while (last_copied !== {9'd5, 8'd40} && n_wait < 40000) begin
+      @(posedge clk);
+      n_wait = n_wait + 1;
+    end
+    repeat (10) @(posedge clk);
+    port_retired = 3'b010;
+    repeat (5) @(posedge clk);
+    port_retired = 3'b000;
+    n_wait = 0;
+    while (dones_failed == mark && n_wait < 2000) begin
+      @(posedge clk);
+      n_wait = n_wait + 1;
+    end
+    if (dones_failed != mark + 1 || !region_bit({9'd5, 8'd40}))
+      fail("copy overlapping the retirement of one of its ports cleared the bit");
+    set_region({9'd5, 8'd41});
+    n_wait = 0;
+    while (last_copied !== {9'd5, 8'd41} && n_wait < 40000) begin
+      @(posedge clk);
+      n_wait = n_wait + 1;
+    end
+    port_retired = 3'b100;
+    wait_pass;
+    wait_pass;
+    wait_quiet(2000);
+    port_retired = 3'b000;
+    if (region_bit({9'd5, 8'd40}) || region_bit({9'd5, 8'd41}))
+      fail("copy not counted while only a port outside the volume was retired");
+    done_delay = -1;
 
     // slow copies fill every window; the scanner then waits for a free one instead of being refused
     done_delay = 600;

@@ -60,6 +60,9 @@ broken done_generation mwt_scanner.v scanner_tb \
 broken asks_when_full mwt_scanner.v scanner_tb \
   "wire               window_free = {25'd0, windows_used} != WINDOWS;" \
   "wire               window_free = 1'b1;"
+broken retired_copy_counts mwt_scanner.v scanner_tb \
+  "wire             done_good = done_match & ~done_status & ~tainted_table[select];" \
+  "wire             done_good = done_match & ~done_status;"
 broken close_before_clear mwt_scanner.v scanner_tb \
   "          if (clr_done) begin
             clr_valid <= 1'b0;" \
