@@ -32,8 +32,8 @@ ci:
 
 flow-checks:
 	@mkdir -p $(CI_DIR)
-	@$(FLOW_ENV) PLACED_ODB=$(BUILD_DIR)/3_place.odb CHECK_DIR=$(CI_DIR)/flow FUNC_SDC=$(FUNC_SDC) \
-		SHIFT_SDC=$(SHIFT_SDC) sh tests/flow/ci_checks.sh
+	@$(FLOW_ENV) PLACED_ODB=$(BUILD_DIR)/3_place.odb CHECK_DIR=$(CI_DIR)/flow OPENROAD=$(OPENROAD) \
+		sh tests/flow/ci_checks.sh
 
 floorplan-checks:
 	@mkdir -p $(CI_DIR)

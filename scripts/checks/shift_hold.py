@@ -22,6 +22,7 @@ def main():
     results = sessions.run("scripts/checks/shift_hold.tcl", jobs, args.work)
 
     failed = []
+    worst = None
     for corner in args.corners:
         status, lines = results[corner]
         result = [line for line in lines if line.startswith("RESULT ")]
@@ -31,6 +32,7 @@ def main():
         print("  " + result[0][len("RESULT "):])
         words = result[0].split()
         hold, violations, scan, unclocked = float(words[3]), int(words[5]), int(words[7]), int(words[9])
+        worst = hold if worst is None else min(worst, hold)
         for line in lines:
             if line.startswith("UNCLOCKED ") or line.startswith("shift hold:"):
                 print("  " + line)
@@ -44,7 +46,7 @@ def main():
         print(f"FAIL: {line}")
     if failed:
         return 1
-    print("PASS: shift_hold")
+    print(f"PASS: shift_hold, worst hold slack {worst:.1f} ps at {' and '.join(args.corners)} with scan_en free")
     return 0
 
 

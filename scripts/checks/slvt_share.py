@@ -34,7 +34,7 @@ def main():
     if share > args.limit:
         print(f"FAIL: SLVT share {share:.2f} % over {args.limit:.1f} %")
         return 1
-    print("PASS: slvt_share")
+    print(f"PASS: slvt_share, {share:.2f} % of {total} cells (limit {args.limit:.1f} %)")
     return 0
 
 
