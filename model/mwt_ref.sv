@@ -133,6 +133,8 @@ package mwt_ref;
     int        window;
     bit        gen;
     bit [16:0] region;
+    bit [2:0]  ports;
+    bit        tainted;
     longint    issue_cycle;
     longint    completions_at_issue;
   endclass
@@ -603,6 +605,8 @@ package mwt_ref;
       c.window = window;
       c.gen = gen;
       c.region = region;
+      c.ports = data[24:22];
+      c.tainted = (c.ports & retired) != 0;
       c.issue_cycle = cycle;
       c.completions_at_issue = completions;
       open_copy[window] = c;
@@ -629,7 +633,8 @@ package mwt_ref;
       open_copy.delete(window);
       open_on_region[c.region]--;
       last_close[c.region] = cycle;
-      if (failed) begin
+      // a copy that overlapped the retirement of one of its ports may have missed that replica
+      if (failed || c.tainted) begin
         copies_failed++;
       end else begin
         copies_ok++;
@@ -746,6 +751,9 @@ package mwt_ref;
         end
         CMD_PORT_RETIRE: begin
           retired[port] = 1;
+          foreach (open_copy[w]) begin
+            if (open_copy[w].ports[port]) open_copy[w].tainted = 1;
+          end
           foreach (pending[i]) begin
             write_rec w;
             w = pending[i];

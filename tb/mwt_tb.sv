@@ -2212,6 +2212,22 @@ module mwt_tb;
 
       // every region marked while the port was retired is copied
       scan_enable(1);
+      wait_scan_clean();
+
+      // copies in flight over a retirement: success counts only for the volume that does not use the port
+      scan_enable(0);
+      dirty_region(80, 5);
+      dirty_region(81, 6);
+      region_done_latency[region_id(80, 5)] = 1500;
+      region_done_latency[region_id(81, 6)] = 1500;
+      scan_enable(1);
+      wait_copy(region_id(80, 5), region_copies.exists(region_id(80, 5)) ? region_copies[region_id(80, 5)] + 1 : 1);
+      wait_copy(region_id(81, 6), region_copies.exists(region_id(81, 6)) ? region_copies[region_id(81, 6)] + 1 : 1);
+      command(CMD_PORT_RETIRE, 2);
+      command(CMD_PORT_RESTORE, 2);
+      wait_cycles(1600);
+      if (!model.bit_of(region_id(80, 5))) fail("bench cleared a region whose copy overlapped a retirement");
+      if (model.bit_of(region_id(81, 6))) fail("bench kept a region whose copy did not use the retired port");
       finish_test();
     endtask
 

@@ -28,7 +28,7 @@ proc macro_clock_iterms {inst} {
   return $found
 }
 
-# registers that drive a macro's inputs, with the clock net each had before the tree
+# registers that drive a macro's inputs, through the buffers and inverters that placement added
 proc macro_input_registers {inst} {
   set found {}
   foreach iterm [$inst getITerms] {
@@ -36,11 +36,21 @@ proc macro_input_registers {inst} {
     if {![$iterm isInputSignal] || $net eq "NULL" || [[$iterm getMTerm] getName] in $::macro_clock_pins} {
       continue
     }
-    foreach driver [$net getITerms] {
-      set register [$driver getInst]
-      if {[$driver isOutputSignal] && [$register findITerm CLK] ne "NULL" && ![string match ICG* [[$register getMaster] getName]]} {
-        lappend found [$register getName]
+    for {set depth 0} {$depth < 12} {incr depth} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
       }
+      set cell [$driver getInst]
+      set master [[$cell getMaster] getName]
+      if {[regexp {^(BUF|INV|HB)} $master]} {
+        set net [[$cell findITerm A] getNet]
+        continue
+      }
+      if {[$cell findITerm CLK] ne "NULL" && ![string match ICG* $master]} {
+        lappend found [$cell getName]
+      }
+      break
     }
   }
   return [lsort -unique $found]
@@ -72,21 +82,75 @@ proc register_clock_net {name} {
   return [[$inst findITerm CLK] getNet]
 }
 
-# the leaf that clocks most of the macro's input registers, if they were on the macro's own clock net
-proc macro_leaf {root registers} {
+# the nearest net to a register's clock on the macro's own ungated tree: up through buffers, and through a clock
+# gate to its input, because the macro itself is never gated
+proc ungated_net {net root} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    if {[leaf_root $net] eq $root} {
+      return $net
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return NULL
+    }
+    set inst [$driver getInst]
+    switch -glob [[$inst getMaster] getName] {
+      BUF* {
+        set net [[$inst findITerm A] getNet]
+      }
+      ICG* {
+        set net [[$inst findITerm CLK] getNet]
+      }
+      default {
+        return NULL
+      }
+    }
+  }
+  return NULL
+}
+
+# the leaf buffer output on the ungated tree nearest to a macro
+proc nearest_leaf {inst root} {
+  set block [ord::get_db_block]
+  set x [[$inst getBBox] xCenter]
+  set y [[$inst getBBox] yCenter]
+  set best NULL
+  set best_distance 1e18
+  foreach cell [$block getInsts] {
+    if {![string match clkbuf_leaf_* [$cell getName]]} {
+      continue
+    }
+    set net [[$cell findITerm Y] getNet]
+    if {$net eq "NULL" || [leaf_root $net] ne $root} {
+      continue
+    }
+    set box [$cell getBBox]
+    set distance [expr {abs([$box xCenter] - $x) + abs([$box yCenter] - $y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# the ungated net that clocks most of the macro's input registers, or else the nearest leaf
+proc macro_leaf {name root registers} {
   set block [ord::get_db_block]
   set votes [dict create]
+  set nets [dict create]
   foreach register $registers {
-    set net [register_clock_net $register]
-    if {$net ne "NULL" && [leaf_root $net] eq $root} {
+    set net [ungated_net [register_clock_net $register] $root]
+    if {$net ne "NULL"} {
       dict incr votes [$net getName]
+      dict set nets [$net getName] $net
     }
   }
   if {![dict size $votes]} {
-    return [$block findNet $root]
+    return [nearest_leaf [$block findInst $name] $root]
   }
   set best [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
-  return [$block findNet $best]
+  return [dict get $nets $best]
 }
 
 # climb from a leaf net through the tree's buffers to the net that was there before the build
@@ -153,7 +217,7 @@ proc attach_macro_clocks {} {
   set block [ord::get_db_block]
   dict for {name record} $::macro_clock_nets {
     lassign $record root registers
-    set leaf [macro_leaf $root $registers]
+    set leaf [macro_leaf $name $root $registers]
     set inst [$block findInst $name]
     foreach pin $::macro_clock_pins {
       set iterm [$inst findITerm $pin]
@@ -229,15 +293,16 @@ proc balance_axi_clock {} {
   }
 }
 
-# build
-detach_macro_clocks
-clock_tree_synthesis \
-  -buf_list $clock_buffers \
-  -root_buf $clock_root_buffer \
-  -sink_clustering_enable \
-  -repair_clock_nets \
-  -apply_ndr none
-set_propagated_clock [all_clocks]
-attach_macro_clocks
-lead_macro_clocks
-balance_axi_clock
+proc build_clock_trees {} {
+  detach_macro_clocks
+  clock_tree_synthesis \
+    -buf_list $::clock_buffers \
+    -root_buf $::clock_root_buffer \
+    -sink_clustering_enable \
+    -repair_clock_nets \
+    -apply_ndr none
+  set_propagated_clock [all_clocks]
+  attach_macro_clocks
+  lead_macro_clocks
+  balance_axi_clock
+}

@@ -78,6 +78,7 @@ proc clock_tree_pins {} {
 
 # register and macro clock pins in the tree, with the latency of each at each scene (ps)
 proc sink_latencies {} {
+  sta::worst_slack_cmd max
   set result {}
   foreach pin [sta::all_registers -clock_pins] {
     set vertex [lindex [$pin vertices] 0]

@@ -9,6 +9,7 @@ file delete $report
 estimate_parasitics -placement
 stage_timing "before the tree" $report
 source flow/$::env(BLOCK)/clock.tcl
+build_clock_trees
 set_placement_padding -global -left $::env(PLACE_PAD) -right $::env(PLACE_PAD)
 detailed_placement
 

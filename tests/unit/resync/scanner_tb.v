@@ -335,6 +335,7 @@ module scanner_tb;
   reg         stale_first = 1'b0;
   reg         taint_next = 1'b0;
   reg  [16:0] last_copied = 17'd0;
+  reg         copy_failed;
   integer     n_wait;
   integer     copies = 0;
   integer     dones_ok = 0;
@@ -389,15 +390,17 @@ module scanner_tb;
           fail("copy lba is not region << shift");
         if (rsy_copy_data[127:80] !== copy_entry[63:16])
           fail("copy targets differ from the map entry");
-        expect_clear[copy_window] = ~(fail_next | taint_next | ($unsigned($random) % 100 < fail_percent));
+        // a copy overlapping a port retirement reports success and must still leave its bit
+        copy_failed = fail_next | ($unsigned($random) % 100 < fail_percent);
+        expect_clear[copy_window] = ~copy_failed & ~taint_next;
         fail_next = 1'b0;
         taint_next = 1'b0;
         if (stale_first) begin
           push_done(copy_window, ~rsy_copy_data[6], 1'b1, 0);
           stale_first = 1'b0;
-          push_done(copy_window, rsy_copy_data[6], ~expect_clear[copy_window], 30);
+          push_done(copy_window, rsy_copy_data[6], copy_failed, 30);
         end else begin
-          push_done(copy_window, rsy_copy_data[6], ~expect_clear[copy_window], done_delay >= 0 ? done_delay : $unsigned($random) % 30);
+          push_done(copy_window, rsy_copy_data[6], copy_failed, done_delay >= 0 ? done_delay : $unsigned($random) % 30);
         end
       end
 
