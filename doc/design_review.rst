@@ -33,9 +33,9 @@ Serious findings
      - W1 on regions 10 and 11 waits for window X on 10. Window Z opens on 11 while W1 waits, and W1's hit bits,
        registered once, never see Z. X closes, W1 commits during Z's copy, and Z's clear hides W1's miss.
      - serious
-     - A window that opens sets its hit bit in the writes of the region and compare registers that cover its
-       region, later writes are compared with it, and no window opens on a region that a held write covers. A
-       closing window clears its hit bits.
+     - At the edge that opens a window, its hit bit is set in every write on its region that enters or stays in
+       the compare register or enters the holding queue. Later writes are compared with it, and no window opens on
+       a region that a held write covers. A closing window clears its hit bits.
      - pipeline model, ``holds`` (windows that open while spanning writes wait)
    * - R3
      - Back-to-back writes fill the map pipeline while one is held. The macro output lasts one cycle and the next
@@ -210,15 +210,18 @@ Second review
      - A write that has read its map entry but holds no slot escapes the drain barrier of an invalidation, and
        later reaches the old replicas and marks a region under the old shift.
      - serious
-     - ``INVALIDATE`` clears the valid bit first, waits until no write of the volume remains between map read and
-       commit, and only then saves the allocation pointer and waits for the barrier and the volume's windows.
+     - ``INVALIDATE`` clears the valid bit first, waits until no write of the volume that read the valid entry
+       remains between map read and commit, and only then saves the allocation pointer and waits for the barrier,
+       latched once reached, and the volume's windows. A window whose volume is no longer valid at copy issue
+       closes without a copy and leaves its bit set.
      - message model, ``map_change`` (``INVALIDATE`` behind a held write)
    * - S3
      - One silent replica stops every volume once the table fills, no drain can complete, and the only way out, a
        core reset, destroys the bitmap.
      - serious
      - ``PORT_RETIRE`` counts the port's pending, queued and new descriptors as rejected, so dirty bits are set and
-       parents complete, and drops its acknowledgements until ``PORT_RESTORE``.
+       parents complete, and drops its acknowledgements until ``PORT_RESTORE``. A successful copy-done counts as
+       failed when a port of the volume was retired while the copy was outstanding.
      - message model, ``stall``
    * - S4
      - Shift mode is timed with ``scan_en`` at 1, so registers behind clock gates get no hold check on extracted

@@ -203,13 +203,15 @@ Bits        Field       Description
 ==========  ==========  ==========================================================================
 
 The resync engine copies the region's 2^shift blocks from a replica that holds them to the others, and reports one
-copy-done for the copy. At most one copy for each open window is outstanding, so at most ``WINDOWS`` (16) copies
-are outstanding at once. A copy-done counts only for a window that has issued its copy and has the same generation.
-Any other copy-done (a duplicate, one for a window id of 16 or more, one of the wrong generation) is taken, dropped
-and counted in ``DONES_DROPPED``. A successful copy-done clears the region's bitmap bit and then closes the window.
-A failed one closes the window and leaves the bit set, and the scanner finds the region again on a later pass.
-``rsy_done_ready`` is low while the block handles the previous copy-done. No copy is issued for a volume that is
-not valid when the copy would be issued. Its window closes without a copy and leaves the bit as it is.
+copy-done for the copy. At most one copy for each open window is outstanding, so at most ``WINDOWS`` (16) copies are
+outstanding at once. A copy-done counts only for a window that has issued its copy and has the same generation. Any
+other copy-done (a duplicate, one for a window id of 16 or more, one of the wrong generation) is taken, dropped and
+counted in ``DONES_DROPPED``. A successful copy-done clears the region's bitmap bit and then closes the window. A
+failed one closes the window and leaves the bit set, and the scanner finds the region again on a later pass. A
+successful copy-done is handled as a failed one when a port of the copy's volume was retired at any time while the
+copy was outstanding. ``rsy_done_ready`` is low while the block handles the previous copy-done. No copy is issued
+for a volume that is not valid when the copy would be issued. Its window closes without a copy and leaves the bit
+set.
 
 AXI4-Lite slave (north)
 -----------------------
@@ -249,8 +251,8 @@ Offset    Name                 Access  Reset     Description
 0x04C     WRITES_HELD          RO      0         Writes that entered the holding queue.
 0x050     ACKS_DROPPED         RO      0         Acknowledgements dropped.
 0x054     DONES_DROPPED        RO      0         Copy-dones dropped.
-0x058     COPIES_OK            RO      0         Successful copy-dones.
-0x05C     COPIES_FAILED        RO      0         Failed copy-dones.
+0x058     COPIES_OK            RO      0         Successful copy-dones that clear their region's bit.
+0x05C     COPIES_FAILED        RO      0         Failed copy-dones, and successful ones handled as failed.
 ========  ===================  ======  ========  ===================================================================
 
 Counters are 32 bits and wrap. Each counts in the cycle after its event, so a read issued right after an event may
@@ -307,10 +309,10 @@ Code    Name              Action                                                
                           ``BITMAP_CLEAR`` with ``ports``, ``shift`` and targets equal to
                           those of the stored entry.
 3       INVALIDATE        Clears the entry's valid bit, then waits until no write of the      when the valid bit
-                          volume remains between its map read and its commit, then until      is cleared
-                          every write that committed before has completed to the host and
-                          every window on the volume has closed. Refused when the entry is
-                          not valid.
+                          volume that read the valid entry remains between its map read and   is cleared
+                          its commit, then until every write that committed before has
+                          completed to the host and every window on the volume has closed.
+                          Refused when the entry is not valid.
 4       BITMAP_CLEAR      Clears the volume's 256 region bits, then records ``prepared`` =    when accepted
                           1. Refused when the entry is valid.
 5       BITMAP_SET        Sets the volume's 256 region bits, then records ``prepared`` = 2.   when accepted
@@ -370,6 +372,10 @@ Held and new writes ready to commit in one cycle            The held write commi
                                                             The new write waits in the decision stage.
 Two writes on one region                                    They commit in arrival order.
 Two copy-dones of one copy                                  The first counts and the second is dropped.
+``PORT_RETIRE`` of a volume's port during its copy          A successful copy-done is handled as failed. The bit
+                                                            stays set and the region is copied on a later pass.
+Copy issue and ``INVALIDATE`` of the window's volume        When the entry read at issue is not valid, the window
+                                                            closes without a copy and the bit stays set.
 Command written while another runs                          Refused.
 AXI4-Lite read and write waiting together                   Served one after the other. The order is free.
 Core reset and an AXI4-Lite access to a core register       The access completes with SLVERR.

@@ -133,20 +133,24 @@ regions with those of the writes in the holding queue.
 - A held write commits when its hit bits are clear and no older held write shares a region with it. Held writes
   commit ahead of the write in the decision stage, the oldest eligible first, at most one commit a cycle.
 
-A window that opens in cycle t sets its hit bit, at the edge that ends cycle t, in the write of the region register
-and in the write of the compare register when they cover its region, whether they move on, stay or enter the
-holding queue. A write that reaches the region register later is compared with the window there. A window is not
-opened while a held write covers its region. A window that closes clears its hit bits in the compare register and
-in the holding queue in the same cycle.
+A window that opens in cycle t sets its hit bit, at the edge that ends cycle t, in every write on its region that
+at that edge enters the compare register, stays in it, or enters the holding queue. The decision stage in cycle
+t+1 therefore holds such a write. A write that stays in the region register, or reaches it later, is compared with
+the window there. A window is not opened while a held write covers its region, judged on the holding queue at the
+start of the cycle. A window that closes in cycle t clears its hit bits at the edge that ends cycle t, so a write
+that it held can commit from cycle t+1.
 
 Windows and copies
 ~~~~~~~~~~~~~~~~~~
 
-While ``CONTROL.SCAN_ENABLE`` is set, the scanner reads bitmap words in order, one word at a time, and reads the
-volume's map entry once for each word that has a set bit. It skips the word when the volume is not valid.
-Otherwise it asks the overlap unit to open a window on each set region of the word in turn. The overlap unit
-refuses when no window is free, when a window is open on the region, or when a held write covers the region. The
-scanner then moves on and finds the region again on a later pass.
+While ``CONTROL.SCAN_ENABLE`` is set, the scanner reads bitmap words in order, one word at a time. An empty word is
+passed over with the read request held, and the scanner goes straight on to the next word. For a word with a set bit
+the scanner reads the volume's map entry once, and skips the word when the volume is not valid. Otherwise it asks
+the overlap unit to open a window on each set region of the word in turn, lowest first. The scanner alone opens and
+closes windows, so it counts its own open windows and asks only while one of them is free, serving copy-dones and
+copy issues meanwhile. The overlap unit refuses an opening only when no window is free, when a window is open on the
+region, or when a held write covers the region. After a refusal the scanner moves on and finds the region again on a
+later pass.
 
 A window that opens in cycle t takes the lowest free window number, flips its generation bit, saves the allocation
 pointer as it stands after the commits of cycle t, and enters state barrier. Every write that commits in cycle t+1
@@ -157,16 +161,22 @@ completed to the host.
 The scanner serves, in this order, a copy-done, then a ready window whose copy can be issued, then the bitmap walk.
 To issue a copy it reads the volume's map entry for the shift, ports and targets, presents the copy on
 ``rsy_copy``, and marks the window issued. When the entry is no longer valid, because the volume was invalidated
-after the window opened, the window is closed without a copy and the bit is left as it is. A successful copy-done makes the scanner clear the region's bit, wait
-until the clear has been written to its macro, and then close the window. A failed copy-done closes the window and
-leaves the bit set. A copy-done that matches no issued window of the same generation is dropped.
+after the window opened, the window closes without a copy and the bit stays set.
+
+A successful copy-done makes the scanner clear the region's bit, wait until the clear has been written to its
+macro, and then close the window. A failed copy-done closes the window and leaves the bit set. A successful
+copy-done counts as failed when a port of the volume, taken from the entry read at issue, was retired at any time
+while the copy was outstanding, because the retired replica may have missed the copy. A copy-done that matches no
+issued window of the same generation is dropped.
 
 Return path
 -----------
 
-The fan-out unit writes the parent's 128-bit record and initializes its scoreboard entry in the cycle after the
-commit. The scoreboard entry is held in flops and has a 3-bit mask of ports still pending and a 3-bit mask of ports
-that rejected. A port that is retired at that time is counted as rejected and not as pending.
+The fan-out unit writes the parent's record and initializes its scoreboard entry in the cycle after the commit.
+The scoreboard entry is held in flops and has a 3-bit mask of ports still pending and a 3-bit mask of ports that
+rejected, which starts at zero. A port of the volume that is retired at commit, or by the time the record is
+written, is not pending. It is kept in the parent's record (bits 70:68 of the macro word), and the table adds it to
+the rejected mask when it passes the record to the completion unit.
 
 Acknowledgements pass a two-entry skid buffer per port. One merge pipeline takes one acknowledgement a cycle,
 choosing round robin among the three ports and the retirement walk, and writes the scoreboard three cycles later.
@@ -231,8 +241,8 @@ The overlap, completion, bitmap and scanner units keep these rules.
 3. A copy leaves the block only after every prior write of its window has completed to the host, which is when the
    reclaim pointer reaches the allocation pointer saved at window open.
 4. The bitmap set of a PARTIAL parent reaches its macro before that parent's completion is presented.
-5. A successful copy-done clears the region bit in its macro before its window closes, and held writes are released
-   only after that. A failed copy leaves the bit set and closes the window.
+5. A copy-done that counts as successful clears the region bit in its macro before its window closes, and held
+   writes are released only after that. A failed copy leaves the bit set and closes the window.
 6. No region has two windows open.
 7. Bitmap accesses to one word are applied in a fixed order, and no set is lost to a clear or a scan read.
 8. An acknowledgement or copy-done counts once, only against a live slot or an issued window of the same
@@ -267,9 +277,9 @@ any new entry is accepted. After ``BITMAP_CLEAR``, which clears them, only an en
 targets as the stored one is accepted.
 
 ``BITMAP_SET`` is thus required before mapping a volume after a core reset and before mapping it with a changed
-replica set, and the scanner then copies every region of the volume. ``BITMAP_CLEAR`` discards the volume's record,
-so it is meant for a volume whose replicas are known to hold the same data. ``MAP_WRITE`` and ``INVALIDATE`` leave
-the entry unprepared.
+replica set, and the scanner then copies every region of the volume. ``BITMAP_CLEAR`` discards the volume's record
+and states that every replica of the volume holds the same data, which the block cannot check. ``MAP_WRITE`` and
+``INVALIDATE`` leave the entry unprepared.
 
 Replica retirement
 ------------------
@@ -291,8 +301,9 @@ Resets
 ``clk`` clocks every unit and every macro. ``axi_clk`` clocks only the AXI half of ``mwt_csr``. Each reset goes
 through ``mwt_reset_sync``, which asserts its output at once and releases it after two edges of its clock. Those two
 flops are the only ones with an asynchronous clear and stay off the scan chains. Every other flop is reset
-synchronously or not at all. A flop without a reset holds only data that a reset valid flag qualifies. Every clock
-gate in front of a flop with a reset value is enabled while its domain is in reset.
+synchronously or not at all. A flop without a reset holds only data that a reset valid flag or pointer qualifies.
+Every clock gate in front of a flop with a reset value is enabled while its domain is in reset. The gates of the
+table's scoreboard entries, record write data and record output registers, whose flops have no reset, are not.
 
 ========================  ===================  ===============================================================
 Reset                     Minimum length       What it does alone
@@ -307,17 +318,17 @@ Reset                     Minimum length       What it does alone
 ========================  ===================  ===============================================================
 
 The synchronizer keeps the internal reset high for at least two edges after the pin rises, and every flop of the
-domain, including those behind clock gates, is reset at the first of them. The core's walk then lasts 256 cycles,
-so the AXI half always sees the core in reset and drops a pending request. The minimum lengths of four cycles add
-margin for the pulse width at the synchronizer's asynchronous clear. After an AXI reset the AXI half raises no new
-request until the register half's acknowledgement is low.
+domain that has a reset value, including those behind clock gates, is reset at the first of them. The core's walk
+then lasts 256 cycles, so the AXI half always sees the core in reset and drops a pending request. The minimum
+lengths of four cycles add margin for the pulse width at the synchronizer's asynchronous clear. After an AXI reset
+the AXI half raises no new request until the register half's acknowledgement is low.
 
 After the core reset is released, the map unit walks the 256 addresses and writes zero into both map macros and all
-eight bitmap banks through their own address, write-enable and data registers. The walk takes 256 cycles. Its last
-write reaches the macros one cycle after ``init_busy`` falls, at the edge at which ``wr_link_up`` rises. The ingress
-unit then returns 8 credits on 8 consecutive cycles, the first one cycle after ``wr_link_up`` rises, and afterwards
-one credit in the cycle after each descriptor leaves the FIFO. A descriptor counts only if ``wr_link_up`` was high in
-the cycle in which the sender drove it.
+eight bitmap banks through their input registers. The walk takes 256 cycles. Its last write reaches the macros one
+cycle after ``init_busy`` falls, at the edge at which ``wr_link_up`` rises. The ingress unit then returns 8 credits
+on 8 consecutive cycles, the first one cycle after ``wr_link_up`` rises, and afterwards one credit in the cycle
+after each descriptor leaves the FIFO. A descriptor counts only if ``wr_link_up`` was high in the cycle in which the
+sender drove it.
 
 Link reset contract
 ~~~~~~~~~~~~~~~~~~~
@@ -352,9 +363,11 @@ write or an idle cycle leaves the output unchanged. On the register file a read 
 edge return the old word. The design never relies on the output of an idle or write cycle: every macro output is
 registered in the cycle after its read and not used otherwise.
 
-Every macro input is driven from a register placed beside the macro, and every macro output is registered before
-logic, because the macro views are typical only (clock to output 218 ps). Figures that rest on these views are
-estimates.
+Every macro input is driven directly from a register, and every macro output is registered before logic, because the
+macro views are typical only (clock to output 218 ps). Figures that rest on these views are estimates. Address and
+enable registers are placed beside their macros. Each store has one write data register for all of its macros,
+because it writes at most one word a cycle. The eight bitmap banks and the four table record macros therefore share
+one each, which is placed in the channel that the macros face.
 
 Wrappers
 --------
@@ -410,10 +423,11 @@ Size
 ----
 
 The first estimate was 13,500 flops and 42,000 synthesized cells at 32 windows, about 50,000 placed with repair and
-hold buffers. Trial synthesis at 32 windows (runs record, place-w16) gave 71,877 cells. Each window costs 37 flops
-(state, region, saved pointer, generation, hit bits in the compare register and the holding queue, issued flag) and
-its comparators, so the window count was set to 16, the end of the allowed range nearest to 50,000 placed cells.
-Synthesis and the first placement at 16 windows (runs record, place-w16) gave:
+hold buffers. Trial synthesis at 32 windows (runs record, place-w16) gave 71,877 cells. Each window costs 41 flops
+(state, region, saved pointer, generation, hit bits in the compare register and the holding queue, and in the
+scanner the issued and retirement flags and the copy's ports) and its comparators, so the window count was set to
+16, the end of the allowed range nearest to 50,000 placed cells. Synthesis and the first placement at 16 windows
+(runs record, place-w16) gave:
 
 =============================  ==============  ==============  ==============  ==============================
 Item                           Synthesis, 32   Synthesis, 16   Placement, 16   Notes
@@ -430,28 +444,42 @@ Most of the difference lies in the outstanding-write table. Each of its 1,024 sc
 an update multiplexer and its share of the select trees that read the scoreboard for the merge (three bits an
 entry) and for the in-order probe (four bits an entry), none of which the estimate counted. The kit's scan-ready
 flop has only an inverted output, and about 6,300 inverters stay between a flop and its logic. With the clock trees
-and hold buffers still to come, the block will end above 70,000 cells rather than 50,000. Nothing is padded or cut
-to move the count. The flop count follows from the RTL at 16 windows:
+and hold buffers still to come, the block will end above the 50,000 placed cells of the estimate. Nothing is padded
+or cut to move the count.
+
+The table and the bitmap were later made smaller without a change of function. The table keeps the ports retired
+at commit in the parent's record instead of the scoreboard, and its merge read carries only the pending bits. The
+bitmap banks share one write data register. Unit synthesis (each unit alone, with the flow's mapping to the kit's
+LVT cells at the slow corner) gave:
+
+==================  ======================  ======================
+Unit                Mapped cells, first     Mapped cells, current
+==================  ======================  ======================
+``mwt_owt``         41,021                  34,426
+``mwt_bitmap``      3,803                   2,800
+==================  ======================  ======================
+
+The flop count follows from the RTL at 16 windows (yosys ``proc`` and ``memory``, before optimization):
 
 ======================================  ======  ==========================================================
 Unit                                    Flops   Largest part
 ======================================  ======  ==========================================================
-``mwt_owt``                             7,118   scoreboard, 1,024 x 6
-``mwt_overlap``                         1,821   holding queue, 4 x 186, and 37 per window
-``mwt_bitmap``                          1,425   bank input and output registers, 8 x 138
+``mwt_owt``                             7,146   scoreboard, 1,024 x 6
+``mwt_overlap``                         1,821   holding queue, 4 x 186, and 36 per window
+``mwt_bitmap``                          913     bank address, enable and output registers, 8 x 74
 ``mwt_replica_queue`` x 3               1,263   write, held and output registers, 3 x 384
 ``mwt_ingress``                         1,032   FIFO, 8 x 113
 ``mwt_map``                             975     output register and skid buffer, 3 x 177
 ``mwt_csr``                             595     event counters, 8 x 32
-``mwt_scanner``                         312     copy descriptor, 128
-``mwt_fanout`` and ``mwt_completion``   373
+``mwt_scanner``                         383     copy descriptor, 128
+``mwt_fanout`` and ``mwt_completion``   372
 reset synchronizers                     4
-total                                   14,918  synthesis keeps about 14,600, dropping constant bits
+total                                   14,504  synthesis keeps fewer, dropping constant bits
 ======================================  ======  ==========================================================
 
-The macro area is 14,045 um2 (ten 16.72 x 42 um, four 16.72 x 84 um and six 8.36 x 28 um macros). With 9,047 um2
-of cells at 52% utilization the core needs 44,406 um2, and place-w16 uses a core of 210.8 x 211.7 um. The outline is fixed from the measured
-area at RTL freeze.
+The macro area is 14,045 um2 (ten 16.72 x 42 um, four 16.72 x 84 um and six 8.36 x 28 um macros). With 9,047 um2 of
+cells at 52% utilization the core needs 44,406 um2, and place-w16 uses a core of 210.8 x 211.7 um. The outline is
+fixed from the measured area at RTL freeze.
 
 Floorplan
 ---------
@@ -483,17 +511,18 @@ Clock trees
 -----------
 
 One tree is built from each clock port with LVT buffers, and clock wires are estimated on M5. Macro clock pins join
-the register tree, each about 40 ps before its input registers, for the macro input hold. The ``axi_clk`` tree is built to the insertion delay
-of the ``clk`` tree, and registers on port paths stay within 30 ps of the mean arrival. Clock slew is at most 60 ps
-at the typical corner, which is about 90 ps at the slow corner for LVT buffers.
+the register tree, each about 40 ps before its input registers, for the macro input hold. The ``axi_clk`` tree is
+built to the insertion delay of the ``clk`` tree, and registers on port paths stay within 30 ps of the mean arrival.
+Clock slew is at most 60 ps at the typical corner, which is about 90 ps at the slow corner for LVT buffers.
 
 Scan
 ----
 
-The 14,620 flops are swapped for scan flops on the database at floorplan and stitched by location after global
-placement into 16 chains. Chains 0 to 14 hold the ``clk`` flops, 970 or 971 each, and chain 15 the 101 ``axi_clk``
-flops, so no chain mixes the two clocks. The four synchronizer flops stay off the chains. The kit's scan flop has
-only an inverted output, so chains invert between stages. In shift mode both clock ports run at 100 MHz in phase.
+The flops are swapped for scan flops on the database at floorplan and stitched by location after global placement
+into 16 chains. Chains 0 to 14 share the ``clk`` flops evenly and chain 15 holds the ``axi_clk`` flops, so no chain
+mixes the two clocks. In place-w16 (runs record) the 14,620 flops gave chains of 970 or 971 and one of 101. The four
+synchronizer flops stay off the chains. The kit's scan flop has only an inverted output, so chains invert between
+stages. In shift mode both clock ports run at 100 MHz in phase.
 
 Sign-off times shift mode with ``scan_en`` held at 1. The timer passes no edge through a clock gate whose test enable
 is held at 1 and would leave gated registers untimed, so the flow's own shift constraints leave ``scan_en`` free, and
