@@ -47,7 +47,9 @@ proc open_stage {odb} {
   read_constraints
 }
 
+# cells added by repair and buffering get their supply pins here, before each save
 proc write_stage {odb} {
+  global_connect
   write_db $odb.tmp
   file rename -force $odb.tmp $odb
 }
