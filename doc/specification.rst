@@ -161,7 +161,10 @@ completed to the host.
 The scanner serves, in this order, a copy-done, then a ready window whose copy can be issued, then the bitmap walk.
 To issue a copy it reads the volume's map entry for the shift, ports and targets, presents the copy on
 ``rsy_copy``, and marks the window issued. When the entry is no longer valid, because the volume was invalidated
-after the window opened, the window closes without a copy and the bit stays set.
+after the window opened, the window closes without a copy and the bit stays set. The scanner keeps the word it
+read while it waits for a window, so a window can also open after ``INVALIDATE`` has finished, or on a region whose
+bit ``BITMAP_CLEAR`` cleared meanwhile. The first closes without a copy at issue. The second issues a copy that
+is not needed, which is harmless, because the copy runs under its window like any other.
 
 A successful copy-done makes the scanner clear the region's bit, wait until the clear has been written to its
 macro, and then close the window. A failed copy-done closes the window and leaves the bit set. A successful

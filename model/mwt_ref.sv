@@ -24,6 +24,9 @@ package mwt_ref;
   localparam bit [31:0] ID_VALUE = 32'h4D575431;
   localparam bit [31:0] AGE_LIMIT_RESET = 32'h000FFFFF;
 
+  // copy windows of the scanner
+  localparam int WINDOWS = 16;
+
   localparam bit [1:0] RESP_OKAY   = 2'b00;
   localparam bit [1:0] RESP_SLVERR = 2'b10;
 
@@ -173,6 +176,8 @@ package mwt_ref;
     int          open_on_region[bit [16:0]];
     longint      last_close[bit [16:0]];
     int          last_gen[64];
+    longint      last_gen_epoch[64];
+    longint      invalidations;
     slot_range_t closed_ranges[$];
 
     // counters
@@ -592,7 +597,8 @@ package mwt_ref;
       if (open_on_region.exists(region) && open_on_region[region] > 0) begin
         return $sformatf("second copy of region %s while one is in flight", region_name(region));
       end
-      if (last_gen[window] >= 0 && gen == last_gen[window][0]) begin
+      // a window closed without a copy after an INVALIDATE flips its generation unseen
+      if (last_gen[window] >= 0 && last_gen_epoch[window] == invalidations && gen == last_gen[window][0]) begin
         return $sformatf("window %0d issued twice with generation %0d", window, gen);
       end
       foreach (pending[i]) begin
@@ -613,6 +619,7 @@ package mwt_ref;
       if (!open_on_region.exists(region)) open_on_region[region] = 0;
       open_on_region[region]++;
       last_gen[window] = int'(gen);
+      last_gen_epoch[window] = invalidations;
       return "";
     endfunction
 
@@ -733,6 +740,7 @@ package mwt_ref;
           map_valid[volume] = 0;
           map_prepared[volume] = 0;
           invalidate_running[volume] = 1;
+          invalidations++;
 
           // a write that had not reached its map read when the entry was cleared completes as UNMAPPED
           foreach (pending[i]) begin

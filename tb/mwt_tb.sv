@@ -277,6 +277,10 @@ module mwt_tb;
     longint   region_copies[bit [16:0]];
     longint   last_copy_cycle;
     bit       copy_window_gen[int];
+    longint   region_done_cycles[bit [16:0]][$];
+
+    // copy-dones kept back until the sequence releases them
+    bit       hold_dones;
 
     // axi master
     axi_op  axi_wq[$];
@@ -349,6 +353,10 @@ module mwt_tb;
 
     // copies of each region
     longint region_copy_cycles[bit [16:0]][$];
+
+    // write offsets from the copy-done that frees a window
+    int open_offset_low = 2;
+    int open_offset_high = 14;
 
     function void init_bench();
       model = new();
@@ -425,6 +433,7 @@ module mwt_tb;
       traffic_region_low = 0;
       traffic_region_high = 255;
       dup_dones = 0;
+      hold_dones = 0;
       ack_repeat_pct = 0;
       for (int p = 0; p < 3; p++) begin
         port_dead[p] = 0;
@@ -705,7 +714,9 @@ module mwt_tb;
         item.window = int'(bus.rsy_copy_data[5:0]);
         item.gen = bus.rsy_copy_data[6];
         item.junk = 0;
-        if (region_done_latency.exists(region)) begin
+        if (hold_dones) begin
+          item.due = cycle + 1000000;
+        end else if (region_done_latency.exists(region)) begin
           item.due = cycle + region_done_latency[region];
           region_done_latency.delete(region);
         end else begin
@@ -738,6 +749,9 @@ module mwt_tb;
       end
       if (bus.rsy_done_valid && bus.rsy_done_ready) begin
         note($sformatf("done window %0d gen %0d failed %0d junk %0d", done_cur.window, done_cur.gen, done_cur.failed, done_cur.junk));
+        if (!done_cur.junk && model.open_copy.exists(done_cur.window)) begin
+          region_done_cycles[model.open_copy[done_cur.window].region].push_back(cycle);
+        end
         check(model.copy_done(done_cur.window, done_cur.gen, done_cur.failed, done_cur.junk, cycle));
         if (dup_dones && !done_cur.junk) begin
           done_item again;
@@ -1381,6 +1395,38 @@ module mwt_tb;
       end
     endtask
 
+    // a copy-done kept back is answered in the given cycle
+    function bit release_done(bit [16:0] region, longint due);
+      foreach (done_q[i]) begin
+        if (!done_q[i].junk && model.open_copy.exists(done_q[i].window) &&
+            model.open_copy[done_q[i].window].region == region) begin
+          done_q[i].due = due;
+          return 1;
+        end
+      end
+      return 0;
+    endfunction
+
+    function void release_dones();
+      hold_dones = 0;
+      foreach (done_q[i]) begin
+        if (done_q[i].due > cycle + done_latency_max) done_q[i].due = cycle + range(done_latency_min, done_latency_max);
+      end
+    endfunction
+
+    // the scanner has every window busy once copies stop coming
+    task wait_windows_busy(int limit = 20000);
+      longint start;
+      start = cycle;
+      while (model.open_copies() < WINDOWS || cycle - last_copy_cycle < 200) begin
+        if (cycle - start > limit) fail($sformatf("%0d copies outstanding, expected all %0d windows busy",
+                                                  model.open_copies(), WINDOWS));
+        @(tick);
+      end
+      if (model.open_copies() != WINDOWS) fail($sformatf("%0d copies outstanding with %0d windows",
+                                                         model.open_copies(), WINDOWS));
+    endtask
+
     function void set_ack_latency(int low, int high);
       for (int p = 0; p < 3; p++) begin
         ack_latency_min[p] = low;
@@ -1529,12 +1575,15 @@ module mwt_tb;
       wait_scan_clean();
 
       // other volumes go on while one write is held
+      // model counterexample E: a window opened on an idle table issues its copy at once
       region = region_id(4, 30);
       scan_enable(0);
       dirty_region(4, 30);
       region_done_latency[region] = 5000;
+      counted = completions_taken;
       scan_enable(1);
       wait_copy(region, region_copies.exists(region) ? region_copies[region] + 1 : 1);
+      if (completions_taken != counted) fail("a completion came between the window open and the copy on an idle table");
       held = send_region(4, 30);
       set_ack_latency(40, 200);
       wait_cycles(300);
@@ -1547,6 +1596,10 @@ module mwt_tb;
       rate = int'((completions_taken - counted) * 1000 / (cycle - start));
       $display("rate of other volumes while a write is held: %0d parents per 1,000 cycles", rate);
       if (model.write_done(held)) fail("the held write completed while its region was under copy");
+      wait_write(held);
+      if (first_desc_cycle[held] <= region_done_cycles[region][region_done_cycles[region].size() - 1]) begin
+        fail("the write held on an idle table was sent before its window's copy-done");
+      end
       if (rate < 250) fail($sformatf("other volumes ran at %0d parents per 1,000 cycles while one write was held",
                                      rate));
       drain();
@@ -1574,6 +1627,67 @@ module mwt_tb;
       $display("copies issued with a write waiting on their region as its second: %0d; regions skipped and copied later: %0d",
                chase_second, chase_skipped);
       if (chase_second + chase_skipped == 0) fail("no window met a held write's second region");
+
+      // model counterexample A: a window opens as a write of its region enters the compare register, or one
+      // cycle later with the write in the decision stage. With every window busy, the copy-done that frees one
+      // fixes the opening cycle, and each trial sends the write a cycle later. A write deciding in the opening
+      // cycle or earlier must complete before the copy, and a later one must wait for the copy-done.
+      wait_scan_clean();
+      scan_enable(0);
+      map_dirty(7, 3'b111, 4);
+      set_ack_latency(150, 150);
+      hold_dones = 1;
+      scan_enable(1);
+      wait_windows_busy();
+      begin
+        bit prior[$];
+        int first_held;
+        for (int offset = open_offset_low; offset <= open_offset_high; offset++) begin
+          bit [16:0] oldest;
+          bit [16:0] next;
+          longint trigger;
+          longint copy_at;
+          longint done_at;
+          bit [31:0] tag;
+          oldest = '1;
+          next = 0;
+          foreach (model.open_copy[w]) begin
+            if (model.open_copy[w].region < oldest) oldest = model.open_copy[w].region;
+            if (model.open_copy[w].region > next) next = model.open_copy[w].region;
+          end
+          next++;
+          trigger = cycle + 30;
+          if (!release_done(oldest, trigger)) fail("bench lost a copy-done that it kept back");
+          tag = new_tag();
+          while (cycle < trigger + offset - 1) @(tick);
+          send(region_write(7, int'(next[7:0]), 0, tag));
+          wait_sent();
+          wait_copy(next, 1);
+          if (model.by_tag[tag].accept_cycle != trigger + offset ||
+              region_done_cycles[oldest][region_done_cycles[oldest].size() - 1] != trigger) begin
+            fail("bench missed the cycles of a window-open trial");
+          end
+          copy_at = region_copy_cycles[next][0];
+          wait_cycles(20);
+          void'(release_done(next, cycle + 1));
+          wait_write(tag);
+          wait_windows_busy();
+          done_at = region_done_cycles[next][0];
+          if (cpl_cycle[tag] < copy_at) prior.push_back(1);
+          else if (first_desc_cycle[tag] > done_at) prior.push_back(0);
+          else fail($sformatf("write %08h sent %0d cycles after the freeing copy-done overlapped the copy of %s (copy %0d to %0d, write sent at %0d and done at %0d)",
+                              tag, offset, region_name(next), copy_at, done_at, first_desc_cycle[tag], cpl_cycle[tag]));
+        end
+        first_held = -1;
+        foreach (prior[i]) begin
+          if (!prior[i] && first_held < 0) first_held = i;
+          if (prior[i] && first_held >= 0) fail("a later write was a prior write of its window after an earlier one waited");
+        end
+        if (first_held <= 0) fail("the window-open trials did not reach both a prior and a waiting write");
+        $display("window-open trials: writes sent up to %0d cycles after the freeing copy-done were prior writes",
+                 open_offset_low + first_held - 1);
+      end
+      release_dones();
       finish_test();
     endtask
 
@@ -1930,6 +2044,8 @@ module mwt_tb;
       bit        below;
       longint    started;
       longint    finished;
+      bit [31:0] old_low;
+      bit [31:0] old_high;
       bring_up();
       reg_expect(REG_STATUS, 32'h1, 32'hFFFF_FFFB);
       reg_write(REG_STATUS, 32'h0, 4'b0001);
@@ -2147,6 +2263,136 @@ module mwt_tb;
         if (cycle - started > 40000) fail("the scanner did not pass the invalid volume");
         wait_cycles(8);
       end
+
+      // model counterexample B: INVALIDATE with a window and a write of the volume outstanding, while another
+      // volume moves the reclaim pointer past the saved pointer before the window closes
+      scan_enable(0);
+      map_clean(74, 3'b111, 4);
+      map_clean(75, 3'b111, 4);
+      dirty_region(74, 0);
+      hold_dones = 1;
+      scan_enable(1);
+      wait_copy(region_id(74, 0), 1);
+      set_ack_latency(300, 300);
+      held = send_region(74, 40);
+      wait_sent();
+      wait_cycles(20);
+      set_ack_latency(20, 60);
+      reg_write(REG_MAP_VOLUME, 32'd74);
+      command(CMD_INVALIDATE, 0, 0);
+      traffic_volumes = '{75};
+      start_traffic();
+      wait_write(held);
+      while (model.completions < model.by_tag[held].slot + 40) @(tick);
+      reg_read(REG_STATUS, value);
+      if (!value[2]) fail("INVALIDATE finished while a window of its volume was open");
+      void'(release_done(region_id(74, 0), cycle + 1));
+      hold_dones = 0;
+      while (!region_done_cycles.exists(region_id(74, 0))) @(tick);
+      started = region_done_cycles[region_id(74, 0)][0];
+      forever begin
+        reg_read(REG_STATUS, value);
+        if (!value[2]) break;
+        if (cycle - started > 600) fail("INVALIDATE still busy 600 cycles after the last window of its volume closed");
+        wait_cycles(4);
+      end
+      command_running = 0;
+      model.invalidate_finished(74);
+      stop_traffic();
+      drain();
+
+      // model counterexample C: INVALIDATE while the scanner holds the volume's entry and waits for a window,
+      // then a new mapping with another shift before a window frees. Volume 76 holds every window, so the walk
+      // must reach it before volume 77.
+      wait_scan_clean();
+      scan_enable(0);
+      forever begin
+        reg_read(REG_SCAN_POSITION, value);
+        if (value < 76 * 4 || value > 77 * 4) break;
+        scan_enable(1);
+        wait_cycles(40);
+        scan_enable(0);
+      end
+      map_clean(76, 3'b111, 4);
+      set_ack_latency(5, 20);
+      for (int r = 0; r < WINDOWS; r++) begin
+        late = send_region(76, r);
+        reject_plan[late] = 3'b100;
+      end
+      drain();
+      map_dirty(77, 3'b111, 0);
+      hold_dones = 1;
+      scan_enable(1);
+      wait_windows_busy();
+      started = cycle;
+      forever begin
+        reg_read(REG_SCAN_POSITION, value);
+        if (value == 77 * 4) break;
+        if (cycle - started > 20000) fail("the scanner did not reach volume 77 with every window busy");
+        wait_cycles(8);
+      end
+      wait_cycles(100);
+      foreach (model.open_copy[w]) begin
+        if (model.open_copy[w].region[16:8] != 76) fail("a window other than those of volume 76 was open");
+      end
+      reg_write(REG_MAP_VOLUME, 32'd77);
+      command(CMD_INVALIDATE);
+      command(CMD_BITMAP_SET);
+      stage_entry(77, 1, 3'b111, 6'd4, 16'h7700, 16'h7701, 16'h7702);
+      command(CMD_MAP_WRITE);
+      old_low = new_tag();
+      send(write_desc(77, 48'd5, 1, old_low));
+      old_high = new_tag();
+      send(write_desc(77, 48'd20, 2, old_high));
+      wait_cycles(30);
+      for (int r = 0; r < WINDOWS; r++) begin
+        void'(release_done(region_id(76, r), cycle + 1));
+        wait_cycles(60);
+      end
+      release_dones();
+      wait_write(old_low);
+      wait_write(old_high);
+      if (!region_copies.exists(region_id(77, 0))) fail("no copy of volume 77 after its new mapping");
+      foreach (model.by_tag[tag]) begin
+        write_rec w;
+        bit [16:0] covering;
+        w = model.by_tag[tag];
+        if (tag != old_low && tag != old_high) continue;
+        covering = region_id(77, int'(w.lba >> 4));
+        if (!region_copy_cycles.exists(covering)) continue;
+        foreach (region_copy_cycles[covering][k]) begin
+          if (first_desc_cycle[tag] > region_copy_cycles[covering][k] &&
+              (k >= region_done_cycles[covering].size() || first_desc_cycle[tag] < region_done_cycles[covering][k])) begin
+            fail($sformatf("%s was sent while the copy of %s was outstanding", w.name(), region_name(covering)));
+          end
+        end
+      end
+
+      // model counterexample D: remap with another shift and no fresh BITMAP_SET or BITMAP_CLEAR
+      wait_scan_clean();
+      scan_enable(0);
+      map_dirty(78, 3'b011, 0);
+      command(CMD_PORT_RETIRE, 1);
+      port_dead[1] = 1;
+      held = send_region(78, 1);
+      wait_write(held);
+      if (cpl_status[held] != ST_PARTIAL) fail("a write with its port retired did not complete PARTIAL");
+      command(CMD_PORT_RESTORE, 1);
+      port_dead[1] = 0;
+      scan_enable(1);
+      started = cycle;
+      while (model.bit_of(region_id(78, 0))) begin
+        if (cycle - started > 20000) fail("the scanner did not copy region 78/0");
+        @(tick);
+      end
+      reg_write(REG_MAP_VOLUME, 32'd78);
+      command(CMD_INVALIDATE);
+      reg_write(REG_STATUS, 32'h8);
+      stage_entry(78, 1, 3'b011, 6'd1, 16'h7800, 16'h7801, 16'h7802);
+      command(CMD_MAP_WRITE);
+      expect_refused_flag(1);
+      reg_write(REG_STATUS, 32'h8);
+      map_check(78);
       finish_test();
     endtask
 
