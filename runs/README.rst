@@ -9,6 +9,7 @@ standard cells without taps, fill and macros. A dash means that the stage does n
 =============  ==========  =========  ======  ======  ========  ========  =====  ===========  ======
 Run            Date        Stage      WNS     TNS     Hold WNS  Overflow  DRC    Core (um2)   Cells
 =============  ==========  =========  ======  ======  ========  ========  =====  ===========  ======
-place-w16      2026-12-25  place      +85.1   0       \-        \-        \-     44,626       66,427
-abc-sizing     2026-12-25  place      +65.1   0       \-        \-        \-     44,626       65,963
+place-w16      2026-12-25  place      +85.1   0       \-        \-        \-     \-           66,427
+abc-sizing     2026-12-25  place      +65.1   0       \-        \-        \-     43,718       65,963
+place-func     2026-12-25  place      +68.8   0       \-        \-        \-     43,627       63,703
 =============  ==========  =========  ======  ======  ========  ========  =====  ===========  ======

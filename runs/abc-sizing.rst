@@ -25,4 +25,5 @@ Setup WNS (ps)         +85.1        +65.1
 
 Without ABC's steps the placed design had 464 fewer cells (0.7%), 29 um2 more cell area and 20 ps less slack,
 because OpenROAD buffers for slew and capacitance without regard to the critical paths. The script keeps ABC's
-buffering and sizing. Both runs are on the same RTL, and the abc-sizing run placed with one thread.
+buffering and sizing. Both runs are on the same RTL, and the abc-sizing run placed with one thread. Its core was
+208.7 x 209.5 um. The core of place-w16 was not kept, and its RTL gave 209 to 211 um a side.

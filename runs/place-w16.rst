@@ -45,5 +45,6 @@ Ties                        2            659
 Cell area (um2)             9,047        10,094
 ==========================  ===========  ==========
 
-The core is 210.8 x 211.7 um at 51.7% utilization of cells and macros after synthesis. Chains 0 to 14 hold 970 or
-971 clk flops each and chain 15 the 101 axi_clk flops.
+The floorplan report of this run was overwritten by the next one, so its core is not in the table. The core is
+sized from the synthesized area, and the runs before and after it gave 209 to 211 um a side. Chains 0 to 14 hold
+970 or 971 clk flops each and chain 15 the 101 axi_clk flops.

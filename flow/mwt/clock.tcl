@@ -6,6 +6,10 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_delay_buffer BUFx2_ASAP7_75t_L
 set macro_clock_pins {clk wclk rclk}
 set macro_lead_target 40.0
+set macro_wire_delay 1.5
+set macro_buffer_delay 25.0
+set macro_clock_buffer BUFx12_ASAP7_75t_L
+set clock_wire_length 40
 set_wire_rc -clock -layer M5
 
 proc macro_insts {} {
@@ -74,83 +78,53 @@ proc detach_macro_clocks {} {
   puts "clock: [dict size $::macro_clock_nets] macros taken off the clock nets for the tree build"
 }
 
-proc register_clock_net {name} {
-  set inst [[ord::get_db_block] findInst $name]
-  if {$inst eq "NULL"} {
-    return NULL
+# clock arrival at a pin at the slow corner, in ps
+proc pin_arrival {pin clock} {
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if {![dict exists $arrivals $clock ss]} {
+    return ""
   }
-  return [[$inst findITerm CLK] getNet]
+  return [expr {[dict get $arrivals $clock ss] * 1e12}]
 }
 
-# the nearest net to a register's clock on the macro's own ungated tree: up through buffers, and through a clock
-# gate to its input, because the macro itself is never gated
-proc ungated_net {net root} {
-  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
-    if {[leaf_root $net] eq $root} {
-      return $net
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return NULL
-    }
-    set inst [$driver getInst]
-    switch -glob [[$inst getMaster] getName] {
-      BUF* {
-        set net [[$inst findITerm A] getNet]
-      }
-      ICG* {
-        set net [[$inst findITerm CLK] getNet]
-      }
-      default {
-        return NULL
-      }
-    }
-  }
-  return NULL
-}
-
-# the leaf buffer output on the ungated tree nearest to a macro
-proc nearest_leaf {inst root} {
-  set block [ord::get_db_block]
-  set x [[$inst getBBox] xCenter]
-  set y [[$inst getBBox] yCenter]
-  set best NULL
-  set best_distance 1e18
-  foreach cell [$block getInsts] {
-    if {![string match clkbuf_leaf_* [$cell getName]]} {
+# leaf buffers of the ungated tree of a root net: {net x y arrival}, in dbu and ps
+proc ungated_leaves {root} {
+  sta::worst_slack_cmd max
+  set leaves {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clkbuf_leaf_* [$inst getName]]} {
       continue
     }
-    set net [[$cell findITerm Y] getNet]
+    set net [[$inst findITerm Y] getNet]
     if {$net eq "NULL" || [leaf_root $net] ne $root} {
       continue
     }
-    set box [$cell getBBox]
-    set distance [expr {abs([$box xCenter] - $x) + abs([$box yCenter] - $y)}]
-    if {$distance < $best_distance} {
-      set best $net
-      set best_distance $distance
+    set arrival [pin_arrival [get_pins [$inst getName]/Y] $root]
+    if {$arrival eq ""} {
+      continue
     }
+    set box [$inst getBBox]
+    lappend leaves [list $net [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $arrival]
   }
-  return $best
+  return $leaves
 }
 
-# the ungated net that clocks most of the macro's input registers, or else the nearest leaf
-proc macro_leaf {name root registers} {
-  set block [ord::get_db_block]
-  set votes [dict create]
-  set nets [dict create]
+# mean clock arrival of a macro's input registers at the slow corner, in ps
+proc register_mean {registers clock} {
+  set times {}
   foreach register $registers {
-    set net [ungated_net [register_clock_net $register] $root]
-    if {$net ne "NULL"} {
-      dict incr votes [$net getName]
-      dict set nets [$net getName] $net
+    set pin [get_pins -quiet $register/CLK]
+    if {$pin ne ""} {
+      set arrival [pin_arrival $pin $clock]
+      if {$arrival ne ""} {
+        lappend times $arrival
+      }
     }
   }
-  if {![dict size $votes]} {
-    return [nearest_leaf [$block findInst $name] $root]
+  if {![llength $times]} {
+    return ""
   }
-  set best [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
-  return [dict get $nets $best]
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }
 
 # climb from a leaf net through the tree's buffers to the net that was there before the build
@@ -207,57 +181,162 @@ proc macro_offsets {name} {
   return $offsets
 }
 
-proc iterm_location {iterm} {
-  set box [[$iterm getInst] getBBox]
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  return [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
-}
-
-proc attach_macro_clocks {} {
-  set block [ord::get_db_block]
-  dict for {name record} $::macro_clock_nets {
-    lassign $record root registers
-    set leaf [macro_leaf $name $root $registers]
-    set inst [$block findInst $name]
-    foreach pin $::macro_clock_pins {
-      set iterm [$inst findITerm $pin]
-      if {$iterm ne "NULL"} {
-        $iterm connect $leaf
-      }
-    }
-    puts "clock: $name on [$leaf getName]"
-  }
-}
-
 # A macro is clocked ahead of its input registers, because its inputs need 50 ps of hold and the 218 ps clock to
-# output of its read keeps the other side's hold with room to spare. Each macro climbs the tree from its registers'
-# leaf, one buffer at a time, until it leads them by the target at the slow corner.
-proc lead_macro_clocks {} {
-  set block [ord::get_db_block]
-  set climbing [dict keys $::macro_clock_nets]
-  for {set level 0} {$level < 8 && [llength $climbing]} {incr level} {
-    estimate_parasitics -placement
-    set next {}
-    foreach name $climbing {
-      set offsets [macro_offsets $name]
-      if {![dict exists $offsets ss] || [dict get $offsets ss] <= -$::macro_lead_target} {
-        continue
-      }
-      set inst [$block findInst $name]
-      set iterms [macro_clock_iterms $inst]
-      set driver [[[lindex $iterms 0] getNet] getFirstOutput]
-      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-        continue
-      }
-      set parent [[[$driver getInst] findITerm A] getNet]
-      foreach iterm $iterms {
-        $iterm disconnect
-        $iterm connect $parent
-      }
-      lappend next $name
+# output of its read keeps the other side's hold with room to spare. Each macro takes the leaf whose arrival, with
+# the wire to the macro, comes nearest to the target lead. A second pass corrects the target by the lead that the
+# first one gave.
+proc attach_macro_clocks {} {
+  set corrections [dict create]
+  foreach pass {1 2} {
+    dict for {name record} $::macro_clock_nets {
+      lassign $record root registers
+      set target [expr {-$::macro_lead_target - ([dict exists $corrections $name] ? [dict get $corrections $name] : 0.0)}]
+      attach_macro_clock $name $root $registers $target
     }
-    set climbing $next
+    estimate_parasitics -placement
+    dict for {name record} $::macro_clock_nets {
+      set offsets [macro_offsets $name]
+      if {[dict exists $offsets ss]} {
+        set error [expr {[dict get $offsets ss] + $::macro_lead_target}]
+        dict set corrections $name [expr {([dict exists $corrections $name] ? [dict get $corrections $name] : 0.0) + $error}]
+      }
+    }
   }
+}
+
+# The macro's clock pins take 25 fF each, so every macro gets a buffer of its own beside them.
+proc attach_macro_clock {name root registers target} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set inst [$block findInst $name]
+  set iterms {}
+  foreach pin $::macro_clock_pins {
+    set iterm [$inst findITerm $pin]
+    if {$iterm ne "NULL"} {
+      lappend iterms $iterm
+    }
+  }
+  set buffer_name "macro_clock_[lsearch -exact [dict keys $::macro_clock_nets] $name]"
+  set old [$block findInst $buffer_name]
+  foreach iterm $iterms {
+    $iterm disconnect
+  }
+  if {$old ne "NULL"} {
+    set old_net [[$old findITerm Y] getNet]
+    odb::dbInst_destroy $old
+    odb::dbNet_destroy $old_net
+  }
+
+  lassign [[lindex $iterms 0] getAvgXY] found x y
+  set mean [register_mean $registers $root]
+  set best NULL
+  set best_cost 1e18
+  foreach leaf [ungated_leaves $root] {
+    lassign $leaf net leaf_x leaf_y arrival
+    set distance [expr {(abs($leaf_x - $x) + abs($leaf_y - $y)) / double($dbu)}]
+    if {$mean eq ""} {
+      set cost $distance
+    } else {
+      set estimate [expr {$arrival + $::macro_wire_delay * $distance + $::macro_buffer_delay}]
+      set cost [expr {abs($estimate - ($mean + $target)) + 0.5 * $distance}]
+    }
+    if {$cost < $best_cost} {
+      set best $net
+      set best_cost $cost
+    }
+  }
+  if {$best eq "NULL"} {
+    error "clock: no leaf of $root for $name"
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::macro_clock_buffer] $buffer_name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${buffer_name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm Y] connect $net
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  puts "clock: $name on [$best getName] through $buffer_name"
+}
+
+# The tree builder balances the clock gates' pins against the free registers and leaves out the gated branches, so
+# the free registers come out late by about those branches' delay. Delay buffers are taken out of the free tree's
+# root, one at a time, until the two means meet.
+proc balance_gated_registers {root} {
+  set block [ord::get_db_block]
+  for {set count 0} {$count < 12} {incr count} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set sums {0.0 0.0}
+    set counts {0 0}
+    foreach pin [sta::all_registers -clock_pins] {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {[[$inst getMaster] isBlock] || [$inst findITerm CLK] eq "NULL"} {
+        continue
+      }
+      set arrival [pin_arrival $pin $root]
+      if {$arrival eq ""} {
+        continue
+      }
+      set gated [expr {[clock_gate_above [[$inst findITerm CLK] getNet]] ? 1 : 0}]
+      lset sums $gated [expr {[lindex $sums $gated] + $arrival}]
+      lset counts $gated [expr {[lindex $counts $gated] + 1}]
+    }
+    if {[lindex $counts 0] == 0 || [lindex $counts 1] == 0} {
+      return
+    }
+    set gap [expr {[lindex $sums 0] / [lindex $counts 0] - [lindex $sums 1] / [lindex $counts 1]}]
+    puts [format "clock: free registers %.1f ps after gated ones at ss" $gap]
+    if {$gap < 15.0} {
+      return
+    }
+
+    # the first delay buffer hung on the root net leaves, its load takes the root
+    set root_net [$block findNet $root]
+    set delay NULL
+    foreach iterm [$root_net getITerms] {
+      if {[string match delaybuf_* [[$iterm getInst] getName]]} {
+        set delay [$iterm getInst]
+        break
+      }
+    }
+    if {$delay eq "NULL"} {
+      return
+    }
+    set out [[$delay findITerm Y] getNet]
+    set loads {}
+    foreach iterm [$out getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    odb::dbInst_destroy $delay
+    foreach iterm $loads {
+      $iterm connect $root_net
+    }
+    odb::dbNet_destroy $out
+  }
+}
+
+proc clock_gate_above {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return 1
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      return 0
+    }
+    set net [$input getNet]
+  }
+  return 0
 }
 
 proc clock_mean {clock scene} {
@@ -283,13 +362,15 @@ proc balance_axi_clock {} {
     set port [$block findBTerm axi_clk]
     set box [$port getBBox]
     set dbu [$block getDbUnitsPerMicron]
-    set location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+      [expr {min([$box yMin], [[$block getCoreArea] yMax]) / double($dbu)}]]
     set cell [expr {$gap > 40.0 ? $::clock_root_buffer : $::clock_delay_buffer}]
     set loads {}
     foreach iterm [[$port getNet] getITerms] {
       lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
     }
-    insert_buffer -buffer_cell $cell -net [get_nets [[$port getNet] getName]] -load_pins $loads -location $location
+    insert_buffer -buffer_cell $cell -net [get_nets [[$port getNet] getName]] -load_pins $loads -location $location \
+      -buffer_name axi_clk_delay_$count -net_name axi_clk_delay_$count
   }
 }
 
@@ -302,7 +383,12 @@ proc build_clock_trees {} {
     -repair_clock_nets \
     -apply_ndr none
   set_propagated_clock [all_clocks]
+
+  # The builder leaves wires of over 100 um on some trunks and gated leaves, whose slew at the typical corner
+  # then passes 60 ps. Buffers break every clock wire longer than 40 um.
+  repair_clock_nets -max_wire_length $::clock_wire_length
+  balance_gated_registers clk
   attach_macro_clocks
-  lead_macro_clocks
+  repair_clock_nets -max_wire_length $::clock_wire_length
   balance_axi_clock
 }

@@ -76,11 +76,14 @@ proc clock_tree_pins {} {
   return [lsort -unique $found]
 }
 
-# register and macro clock pins in the tree, with the latency of each at each scene (ps)
+# register clock pins in the tree, macros aside, with the latency of each at each scene (ps)
 proc sink_latencies {} {
   sta::worst_slack_cmd max
   set result {}
   foreach pin [sta::all_registers -clock_pins] {
+    if {[[[$pin instance] cell] name] in $::macro_names} {
+      continue
+    }
     set vertex [lindex [$pin vertices] 0]
     dict for {clock corners} [::clock_arrival::at_vertex $vertex rise 1] {
       dict for {corner time} $corners {

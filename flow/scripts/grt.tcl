@@ -45,6 +45,6 @@ puts $channel [format "hold_wns_ff_ps %s" [ps [sta::worst_slack_scene ff min]]]
 close $channel
 set nets [write_net_caps [stage_report grt_net_caps.txt] 2000 ss]
 puts "grt: $nets routed nets, the 2000 longest in [stage_report grt_net_caps.txt]"
-grt::report_layer_wire_lengths
+grt::report_layer_wire_lengths 1 0
 
 write_stage $::env(BUILD_DIR)/5_1_grt.odb

@@ -1,7 +1,10 @@
 # The flow repairs against the functional constraints with scan_en left free, rather than held at 0 as in sign-off's
-# func mode. Its paths to the scan flops' SE pins and the clock gates' test enables are then timed at the core clock
-# with the port budget, and so are the shift paths from each flop to the next one's SI, which gives those short paths
+# func mode. The shift paths from each flop to the next one's SI are then timed too, which gives those short paths
 # their hold repair.
 set ::mwt_scan_en_free 1
 source [file join [file dirname [file normalize [info script]]] mwt_func.sdc]
 unset ::mwt_scan_en_free
+
+# scan_en changes only while the tester holds the clocks between shift and capture, and sign-off times none of its
+# paths, so its tree to the scan flops and clock gates gets the whole period
+set_input_delay {*}$core -max 0 [get_ports scan_en]
