@@ -69,8 +69,14 @@ if {[env_or WINDOWS ""] ne ""} {
 read_slang --top $top --keep-hierarchy --ignore-assertions --unroll-limit 100000 {*}$parameters {*}$rtl
 hierarchy -check -top $top
 
-# coarse synthesis with the units kept, so their size shows
-synth -top $top -run :fine
+# register arrays are mapped word by word before synthesis can widen them. A widened array
+# (win_state) gives flops the names of other words, and the rtl check then pairs the wrong bits.
+yosys proc
+memory -nowiden
+
+# coarse synthesis with the units kept, so their size shows. State machines keep their rtl
+# encoding for the same reason: a recoded state register reuses the rtl bit names.
+synth -top $top -nofsm -run :fine
 set units {}
 foreach module [split [tee -q -s result.string select -list-mod =*] \n] {
   if {[regexp {^mwt_(ingress|map|overlap|fanout|replica_queue|owt|completion|bitmap|scanner|csr)\$} $module]} {
