@@ -9,7 +9,9 @@ set macro_lead_target 40.0
 set macro_wire_delay 1.5
 set macro_buffer_delay 25.0
 set macro_clock_buffer BUFx12_ASAP7_75t_L
-set clock_wire_length 40
+set clock_wire_length 60
+set port_register_window 20.0
+set port_register_reach 30.0
 set_wire_rc -clock -layer M5
 
 proc macro_insts {} {
@@ -374,6 +376,101 @@ proc balance_axi_clock {} {
   }
 }
 
+# clock buffer outputs under a root net (the port's or a clock gate's), with their place and arrival at the slow
+# corner: {net x y arrival}, in dbu and ps
+proc tree_taps {root clock buffers} {
+  set taps {}
+  foreach inst $buffers {
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || [leaf_root $net] ne $root} {
+      continue
+    }
+    set arrival [pin_arrival [get_pins [$inst getName]/Y] $clock]
+    if {$arrival eq ""} {
+      continue
+    }
+    set box [$inst getBBox]
+    lappend taps [list $net [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $arrival]
+  }
+  return $taps
+}
+
+# Registers on port paths must stay within 30 ps of their clock's mean arrival. One that lies outside the window
+# moves to a nearby buffer of its own branch (the same clock gate, or none) whose arrival brings it nearest the mean.
+proc align_port_registers {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  for {set round 0} {$round < 2} {incr round} {
+    estimate_parasitics -placement
+    set means [dict create]
+    dict for {key values} [sink_latencies] {
+      dict set means $key [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    }
+    set buffers {}
+    foreach inst [$block getInsts] {
+      if {[regexp {^(clkbuf|delaybuf|wire)} [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
+        lappend buffers $inst
+      }
+    }
+    set taps [dict create]
+    set moved 0
+    set done [dict create]
+    foreach row [port_register_offsets] {
+      lassign $row port name clock corner offset
+      if {$corner ne "ss" || abs($offset) <= $::port_register_window || [dict exists $done $name]} {
+        continue
+      }
+      dict set done $name 1
+      set inst [$block findInst $name]
+      set clock_pin [$inst findITerm CLK]
+      set root [leaf_root [$clock_pin getNet]]
+      if {![dict exists $taps $root]} {
+        dict set taps $root [tree_taps $root $clock $buffers]
+      }
+      lassign [$clock_pin getAvgXY] found x y
+      set target [dict get $means $clock,ss]
+      set best NULL
+      set best_cost [expr {abs($offset)}]
+      foreach tap [dict get $taps $root] {
+        lassign $tap net tap_x tap_y arrival
+        set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
+        if {$distance > $::port_register_reach} {
+          continue
+        }
+        set cost [expr {abs($arrival + $::macro_wire_delay * $distance - $target) + 0.5 * $distance}]
+        if {$cost < $best_cost} {
+          set best $net
+          set best_cost $cost
+        }
+      }
+      if {$best ne "NULL" && $best ne [$clock_pin getNet]} {
+        $clock_pin disconnect
+        $clock_pin connect $best
+        incr moved
+      }
+    }
+    puts "clock: $moved port registers moved to other clock buffers"
+    if {!$moved} {
+      break
+    }
+  }
+  estimate_parasitics -placement
+}
+
+# Buffers break every clock wire longer than 60 um, which would pass 60 ps of slew at the typical corner, with LVT
+# cells only.
+proc repair_long_clock_wires {} {
+  set others [get_lib_cells {*/BUF*_ASAP7_75t_SL */BUF*_ASAP7_75t_R}]
+  set_dont_use $others
+  repair_clock_nets -max_wire_length $::clock_wire_length
+  unset_dont_use $others
+  set_dont_use $::dont_use
+  estimate_parasitics -placement
+}
+
+# The builder's obstruction-aware mode moved some trunk buffers out of the macro columns by up to 110 um from their
+# loads, whose slew then reached 150 ps at the typical corner. Without it, buffers over a macro are legalized to the
+# nearest row.
 proc build_clock_trees {} {
   detach_macro_clocks
   clock_tree_synthesis \
@@ -381,14 +478,13 @@ proc build_clock_trees {} {
     -root_buf $::clock_root_buffer \
     -sink_clustering_enable \
     -repair_clock_nets \
-    -apply_ndr none
+    -apply_ndr none \
+    -no_obstruction_aware
   set_propagated_clock [all_clocks]
-
-  # The builder leaves wires of over 100 um on some trunks and gated leaves, whose slew at the typical corner
-  # then passes 60 ps. Buffers break every clock wire longer than 40 um.
-  repair_clock_nets -max_wire_length $::clock_wire_length
+  repair_long_clock_wires
   balance_gated_registers clk
   attach_macro_clocks
-  repair_clock_nets -max_wire_length $::clock_wire_length
+  repair_long_clock_wires
   balance_axi_clock
+  align_port_registers
 }

@@ -5,6 +5,8 @@ source flow/scripts/backend.tcl
 set ::clock_tree_built 1
 open_stage $::env(BUILD_DIR)/5_route.odb
 set_propagated_clock [all_clocks]
+set_routing_layers -signal $::min_routing_layer-$::max_routing_layer \
+  -clock $::min_clock_routing_layer-$::max_routing_layer
 set report [stage_report eco.txt]
 file delete $report
 set eco_dir $::env(BUILD_DIR)/eco
@@ -76,8 +78,6 @@ global_route -end_incremental -congestion_report_file [stage_report eco_congesti
 set_thread_count $::env(ROUTE_THREADS)
 detailed_route \
   -output_drc [stage_report eco_drc.rpt] \
-  -bottom_routing_layer $::min_routing_layer \
-  -top_routing_layer $::max_routing_layer \
   -droute_end_iter 64 \
   -verbose 1
 filler_placement $::fill_cells

@@ -40,15 +40,25 @@ proc place_column {names x orient arrangement} {
       set y [expr {$y + $height}]
     }
   } else {
+    # Each macro's y stays on the 0.048 um M4 track pitch, or its pins miss the tracks (DRT-0418). The register
+    # file is 28 um tall, off that pitch, so stacked ones stand up to 0.047 um apart, too little for a row.
     set north [expr {($count + 1) / 2}]
-    set gap [expr {$span - $count * $height}]
     set locations {}
+    set y $core_uy
     for {set index 0} {$index < $north} {incr index} {
-      lappend locations [expr {$core_uy - ($index + 1) * $height}]
+      set y [expr {floor(($y - $height) / 0.048 + 1e-6) * 0.048}]
+      lappend locations $y
     }
-    for {set index [expr {$count - $north - 1}]} {$index >= 0} {incr index -1} {
-      lappend locations [expr {$core_ly + $index * $height}]
+    set lowest $y
+    set south {}
+    set y $core_ly
+    for {set index 0} {$index < $count - $north} {incr index} {
+      set y [expr {ceil($y / 0.048 - 1e-6) * 0.048}]
+      set south [linsert $south 0 $y]
+      set y [expr {$y + $height}]
     }
+    set locations [concat $locations $south]
+    set gap [expr {$lowest - $y}]
   }
   if {$gap < $::env(MACRO_GAP_MIN) - 1e-6} {
     error "floorplan: column at x $x leaves a vertical gap of $gap um"

@@ -140,3 +140,81 @@ proc write_net_caps {file count scene} {
   close $channel
   return [llength $rows]
 }
+
+# registers on port paths, through buffers and inverters only, with their clock arrival less the clock's mean (ps);
+# scan_en is held in both sign-off modes and left out
+proc port_register_offsets {} {
+  set block [ord::get_db_block]
+  set means [dict create]
+  dict for {key values} [sink_latencies] {
+    dict set means $key [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  }
+  set offsets {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$bterm getName] in {clk axi_clk scan_en}} {
+      continue
+    }
+    set registers {}
+    set queue [list $net]
+    set seen [dict create]
+    while {[llength $queue]} {
+      set queue [lassign $queue current]
+      if {[dict exists $seen [$current getName]]} {
+        continue
+      }
+      dict set seen [$current getName] 1
+      foreach iterm [$current getITerms] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set input [expr {[$bterm getIoType] eq "INPUT"}]
+        if {$input != [$iterm isInputSignal]} {
+          continue
+        }
+        if {[regexp {^(BUF|INV|HB)} $master]} {
+          set next [[$inst findITerm [expr {$input ? "Y" : "A"}]] getNet]
+          if {$next ne "NULL"} {
+            lappend queue $next
+          }
+        } elseif {[$inst findITerm CLK] ne "NULL" && ![string match ICG* $master]} {
+          lappend registers $inst
+        }
+      }
+    }
+    foreach inst $registers {
+      set pin [get_pins -quiet [$inst getName]/CLK]
+      if {$pin eq ""} {
+        continue
+      }
+      dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] {
+        dict for {corner time} $corners {
+          if {[dict exists $means $clock,$corner]} {
+            lappend offsets [list [$bterm getName] [$inst getName] $clock $corner \
+              [expr {$time * 1e12 - [dict get $means $clock,$corner]}]]
+          }
+        }
+      }
+    }
+  }
+  return $offsets
+}
+
+proc port_register_summary {file limit} {
+  set offsets [port_register_offsets]
+  set channel [open $file a]
+  set outside 0
+  foreach row $offsets {
+    if {abs([lindex $row 4]) > $limit} {
+      incr outside
+    }
+  }
+  set line [format "port registers: %d clock pins, %d more than %.0f ps from their clock's mean" \
+    [llength $offsets] $outside $limit]
+  puts $channel $line
+  set ranked [lmap row $offsets {linsert $row end [expr {abs([lindex $row 4])}]}]
+  foreach row [lrange [lsort -real -decreasing -index 5 $ranked] 0 9] {
+    puts $channel [format "  %-24s %-40s %-8s %-3s %7.1f" {*}[lrange $row 0 4]]
+  }
+  close $channel
+  puts $line
+}

@@ -14,8 +14,6 @@ set_routing_layers -signal $::min_routing_layer-$::max_routing_layer \
   -clock $::min_clock_routing_layer-$::max_routing_layer
 detailed_route \
   -output_drc [stage_report route_drc.rpt] \
-  -bottom_routing_layer $::min_routing_layer \
-  -top_routing_layer $::max_routing_layer \
   -droute_end_iter 64 \
   -verbose 1
 set violations [drt::detailed_route_num_drvs]
