@@ -12,15 +12,15 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 	check-scan-chains check-netlist-reset check-slvt-share check-outline check-clock-slew \
 	check-rc-correlation check-stage-margins check-shift-hold
 
-# CI: bench and mutants, the flow to placement, the flow's constraints and supplies on the placed design,
-# sign-off's early checks, and the floorplan targets; every step runs, and any failure fails CI
+# CI: bench, mutants and coverage, the flow to placement, the flow's constraints and supplies on the placed
+# design, sign-off's early checks, and the floorplan targets; every step runs, and any failure fails CI
 CI_DIR = $(CHECK_DIR)/ci
 
 ci:
 	@passed=0; failed=""; \
 	step() { name=$$1; shift; echo "== ci step $$name"; \
 		if "$$@"; then passed=$$((passed + 1)); else failed="$$failed $$name"; fi; }; \
-	step signoff $(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out $(CI_DIR)/signoff; \
+	step signoff $(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage --out $(CI_DIR)/signoff; \
 	step place $(MAKE) --no-print-directory place; \
 	step flow-checks $(MAKE) --no-print-directory flow-checks; \
 	step early $(SIGNOFF) run $(CONFIG) --early $(BUILD_DIR)/3_place.odb --out $(CI_DIR)/early; \
