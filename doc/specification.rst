@@ -490,7 +490,9 @@ Floorplan
 Every macro has its signal pins on one long edge on M4 and blocks M1 to M4, so signals cross macros on M5 to M7.
 Macros stand in columns flush with the north and south core edges, in back-to-back pairs whose pin edges face outward
 into logic channels that run north to south. Orientation is R0 (pins west) or MY (pins east). Vertical gaps between
-macros are zero or at least 14 um, so that every row gets taps. From west to east:
+macros are zero or at least 14 um, so that every row gets taps. A gap lower than one row (0.27 um) holds no row and
+counts as zero. Stacked macros keep such a gap, because the 28 um register file is not a multiple of the 0.048 um M4
+pitch and the upper macro's pins must stay on the track grid. From west to east:
 
 ==========  ===========  ==================================================================================
 Band        Width (um)   Contents

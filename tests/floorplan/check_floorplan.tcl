@@ -218,8 +218,10 @@ foreach width $widths {
 }
 verdict "macro pairs, bands and channels" $before
 
-# vertical gaps within a column and to the core edges
+# vertical gaps within a column and to the core edges. A gap lower than one row holds no row, so it counts as
+# zero; stacked macros need one of a few nm to keep their pins on the track grid.
 set before $failures
+set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
 foreach column $columns {
   set edges [list [$core yMin]]
   foreach inst [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} [lindex $column 2]] {
@@ -228,7 +230,7 @@ foreach column $columns {
   lappend edges [$core yMax]
   foreach {low high} $edges {
     set gap [um [expr {$high - $low}]]
-    if {$gap < -0.001 || ($gap > 0.001 && $gap < $gap_min)} {
+    if {$gap < -0.001 || ($gap > $row_height - 0.001 && $gap < $gap_min)} {
       failure [format "vertical gap of %.3f um at x %.3f um, y %.3f um: zero or at least %.1f um" $gap \
         [um [lindex $column 0]] [um $low] $gap_min]
     }
