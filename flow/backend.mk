@@ -11,9 +11,9 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 
 # margins in ps, threads of the detailed router
 CTS_SETUP_MARGIN ?= 25
-CTS_HOLD_MARGIN ?= 10
+CTS_HOLD_MARGIN ?= 15
 GRT_SETUP_MARGIN ?= 10
-GRT_HOLD_MARGIN ?= 5
+GRT_HOLD_MARGIN ?= 15
 ECO_HOLD_MARGIN ?= 2
 ROUTE_THREADS ?= 8
 

@@ -53,7 +53,7 @@ endef
 flow-force:
 
 # technology view
-TECH_INPUTS = flow/tech/make_tech.py
+TECH_INPUTS = flow/tech/make_tech.py $(wildcard flow/tech/rc_fit.tcl)
 
 $(STAMP_DIR)/0_tech.hash: flow-force
 	$(call stamp,$(TECH_INPUTS),$(TECH_DIR))

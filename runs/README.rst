@@ -12,4 +12,7 @@ Run            Date        Stage      WNS     TNS     Hold WNS  Overflow  DRC   
 place-w16      2026-12-25  place      +85.1   0       \-        \-        \-     \-           66,427
 abc-sizing     2026-12-25  place      +65.1   0       \-        \-        \-     43,718       65,963
 place-func     2026-12-25  place      +68.8   0       \-        \-        \-     43,627       63,703
+route-pins     2026-12-25  route      +11.3   0       +5.2      0         \-     43,627       \-
+cts-tree       2026-12-25  grt        +14.4   0       +5.3      0         \-     43,627       78,047
+pass1          2026-12-25  finish     +64.0   0       -6.7      0         5      43,627       77,588
 =============  ==========  =========  ======  ======  ========  ========  =====  ===========  ======

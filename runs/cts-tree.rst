@@ -54,3 +54,10 @@ Port register pins over 30 ps from mean     596 of 1,572     0 of 1,572
 The present-flow column is a trial of the tree stage on the placement of place-func. The port-register figures of
 the first tree were measured after its global route, and those of the trial before and after the alignment step
 (53 pins before it).
+
+The same flow then ran from the floorplan with the aligned register files (RTL of 10:05). After the tree it had
++31.1 ps of setup slack and +11.0 / +2.7 ps of hold, and after global route and its repair +14.4 ps of setup and
++21.4 / +5.3 ps of hold, with no overflow. The design then held 78,047 cells, of which 18,814 were buffers: the tree,
+about 8,900 hold buffers and the repairs. Of the hold buffers, chains ending on a scan input (SI) account for 6,540,
+because consecutive flops of a chain often hang on different clock branches. The chains are now stitched with the
+flops of each clock gate, and the ungated ones, kept together.

@@ -1,7 +1,8 @@
 route-pins: register-file pins off the M4 tracks
 ================================================
 
-The first detailed route, on the global route of the tree of 09:20, stopped in its first pass::
+The first detailed route stopped in its first pass, three minutes in. Its global route had no overflow, and after
+repair it had +11.3 ps of setup slack at the slow corner and +5.2 ps of hold slack at the fast one::
 
     [WARNING DRT-0418] Term u_queue0.u_high.u_macro/rdata_out[0] has no pins on routing grid
     [ERROR DRT-0255] Maze Route cannot find path of net u_queue2.u_high.rdata\[19\] in worker of routeBox

@@ -25,7 +25,7 @@ extract_both
 stage_timing "routed" $report
 set setup [expr {[sta::worst_slack_scene ss max] * 1e12}]
 set hold [expr {min([sta::worst_slack_scene ss min], [sta::worst_slack_scene ff min]) * 1e12}]
-if {$setup >= 0 && $hold >= $::env(ECO_HOLD_MARGIN)} {
+if {$setup >= 0 && $hold >= 0} {
   puts "eco: nothing to mend, setup $setup ps, hold $hold ps"
   write_stage $::env(BUILD_DIR)/5_2_eco.odb
   exit
@@ -38,7 +38,6 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 remove_fillers
-global_route -start_incremental
 repair_timing -setup -setup_margin 0 -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
@@ -58,23 +57,20 @@ foreach inst [$block getInsts] {
   }
 }
 
-# new wiring for every net on a changed cell
-set nets [dict create]
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set nets [$net getName] $net
-    }
-  }
-}
-dict for {name net} $nets {
-  if {[$net getWire] ne "NULL"} {
+# An incremental global route on the routed database left the changed nets without guides and broke them in the
+# detailed route (checkConnectivity break). Every signal wire is routed again from a fresh global route instead.
+set wires 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
+    incr wires
   }
 }
-puts "eco: [llength $changed] cells changed, [dict size $nets] nets to route again"
-global_route -end_incremental -congestion_report_file [stage_report eco_congestion.rpt]
+puts "eco: [llength $changed] cells changed, $wires nets routed again"
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-M7 0.25
+global_route -congestion_iterations 100 -congestion_report_file [stage_report eco_congestion.rpt]
 set_thread_count $::env(ROUTE_THREADS)
 detailed_route \
   -output_drc [stage_report eco_drc.rpt] \
@@ -87,7 +83,7 @@ global_connect
 extract_both
 stage_timing "after the ECO" $report
 set channel [open $report a]
-puts $channel "cells changed [llength $changed], nets routed again [dict size $nets]"
+puts $channel "cells changed [llength $changed], nets routed again $wires"
 puts $channel "router violations [drt::detailed_route_num_drvs]"
 close $channel
 write_stage $::env(BUILD_DIR)/5_2_eco.odb

@@ -15,6 +15,10 @@ proc banks {unit master count} {
   return [lsort -dictionary $names]
 }
 
+# Stacked macros stand two M4 tracks apart: abutted, the lowest pin of the upper one breaks M4 spacing to the lower
+# one's shapes.
+set stack_gap 0.096
+
 proc macro_size {name} {
   set master [[[ord::get_db_block] findInst $name] getMaster]
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -37,17 +41,18 @@ proc place_column {names x orient arrangement} {
     set locations {}
     foreach name $names {
       lappend locations $y
-      set y [expr {$y + $height}]
+      set y [expr {$y + $height + $::stack_gap}]
     }
   } else {
     # Each macro's y stays on the 0.048 um M4 track pitch, or its pins miss the tracks (DRT-0418). The register
-    # file is 28 um tall, off that pitch, so stacked ones stand up to 0.047 um apart, too little for a row.
+    # file is 28 um tall, off that pitch, so stacked ones stand up to 0.143 um apart, too little for a row.
     set north [expr {($count + 1) / 2}]
     set locations {}
-    set y $core_uy
+    set top $core_uy
     for {set index 0} {$index < $north} {incr index} {
-      set y [expr {floor(($y - $height) / 0.048 + 1e-6) * 0.048}]
+      set y [expr {floor(($top - $height) / 0.048 + 1e-6) * 0.048}]
       lappend locations $y
+      set top [expr {$y - $::stack_gap}]
     }
     set lowest $y
     set south {}
@@ -55,7 +60,7 @@ proc place_column {names x orient arrangement} {
     for {set index 0} {$index < $count - $north} {incr index} {
       set y [expr {ceil($y / 0.048 - 1e-6) * 0.048}]
       set south [linsert $south 0 $y]
-      set y [expr {$y + $height}]
+      set y [expr {$y + $height + $::stack_gap}]
     }
     set locations [concat $locations $south]
     set gap [expr {$lowest - $y}]

@@ -53,6 +53,8 @@ for cell in output.each_cell():
         print(f"gds: ERROR orphan cell {cell.name}")
         errors += 1
 
-output.write(out_file)
+save = pya.SaveLayoutOptions()
+save.format = "GDS2"
+output.write(out_file, save)
 print(f"gds: {out_file}, {errors} errors")
 sys.exit(1 if errors else 0)

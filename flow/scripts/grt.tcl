@@ -21,8 +21,9 @@ global_route -congestion_iterations 100 -congestion_report_file [stage_report gr
 estimate_parasitics -global_routing
 stage_timing "global route" $report
 
-# repair against the global route
-repair_design
+# Repair against the global route. Routed wires came out longer than these estimates, and 40 pins then passed the
+# cells' 320 ps slew limit at the slow corner, so slew and capacitance are held 20% under their limits.
+repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file [stage_report grt_congestion_design.rpt]

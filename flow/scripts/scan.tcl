@@ -95,6 +95,34 @@ proc mwt_scan_order {flops band} {
   return $ordered
 }
 
+# Flops that share a clock net (one clock gate's, or the ungated clock) follow each other, groups in a serpentine
+# of their centres. A shift path between two flops of one group sees little clock skew, so it needs no hold buffer.
+proc mwt_scan_order_grouped {flops band} {
+  set groups [dict create]
+  foreach flop $flops {
+    dict lappend groups [[[$flop findITerm CLK] getNet] getName] $flop
+  }
+  set keyed {}
+  dict for {name members} $groups {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach flop $members {
+      lassign [$flop getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set x [expr {int($sum_x / [llength $members])}]
+    set y [expr {int($sum_y / [llength $members])}]
+    set row [expr {$y / $band}]
+    lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $members]
+  }
+  set ordered {}
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend ordered {*}[mwt_scan_order [lindex $item 2] $band]
+  }
+  return $ordered
+}
+
 proc mwt_scan_stitch {report {netlist ""}} {
   set db [ord::get_db]
   set block [ord::get_db_block]
@@ -125,7 +153,7 @@ proc mwt_scan_stitch {report {netlist ""}} {
   set band [expr {max(1, int(2 * sqrt(double([$core dx]) * [$core dy] / $flop_total)))}]
 
   # chains 0 to 14 cut from the clk serpentine, chain 15 the axi_clk one
-  set clk_flops [mwt_scan_order [dict get $domains clk] $band]
+  set clk_flops [mwt_scan_order_grouped [dict get $domains clk] $band]
   set clk_chains [expr {$chain_count - 1}]
   set chains {}
   set start 0
@@ -134,7 +162,7 @@ proc mwt_scan_stitch {report {netlist ""}} {
     lappend chains [list clk [lrange $clk_flops $start [expr {$end - 1}]]]
     set start $end
   }
-  lappend chains [list axi_clk [mwt_scan_order [dict get $domains axi_clk] $band]]
+  lappend chains [list axi_clk [mwt_scan_order_grouped [dict get $domains axi_clk] $band]]
 
   set buffer [$db findMaster BUFx2_ASAP7_75t_L]
   set lines {}

@@ -96,6 +96,27 @@ splitnets
 yosys rename -wire -move-to-cell -suffix _reg t:\$_*DFF*
 opt_clean -purge
 
+# A register that drives an output port takes the port's name, and a SPEF node such as rdesc0_data[5]:10 then reads
+# as a pin of that register. Such registers take a _reg suffix.
+set ports {}
+foreach line [split [tee -q -s result.string select -list o:*] \n] {
+  lappend ports [lindex [split [string trim $line] /] end]
+}
+set renames {}
+foreach line [split [tee -q -s result.string select -list t:\$_*DFF*] \n] {
+  set name [lindex [split [string trim $line] /] end]
+  regsub {^\\} $name {} bare
+  regsub {\[\d+\]$} $bare {} base
+  if {$bare ne "" && $base in $ports} {
+    lappend renames $bare
+  }
+}
+yosys cd $top
+foreach bare $renames {
+  yosys rename "\\$bare" "\\${bare}_reg"
+}
+yosys cd ..
+
 # reset synchronizers keep the asynchronous-clear flop, which no other flop may use
 set async_map $results/async_flops.v
 set map_file [open $async_map w]
