@@ -35,7 +35,15 @@ Sign-off
 ``signoff run signoff/mwt.toml`` (``build/signoff``): 19 groups passed, among them design, bench, coverage,
 mutants, gatesim, equiv, rtl, structure, crossings, size, placement, macros, grid, corners, clocks, sdc,
 constrained, exceptions and goals. ``signoff run --only drc,lvs`` on the GDS: lvs passed (7 of 7, macros taken
-as their LEF pins). The misses, each listed in ``signoff/pending``::
+as their LEF pins), and drc failed on two rules that stock blocks do not break::
+
+    FAIL  drc          3 of 5 items passed, 1620 s
+            fail rule/M6.W.2: 152 of 'Max. vertical width of M6 : 640nm' at (88.86, 112.26) in mwt, (94.26, 112.26) ...
+            fail rule/V7.M7.EN.1: 19 of 'Min. enclosure of V7 by M7 on at least two opposite sides : 11nm' ...
+
+The markers lie where the M5 straps (5.4 um pitch) cross the M8 stripes (y = 112.26 um is an M8 stripe), that is,
+at the grid's M5 to M8 via stacks. No fix has been tried yet. The other misses, each listed in
+``signoff/pending``::
 
     FAIL  routing      rules/Metal_Spacing/M4: 5 in build/signoff/routing/violations.txt
     FAIL  parasitics   SS: 539 of 78811 loaded nets have no or partial parasitics: rdesc0_data[0], ...
