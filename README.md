@@ -7,7 +7,7 @@ completion, and records in a dirty-region bitmap every region that some replica 
 bitmap and issues copy descriptors. The block is one flat level, `mwt`, in Verilog with 20 SRAM macros, implemented
 on ASAP7 at 850 MHz (SS, 0.63 V, 100 C, 5% OCV) by the project's own make-driven Tcl flow.
 
-![Routed layout of the first full pass: signal metals M2 to M7; the SRAM macros are black boxes without layout](runs/first-pass.png)
+![Routed layout of the first full pass: metals M1 to M7; the SRAM macros are black boxes without layout](runs/first-pass.png)
 
 **Not signed off.** The first full pass (`make signoff` from a clean checkout of commit 607a510, run record
 `runs/first-pass.rst`) routed the block with positive setup slack at the slow corner, and sign-off passed 19 of its
