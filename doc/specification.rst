@@ -509,8 +509,9 @@ east band   25           queue control, ``rdesc`` and ``rack`` port registers
 ==========  ===========  ==================================================================================
 
 The bands add up to 209 um. ``clk`` and ``axi_clk`` enter at the north end of channel 1. The power grid has M1 and
-M2 followpins, straps on M5 and M6 (M7 only for via stacks) and a mesh on M8 and M9 that carries the block's supply
-pins. Static IR drop is at most 2% per rail with 2.5 mW in each macro. Signals and clocks route on M2 to M7.
+M2 followpins, straps on M5 and M6, M7 straps 0.544 um wide every 21.6 um that join the M6 straps to the mesh, and
+a mesh on M8 and M9 that carries the block's supply pins. Via stacks from M5 straight to M8 would leave M6 pads
+wider across M6's direction than the kit's 640 nm limit, so the grid steps through M7 straps instead. Static IR drop is at most 2% per rail with 2.5 mW in each macro. Signals and clocks route on M2 to M7.
 
 Clock trees
 -----------

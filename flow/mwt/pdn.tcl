@@ -3,14 +3,17 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# rails, straps on M5 and M6, mesh on M8 and M9 with the block's supply pins
+# rails, straps on M5 and M6, M7 straps across the M6 pairs, mesh on M8 and M9 with the block's supply pins
 define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# M8 pairs sit between M6 pairs, so the M5 to M8 stacks land on free M6 and M7 only
+# M7 pairs join the M6 straps to the M8 mesh. A stack from M5 straight to M8 leaves a 1.6 um tall M6
+# pad under each M8 strap, over the deck's 640 nm for M6 across its direction (M6.W.2), and V7 arrays
+# that M7 does not enclose (V7.M7.EN.1). 0.544 um lies under M7's limit of 640 nm across.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 21.6 -offset 5.4
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 2.1
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 10.8
 
@@ -18,8 +21,9 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# cut pitches keep V6 and V8 arrays at the deck's spacing
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+# cut pitches keep V6, V7 and V8 arrays at the deck's spacing (32 nm cuts, 45 nm apart; V8 57 nm)
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # macro supply pins are M4 bars under the M5 straps
