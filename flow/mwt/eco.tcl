@@ -21,13 +21,17 @@ proc extract_both {} {
   }
 }
 
+# extract_parasitics drops the router's patches from the database, so a database that was extracted is never
+# written: with nothing to mend the routed file is copied as it is, and after a repair the database is written
+# ahead of the second extraction.
 extract_both
 stage_timing "routed" $report
 set setup [expr {[sta::worst_slack_scene ss max] * 1e12}]
 set hold [expr {min([sta::worst_slack_scene ss min], [sta::worst_slack_scene ff min]) * 1e12}]
 if {$setup >= 0 && $hold >= 0} {
   puts "eco: nothing to mend, setup $setup ps, hold $hold ps"
-  write_stage $::env(BUILD_DIR)/5_2_eco.odb
+  file copy -force $::env(BUILD_DIR)/5_route.odb $::env(BUILD_DIR)/5_2_eco.odb.tmp
+  file rename -force $::env(BUILD_DIR)/5_2_eco.odb.tmp $::env(BUILD_DIR)/5_2_eco.odb
   exit
 }
 
@@ -78,12 +82,12 @@ detailed_route \
   -verbose 1
 filler_placement $::fill_cells
 check_placement -verbose
-global_connect
+set violations [drt::detailed_route_num_drvs]
+write_stage $::env(BUILD_DIR)/5_2_eco.odb
 
 extract_both
 stage_timing "after the ECO" $report
 set channel [open $report a]
 puts $channel "cells changed [llength $changed], nets routed again $wires"
-puts $channel "router violations [drt::detailed_route_num_drvs]"
+puts $channel "router violations $violations"
 close $channel
-write_stage $::env(BUILD_DIR)/5_2_eco.odb

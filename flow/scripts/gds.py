@@ -1,4 +1,5 @@
 # stream the final DEF with the kit's cell layouts, the cells kept as instances
+import os
 import re
 import sys
 
@@ -23,8 +24,52 @@ options = tech.load_layout_options
 options.lefdef_config.lef_files = lef_files
 options.lefdef_config.read_lef_with_def = False
 
+# The router ends some wires with a stub of a few nanometres that has no extension, '( 142500 * ) ( 142497 * 0 )'.
+# The database keeps the half-width extension at the point before it, but the DEF reader joins the stub into the
+# path and ends the whole path without extension, which loses the last nanometres of metal. A stub that lies
+# inside that extension (at most 9 nm, half the narrowest wire) adds no metal and is dropped before reading.
+POINT = r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)\s*\)"
+STUB = re.compile(POINT + r"\s*\(\s*(-?\d+|\*)\s+(-?\d+|\*)\s+0\s*\)(?=\s*(?:NEW\b|;|\+))")
+
+
+def stub_length(match):
+    x0, y0, x1, y1 = match.groups()
+    if x1 == "*" and y1 != "*" and y0 != "*":
+        return abs(int(y1) - int(y0))
+    if y1 == "*" and x1 != "*" and x0 != "*":
+        return abs(int(x1) - int(x0))
+    if x1 == "*" and y1 == "*":
+        return 0
+    return None
+
+
+def drop_stubs(text, limit_dbu):
+    dropped = 0
+
+    def replace(match):
+        nonlocal dropped
+        length = stub_length(match)
+        if length is not None and length <= limit_dbu:
+            dropped += 1
+            return match.group(0)[:match.end(2) - match.start(0)] + " )"
+        return match.group(0)
+    return STUB.sub(replace, text), dropped
+
+
+with open(in_def) as infile:
+    def_text = infile.read()
+units = re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", def_text)
+if not units:
+    raise SystemExit(f"gds: {in_def} has no UNITS DISTANCE MICRONS")
+def_text, stubs = drop_stubs(def_text, 0.009 * int(units.group(1)))
+print(f"gds: {stubs} wire-end stubs inside their extension dropped")
+clean_def = out_file + ".def"
+with open(clean_def, "w") as outfile:
+    outfile.write(def_text)
+
 layout = pya.Layout()
-layout.read(in_def, options)
+layout.read(clean_def, options)
+os.remove(clean_def)
 top_index = layout.cell(design_name).cell_index()
 
 # the DEF reader leaves each cell as its LEF abstract: empty those and take the layouts from the GDS files
