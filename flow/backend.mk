@@ -9,11 +9,12 @@ VVP ?= vvp
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 
-# margins in ps, threads of the detailed router
+# margins in ps, threads of the detailed router. Hold lost 13 to 15 ps between global route and extraction after
+# detailed routing (runs second-pass), so global-route repair keeps 25 ps.
 CTS_SETUP_MARGIN ?= 25
 CTS_HOLD_MARGIN ?= 15
 GRT_SETUP_MARGIN ?= 10
-GRT_HOLD_MARGIN ?= 15
+GRT_HOLD_MARGIN ?= 25
 ECO_HOLD_MARGIN ?= 2
 ROUTE_THREADS ?= 8
 

@@ -457,6 +457,134 @@ proc align_port_registers {} {
   estimate_parasitics -placement
 }
 
+# A clock net whose sinks see more than 42 ps of estimated slew at the slow corner is split between its buffer and
+# a copy of it, driven from the same net, each taking the sinks on one side of the median along the longer side of
+# their box. Routed clock slew came out 1.28 times the placement estimate at the typical corner (63.6 ps routed at
+# TT against 49.6 ps estimated at SS, on the 60 port registers that the alignment had gathered on one leaf), so
+# 42 ps keeps the routed slew under the specification's 60 ps at TT. Nets with fewer than 8 sinks are left alone,
+# since their slew is the wire's and not the load's.
+set clock_split_slew 42.0
+set clock_split_min_sinks 8
+set clock_split_count 0
+
+proc clock_net_slew {net} {
+  set worst 0.0
+  set worst_pin ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set pin [get_pins -quiet $name]
+    if {$pin ne "" && [get_property $pin slew_max] > $worst} {
+      set worst [get_property $pin slew_max]
+      set worst_pin $name
+    }
+  }
+  return [list $worst $worst_pin]
+}
+
+proc split_clock_net {net} {
+  set block [ord::get_db_block]
+  set driver [[$net getFirstOutput] getInst]
+  set input [[$driver findITerm A] getNet]
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sinks [lsort -real -index $axis $sinks]
+  set moved [lrange $sinks [expr {[llength $sinks] / 2}] end]
+  set name clock_split_[incr ::clock_split_count]
+  set copy [odb::dbInst_create $block [$driver getMaster] $name]
+  set new_net [odb::dbNet_create $block ${name}_net]
+  $new_net setSigType CLOCK
+  [$copy findITerm A] connect $input
+  [$copy findITerm Y] connect $new_net
+  set sum_x 0
+  set sum_y 0
+  foreach sink $moved {
+    lassign $sink iterm x y
+    $iterm disconnect
+    $iterm connect $new_net
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $copy setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
+  $copy setPlacementStatus PLACED
+  return $name
+}
+
+# nets of the clock trees: from each clock port through buffers, inverters and clock gates
+proc clock_tree_nets {} {
+  set block [ord::get_db_block]
+  set queue {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set net [$block findNet [get_full_name $source]]
+      if {$net ne "NULL"} {
+        lappend queue $net
+      }
+    }
+  }
+  set seen [dict create]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || ![regexp {^(BUF|INV|ICG|HB)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  return [dict values $seen]
+}
+
+proc split_slow_clock_nets {} {
+  for {set round 0} {$round < 3} {incr round} {
+    # the slews of the nets split in the last round are read only after a full timing update
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set split {}
+    foreach net [clock_tree_nets] {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] ||
+          [llength [$net getITerms]] - 1 < $::clock_split_min_sinks} {
+        continue
+      }
+      lassign [clock_net_slew $net] slew worst_pin
+      if {$slew > $::clock_split_slew} {
+        lappend split [list $net $slew $worst_pin]
+      }
+    }
+    foreach entry $split {
+      lassign $entry net slew worst_pin
+      set sinks [expr {[llength [$net getITerms]] - 1}]
+      puts [format "clock: %s split, %d sinks, %.1f ps at %s" [$net getName] $sinks $slew $worst_pin]
+      split_clock_net $net
+    }
+    if {![llength $split]} {
+      break
+    }
+  }
+  estimate_parasitics -placement
+}
+
 # Buffers break every clock wire longer than 60 um, which would pass 60 ps of slew at the typical corner, with LVT
 # cells only.
 proc repair_long_clock_wires {} {
@@ -487,4 +615,5 @@ proc build_clock_trees {} {
   repair_long_clock_wires
   balance_axi_clock
   align_port_registers
+  split_slow_clock_nets
 }
