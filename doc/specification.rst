@@ -519,7 +519,10 @@ Clock trees
 One tree is built from each clock port with LVT buffers, and clock wires are estimated on M5. Macro clock pins join
 the register tree, each about 40 ps before its input registers, for the macro input hold. The ``axi_clk`` tree is
 built to the insertion delay of the ``clk`` tree, and registers on port paths stay within 30 ps of the mean arrival.
-Clock slew is at most 60 ps at the typical corner, which is about 90 ps at the slow corner for LVT buffers.
+Clock slew is at most 60 ps at the typical corner. Routed clock slew follows the wire more than the corner (70.8 ps at
+SS, 63.6 ps at TT and 62.9 ps at FF on the same leaf in run second-pass) and came out 1.28 times the placement
+estimate at TT, so after the tree every clock net with 8 sinks or more whose estimated slew at SS passes 42 ps is
+split between its buffer and a copy of it on the same input net, each driving the sinks on one side of the median.
 
 Scan
 ----
