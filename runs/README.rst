@@ -16,7 +16,10 @@ route-pins     2026-12-25  route      +11.3   0       +5.2      0         \-    
 cts-tree       2026-12-25  grt        +14.4   0       +5.3      0         \-     43,627       78,047
 pass1          2026-12-25  finish     +64.0   0       -6.7      0         5      43,627       77,588
 first-pass     2026-12-25  sign-off   +53.6   0       -4.1      0         176    43,627       77,974
+second-pass    2026-12-25  sign-off   +14.7   0       +2.4      0         57400  43,627       75,597
+grid-ir        2026-12-25  grid       \-      \-      \-        \-        \-     43,627       \-
 =============  ==========  =========  ======  ======  ========  ========  =====  ===========  ======
 
-The DRC count of first-pass is the router's 5 markers and the sign-off deck's 171. The RTL freeze and its outline are
+The DRC count of first-pass is the router's 5 markers and the sign-off deck's 171; that of second-pass is sign-off's
+routing check (32,783, the router's patches lost after extraction) and its deck (24,617). The RTL freeze and its outline are
 in rtl-freeze.

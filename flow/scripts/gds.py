@@ -27,9 +27,14 @@ options.lefdef_config.read_lef_with_def = False
 # The router ends some wires with a stub of a few nanometres that has no extension, '( 142500 * ) ( 142497 * 0 )'.
 # The database keeps the half-width extension at the point before it, but the DEF reader joins the stub into the
 # path and ends the whole path without extension, which loses the last nanometres of metal. A stub that lies
-# inside that extension (at most 9 nm, half the narrowest wire) adds no metal and is dropped before reading.
+# inside that extension (at most 9 nm, half the narrowest wire) adds no metal and is dropped before reading. A
+# path of the stub alone, 'NEW M2 ( 64980 45477 ) ( 64989 * 0 )', is kept: the reader draws it whole, and the
+# single point that dropping would leave draws nothing.
 POINT = r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)\s*\)"
 STUB = re.compile(POINT + r"\s*\(\s*(-?\d+|\*)\s+(-?\d+|\*)\s+0\s*\)(?=\s*(?:NEW\b|;|\+))")
+
+
+PATH_START = re.compile(r"(ROUTED|NEW)\s+\w+\s*$")
 
 
 def stub_length(match):
@@ -48,6 +53,8 @@ def drop_stubs(text, limit_dbu):
 
     def replace(match):
         nonlocal dropped
+        if PATH_START.search(text, max(0, match.start() - 40), match.start()):
+            return match.group(0)
         length = stub_length(match)
         if length is not None and length <= limit_dbu:
             dropped += 1
