@@ -18,8 +18,10 @@ pass1          2026-12-25  finish     +64.0   0       -6.7      0         5     
 first-pass     2026-12-25  sign-off   +53.6   0       -4.1      0         176    43,627       77,974
 second-pass    2026-12-25  sign-off   +14.7   0       +2.4      0         57400  43,627       75,597
 grid-ir        2026-12-25  grid       \-      \-      \-        \-        \-     43,627       \-
+third-pass     2026-12-25  sign-off   +14.5   0       +0.7      0         1      43,627       75,540
 =============  ==========  =========  ======  ======  ========  ========  =====  ===========  ======
 
 The DRC count of first-pass is the router's 5 markers and the sign-off deck's 171; that of second-pass is sign-off's
-routing check (32,783, the router's patches lost after extraction) and its deck (24,617). The RTL freeze and its outline are
+routing check (32,783, the router's patches lost after extraction) and its deck (24,617); that of third-pass is one
+wire missing from the GDS. The RTL freeze and its outline are
 in rtl-freeze.
