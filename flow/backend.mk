@@ -9,12 +9,14 @@ VVP ?= vvp
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 
-# margins in ps, threads of the detailed router. Hold lost 13 to 15 ps between global route and extraction after
-# detailed routing (runs second-pass), so global-route repair keeps 25 ps.
+# margins in ps, threads of the detailed router. Hold at FF lost 12 to 15 ps between global route and extraction
+# after detailed routing (runs second-pass and third-pass), which the ECO stage mends. A global-route hold margin
+# of 25 ps was tried (run fourth-pass): it flagged 13,766 endpoints, mostly scan-in pins, and had added 2,412
+# buffers in 27 minutes with the worst at 16.2 ps when it was stopped, so the margin stays at 15 ps.
 CTS_SETUP_MARGIN ?= 25
 CTS_HOLD_MARGIN ?= 15
 GRT_SETUP_MARGIN ?= 10
-GRT_HOLD_MARGIN ?= 25
+GRT_HOLD_MARGIN ?= 15
 ECO_HOLD_MARGIN ?= 2
 ROUTE_THREADS ?= 8
 
