@@ -38,6 +38,10 @@ routing check found no violation. The kit's deck found no marker beyond those of
                        64.984 45.477 um
     OPEN  record       runs/signoff.csv has no row for mwt
 
+Own checks: scan_chains, netlist_reset, slvt_share (0.24%), outline (58.5%), stage_margins (largest miss 10.5 ps
+against 23.5) and shift_hold (+0.7 ps with ``scan_en`` free) passed; rc_correlation failed on the capacitance
+(mean absolute error 12.78%, mean signed error -1.17%) and passed on WNS (41.5 ps apart, limit 58.8).
+
 - Clock slew: this run predates the clock-net split of commit 65ec1f8.
 - IR drop: 3.32%, the figure that the grid probe of grid-ir had given for this grid (variant A); commit 7250093
   adds M8 and M9 pairs every 10.8 um and a grid over the queue register files.
