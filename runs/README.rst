@@ -19,9 +19,12 @@ first-pass     2026-12-25  sign-off   +53.6   0       -4.1      0         176   
 second-pass    2026-12-25  sign-off   +14.7   0       +2.4      0         57400  43,627       75,597
 grid-ir        2026-12-25  grid       \-      \-      \-        \-        \-     43,627       \-
 third-pass     2026-12-25  sign-off   +14.5   0       +0.7      0         1      43,627       75,540
+fourth-pass    2026-12-25  grt        \-      \-      \-        \-        \-     43,627       \-
+fifth-pass     2026-12-25  sign-off   +22.8   0       +0.1      0         0      43,627       75,518
 =============  ==========  =========  ======  ======  ========  ========  =====  ===========  ======
 
 The DRC count of first-pass is the router's 5 markers and the sign-off deck's 171; that of second-pass is sign-off's
 routing check (32,783, the router's patches lost after extraction) and its deck (24,617); that of third-pass is one
-wire missing from the GDS. The RTL freeze and its outline are
+wire missing from the GDS. fourth-pass was stopped in its global-route hold repair. The sign-off figures of
+fifth-pass are in signoff.csv beside this file, written by ``signoff run signoff/mwt.toml --record``. The RTL freeze and its outline are
 in rtl-freeze.
