@@ -50,3 +50,7 @@ clock path). rc_correlation failed on the capacitance and passed on WNS::
 
     capacitance: mean absolute error 12.25 % (limit 10.0 %), mean signed error -1.83 %
     wns: global route 62.1 ps, extracted 22.8 ps, apart 39.3 ps (limit 58.8 ps)
+
+The per-layer fit from this run's extraction (``build/checks/rc_fit.tcl``) differs from the committed fit of
+first-pass by at most 7% (M2's capacitance, 0.136 against 0.127 fF/um), and ends at 11.0% summed absolute error
+itself, so it was not applied: no per-layer constant brings the mean absolute error under 10% on this layout.
