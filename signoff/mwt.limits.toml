@@ -110,3 +110,8 @@ macro_mw = { fakeram_256x64 = 2.5, fakeram_256x128 = 2.5, fakeregfile_64x64 = 2.
 [[goal]]
 figure = "bench_parents_per_kcycle"
 min = 250
+
+# outline fixed at rtl freeze: die 212.544 x 213.840 um, core at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 45451
