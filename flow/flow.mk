@@ -14,6 +14,8 @@ PYTHON ?= python3
 TIME = /usr/bin/time -f "%e s, %M kB"
 
 TECH_TCL = $(TECH_DIR)/tech.tcl
+# what the stages read of the technology set-up: a new RC fit or cell list reruns them
+TECH_FILES = $(TECH_TCL) $(TECH_DIR)/rc.tcl $(TECH_DIR)/dont_use.txt
 SYNTH_SCRIPT ?= flow/scripts/synth.tcl
 SCAN_SCRIPT ?= flow/scripts/scan.tcl
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -64,7 +66,7 @@ $(TECH_TCL): $(STAMP_DIR)/0_tech.hash
 tech: $(TECH_TCL)
 
 # synthesis
-SYNTH_INPUTS = $(RTL_FILES) $(SYNTH_SCRIPT) $(TECH_TCL)
+SYNTH_INPUTS = $(RTL_FILES) $(SYNTH_SCRIPT) $(TECH_FILES)
 SYNTH_VARS = $(TOP) $(WINDOWS)
 
 $(STAMP_DIR)/1_synth.hash: flow-force $(TECH_TCL)
@@ -82,7 +84,7 @@ synth: $(BUILD_DIR)/1_synth.v
 
 # floorplan: outline, macros, pins, grid, taps, scan flops
 FLOORPLAN_INPUTS = $(BUILD_DIR)/1_synth.v flow/scripts/open.tcl flow/scripts/floorplan.tcl \
-	flow/$(BLOCK)/floorplan.tcl flow/$(BLOCK)/pins.tcl flow/$(BLOCK)/pdn.tcl $(FLOW_SDC) $(FUNC_SDC) $(TECH_TCL) \
+	flow/$(BLOCK)/floorplan.tcl flow/$(BLOCK)/pins.tcl flow/$(BLOCK)/pdn.tcl $(FLOW_SDC) $(FUNC_SDC) $(TECH_FILES) \
 	$(wildcard $(SCAN_SCRIPT))
 FLOORPLAN_VARS = $(TOP) $(CORE_UTILIZATION) $(CORE_ASPECT_RATIO) $(CORE_MIN_WIDTH) $(CORE_MIN_HEIGHT) \
 	$(CORE_MARGIN) $(PORT_BAND) $(CHANNEL_SHARES) $(MACRO_HALO) $(MACRO_GAP_MIN) \
@@ -98,7 +100,7 @@ floorplan: $(BUILD_DIR)/2_floorplan.odb
 
 # placement: global, scan chains, repair, detailed
 PLACE_INPUTS = $(BUILD_DIR)/2_floorplan.odb flow/scripts/open.tcl flow/scripts/place.tcl \
-	flow/$(BLOCK)/pins.tcl $(FLOW_SDC) $(FUNC_SDC) $(TECH_TCL) $(wildcard $(SCAN_SCRIPT))
+	flow/$(BLOCK)/pins.tcl $(FLOW_SDC) $(FUNC_SDC) $(TECH_FILES) $(wildcard $(SCAN_SCRIPT))
 PLACE_VARS = $(PLACE_DENSITY) $(PLACE_PAD) $(PIN_LAYER_HORIZONTAL) $(PIN_LAYER_VERTICAL)
 
 $(STAMP_DIR)/3_place.hash: flow-force $(BUILD_DIR)/2_floorplan.odb

@@ -22,8 +22,9 @@ estimate_parasitics -global_routing
 stage_timing "global route" $report
 
 # Repair against the global route. Routed wires came out longer than these estimates, and 40 pins then passed the
-# cells' 320 ps slew limit at the slow corner, so slew and capacitance are held 20% under their limits.
-repair_design -slew_margin 20 -cap_margin 20
+# cells' 320 ps slew limit at the slow corner with a 20% margin. One scan hop of 110 um was still estimated at
+# 18.3 fF and 253 ps and extracted at 23.2 fF and 322 ps (fifth-pass), so slew is held 30% under its limit.
+repair_design -slew_margin 30 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file [stage_report grt_congestion_design.rpt]
