@@ -12,6 +12,7 @@ CONFIG := signoff/mwt.toml
 all: place
 
 include flow/flow.mk
+include flow/handoff.mk
 include model/model.mk
 include scripts/checks/checks.mk
 

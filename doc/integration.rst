@@ -2,9 +2,29 @@ Jhansi-MWT integration notes
 ============================
 
 Jhansi-MWT is delivered as one hard block, ``mwt``, for the storage DPU on ASAP7, one instance per storage pipeline.
-It is a near-square block of about 211 x 211 um with 20 SRAM macros inside, signal pins on M4 and M5 and supply pins
-on the M8 and M9 mesh. These notes give what the chip must provide around it. Ports and registers are defined in the
-Jhansi-MWT interface manual and the block's behaviour in the Jhansi-MWT specification.
+It is a near-square block with 20 SRAM macros inside, signal pins on M4 and M5 and supply pins on its M8 and M9
+mesh. These notes give what the chip must provide around it. Ports and registers are defined in the Jhansi-MWT
+interface manual and the block's behaviour in the Jhansi-MWT specification.
+
+The tables included from ``doc/handoff`` are written by ``make handoff`` from the final database, netlist and
+parasitics of one run and from that run's sign-off output. Each table names its generator and its run. The tables
+and figures below come from run fifth-pass.
+
+Outline and pins
+----------------
+
+.. include:: handoff/outline.rst
+
+The abstract view obstructs every layer from M1 to M9 over the whole outline, so the chip places no cell and routes
+no wire over the block. Every row and macro of the block lies inside the core area. The database itself holds no
+placement blockage or routing obstruction.
+
+Each signal pin is one shape at the outline, on M4 on the east and west edges and on M5 on the north and south
+edges. The table below gives each bus by edge, with the first and last pin along that edge, measured from the lower
+left corner. The bits of a bus are not in order along the edge, because the pins were placed next to the registers
+behind them. The centre of every pin, one line each, is in ``doc/handoff/pins.csv``, which is written with the table.
+
+.. include:: handoff/pins.rst
 
 Clocks
 ------
@@ -18,16 +38,38 @@ Clock          Frequency    Source
 =============  ===========  ======================================================================================
 
 The block's constraints define ``axi_clk`` on its own port as a clock generated from the ``clk`` port by division
-by two, with no latency of its own. The chip must therefore deliver both clocks to the block's pins with the same
-insertion delay. Any skew between the two pins falls on the request and acknowledgement paths between the two halves
-of the register block, which are timed in one core period. Inside the block the ``axi_clk`` tree is built to the
-insertion delay of the ``clk`` tree. Both clock pins sit together on the north edge, at the north end of the first
-logic channel.
+by two, with no latency of its own. Inside the block the ``axi_clk`` tree is built to the mean insertion delay of the
+``clk`` tree, so the chip must deliver both clocks to the block's pins with the same insertion delay, within the
+skew given below. Both clock pins sit together on the north edge, at the north end of the first logic channel.
 
-In scan shift both clock ports are driven by the tester in phase at up to 100 MHz, with ``scan_en`` high. There are
-16 chains between ``scan_in[N]`` and ``scan_out[N]``. Chain 15 holds the ``axi_clk`` flops, and chains 0 to 14 the
-``clk`` flops. The kit's scan flop has only an inverted output, so each chain inverts at every stage. ``scan_en`` must
-be low in functional operation.
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The insertion delay is taken from the clock pin to the clock pin of every register, midway between the early and
+the late arrival under the 5% derates of the constraints. It was measured on the final database with the extracted
+parasitics of each corner, one corner in each timing session. The SRAM macros are clocked about 40 ps ahead of the
+registers that drive them and are left out.
+
+.. include:: handoff/clock_latency.rst
+
+Skew between the clock pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A skew between the two pins reaches only the register paths between the two clocks, because the port budgets of
+each clock are counted from the mean arrival at that clock's own registers. When ``axi_clk`` arrives later than
+``clk`` by some delay, the setup slack of the paths from ``clk`` to ``axi_clk`` grows by that delay and their hold
+slack shrinks by it. The paths from ``axi_clk`` to ``clk`` move the other way. The block therefore tolerates a late
+``axi_clk`` up to the smaller of the hold slack from ``clk`` to ``axi_clk`` and the setup slack from ``axi_clk`` to
+``clk``, and an early one up to the smaller of the other two. Each limit was then applied as a source latency on
+``axi_clk`` in the same session, and the worst slack of the crossing paths came out at zero, which shows that the
+slacks move one for one with the skew.
+
+.. include:: handoff/clock_crossings.rst
+
+.. include:: handoff/clock_skew.rst
+
+The chip must deliver ``axi_clk`` at its pin within the window of the last row, relative to ``clk`` at its pin. The
+clock uncertainty of the constraints is already taken out of that window.
 
 Resets
 ------
@@ -142,13 +184,80 @@ Ports                         Edge   Clock        Budget    Pins
 
 In shift mode every port has 5 ns of the 10 ns period.
 
+Port timing of the views
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The timing models of the views carry the block's own share of each port path at the slow and fast corners. The port
+timing report of the views (``views/port_timing.txt``, written with the models) sets that share against the budgets
+above, port by port. No such report had been written for run fifth-pass when these notes were generated, so no
+figure is given here.
+
 Power
 -----
 
+Supply pins and mesh
+~~~~~~~~~~~~~~~~~~~~
+
 The block's supply pins are the straps of its M8 and M9 mesh, which the chip grid connects to from above. Signals
-stay on M7 and below. The block is held to 2% static IR drop per rail on its own grid, with 2.5 mW in each active SRAM
-macro. Drops of the chip grid and the block grid add, so the chip must keep the drop at the block's supply pins
-within the chip's own share of the rail budget.
+stay on M7 and below. M8 runs east to west and M9 north to south, each in pairs of a VDD and a VSS strap, and every
+strap is a pin of the abstract over its whole length.
+
+.. include:: handoff/supply.rst
+
+The straps end at the core area, so no supply pin reaches the outline. The chip grid must therefore land on the pins
+from above the block, either with straps of its own on the same layer, pitch and offsets, or through vias from a
+layer above M9. Every strap of both nets must be connected, because the IR drop below assumes each M9 pin at the
+ideal rail.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+Sign-off computes power at the typical corner on the final layout with its extracted parasitics, from the switching
+activity that it records in the bench's workload test. That test runs without cell delays, so glitch power is not
+included.
+The SRAM macros count with their Liberty power and, on top of it, 2.5 mW for each macro, the project's assumption for
+an active SRAM macro.
+
+.. include:: handoff/power.rst
+
+Static IR drop is solved on the block's own grid at the typical corner with the same power, every M9 supply pin
+being held at the ideal rail. The drop of the chip grid adds to that of the block, and the two share a budget of 2%
+per rail. The chip must keep the drop at the block's M9 pins within the share that the block leaves, which is the
+last column below. The block is signed off against the whole 2% on its own, so a later run can leave the chip a
+smaller share, and the table is regenerated with every run.
+
+.. include:: handoff/ir_drop.rst
+
+Scan
+----
+
+The block has 16 scan chains between ``scan_in[N]`` and ``scan_out[N]``. Chain 15 holds the ``axi_clk`` flops and
+chains 0 to 14 the ``clk`` flops. The kit's scan flop has only an inverted output, so each chain inverts at every
+stage. The table is traced through the final netlist.
+
+.. include:: handoff/scan.rst
+
+In shift mode ``scan_en`` is high, and the tester drives both clock ports in phase at up to 100 MHz. A load takes as
+many shift cycles as the longest chain has flops. ``scan_en`` must be low in functional operation, and it may change
+only while the tester holds both clocks between shift and capture. Sign-off times the shift mode at SS and FF together with the functional mode, and the project's scan check
+shifted data through every chain of the fifth-pass netlist in simulation.
+
+Estimates
+---------
+
+The SRAM macros have typical timing views and abstract layouts only. The following figures are therefore estimates:
+
+- every timing figure on a path through a macro, at SS and FF, including the timing models of the views, whose
+  macro delays the constraints derate by 10%;
+- the insertion delays and the skew window, as far as the macros' clock pins load the trees with their typical
+  capacitance;
+- the macros' power and leakage, and with them the block's power and IR drop, which add the assumed 2.5 mW per
+  macro to the Liberty figures;
+- the IR drop inside the macros, whose current is drawn only at their supply pins, and the layout, DRC and LVS
+  inside them, since the GDS holds them as empty cells.
+
+The kit has one extraction rule set, so the SS and FF parasitics come from one extraction, and the corners differ
+only in the cells' Liberty views.
 
 Hand-off views
 --------------
@@ -159,16 +268,23 @@ under ``build/mwt`` and none is kept in the repository.
 =============================  ================================================================================
 File                           Contents
 =============================  ================================================================================
-``6_final.gds``                Layout. The SRAM macros appear as empty cells to be filled from the kit.
-``views/mwt.lef``              Abstract: outline, pins, and blockages over every layer in use.
-``views/mwt_ss.lib``           Timing model at the slow corner, from the extracted layout and the functional
-                               constraints.
-``views/mwt_tt.lib``           Timing model at the typical corner.
-``views/mwt_ff.lib``           Timing model at the fast corner.
+``views/mwt.gds``              Layout, a copy of ``6_final.gds``. The SRAM macros appear as empty cells to be
+                               filled from the kit.
+``views/mwt.lef``              Abstract: outline, signal and supply pins, and blockages over every layer in
+                               use.
 ``views/mwt.v``                Final netlist with scan chains and clock trees, without physical-only cells.
-``views/mwt_ss.spef`` and      Parasitics extracted at each corner.
-the tt and ff files
-``views/mwt.sdc``              Functional constraints of the block, without the assumed driving cells.
+``views/mwt_ss.spef``          Parasitics of the final layout for the slow corner.
+``views/mwt_ff.spef``          Parasitics for the fast corner. The kit has one extraction rule set, so both
+                               files hold the same values.
+``views/mwt_ss.lib``           Timing model at the slow corner, from the extracted layout and the functional
+                               SDC view without its driving cells.
+``views/mwt_ff.lib``           Timing model at the fast corner, made in the same way.
+``views/mwt_func.sdc``         Functional constraints as read on the final layout, written back as plain
+                               commands. Port delays count from one register clock pin (``-reference_pin``),
+                               and each exception carries the comment of its source line.
+``views/mwt_shift.sdc``        Scan shift constraints, written in the same way.
+``views/port_timing.txt``      Worst slack at each port group in the flat netlist beside the timing model, per
+                               corner.
 =============================  ================================================================================
 
 The SRAM macros have typical timing views only, so every timing model of the block, and every figure derived from

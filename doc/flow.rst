@@ -1,0 +1,408 @@
+Jhansi-MWT implementation flow
+==============================
+
+The block is implemented by a make-driven flow of Yosys, OpenROAD and KLayout stages on the ASAP7 PDK installed under
+``$FLOW_HOME/platforms/asap7``. Each stage runs in a tool session of its own, reads the database of the stage before
+it and writes its own, so any stage can be run again from its predecessor's result. The top-level ``Makefile``
+includes ``flow/flow.mk`` (technology set-up to placement), ``flow/backend.mk`` (clock trees to hand-off views) and
+``scripts/checks/checks.mk`` (CI, the project's own checks and the full run). Block settings are in
+``flow/mwt/config.mk``, block scripts in ``flow/mwt/`` and stage scripts in ``flow/scripts/``. The stages time the
+block with ``flow/mwt/constraints/mwt_flow.sdc``, the functional constraints with ``scan_en`` left free. Sign-off is
+the machine's ``signoff`` command with ``signoff/mwt.toml`` and is not part of the flow.
+
+Everything the flow writes is under ``build/``: the technology set-up in ``build/tech``, the block in
+``build/mwt`` and the own checks in ``build/checks``. No file of the PDK is kept in the repository.
+
+Technology set-up
+-----------------
+
+``flow/tech/make_tech.py`` builds the technology set-up from the installed PDK at build time (``make tech``). It
+writes the following into ``build/tech``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - File
+     - Contents
+   * - ``lib/ss``, ``lib/tt``, ``lib/ff``
+     - The PDK's NLDM Liberty files of five cell groups in three Vt flavours, one folder per corner, with
+       ``dont_use : true`` added to every don't-use cell
+   * - ``tech.tcl``
+     - The set-up that every stage sources: LEF, GDS and Liberty paths per corner and per Vt, corner conditions,
+       cell roles, don't-use patterns, routing layers and the path of ``rc.tcl``
+   * - ``rc.tcl``
+     - Layer, via and wire resistance and capacitance for the estimates before extraction
+   * - ``dont_use.txt``
+     - Every cell marked don't-use
+   * - ``tech.mk``
+     - The same settings as make variables. No makefile of the flow includes it.
+
+PDK files read
+~~~~~~~~~~~~~~
+
+The set-up reads only the files below, and it stops when one of them is missing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 65 35
+
+   * - PDK file (under ``platforms/asap7``)
+     - Use
+   * - ``lib/NLDM/asap7sc7p5t_GROUP_VT_CORNER_nldm_DATE.lib`` or ``.lib.gz``, for the groups ``AO``, ``OA`` and
+       ``SIMPLE`` (211120), ``INVBUF`` (220122) and ``SEQ`` (220123), the flavours ``LVT``, ``SLVT`` and ``RVT``
+       and the corners ``SS``, ``TT`` and ``FF``
+     - Standard-cell timing, 45 files
+   * - ``lib/NLDM/fakeram_256x64.lib``, ``fakeram_256x128.lib``, ``fakeregfile_64x64.lib``
+     - Macro timing, typical only, used at every corner
+   * - ``lef/asap7_tech_1x_201209.lef``
+     - Technology LEF
+   * - ``lef/asap7sc7p5t_28_{L,SL,R}_1x_220121a.lef``
+     - Cell abstracts
+   * - ``lef/fakeram_256x64.lef``, ``fakeram_256x128.lef``, ``fakeregfile_64x64.lef``
+     - Macro abstracts
+   * - ``gds/asap7sc7p5t_28_{L,SL,R}_220121a.gds``
+     - Cell layouts for the GDS stage
+   * - ``setRC.tcl``
+     - Layer, via and wire RC
+
+The SRAM-flavour cell libraries and the PDK's extra flop libraries (``DFFHQNV2X`` and the like) are not read. The
+corner conditions are taken from the LVT sequential library of each corner: SS 0.63 V 100 C, TT 0.70 V 25 C and
+FF 0.77 V 0 C. The stage scripts load SS and FF. TT is used by the hand-off views and the own checks. Three more
+PDK files are read by the stages directly: the floorplan stage sources ``openRoad/make_tracks.tcl``, extraction
+reads ``rcx_patterns.rules`` (see Parasitics) and the GDS stage reads ``KLayout/asap7.lyt``.
+
+Cells and Vt flavours
+~~~~~~~~~~~~~~~~~~~~~
+
+Three Vt flavours are loaded at every corner, LVT (suffix ``L``) first, then SLVT (``SL``) and RVT (``R``).
+Synthesis maps to LVT alone unless ``SYNTH_VT`` adds another flavour. SLVT and RVT cells are open to the repair
+commands of the later stages, and the clock trees use LVT buffers only (Jhansi-MWT specification, Clock trees).
+The fixed cell roles are:
+
+====================  ==================================================================
+Role                  Cell
+====================  ==================================================================
+Placement site        ``asap7sc7p5t``
+Tie high, tie low     ``TIEHIx1_ASAP7_75t_L``, ``TIELOx1_ASAP7_75t_L``
+Tap and end cap       ``TAPCELL_ASAP7_75t_L``
+Scan flop             ``SDFHx1_ASAP7_75t_L``
+Clock gate            ``ICGx1_ASAP7_75t_L``
+Fill                  ``FILLERxp5``, ``FILLER`` and ``DECAPx1`` to ``DECAPx10`` in every Vt
+====================  ==================================================================
+
+The don't-use patterns are:
+
+========================================================  ==========================================================
+Pattern                                                   Reason
+========================================================  ==========================================================
+``*x1p*_ASAP7*``, ``*xp*_ASAP7*``                         Weak cells, kept out to ease congestion
+``DFFHQx4_*``, ``DFFLQ*``, ``SDFL*``, ``SDFHx4_*``        Q-output and negative-edge flops, which have no scan twin
+``DFFASRHQNx1_*``                                         Reserved for the reset synchronizers, to which synthesis
+                                                          maps by name
+``DHLx*``, ``DLLx*``                                      Latches. The clock gate is the only latch in the block.
+``ICGx*DC_*``                                             Clock gate variants that duplicate ``ICGx1`` to ``ICGx5``
+========================================================  ==========================================================
+
+In the set-up of fifth-pass these patterns marked 255 of the 606 cells, 85 in each Vt. The set-up stops when a
+pattern matches no cell, and when ``DFFHQNx1``, ``SDFHx1``, ``ICGx1`` or ``BUFx4`` (LVT) is missing or would become
+don't-use.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+Signals route on M2 to M7 and clocks on M4 to M7. M8 and M9 carry only the supply mesh and the block's supply pins
+(Jhansi-MWT specification, Floorplan). ``tech.tcl`` names these limits (``min_routing_layer``,
+``max_routing_layer``, ``min_clock_routing_layer`` and ``power_layers``), and the global route, detailed route
+and ECO stages apply them with ``set_routing_layers``. Block pins are placed on M4 and M5.
+
+Parasitics
+~~~~~~~~~~
+
+``rc.tcl`` holds the values that placement, clock tree and global-route estimates use:
+
+- resistance and capacitance per micron of M1 to M7, from the PDK's ``setRC.tcl`` with the layers of the committed
+  fit (below) put in their place,
+- via resistance of V1 to V6, from ``setRC.tcl``,
+- the PDK's signal wire RC for estimates before routing,
+- M5's values for clock wires, in place of the PDK's clock wire figure of 51 ohm/um, because the trunks of the
+  tree are routed on M4 and M5.
+
+Nothing is written for M8 and M9, for which ``setRC.tcl`` has no layer values either, and the PDK's V7 and V8
+resistances are left out, since no signal reaches those layers. The set-up makes no change to the resistance of
+M8 or M9.
+
+Extraction uses the PDK's OpenRCX rules file, ``rcx_patterns.rules``, as it is. The set-up neither copies nor
+changes it, and the ECO and finish stages read it from the PDK through ``tech_platform``. The file has a single
+process corner (model index 0), so one extraction is written as the SS, TT and FF SPEF files, which are identical,
+and the corners differ only in their cell libraries.
+
+The set-up stops when ``setRC.tcl`` lacks a layer from M1 to M7, a via from V1 to V6 or the signal wire, and when
+the fit file has a line that it cannot parse or lacks a layer.
+
+Per-layer RC fit
+~~~~~~~~~~~~~~~~
+
+The M1 to M7 values in ``rc.tcl`` come from ``flow/tech/rc_fit.tcl``, which ``flow/tech/rc_fit.py`` wrote from
+the routed and extracted layout of run first-pass and which is committed with its generator. ``make rc-fit`` lists
+the routed length per layer, the vias per cut layer and the extracted R and C of every routed signal net of the
+final layout (TT SPEF). Capacitance per micron of each layer, with one constant per via, is fitted by least squares
+over every net, and resistance per micron over two-pin nets after the PDK's via resistances are taken off. A layer
+with less than 0.5% of the routed length, or whose coefficient comes out negative, keeps the PDK's value, which
+left M1 unchanged. The first-pass fit used 72,994 nets, 41,732 of them two-pin, and ends at 11.8% summed absolute
+error on C and 0.6% on R. Its largest change is M2's capacitance, 0.127 fF/um against the PDK's 0.185 fF/um.
+``make signoff`` fits every full run again into ``build/checks/rc_fit.tcl``, and a new fit replaces the committed
+file only by hand. The fit of fifth-pass differed from the committed one by at most 7% and was not applied.
+
+Stages
+------
+
+``make finish`` runs the stages in order up to the GDS, and ``make views`` adds the hand-off views. Every stage but
+the GDS, which belongs to ``finish``, has a target of its own. The settings below are those of the repository, and
+the margins are in ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 11 9 20 38 22
+
+   * - Stage
+     - Target
+     - Scripts
+     - Main settings
+     - Stamped inputs besides the previous result
+   * - Technology
+     - ``tech``
+     - ``flow/tech/make_tech.py``
+     - Three corners, three Vt flavours, five cell groups, don't-use patterns, routing layers, RC (see
+       Technology set-up).
+     - ``make_tech.py``, ``flow/tech/rc_fit.tcl``, the output folder
+   * - Synthesis
+     - ``synth``
+     - ``flow/scripts/synth.tcl`` (Yosys)
+     - ``WINDOWS`` 16. Register arrays are mapped word by word and state encodings kept, so that flops keep
+       their RTL names. Flops map to ``DFFHQNx1``, reset-synchronizer flops to ``DFFASRHQNx1``. ABC maps for
+       delay at 1,176 ps (``SYNTH_PERIOD_PS``) with a ``BUFx2`` driver and a 3.898 fF load, LVT only
+       (``SYNTH_VT``). Adders are mapped with ``lcu_kogge_stone.v`` of ``$FLOW_HOME/platforms/common``. Flops
+       named after an output port take a ``_reg`` suffix.
+     - RTL files of ``design.json``, ``synth.tcl``, ``tech.tcl``, ``TOP``, ``WINDOWS``
+   * - Floorplan
+     - ``floorplan``
+     - ``flow/scripts/floorplan.tcl``, ``flow/mwt/floorplan.tcl``, ``pins.tcl``, ``pdn.tcl``,
+       ``flow/scripts/scan.tcl`` (swap)
+     - Square core at 52% utilization of cells and macros, at least 186 x 182 um, width on a 0.432 um grid and
+       height on a 2.16 um grid, 2.16 um margin. Macro columns with 25 um port bands and channels shared 32 to 35,
+       macros on the 0.048 um M4 pitch and stacked 0.096 um apart, vertical gaps of zero or at least 14 um. Pins
+       on M4 and M5. Taps every 25 um, 2 um macro halo. One tie cell per load. Scan flops swapped in. Power grid
+       of ``pdn.tcl``.
+     - ``open.tcl``, the four block and stage scripts, the flow and functional SDC, ``tech.tcl``, ``scan.tcl``,
+       the outline, macro, pin and tap settings of ``config.mk``
+   * - Placement
+     - ``place``
+     - ``flow/scripts/place.tcl``, ``pins.tcl``, ``scan.tcl`` (stitch)
+     - Ports buffered. Global placement at density 0.62 with one site of padding on each side, pins placed again
+       on the result, then timing-driven global placement. 16 scan chains stitched by location. ``repair_design``,
+       detailed placement, mirroring. Setup is also reported in functional mode after the database is written.
+     - ``open.tcl``, ``place.tcl``, ``pins.tcl``, both SDC files, ``tech.tcl``, ``scan.tcl``, density, padding,
+       pin layers
+   * - Clock trees
+     - ``cts``
+     - ``flow/scripts/cts.tcl``, ``flow/mwt/clock.tcl``
+     - LVT buffers ``BUFx4`` to ``BUFx12``, ``BUFx12`` root, sink clustering, no obstruction awareness, no NDR.
+       Clock wires broken at 60 um. Macros clocked 40 ps ahead of their input registers, ``axi_clk`` balanced to
+       ``clk`` within 10 ps, and a port register more than 20 ps from its clock's mean moved to a buffer within
+       30 um that brings it nearer. Clock nets of 8 sinks or more split when their estimated slew passes 42 ps.
+       Repair with setup margin 25 and hold margin 15.
+     - ``cts.tcl``, ``clock.tcl``, ``open.tcl``, ``backend.tcl``, both SDC files, ``tech.tcl``, the check scripts
+       ``common.tcl`` and ``endpoint_slacks.tcl``, both margins, padding
+   * - Global route
+     - ``grt``
+     - ``flow/scripts/grt.tcl``
+     - Capacity adjustment 0.5 on M2, 0.35 on M3 and 0.25 on M4 to M7, 100 congestion iterations.
+       ``repair_design`` with 20% slew and capacitance margin, then repair with setup margin 10 and hold margin
+       15, each followed by an incremental global route.
+     - ``grt.tcl``, ``open.tcl``, ``backend.tcl``, both SDC files, ``tech.tcl``, both margins
+   * - Detailed route
+     - ``route``
+     - ``flow/scripts/route.tcl``
+     - At most 64 iterations on 8 router threads (``ROUTE_THREADS``), then fill.
+     - ``route.tcl``, ``open.tcl``, ``backend.tcl``, both SDC files, ``tech.tcl``, router threads
+   * - ECO
+     - ``eco``
+     - ``flow/mwt/eco.tcl``
+     - Extraction, then nothing more when setup at SS and hold at SS and FF are at least zero. Otherwise repair
+       with setup margin 0 and hold margin 2, legalize the changed cells with every other cell locked, remove
+       every signal wire, route again from a fresh global route with the same adjustments, fill, and extract
+       again. Every net is routed again because an incremental global route left the changed nets without guides
+       (run pass1).
+     - ``eco.tcl``, ``open.tcl``, ``backend.tcl``, both SDC files, ``tech.tcl``, hold margin, router threads
+   * - Finish
+     - ``finish``
+     - ``flow/scripts/finish.tcl``
+     - Database, DEF and netlist written ahead of extraction, the netlist without fill, tap and decap cells.
+       OpenRCX with the PDK's rules, written as the SS, TT and FF SPEF.
+     - ``finish.tcl``, ``open.tcl``, ``backend.tcl``, both SDC files, ``tech.tcl``
+   * - GDS
+     - ``finish``
+     - ``flow/scripts/gds.py`` (KLayout)
+     - The DEF with the PDK's cell layouts, cells kept as instances. Wire-end stubs of at most 9 nm that lie
+       inside the extension of the point before them are dropped ahead of reading. The ``fakeram`` and
+       ``fakeregfile`` macros stay empty cells, and any other empty cell fails the stage.
+     - ``6_final.def``, ``gds.py``, ``tech.tcl``
+   * - Views
+     - ``views``
+     - ``flow/scripts/views.tcl``
+     - Abstract with the occupied layers blocked, a timing model per corner from the functional SDC without
+       ``set_driving_cell``, one corner a session, source latency zero.
+     - ``6_final.odb``, the SPEF files, ``views.tcl``, the functional SDC, ``tech.tcl``
+
+The clock tree stage follows the Jhansi-MWT specification, Clock trees, the floorplan follows its Floorplan
+section, and the views are listed in the Jhansi-MWT integration notes, Hand-off views.
+
+Content stamps
+~~~~~~~~~~~~~~
+
+A stage reruns when the content of its inputs changes, not their dates. Each stage has a stamp in
+``build/mwt/stamps`` (``0_tech.hash`` to ``6_final.hash``, ``6_final_gds.hash`` and ``views.hash``) that holds the
+SHA-256 of every stamped input, the previous stage's result among them, and a line with the stage's settings. Make
+evaluates every stamp on each call. A stamp is rewritten only when its content differs, and the stage's output
+depends on the stamp alone, so a touched file reruns nothing and an edited one reruns its stage. A later stage
+reruns in turn when the result that it reads has changed. A stamped input that is missing fails the stamp.
+Databases are written to a temporary file and renamed, and make deletes the output of a recipe that fails.
+
+Note the following limits of the stamps:
+
+- The stages hash ``tech.tcl``, which names ``rc.tcl`` and the marked Liberty files but does not contain them. A
+  new ``flow/tech/rc_fit.tcl`` therefore rebuilds ``build/tech`` and reruns no stage. After a change of the fit
+  the stages must be forced, for instance with ``make clean-flow``.
+- PDK files, the adder map of synthesis, ``FLOW_HOME``, ``SYNTH_VT`` and ``SYNTH_PERIOD_PS`` are not stamped.
+- ``tech.tcl`` holds absolute paths. A build folder copied to another place keeps reading the set-up where it was
+  made until the set-up is built again.
+
+Threads
+~~~~~~~
+
+Every OpenROAD stage runs with ``-threads`` set to ``NUM_CORES`` (8 by default, and 6 in runs first-pass to
+fifth-pass). The detailed router of the route and ECO stages runs on ``ROUTE_THREADS`` (8) whatever ``NUM_CORES``
+is, because a fixed thread count keeps its result the same from run to run. The views and the endpoint-slack step
+of the clock tree stage run without a thread setting, and the floorplan checks of CI use 2 threads
+(``CHECK_THREADS``).
+
+Databases, logs and reports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every stage writes its log to ``build/mwt/logs/STAGE.log``, with the elapsed time and peak memory in
+``STAGE.time``, and its reports to ``build/mwt/reports``.
+
+===============  ==============================================  ===============================================
+Stage            Written in ``build/mwt``                        Reports
+===============  ==============================================  ===============================================
+Synthesis        ``1_synth.v``                                   ``synth_units.txt``, ``synth_check.txt``,
+                                                                 ``synth_stat.txt``
+Floorplan        ``2_floorplan.odb``, and                        ``floorplan_size.txt``, ``macros.txt``
+                 ``2_floorplan-failed.odb`` when the grid fails
+Placement        ``3_place.odb``, ``3_place.def``, ``scan.v``    ``place_timing.txt``, ``place_legality.rpt``,
+                                                                 ``place_drv.rpt``, ``place_cells.txt``,
+                                                                 ``place.png``, ``scan_chains.txt``
+Clock trees      ``4_cts.odb``                                   ``cts.txt``, ``cts_endpoint_slacks.txt``
+Global route     ``5_1_grt.odb``                                 ``grt.txt``, ``grt_wns.txt``,
+                                                                 ``grt_net_caps.txt`` (2,000 longest nets), three
+                                                                 ``grt_congestion*.rpt``
+Detailed route   ``5_route.odb``                                 ``route.txt``, ``route_drc.rpt``
+ECO              ``5_2_eco.odb``, ``eco/eco.spef``               ``eco.txt``, and after a repair
+                                                                 ``eco_congestion.rpt`` and ``eco_drc.rpt``
+Finish           ``6_final.odb``, ``.def``, ``.v``,              ``finish.txt``
+                 ``6_final_{ss,tt,ff}.spef``
+GDS              ``6_final.gds``                                 ``logs/gds.log``
+Views            ``views/``                                      ``logs/views_*.log``
+===============  ==============================================  ===============================================
+
+Full run and CI
+~~~~~~~~~~~~~~~
+
+``make test``, which CI runs, covers sign-off's early groups, the flow to placement with its constraint and supply
+checks, ``signoff run --early`` on the placed database and the floorplan checks. ``make signoff`` runs the flow to
+the GDS and the views, the ``signoff`` command in every mode and group (``build/signoff``), the own checks, the RC
+fit and the self-test of the own checks. No failure stops the rest, and ``build/checks/signoff_summary.txt`` lists
+every verdict.
+
+Correlation record
+------------------
+
+Three figures show how well the estimates ahead of detailed routing predict the extracted layout, all at SS. The
+``rc_correlation`` check compares the global-route wire capacitance of the 2,000 longest nets with the extracted
+one, taking the global route as the estimate, and gives the mean absolute and mean signed error. It also compares
+the setup WNS after global-route repair with the extracted WNS of the final layout. The ``stage_margins`` check
+takes every endpoint that met the post-CTS setup target of 25 ps (the clock tree stage's setup margin) and gives
+the largest amount by which its extracted slack falls below that target. The limits are 10% mean absolute error,
+58.8 ps between the two WNS figures (5% of the period) and 23.5 ps below the target.
+
+Every figure below is taken as written in the run's record, and none was measured again. A blank cell is a figure
+that the record does not give. Run fourth-pass stopped in its global-route repair and has none. Runs pass1 and
+first-pass used the PDK's layer values, and the later runs the first-pass fit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 12 12 12 12 12 14
+
+   * - Run
+     - Layer R and C
+     - Capacitance, mean absolute error
+     - Capacitance, mean signed error
+     - Setup WNS, global route
+     - Setup WNS, extracted
+     - WNS apart (limit 58.8 ps)
+     - Largest miss of the post-CTS target (limit 23.5 ps)
+   * - pass1
+     - PDK
+     -
+     -
+     - +33.4 ps
+     - +64.0 ps
+     -
+     -
+   * - first-pass
+     - PDK
+     - 13.25%
+     -
+     - +21.8 ps
+     - +53.6 ps
+     -
+     -
+   * - second-pass
+     - first-pass fit
+     - 12.51%
+     - -1.45%
+     - +35.4 ps
+     - +14.7 ps
+     - 20.7 ps
+     - 10.3 ps
+   * - third-pass
+     - first-pass fit
+     - 12.78%
+     - -1.17%
+     - +56.0 ps
+     - +14.5 ps
+     - 41.5 ps
+     - 10.5 ps
+   * - fifth-pass
+     - first-pass fit
+     - 12.25%
+     - -1.83%
+     - +62.1 ps
+     - +22.8 ps
+     - 39.3 ps
+     - 2.2 ps
+   * - final run
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+
+The extracted WNS of pass1 was taken before its ECO stage failed, and that of first-pass on the routed database
+without an ECO. The extracted WNS of third-pass is after its ECO, and fifth-pass's ECO found nothing to mend. The
+worst nets of the capacitance comparison are long straight wires with few neighbours, whose extracted capacitance
+per micron is about half the global-route figure. On the layouts of second-pass and fifth-pass no per-layer
+constant brings the mean absolute error under 10%.
