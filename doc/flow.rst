@@ -271,9 +271,9 @@ Databases are written to a temporary file and renamed, and make deletes the outp
 
 Note the following limits of the stamps:
 
-- The stages hash ``tech.tcl``, which names ``rc.tcl`` and the marked Liberty files but does not contain them. A
-  new ``flow/tech/rc_fit.tcl`` therefore rebuilds ``build/tech`` and reruns no stage. After a change of the fit
-  the stages must be forced, for instance with ``make clean-flow``.
+- The stages hash ``tech.tcl``, ``rc.tcl`` and ``dont_use.txt``, so a new fit or cell list reruns every stage.
+  The marked Liberty files are not hashed. They follow from ``make_tech.py`` and the kit, and a change of the
+  script changes ``tech.tcl`` only if it changes a path or a list.
 - PDK files, the adder map of synthesis, ``FLOW_HOME``, ``SYNTH_VT`` and ``SYNTH_PERIOD_PS`` are not stamped.
 - ``tech.tcl`` holds absolute paths. A build folder copied to another place keeps reading the set-up where it was
   made until the set-up is built again.

@@ -12,10 +12,12 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 # margins in ps, threads of the detailed router. Hold at FF lost 12 to 15 ps between global route and extraction
 # after detailed routing (runs second-pass and third-pass), which the ECO stage mends. A global-route hold margin
 # of 25 ps was tried (run fourth-pass): it flagged 13,766 endpoints, mostly scan-in pins, and had added 2,412
-# buffers in 27 minutes with the worst at 16.2 ps when it was stopped, so the margin stays at 15 ps.
+# buffers in 27 minutes with the worst at 16.2 ps when it was stopped, so the margin stays at 15 ps. Setup lost
+# 39.3 ps from the global route to extraction in fifth-pass and 21 to 23 ps on re-estimates with the RC fit of the
+# global route's lengths, so the global-route setup margin is 40 ps.
 CTS_SETUP_MARGIN ?= 25
 CTS_HOLD_MARGIN ?= 15
-GRT_SETUP_MARGIN ?= 10
+GRT_SETUP_MARGIN ?= 40
 GRT_HOLD_MARGIN ?= 15
 ECO_HOLD_MARGIN ?= 2
 ROUTE_THREADS ?= 8
@@ -28,7 +30,7 @@ BACKEND_ENV = $(FLOW_ENV) CTS_SETUP_MARGIN=$(CTS_SETUP_MARGIN) CTS_HOLD_MARGIN=$
 	GRT_SETUP_MARGIN=$(GRT_SETUP_MARGIN) GRT_HOLD_MARGIN=$(GRT_HOLD_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	ROUTE_THREADS=$(ROUTE_THREADS) FINISH_INPUT=$(BUILD_DIR)/5_2_eco.odb FLOW_HOME=$(FLOW_HOME)
 
-BACKEND_SCRIPTS = flow/scripts/open.tcl flow/scripts/backend.tcl $(FLOW_SDC) $(FUNC_SDC) $(TECH_TCL)
+BACKEND_SCRIPTS = flow/scripts/open.tcl flow/scripts/backend.tcl $(FLOW_SDC) $(FUNC_SDC) $(TECH_FILES)
 
 .PHONY: cts grt route eco finish gds views
 
@@ -109,7 +111,7 @@ $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.v $(SPEFS): $(BUILD_DIR)/6_final.o
 
 # GDS: the kit's cell layouts under the DEF, cells kept as instances; the fakeram and fakeregfile
 # macros have no layout and stay empty cells
-GDS_INPUTS = $(BUILD_DIR)/6_final.def flow/scripts/gds.py $(TECH_TCL)
+GDS_INPUTS = $(BUILD_DIR)/6_final.def flow/scripts/gds.py $(TECH_FILES)
 
 $(STAMP_DIR)/6_final_gds.hash: flow-force $(BUILD_DIR)/6_final.def
 	$(call stamp,$(GDS_INPUTS),)

@@ -109,16 +109,22 @@ own-checks:
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks passed"
 
-# per-layer R and C of M1 to M7 fitted to the extraction, recorded in $(CHECK_DIR)/rc_fit.tcl
+# per-layer R and C of M1 to M7, C fitted against the global route as the estimate reads it, recorded in
+# $(CHECK_DIR)/rc_fit.tcl
 RC_FIT_OUT ?= $(CHECK_DIR)/rc_fit.tcl
+RC_FIT_RUN ?= $(BUILD_DIR)
 
 rc-fit:
 	@mkdir -p $(CHECK_DIR)
-	@$(CHECK_ENV) CHECK_ODB=$(FINAL).odb CHECK_SPEF=$(FINAL)_tt.spef CHECK_OUT=$(CHECK_DIR)/net_geometry.csv \
+	@$(CHECK_ENV) GEOMETRY=routed CHECK_ODB=$(FINAL).odb CHECK_SPEF=$(FINAL)_tt.spef \
+		CHECK_OUT=$(CHECK_DIR)/net_geometry.csv \
 		$(OPENROAD) -exit -no_init scripts/checks/net_geometry.tcl > $(CHECK_DIR)/net_geometry.log 2>&1 \
-		|| { tail -5 $(CHECK_DIR)/net_geometry.log; echo "FAIL: rc_fit has no net geometry"; exit 1; }
-	@$(PYTHON) flow/tech/rc_fit.py --platform-rc $(PLATFORM_DIR)/setRC.tcl --out $(RC_FIT_OUT) \
-		$(CHECK_DIR)/net_geometry.csv 2>&1 | tee $(CHECK_DIR)/rc_fit.log; \
+		|| { tail -5 $(CHECK_DIR)/net_geometry.log; echo "FAIL: rc_fit has no routed net geometry"; exit 1; }
+	@$(CHECK_ENV) GEOMETRY=global CHECK_ODB=$(BUILD_DIR)/5_1_grt.odb CHECK_OUT=$(CHECK_DIR)/global_geometry.csv \
+		$(OPENROAD) -exit -no_init scripts/checks/net_geometry.tcl > $(CHECK_DIR)/global_geometry.log 2>&1 \
+		|| { tail -5 $(CHECK_DIR)/global_geometry.log; echo "FAIL: rc_fit has no global-route net geometry"; exit 1; }
+	@$(PYTHON) flow/tech/rc_fit.py --platform-rc $(PLATFORM_DIR)/setRC.tcl --out $(RC_FIT_OUT) --run $(RC_FIT_RUN) \
+		--global-route $(CHECK_DIR)/global_geometry.csv $(CHECK_DIR)/net_geometry.csv 2>&1 | tee $(CHECK_DIR)/rc_fit.log; \
 		[ $${PIPESTATUS[0]} -eq 0 ] || { echo "FAIL: rc_fit"; exit 1; }
 
 # each own check on a bad input made from the final layout, which it must fail

@@ -1,0 +1,168 @@
+rc-correlation: global-route capacitance against extraction
+============================================================
+
+The correlation check compares the global-route estimate of wire capacitance on the 2,000 longest nets with
+OpenRCX's extraction of the final layout. On fifth-pass it failed on capacitance and passed on WNS::
+
+    capacitance: mean absolute error 12.25 % (limit 10.0 %), mean signed error -1.83 %
+    wns: global route 62.1 ps, extracted 22.8 ps, apart 39.3 ps (limit 58.8 ps)
+
+This run made no new layout. It read the routed databases of fifth-pass and of third-pass, an earlier layout of
+nearly the same design, whose check gives 12.78% and 41.5 ps. For each it wrote the net geometry of the global route
+(``5_1_grt.odb``) and of the detailed route with its extraction, re-estimated ``5_1_grt.odb`` with candidate layer
+values and ran the check on the result against the final layout, and rerouted ``5_1_grt.odb`` globally with other M2
+adjustments. The outputs are in ``/var/cache/mwt-h-rc``.
+
+What the estimate consumes
+--------------------------
+
+``estimate_parasitics -global_routing`` gives each net the sum of its global-route length per layer times the
+layer's capacitance, exactly (within 4e-6 of it on every one of 76,351 nets). It carries no via term. ``set_layer_rc
+-via`` accepts a capacitance, but 1 pF per via left the estimate of ``net6907`` at 53.02 fF. The earlier fit
+regressed the detailed route's lengths of every net, weighted by absolute capacitance, with a via term that was then
+dropped, so its figures were not fitted to what the estimate reads.
+
+Where the error comes from
+--------------------------
+
+Each net's relative error splits into a route part, from the global route's lengths differing from the routed ones
+at the flow's layer values, and a per-um part, which remains with the routed lengths. Over the 2,000 nets of
+fifth-pass the mean absolute route part is 3.0% and the per-um part 11.0%. The table splits the nets of fifth-pass
+(errors in %, signed means for the parts), with the count and mean absolute error of third-pass in the columns
+marked 3rd. Neighbour occupancy is the share of the three tracks on each side of a net's preferred-direction wire,
+on the same layer, that carry another wire. A net's length on another layer is half the summed difference of its
+layer shares between the two routes.
+
+====================================  ======  ======  =======  =======  =======  =========  =========
+Split                                   Nets     MAE   Signed    Route   Per um   Nets 3rd    MAE 3rd
+====================================  ======  ======  =======  =======  =======  =========  =========
+**Routed length over macros**
+none                                    1555    12.3     -3.1     +3.0     -6.1       1559       12.8
+up to 10%                                 54     9.2     -1.3     +0.3     -1.6         57        8.2
+10 to 30%                                207    10.0     +1.9     +0.9     +1.0        207       10.9
+over 30%                                 184    15.4     +4.9     +0.7     +4.2        177       16.1
+**Main layer in the global route**
+M2                                       155    26.8    +17.4    +27.7    -10.3        149       28.1
+M3                                       474    11.5     -7.2     +0.6     -7.8        462       11.7
+M4                                       226     8.7     -7.6     -0.2     -7.4        238        8.6
+M5                                       654    10.6     -0.1     +0.3     -0.4        658       11.5
+M6                                       324    12.0     -2.2     +0.4     -2.6        324       12.2
+M7                                       167    12.5     -2.6     +0.4     -3.0        169       14.2
+**Neighbour occupancy**
+under 0.36                               482    16.1     +9.1     +2.0     +7.2        491       17.3
+0.36 to 0.47                             531     9.3     +0.5     +3.0     -2.5        502       10.3
+0.47 to 0.54                             471    10.6     -5.4     +3.4     -8.9        499       10.2
+over 0.54                                516    13.3    -11.1     +1.5    -12.6        508       13.4
+**Global-route over routed length**
+under 0.97                                 4    11.6    -11.6     -5.3     -6.2         17       12.6
+0.97 to 1.03                            1699    11.1     -3.3     +0.1     -3.4       1656       11.6
+1.03 to 1.10                             176    11.7     -8.3     +1.7    -10.0        199       11.2
+over 1.10                                121    29.4    +28.6    +37.4     -8.8        128       29.9
+**Length on another layer**
+under 10%                               1709    10.9     -2.9     +0.3     -3.1       1024       11.9
+10 to 20%                                188    12.9    -10.5     +1.4    -11.8        474       10.7
+20 to 35%                                 49    25.6    +22.4    +30.8     -8.4        227       12.4
+over 35%                                  54    39.8    +39.8    +50.3    -10.5        275       20.0
+**Pins**
+2                                        383    13.3     +2.0     +0.4     +1.6        382       15.5
+3 to 9                                   870    10.3     -2.3     +0.2     -2.5        870       10.6
+10 to 29                                 434    10.3     -8.1     -0.0     -8.1        435        9.9
+30 or more                               313    19.0     +3.5    +14.6    -11.1        313       19.4
+All                                     2000    12.2     -1.8     +2.5     -4.3       2000       12.8
+====================================  ======  ======  =======  =======  =======  =========  =========
+
+Neighbour occupancy drives the per-um part (correlation -0.62). Coupling to neighbours is a large share of a wire's
+capacitance, so the sparsest quarter of the nets is estimated 7% high on this part and the densest quarter 13% low.
+At the extreme, the worst net of fifth-pass, ``rdesc1_valid``, runs 86.6 um on M3 in both routes and extracts 6.75
+fF against an estimate of 13.6 fF. Wire over the macros is sparse M5 to M7 and sits high for the same reason. No
+per-layer value can follow occupancy, and the estimate takes nothing else.
+
+The route part comes from length, not from the choice of layer. The table gives the mean absolute error of the
+fifth-pass nets with lengths taken from either route, at the flow's layer values and with layer values refitted to
+each set of lengths as in the first attempt below.
+
+============================================  =============  ========
+Lengths                                       Flow's values  Refitted
+============================================  =============  ========
+global route (what the flow estimates)        12.25          10.71
+global-route length, routed layer split       12.37          11.43
+routed length, global-route layer split       11.82          8.73
+routed lengths                                11.01          8.67
+============================================  =============  ========
+
+Moving the global route's length onto the routed layers gains nothing. Of the route part, 93% (80% of its absolute
+sum) is in the 313 nets of 30 pins or more, whose global route is 22.5% longer than the routed wire, with 0.57 um of
+extra M2 per pin. ``net10162`` has 53 pins and 60.9 um of M2 in the global route against 9.2 um routed, while its M3
+agrees (31.9 and 31.7 um). Without these nets a refit reaches 9.52% on the rest.
+
+Attempt 1: layer capacitance fitted to the global route
+-------------------------------------------------------
+
+``flow/tech/rc_fit.py`` now fits each layer's capacitance to the global route's length per layer of the 2,000
+longest global-route nets, against their extracted capacitance, by least absolute relative error, the check's
+measure. The fit has no via or pin term, because the estimate drops them. Resistance is fitted as before on two-pin
+routed nets. ``make rc-fit`` writes both net geometries, from ``5_1_grt.odb`` and from the final layout.
+``flow/tech/rc_fit.tcl`` was generated from fifth-pass, and both layouts were re-estimated with it.
+
+====================  ==========  ==========  ==========  ==========
+Check                 fifth-pass  with fit    third-pass  with fit
+====================  ==========  ==========  ==========  ==========
+Capacitance MAE       12.25%      10.71%      12.78%      11.33%
+Mean signed error     -1.83%      +0.44%      -1.17%      +1.04%
+Global-route WNS      62.1 ps     44.1 ps     56.0 ps     37.6 ps
+Extracted WNS         22.8 ps     22.8 ps     14.5 ps     14.5 ps
+WNS apart             39.3 ps     21.3 ps     41.5 ps     23.1 ps
+====================  ==========  ==========  ==========  ==========
+
+The attempt misses the 10% limit in sample (10.71%) and out of sample (11.33%). The same fit made on third-pass
+differs by at most 3.9% per layer (M6) and gives 11.27% there and 10.78% on fifth-pass. The global-route WNS comes
+18 ps closer to the extracted one on both layouts, so the global-route repairs will see less slack than before. The
+capacitance per um of each layer, in fF/um:
+
+=====  ========  ========  ==============
+Layer  Previous  Fitted    Routed lengths
+=====  ========  ========  ==============
+M2     0.1275    0.0861    0.1797
+M3     0.1526    0.1862    0.1592
+M4     0.1830    0.2081    0.2069
+M5     0.1779    0.1726    0.1747
+M6     0.1598    0.1600    0.1610
+M7     0.1584    0.1555    0.1554
+=====  ========  ========  ==============
+
+The last column is the same fit on the routed lengths. M2's fitted value is half of it because the fit absorbs the
+global route's extra M2 on high-fanout nets. The lower M2 value also acts on short nets. Over all nets the estimate's
+total capacitance against extraction moves from 1.126 to 1.057 for nets under 10 um, from 0.993 to 1.049 for 10 to
+40 um and from 0.974 to 1.001 above 40 um. The resistance values changed by at most 0.16% from the committed ones.
+
+Attempt 2: M2 adjustment following the detailed router
+------------------------------------------------------
+
+The global route puts 11.7% of the sampled length on M2, the detailed route 6.8%. ``5_1_grt.odb`` was routed again
+with the global-route stage's settings and a larger M2 adjustment, and its 2,000 longest nets were compared with the
+same extraction (third-pass at 0.5 and 0.8 only). At 0.5 the new route gives 12.53% against the check's 12.25%,
+because the flow's own route was made incrementally around its repairs.
+
+=============  =============  =============  =====================  ======  =================
+M2 adjustment  Flow's values  Flow's values  Refitted, fifth-pass   M2 fit  Length on another
+               fifth-pass     third-pass     (third-pass)           fF/um   layer, fifth-pass
+=============  =============  =============  =====================  ======  =================
+0.5 (now)      12.53%         12.55%         10.98% (11.27%)        0.085   15.6%
+0.65           12.29%         \-             10.28% (\-)            0.054   17.1%
+0.8            12.34%         12.46%         9.81% (10.32%)         0.011   21.2%
+=============  =============  =============  =====================  ======  =================
+
+A larger adjustment moves M2 length to M6 and M7 rather than to M3 and M4, where the detailed router puts it, so the
+layer mismatch grows. The refitted figure improves only as the fit drives M2's capacitance towards zero, which
+discards the global route's remaining M2 length, and it still misses out of sample. The extraction compared is of a
+detailed route that followed the old guides. No change of the layer adjustments is justified, and none is proposed.
+
+Not done
+--------
+
+No third attempt was made. The two causes left, neighbour occupancy and the global route's extra length on
+high-fanout nets, are outside what ``estimate_parasitics`` can carry, and fitting the routed lengths themselves
+reaches 8.67% only. No flow run was made with the new values. The WNS figures are re-estimates of the repaired
+``5_1_grt.odb``, so the global-route repairs, which will act on the new values, are not in them, and the check will
+be judged on the next layout. The splits were computed from the net geometry and the final DEF by scripts outside
+the repository. Neighbour occupancy was sampled in 0.5 um steps on preferred-direction wire only.
