@@ -157,12 +157,74 @@ layer mismatch grows. The refitted figure improves only as the fit drives M2's c
 discards the global route's remaining M2 length, and it still misses out of sample. The extraction compared is of a
 detailed route that followed the old guides. No change of the layer adjustments is justified, and none is proposed.
 
+Attempt 3: the global route's extra length on nets of many pins
+---------------------------------------------------------------
+
+``5_1_grt.odb`` of fifth-pass was routed again globally in a separate session with the global-route stage's routing
+layers and layer adjustments and the layer values of ``flow/tech/rc_fit.tcl``, once as the stage runs it and once with
+each setting examined. Each route was estimated with ``estimate_parasitics -global_routing``, its 2,000 longest nets
+were written as the stage writes them, and the project check was run on them against the final layout and SS SPEF of
+fifth-pass. The per-layer lengths of the same nets were compared with their routed lengths. That detailed route
+followed the guides of fifth-pass's own global route, not of these routes, so the comparison is approximate. The
+outputs are in ``/var/cache/mwt-h-rc3``.
+
+The length the estimate reads is more than the route's tree. ``grt::route_layer_lengths`` adds to the segments
+between gcell centres (0.57 um apart) one stub for every pin, on M2 for the M1 pins of the standard cells. The stubs
+are not in the route segments. On the nets of 30 pins or more they carry all of the extra length, and without them
+the global route of these nets is 4.4% shorter than the routed wire, close to the 5.0% of the smaller nets. The
+lengths of the 314 nets of 30 pins or more in the sample of the default route, in um, with the same nets in the route
+made with ``set_routing_alpha 0``:
+
+=====  ============  ==========  ==============  ======
+Layer  Global route  Pin stubs   Alpha 0 route   Routed
+=====  ============  ==========  ==============  ======
+M2     15,507        6,035       15,812          7,786
+M3     14,530        0           13,801          15,591
+M4     3,391         0           3,639           5,226
+M5     125           0           95              192
+M6     222           0           224             226
+Total  33,775        6,035       33,571          29,021
+=====  ============  ==========  ==============  ======
+
+The stubs come to 0.45 um of M2 per pin on these nets and 0.31 um on the smaller ones. On nets of narrow pins a net's
+stubs are close to the distance from each pin's centre to the centre of its gcell (``net9229``, 92 pins, 28.7 um of stubs
+against 27.8 um). The scan-enable nets, whose ``SE`` pins are bars about 1 um long, are charged more than that
+(``net10210``, 77 pins, 53.0 um against 22.4 um). The detailed route of such a net uses less M2 than the tree alone
+(``net10162``, 53 pins, 9.2 um routed against 14.8 um in the tree and 46.0 um of stubs).
+
+The Steiner trade-off acts on the tree only. Its default is 0.3, since a route with ``set_routing_alpha 0.3`` was
+identical to the default one. Minimum wire length (0) shortened the whole global route by 0.4% (863,421 to 860,143
+um). It moved the nets of 30 pins or more from M3 to M2 and M4, hardly shortened them (1.164 to 1.158 of the routed
+length), left their stubs as they were and raised the error. It also cost 13.5 ps of setup slack at SS on the same
+worst endpoint (``u_overlap.u_dec_gate.u_icg/ENA``). Guide tiles are not counted as length, because the lengths on M3
+to M7 of these nets equal the centre-to-centre lengths of their segments, within 3 um in total per layer. In the
+table each route is checked on its own 2,000 longest nets.
+
+=============================  =========  ======  =========  ==========  =========  ======  ========
+Global route (fitted values)   Check MAE  Signed  30+ pins   30+ global  30+ pins   SS WNS  Overflow
+                               %          %       MAE %      / routed    stubs um   ps
+=============================  =========  ======  =========  ==========  =========  ======  ========
+as the stage runs it           11.04      +0.56   13.89      1.164       6,035      31.8    0
+``set_routing_alpha 0``        11.39      -0.32   14.29      1.158       6,038      18.3    0
+=============================  =========  ======  =========  ==========  =========  ======  ========
+
+The attempt misses. The stubs follow from the pin positions and the gcell grid, and the global router's commands in
+this OpenROAD build set neither, so no change to the global-route stage is proposed. The fresh route gives 11.04%
+where the stage's own incremental route gives 10.71%. For scale, if the estimate left out the stubs of the nets of 30
+pins or more, layer values refitted to that sample would reach 9.50% (7.86% on those nets). Leaving out every stub
+would give 12.50%, because on the smaller nets the stubs stand for pin connections that the routed wire has. Both
+figures are fitted and measured on the same sample and were not checked on third-pass. The WNS figures are fresh
+global routes of the repaired netlist, without the stage's repairs run against them. The pin-stub breakdown was
+computed from the route segments written by ``write_global_route_segments`` and from pin boxes read from
+``5_1_grt.odb``, by scripts outside the repository. The pin-centre comparison covers only the 40 largest nets of
+the sample and 137 of its nets of 3 to 9 pins.
+
 Not done
 --------
 
-No third attempt was made. The two causes left, neighbour occupancy and the global route's extra length on
-high-fanout nets, are outside what ``estimate_parasitics`` can carry, and fitting the routed lengths themselves
-reaches 8.67% only. No flow run was made with the new values. The WNS figures are re-estimates of the repaired
+All three attempts miss the 10% limit. The causes left, neighbour occupancy and the per-pin stubs that the global
+route charges on nets of many pins, are outside what ``estimate_parasitics`` can carry, and fitting the routed
+lengths themselves reaches 8.67% only. No flow run was made with the new values. The WNS figures are re-estimates of the repaired
 ``5_1_grt.odb``, so the global-route repairs, which will act on the new values, are not in them, and the check will
 be judged on the next layout. The splits were computed from the net geometry and the final DEF by scripts outside
 the repository. Neighbour occupancy was sampled in 0.5 um steps on preferred-direction wire only.
