@@ -378,6 +378,8 @@ Copy issue and ``INVALIDATE`` of the window's volume        When the entry read 
                                                             closes without a copy and the bit stays set.
 Command written while another runs                          Refused.
 AXI4-Lite read and write waiting together                   Served one after the other. The order is free.
-Core reset and an AXI4-Lite access to a core register       The access completes with SLVERR.
+Core reset and an AXI4-Lite access to a core register       The access completes with SLVERR, unless the core
+                                                            acknowledged it before the reset, in which case it
+                                                            keeps the core's response.
 ``wr_valid`` while ``wr_link_up`` is low                    The descriptor is ignored.
 ==========================================================  ========================================================

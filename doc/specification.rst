@@ -137,8 +137,14 @@ A window that opens in cycle t sets its hit bit, at the edge that ends cycle t, 
 at that edge enters the compare register, stays in it, or enters the holding queue. The decision stage in cycle
 t+1 therefore holds such a write. A write that stays in the region register, or reaches it later, is compared with
 the window there. A window is not opened while a held write covers its region, judged on the holding queue at the
-start of the cycle. A window that closes in cycle t clears its hit bits at the edge that ends cycle t, so a write
-that it held can commit from cycle t+1.
+start of the cycle.
+
+A held write is eligible in cycle c when its hit bits and its mask of older entries were both clear at the edge that
+ends cycle c-1. A window that closes in cycle t clears its hit bits at the edge that ends cycle t, and a held write
+that commits in cycle t clears its bit in the masks of the younger entries at the same edge. In cycle c the oldest
+eligible write commits when the fan-out register takes a commit and the table is not full. A held write released by
+a window that closes in cycle t therefore commits in cycle t+1 when it is the oldest eligible write and the commit is
+taken, and a younger write that waited only for it commits in cycle t+2 on the same conditions.
 
 Windows and copies
 ~~~~~~~~~~~~~~~~~~
