@@ -32,7 +32,7 @@ BACKEND_ENV = $(FLOW_ENV) CTS_SETUP_MARGIN=$(CTS_SETUP_MARGIN) CTS_HOLD_MARGIN=$
 
 BACKEND_SCRIPTS = flow/scripts/open.tcl flow/scripts/backend.tcl $(FLOW_SDC) $(FUNC_SDC) $(TECH_FILES)
 
-.PHONY: cts grt route eco finish gds views
+.PHONY: cts grt route eco finish gds views views-selftest
 
 define backend_stage
 	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
@@ -127,25 +127,87 @@ $(BUILD_DIR)/6_final.gds: $(STAMP_DIR)/6_final_gds.hash
 
 finish: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds
 
-# hand-off views: abstract, a timing model per corner from the functional SDC less its driving cells, netlist,
-# SPEF and SDC
-VIEW_INPUTS = $(BUILD_DIR)/6_final.odb $(SPEFS) flow/scripts/views.tcl $(FUNC_SDC) $(TECH_TCL)
-VIEW_FILES = $(VIEW_DIR)/$(TOP).lef $(foreach corner,$(CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).lib)
+# hand-off views, written from the final files as they stand, so views never rebuilds the layout. It waits for
+# finish only when both are goals of one make.
+VIEW_DIR = $(BUILD_DIR)/views
+VIEW_WORK = $(BUILD_DIR)/views_work
+VIEW_CORNERS = ss ff
+VIEW_SCRIPTS = flow/scripts/views.tcl flow/scripts/views_check.tcl flow/scripts/views_ports.tcl flow/scripts/views_gds.py
+VIEW_SPEFS = $(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/6_final_$(corner).spef)
+VIEW_INPUTS = $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.v $(BUILD_DIR)/6_final.gds $(VIEW_SPEFS) $(VIEW_SCRIPTS) \
+	$(FUNC_SDC) $(SHIFT_SDC) $(TECH_TCL)
+VIEW_FILES = $(addprefix $(VIEW_DIR)/$(TOP),.gds .lef .v _func.sdc _shift.sdc \
+	$(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef)) $(VIEW_DIR)/port_timing.txt
 
-$(STAMP_DIR)/views.hash: flow-force $(BUILD_DIR)/6_final.odb
-	$(call stamp,$(VIEW_INPUTS),)
+STA ?= sta
+PYTHON_EXE ?= python3
+VIEW_ENV = $(FLOW_ENV) VIEW_DIR=$(VIEW_DIR)
+VIEW_OPENROAD = $(OPENROAD) -exit -no_init -threads $(NUM_CORES)
+VIEW_STA = $(STA) -no_init -no_splash -threads $(NUM_CORES) -exit
 
-$(VIEW_DIR)/$(TOP).lef: $(STAMP_DIR)/views.hash
-	@mkdir -p $(VIEW_DIR) $(LOG_DIR)
-	@grep -v '^[[:space:]]*set_driving_cell' $(FUNC_SDC) > $(VIEW_DIR)/$(TOP).sdc
-	@! grep -q set_driving_cell $(VIEW_DIR)/$(TOP).sdc || { echo "views: set_driving_cell left in the SDC"; exit 1; }
-	@for corner in lef $(CORNERS); do \
-		echo "views: $$corner"; \
-		$(BACKEND_ENV) VIEW_CORNER=$$corner VIEW_DIR=$(VIEW_DIR) $(OPENROAD) -exit -no_init flow/scripts/views.tcl \
-			> $(LOG_DIR)/views_$$corner.log 2>&1 || { tail -20 $(LOG_DIR)/views_$$corner.log; exit 1; }; \
-	done
+# the port timing sessions: the flat netlist with a corner's SPEF under the SDC view and under its source, then that
+# corner's model under a one-instance top
+ports_env = PORTS_CORNER=$(1) PORTS_SDC=$(VIEW_DIR)/$(TOP)_func.sdc PORTS_SOURCE_SDC=$(FUNC_SDC) PORTS_WORK=$(VIEW_WORK) \
+	PORTS_NETLIST=$(VIEW_DIR)/$(TOP).v PORTS_SPEF=$(VIEW_DIR)/$(TOP)_$(1).spef PORTS_LIB=$(VIEW_DIR)/$(TOP)_$(1).lib \
+	PORTS_WRAPPER=$(VIEW_WORK)/$(TOP)_wrapper.v
+
+define view_step
+	@echo "views: $(1), log in $(LOG_DIR)/views_$(1).log"
+	@$(VIEW_ENV) $(2) > $(LOG_DIR)/views_$(1).log 2>&1 \
+		|| { grep -v STA-1212 $(LOG_DIR)/views_$(1).log | tail -20; echo "views: $(1) failed"; exit 1; }
+endef
+
+$(STAMP_DIR)/views.hash: flow-force | $(filter finish,$(MAKECMDGOALS))
+	$(call stamp,$(VIEW_INPUTS),$(VIEW_CORNERS))
+
+$(VIEW_DIR)/port_timing.txt: $(STAMP_DIR)/views.hash
+	@rm -rf $(VIEW_DIR) $(VIEW_WORK)
+	@mkdir -p $(VIEW_DIR) $(VIEW_WORK) $(LOG_DIR)
+
+	$(call view_step,lef,VIEW_STEP=lef $(VIEW_OPENROAD) flow/scripts/views.tcl)
+	$(call view_step,sdc_func,VIEW_STEP=sdc VIEW_MODE=func VIEW_SDC=$(FUNC_SDC) $(VIEW_OPENROAD) flow/scripts/views.tcl)
+	$(call view_step,sdc_shift,VIEW_STEP=sdc VIEW_MODE=shift VIEW_SDC=$(SHIFT_SDC) $(VIEW_OPENROAD) flow/scripts/views.tcl)
+
+	@grep -v '^set_driving_cell' $(VIEW_DIR)/$(TOP)_func.sdc > $(VIEW_WORK)/$(TOP)_func_model.sdc
+	@! grep -q set_driving_cell $(VIEW_WORK)/$(TOP)_func_model.sdc || { echo "views: set_driving_cell left in the SDC"; exit 1; }
+	$(call view_step,lib_ss,VIEW_STEP=lib VIEW_CORNER=ss VIEW_SDC=$(VIEW_WORK)/$(TOP)_func_model.sdc \
+		$(VIEW_OPENROAD) flow/scripts/views.tcl)
+	$(call view_step,lib_ff,VIEW_STEP=lib VIEW_CORNER=ff VIEW_SDC=$(VIEW_WORK)/$(TOP)_func_model.sdc \
+		$(VIEW_OPENROAD) flow/scripts/views.tcl)
+
+	@cp $(BUILD_DIR)/6_final.gds $(VIEW_DIR)/$(TOP).gds
 	@cp $(BUILD_DIR)/6_final.v $(VIEW_DIR)/$(TOP).v
-	@for corner in $(CORNERS); do cp $(BUILD_DIR)/6_final_$$corner.spef $(VIEW_DIR)/$(TOP)_$$corner.spef; done
-	@for file in $(VIEW_FILES); do test -s $$file || { echo "views: no $$file"; exit 1; }; done
+	@for corner in $(VIEW_CORNERS); do cp $(BUILD_DIR)/6_final_$$corner.spef $(VIEW_DIR)/$(TOP)_$$corner.spef; done
 
-views: $(VIEW_DIR)/$(TOP).lef
+	$(call view_step,check_gds,$(PYTHON_EXE) flow/scripts/views_gds.py --gds $(VIEW_DIR)/$(TOP).gds \
+		--lef $(VIEW_DIR)/$(TOP).lef --top $(TOP))
+	$(call view_step,check_lib_ss,CHECK_STEP=lib CHECK_LEF=$(VIEW_DIR)/$(TOP).lef CHECK_LIB=$(VIEW_DIR)/$(TOP)_ss.lib \
+		CHECK_NETLIST=$(VIEW_DIR)/$(TOP).v CHECK_WRAPPER=$(VIEW_WORK)/$(TOP)_wrapper.v $(VIEW_OPENROAD) flow/scripts/views_check.tcl)
+	$(call view_step,check_lib_ff,CHECK_STEP=lib CHECK_LEF=$(VIEW_DIR)/$(TOP).lef CHECK_LIB=$(VIEW_DIR)/$(TOP)_ff.lib \
+		CHECK_NETLIST=$(VIEW_DIR)/$(TOP).v CHECK_WRAPPER=$(VIEW_WORK)/$(TOP)_wrapper.v $(VIEW_OPENROAD) flow/scripts/views_check.tcl)
+	$(call view_step,check_sdc_func,CHECK_STEP=sdc CHECK_SDC=$(VIEW_DIR)/$(TOP)_func.sdc CHECK_CORNER=ss \
+		CHECK_NETLIST=$(VIEW_DIR)/$(TOP).v $(VIEW_STA) flow/scripts/views_check.tcl)
+	$(call view_step,check_sdc_shift,CHECK_STEP=sdc CHECK_SDC=$(VIEW_DIR)/$(TOP)_shift.sdc CHECK_CORNER=ss \
+		CHECK_NETLIST=$(VIEW_DIR)/$(TOP).v $(VIEW_STA) flow/scripts/views_check.tcl)
+	$(call view_step,check_spef_ss,CHECK_STEP=spef CHECK_SPEF=$(VIEW_DIR)/$(TOP)_ss.spef CHECK_CORNER=ss \
+		CHECK_NETLIST=$(VIEW_DIR)/$(TOP).v $(VIEW_STA) flow/scripts/views_check.tcl)
+	$(call view_step,check_spef_ff,CHECK_STEP=spef CHECK_SPEF=$(VIEW_DIR)/$(TOP)_ff.spef CHECK_CORNER=ff \
+		CHECK_NETLIST=$(VIEW_DIR)/$(TOP).v $(VIEW_STA) flow/scripts/views_check.tcl)
+
+	$(call view_step,ports_flat_ss,PORTS_STEP=flat $(call ports_env,ss) $(VIEW_STA) flow/scripts/views_ports.tcl)
+	$(call view_step,ports_source_ss,PORTS_STEP=source $(call ports_env,ss) $(VIEW_STA) flow/scripts/views_ports.tcl)
+	$(call view_step,ports_model_ss,PORTS_STEP=model $(call ports_env,ss) $(VIEW_STA) flow/scripts/views_ports.tcl)
+	$(call view_step,ports_flat_ff,PORTS_STEP=flat $(call ports_env,ff) $(VIEW_STA) flow/scripts/views_ports.tcl)
+	$(call view_step,ports_source_ff,PORTS_STEP=source $(call ports_env,ff) $(VIEW_STA) flow/scripts/views_ports.tcl)
+	$(call view_step,ports_model_ff,PORTS_STEP=model $(call ports_env,ff) $(VIEW_STA) flow/scripts/views_ports.tcl)
+	@cat $(foreach corner,$(VIEW_CORNERS),$(VIEW_WORK)/port_timing_$(corner).txt) > $@.tmp
+	@for file in $(filter-out $@,$(VIEW_FILES)) $@.tmp; do test -s $$file || { echo "views: no $$file"; exit 1; }; done
+	@mv $@.tmp $@
+	@echo "views: every view read back, port timing in $@"
+
+views: $(VIEW_DIR)/port_timing.txt
+
+# every read-back check on bad inputs, each of which it must reject
+views-selftest: views
+	@$(VIEW_ENV) VIEW_WORK=$(VIEW_WORK) STA="$(VIEW_STA)" OPENROAD="$(VIEW_OPENROAD)" PYTHON_EXE=$(PYTHON_EXE) \
+		sh flow/scripts/views_selftest.sh
