@@ -132,8 +132,9 @@ checks-selftest:
 	@$(CHECK_ENV) SELFTEST_DIR=$(CHECK_DIR)/selftest REPORT_DIR=$(REPORT_DIR) FINAL=$(FINAL) \
 		sh scripts/checks/selftest.sh
 
-# everything from a clean checkout to GDS, then sign-off in every mode and group, the own checks and
-# their selftest; no failure stops the rest, and $(CHECK_DIR)/signoff_summary.txt lists each verdict
+# everything from a clean checkout to GDS and views, then sign-off in every mode and group, the own checks, and
+# the selftests of the own checks and of the views' read-back; no failure stops the rest, and
+# $(CHECK_DIR)/signoff_summary.txt lists each verdict
 SIGNOFF_SUMMARY = $(CHECK_DIR)/signoff_summary.txt
 
 signoff:
@@ -151,5 +152,7 @@ signoff:
 		else failed="$$failed rc-fit"; echo "FAIL rc-fit" >> $$summary; fi; \
 	if $(MAKE) --no-print-directory checks-selftest; then echo "PASS checks-selftest" >> $$summary; \
 		else failed="$$failed checks-selftest"; echo "FAIL checks-selftest" >> $$summary; fi; \
+	if $(MAKE) --no-print-directory views-selftest; then echo "PASS views-selftest" >> $$summary; \
+		else failed="$$failed views-selftest"; echo "FAIL views-selftest" >> $$summary; fi; \
 	echo; cat $$summary; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; echo "make signoff passed"
