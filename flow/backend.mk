@@ -83,9 +83,13 @@ $(BUILD_DIR)/5_route.odb: $(STAMP_DIR)/5_route.hash
 
 route: $(BUILD_DIR)/5_route.odb
 
-# timing ECO on the routed block; it copies the database when nothing needs mending
+# timing, slew, capacitance and fanout ECO on the routed block, rerouting only the nets it changed. It copies the
+# database when nothing needs mending.
 ECO_INPUTS = $(BUILD_DIR)/5_route.odb flow/$(BLOCK)/eco.tcl $(BACKEND_SCRIPTS)
 ECO_VARS = $(ECO_HOLD_MARGIN) $(ROUTE_THREADS)
+
+# openroad for the stage's child session, which extracts the routed database
+$(BUILD_DIR)/5_2_eco.odb: export ECO_OPENROAD = $(OPENROAD)
 
 $(STAMP_DIR)/5_2_eco.hash: flow-force $(BUILD_DIR)/5_route.odb
 	$(call stamp,$(ECO_INPUTS),$(ECO_VARS))

@@ -1,57 +1,284 @@
-# timing ECO on the routed block: repair against extracted parasitics, then route only what changed
+# timing and electrical ECO on the routed block: repair against extracted parasitics, then route only what changed
 source flow/scripts/open.tcl
 source flow/scripts/backend.tcl
+
+set eco_dir $::env(BUILD_DIR)/eco
+file mkdir $eco_dir
+set routed_spef $eco_dir/routed.spef
+
+proc extract_to {spef} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::tech_platform/rcx_patterns.rules
+  write_spef $spef
+}
+
+proc read_both {spef} {
+  foreach corner {ss ff} {
+    read_spef -corner $corner $spef
+  }
+}
+
+# extraction of the routed database, run in a child session of this script
+if {[info exists ::env(ECO_EXTRACT_ONLY)]} {
+  read_db $::env(BUILD_DIR)/5_route.odb
+  extract_to $routed_spef
+  exit
+}
+
+# extract_parasitics rewrites every wire and drops the router's patches, so this session never extracts before it
+# has written its database. The routed database is extracted by a child session instead.
+set openroad [expr {[info exists ::env(ECO_OPENROAD)] ? $::env(ECO_OPENROAD) : "openroad"}]
+file delete $routed_spef
+exec env ECO_EXTRACT_ONLY=1 $openroad -exit -no_init -threads $::env(NUM_CORES) [info script] >@ stdout 2>@ stderr
+if {![file exists $routed_spef]} {
+  error "eco: the extraction of 5_route.odb wrote no $routed_spef"
+}
 
 set ::clock_tree_built 1
 open_stage $::env(BUILD_DIR)/5_route.odb
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $::min_routing_layer-$::max_routing_layer \
   -clock $::min_clock_routing_layer-$::max_routing_layer
+read_both $routed_spef
 set report [stage_report eco.txt]
 file delete $report
-set eco_dir $::env(BUILD_DIR)/eco
-file mkdir $eco_dir
+set block [ord::get_db_block]
 
-proc extract_both {} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::tech_platform/rcx_patterns.rules
-  write_spef $::eco_dir/eco.spef
-  foreach corner {ss ff} {
-    read_spef -corner $corner $::eco_dir/eco.spef
+# slew, capacitance and fanout at the slow corner, from report_check_types. Returns per limit the number of pins
+# over it, the worst pin and the pins within the margin (in percent) of it. A line that does not parse is an error.
+set limit_margin 5
+proc read_limits {text margin} {
+  set result [dict create]
+  set kind ""
+  foreach line [split $text \n] {
+    if {[regexp {^\s*$|^-+$|^\s*Pin\s+Limit} $line]} {
+      continue
+    }
+    if {[regexp {^max (slew|capacitance|fanout)$} [string trim $line] -> kind]} {
+      dict set result $kind [dict create over 0 worst "" worst_value 0 limit 0 near {}]
+      continue
+    }
+    if {$kind eq "" || ![regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \((VIOLATED|MET)\)$} \
+      [string trim $line] -> pin limit value slack status]} {
+      error "eco: cannot read the limit report line '$line'"
+    }
+    if {[dict get $result $kind worst] eq ""} {
+      dict set result $kind worst $pin
+      dict set result $kind worst_value $value
+      dict set result $kind limit $limit
+    }
+    if {$status eq "VIOLATED"} {
+      dict set result $kind over [expr {[dict get $result $kind over] + 1}]
+    }
+    if {$value > $limit * (1 - $margin / 100.0)} {
+      dict with result $kind {
+        lappend near $pin
+      }
+    }
   }
+  foreach kind {slew capacitance} {
+    if {![dict exists $result $kind]} {
+      error "eco: report_check_types gave no max $kind section"
+    }
+  }
+  return $result
 }
 
-# extract_parasitics drops the router's patches from the database, so a database that was extracted is never
-# written: with nothing to mend the routed file is copied as it is, and after a repair the database is written
-# ahead of the second extraction.
-extract_both
+proc limit_checks {margin} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -max_fanout -max_count 2000 -scenes ss
+  return [read_limits [sta::redirect_string_end] $margin]
+}
+
+proc limit_summary {checks} {
+  set lines {}
+  foreach kind {slew capacitance fanout} {
+    if {![dict exists $checks $kind]} {
+      lappend lines "  $kind: no limit applies"
+      continue
+    }
+    dict with checks $kind {
+      lappend lines [format "  %s: %d over the limit, worst %s %s against %s" $kind $over $worst $worst_value $limit]
+    }
+  }
+  return [join $lines \n]
+}
+
+proc limit_misses {checks} {
+  set total 0
+  dict for {kind values} $checks {
+    incr total [dict get $values over]
+  }
+  return $total
+}
+
+proc append_report {file text} {
+  set channel [open $file a]
+  puts $channel $text
+  close $channel
+  puts $text
+}
+
 stage_timing "routed" $report
+set checks_before [limit_checks $limit_margin]
+append_report $report "limits at ss, routed\n[limit_summary $checks_before]"
 set setup [expr {[sta::worst_slack_scene ss max] * 1e12}]
 set hold [expr {min([sta::worst_slack_scene ss min], [sta::worst_slack_scene ff min]) * 1e12}]
-if {$setup >= 0 && $hold >= 0} {
-  puts "eco: nothing to mend, setup $setup ps, hold $hold ps"
+set misses [limit_misses $checks_before]
+set near 0
+foreach kind {slew capacitance} {
+  incr near [llength [dict get $checks_before $kind near]]
+}
+
+# A pin within the margin of its limit is mended too, because extraction after this stage can still move it by a
+# few percent. Hold is mended up to the stage's margin for the same reason.
+if {$setup >= 0 && $hold >= $::env(ECO_HOLD_MARGIN) && $misses == 0 && $near == 0} {
+  append_report $report "eco: nothing to mend, setup $setup ps, hold $hold ps, no limit missed or within $limit_margin% of it"
   file copy -force $::env(BUILD_DIR)/5_route.odb $::env(BUILD_DIR)/5_2_eco.odb.tmp
   file rename -force $::env(BUILD_DIR)/5_2_eco.odb.tmp $::env(BUILD_DIR)/5_2_eco.odb
   exit
 }
+puts "eco: setup $setup ps, hold $hold ps, $misses limit misses, $near pins within $limit_margin% of a limit"
 
-# Existing cells stay locked while the new and resized ones are legalized, so that only their nets move.
-set block [ord::get_db_block]
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
+# threshold swap of drivers near a limit
+# The SLVT twin has the same footprint and pins, so its nets keep their wires. It is done before the incremental
+# global route starts, so that the router does not give these nets new guides. Clock drivers are left alone, since
+# a faster one would shift the tree's latency.
+proc driver_of {pin_name} {
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
+  if {$pin eq ""} {
+    error "eco: no pin $pin_name"
+  }
+  if {[get_property $pin direction] eq "output"} {
+    return $pin
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} {
+    return ""
+  }
+  foreach other [get_pins -quiet -of_objects $net] {
+    if {[get_property $other direction] eq "output"} {
+      return $other
+    }
+  }
+  return ""
 }
+
+proc usable {master_name} {
+  foreach pattern $::dont_use {
+    if {[string match $pattern $master_name]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set swapped {}
+foreach kind {slew capacitance} {
+  foreach pin_name [dict get $checks_before $kind near] {
+    set driver [driver_of $pin_name]
+    if {$driver eq ""} {
+      continue
+    }
+    set cell [get_cells -quiet -of_objects $driver]
+    set net [sta::sta_to_db_net [get_nets -of_objects $driver]]
+    if {$cell eq "" || [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst $cell]
+    set master [[$inst getMaster] getName]
+    if {![regsub {_ASAP7_75t_(L|R)$} $master {_ASAP7_75t_SL} faster] || ![usable $faster]} {
+      continue
+    }
+    set twin [[ord::get_db] findMaster $faster]
+    if {$twin eq "NULL" || [$inst getName] in [dict keys $swapped]} {
+      continue
+    }
+    if {![$inst swapMaster $twin]} {
+      error "eco: swapMaster of [$inst getName] to $faster failed"
+    }
+    dict set swapped [$inst getName] "$master $faster"
+  }
+}
+dict for {name masters} $swapped {
+  puts "eco: $name from [lindex $masters 0] to [lindex $masters 1]"
+}
+
+# every net's pins, the cells on them and its guides, to find what the repair touched
+proc net_signatures {} {
+  set result [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+        [$inst getLocation] [$inst getOrient]]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    dict set result [$net getName] [lsort $pins]
+  }
+  return $result
+}
+
+proc guide_signatures {} {
+  set result [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set guides [$net getGuides]
+    set ends {}
+    foreach guide [list [lindex $guides 0] [lindex $guides end]] {
+      if {$guide ne ""} {
+        set box [$guide getBox]
+        lappend ends [[$guide getLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      }
+    }
+    dict set result [$net getName] [list [llength $guides] $ends]
+  }
+  return $result
+}
+
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+set pins_before [net_signatures]
+set guides_before [guide_signatures]
+
+# repair inside an incremental global route
+# The global router holds no routes in memory after read_db, so the incremental route sees only the nets it
+# reroutes and none of the congestion of the others. repair_design goes first, since after hold buffers it stopped
+# on a global route it could not build (RSZ-0074). The nets it rebuilds lose their extracted parasitics (EST-0027),
+# so hold repair after it can add buffers that the extracted wires would not need.
 remove_fillers
+global_route -start_incremental
+repair_design -slew_margin $limit_margin -cap_margin $limit_margin -verbose
 repair_timing -setup -setup_margin 0 -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
-set changed {}
+# Existing cells stay locked while the new and resized ones are legalized, so that only their nets move.
+set added {}
+set resized {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
+  if {![dict exists $masters_before $name]} {
+    lappend added $name
+  } elseif {[dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+    lappend resized $name
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
+  }
+}
+set removed 0
+dict for {name master} $masters_before {
+  if {[$block findInst $name] eq "NULL" && ![string match FILLER* $master] && ![string match DECAP* $master]} {
+    incr removed
   }
 }
 detailed_placement
@@ -61,33 +288,150 @@ foreach inst [$block getInsts] {
   }
 }
 
-# An incremental global route on the routed database left the changed nets without guides and broke them in the
-# detailed route (checkConnectivity break). Every signal wire is routed again from a fresh global route instead.
-set wires 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr wires
+# nets to route again: new nets, nets whose pins changed, and nets of added, resized or moved cells
+set pins_after [net_signatures]
+set reroute {}
+dict for {name pins} $pins_after {
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+    lappend reroute $name
   }
 }
-puts "eco: [llength $changed] cells changed, $wires nets routed again"
-set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3 0.35
-set_global_routing_layer_adjustment M4-M7 0.25
-global_route -congestion_iterations 100 -congestion_report_file [stage_report eco_congestion.rpt]
+foreach name $reroute {
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental -congestion_report_file [stage_report eco_congestion.rpt]
+
+# A net whose guides the global router rewrote loses its old wire as well, since that wire may leave the new
+# guides. Every net to be routed must then have guides over each of its pins.
+set guides_after [guide_signatures]
+set regrouted 0
+dict for {name guides} $guides_after {
+  if {$name in $reroute} {
+    continue
+  }
+  if {![dict exists $guides_before $name] || [dict get $guides_before $name] ne $guides} {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    lappend reroute $name
+    incr regrouted
+  }
+}
+
+proc boxes_touch {a b} {
+  expr {[$a xMin] <= [$b xMax] && [$b xMin] <= [$a xMax] && [$a yMin] <= [$b yMax] && [$b yMin] <= [$a yMax]}
+}
+
+proc unguided_nets {names} {
+  set block [ord::get_db_block]
+  set unguided {}
+  foreach name $names {
+    set net [$block findNet $name]
+    set boxes [lmap guide [$net getGuides] {$guide getBox}]
+    set pin_boxes [lmap iterm [$net getITerms] {$iterm getBBox}]
+    foreach bterm [$net getBTerms] {
+      lappend pin_boxes [$bterm getBBox]
+    }
+    if {[llength $pin_boxes] < 2} {
+      continue
+    }
+    foreach pin_box $pin_boxes {
+      set covered 0
+      foreach box $boxes {
+        if {[boxes_touch $box $pin_box]} {
+          set covered 1
+          break
+        }
+      }
+      if {!$covered} {
+        lappend unguided $name
+        break
+      }
+    }
+  }
+  return $unguided
+}
+
+set unguided [unguided_nets $reroute]
+if {[llength $unguided]} {
+  error "eco: [llength $unguided] nets have a pin outside their guides: [lrange $unguided 0 9]"
+}
+puts "eco: [llength $added] cells added, [llength $resized] resized, [dict size $swapped] swapped,\
+  $removed removed; [llength $reroute] nets to route again ($regrouted for new guides alone)"
+
+# detailed route of the open nets
+# The router can stop with DRT-1231 (a pin without an access point) on a net that the repair did not touch. That
+# net's wire is destroyed as well and the route is run again, at most three times.
 set_thread_count $::env(ROUTE_THREADS)
-detailed_route \
-  -output_drc [stage_report eco_drc.rpt] \
-  -droute_end_iter 64 \
-  -verbose 1
+set violations 0
+set routed 0
+if {[llength $reroute]} {
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {
+      detailed_route \
+        -output_drc [stage_report eco_drc.rpt] \
+        -droute_end_iter 64 \
+        -verbose 1
+    } message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    set blocked {}
+    foreach line [regexp -all -inline -line {^.*DRT-1231.*$} "$log\n$message"] {
+      foreach word [regexp -all -inline {[^\s,;()]+} $line] {
+        set net [$block findNet $word]
+        if {$net eq "NULL" && [regexp {^(.+)/([^/]+)$} $word -> inst_name term_name]} {
+          set inst [$block findInst $inst_name]
+          if {$inst ne "NULL" && [$inst findITerm $term_name] ne "NULL"} {
+            set net [[$inst findITerm $term_name] getNet]
+          }
+        }
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getName] ni $blocked} {
+          lappend blocked [$net getName]
+        }
+      }
+    }
+    if {$attempt >= 3 || ![llength $blocked]} {
+      error "eco: detailed_route failed: $message"
+    }
+    foreach name $blocked {
+      set net [$block findNet $name]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      if {$name ni $reroute} {
+        lappend reroute $name
+      }
+    }
+    puts "eco: DRT-1231 on [llength $blocked] nets, routing again: [lrange $blocked 0 9]"
+  }
+  set violations [drt::detailed_route_num_drvs]
+  set routed 1
+}
 filler_placement $::fill_cells
 check_placement -verbose
-set violations [drt::detailed_route_num_drvs]
 write_stage $::env(BUILD_DIR)/5_2_eco.odb
 
-extract_both
+# figures after the ECO, from a new extraction of the written database
+extract_to $eco_dir/eco.spef
+read_both $eco_dir/eco.spef
 stage_timing "after the ECO" $report
-set channel [open $report a]
-puts $channel "cells changed [llength $changed], nets routed again $wires"
-puts $channel "router violations $violations"
-close $channel
+set checks_after [limit_checks $limit_margin]
+append_report $report "limits at ss, after the ECO\n[limit_summary $checks_after]"
+set lines [list "cells added [llength $added], resized [llength $resized], swapped to SLVT [dict size $swapped],\
+  removed $removed"]
+lappend lines "  added: [lrange $added 0 19]"
+lappend lines "  resized: [lrange $resized 0 19]"
+dict for {name masters} $swapped {
+  lappend lines "  swapped: $name [lindex $masters 0] to [lindex $masters 1] (wires kept)"
+}
+lappend lines "nets routed again [llength $reroute], $regrouted of them for new guides alone"
+lappend lines "  nets: [lrange [lsort $reroute] 0 29]"
+lappend lines [expr {$routed ? "router violations $violations" : "router not run, no net to route"}]
+append_report $report [join $lines \n]
