@@ -144,15 +144,16 @@ Per-layer RC fit
 ~~~~~~~~~~~~~~~~
 
 The M1 to M7 values in ``rc.tcl`` come from ``flow/tech/rc_fit.tcl``, which ``flow/tech/rc_fit.py`` wrote from
-the routed and extracted layout of run first-pass and which is committed with its generator. ``make rc-fit`` lists
-the routed length per layer, the vias per cut layer and the extracted R and C of every routed signal net of the
-final layout (TT SPEF). Capacitance per micron of each layer, with one constant per via, is fitted by least squares
-over every net, and resistance per micron over two-pin nets after the PDK's via resistances are taken off. A layer
-with less than 0.5% of the routed length, or whose coefficient comes out negative, keeps the PDK's value, which
-left M1 unchanged. The first-pass fit used 72,994 nets, 41,732 of them two-pin, and ends at 11.8% summed absolute
-error on C and 0.6% on R. Its largest change is M2's capacitance, 0.127 fF/um against the PDK's 0.185 fF/um.
-``make signoff`` fits every full run again into ``build/checks/rc_fit.tcl``, and a new fit replaces the committed
-file only by hand. The fit of fifth-pass differed from the committed one by at most 7% and was not applied.
+the global route and the extracted layout of run fifth-pass and which is committed with its generator. The
+global-route estimate of a net is its global-route length on each layer times that layer's capacitance per micron,
+so the capacitance is fitted to exactly that: the global route's per-layer lengths of the 2,000 longest nets of
+``5_1_grt.odb`` against their capacitance in the TT SPEF, by least absolute relative error, with no via term,
+because ``estimate_parasitics`` carries none. Resistance per micron is fitted over the routed two-pin nets after
+the PDK's via resistances are taken off. A layer with too little length keeps the PDK's value, which left M1
+unchanged. M2 comes out at 0.086 fF/um, about half of its routed figure, because it absorbs the per-pin stubs that
+the global route counts on M2. ``make signoff`` fits every full run again into ``build/checks/rc_fit.tcl``, and a
+new fit replaces the committed file only by hand. The diagnosis and the three attempts behind the fit are in the
+record of run rc-correlation.
 
 Stages
 ------
@@ -218,8 +219,8 @@ the margins are in ps.
      - ``grt``
      - ``flow/scripts/grt.tcl``
      - Capacity adjustment 0.5 on M2, 0.35 on M3 and 0.25 on M4 to M7, 100 congestion iterations.
-       ``repair_design`` with 20% slew and capacitance margin, then repair with setup margin 10 and hold margin
-       15, each followed by an incremental global route.
+       ``repair_design`` with 30% slew and 20% capacitance margin, then repair with setup margin 40 and hold
+       margin 15, each followed by an incremental global route.
      - ``grt.tcl``, ``open.tcl``, ``backend.tcl``, both SDC files, ``tech.tcl``, both margins
    * - Detailed route
      - ``route``
@@ -229,11 +230,12 @@ the margins are in ps.
    * - ECO
      - ``eco``
      - ``flow/mwt/eco.tcl``
-     - Extraction, then nothing more when setup at SS and hold at SS and FF are at least zero. Otherwise repair
-       with setup margin 0 and hold margin 2, legalize the changed cells with every other cell locked, remove
-       every signal wire, route again from a fresh global route with the same adjustments, fill, and extract
-       again. Every net is routed again because an incremental global route left the changed nets without guides
-       (run pass1).
+     - Extraction of the routed database in a child session, then nothing more when setup at SS is at least
+       zero, hold at SS and FF at least 2 ps and no pin over or within 5% of a slew, capacitance or fanout limit
+       at SS. Otherwise drivers near a limit are swapped to the SLVT twin of the same footprint, and inside an
+       incremental global route ``repair_design`` with 5% margin, setup repair with margin 0 and hold repair with
+       margin 2 follow, with unchanged cells locked while the new ones are legalized. Only the nets whose pins,
+       cells or guides changed lose their wires and are routed again, then fill, and extraction for the figures.
      - ``eco.tcl``, ``open.tcl``, ``backend.tcl``, both SDC files, ``tech.tcl``, hold margin, router threads
    * - Finish
      - ``finish``
@@ -251,9 +253,11 @@ the margins are in ps.
    * - Views
      - ``views``
      - ``flow/scripts/views.tcl``
-     - Abstract with the occupied layers blocked, a timing model per corner from the functional SDC without
-       ``set_driving_cell``, one corner a session, source latency zero.
-     - ``6_final.odb``, the SPEF files, ``views.tcl``, the functional SDC, ``tech.tcl``
+     - Abstract with the occupied layers blocked, an SDC per mode from ``write_sdc`` with the reason of every
+       exception, a timing model at SS and FF from the functional view without ``set_driving_cell`` (one corner
+       a session, source latency zero), the GDS, netlist and SPEF. Each view is read back, and the models' port
+       timing is set beside the flat block's in ``views/port_timing.txt``.
+     - the final database, netlist, GDS and SPEF files, the views scripts, both mode SDC files, ``tech.tcl``
 
 The clock tree stage follows the Jhansi-MWT specification, Clock trees, the floorplan follows its Floorplan
 section, and the views are listed in the Jhansi-MWT integration notes, Hand-off views.
@@ -322,7 +326,7 @@ Full run and CI
 ``make test``, which CI runs, covers sign-off's early groups, the flow to placement with its constraint and supply
 checks, ``signoff run --early`` on the placed database and the floorplan checks. ``make signoff`` runs the flow to
 the GDS and the views, the ``signoff`` command in every mode and group (``build/signoff``), the own checks, the RC
-fit and the self-test of the own checks. No failure stops the rest, and ``build/checks/signoff_summary.txt`` lists
+fit, and the self-tests of the own checks and of the views' read-back. No failure stops the rest, and ``build/checks/signoff_summary.txt`` lists
 every verdict.
 
 Correlation record
@@ -338,7 +342,8 @@ the largest amount by which its extracted slack falls below that target. The lim
 
 Every figure below is taken as written in the run's record, and none was measured again. A blank cell is a figure
 that the record does not give. Run fourth-pass stopped in its global-route repair and has none. Runs pass1 and
-first-pass used the PDK's layer values, and the later runs the first-pass fit.
+first-pass used the PDK's layer values, second-pass to fifth-pass the fit of first-pass, and later runs the
+global-route fit of fifth-pass.
 
 .. list-table::
    :header-rows: 1
