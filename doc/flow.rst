@@ -397,17 +397,27 @@ global-route fit of fifth-pass.
      - +22.8 ps
      - 39.3 ps
      - 2.2 ps
-   * - final run
-     -
-     -
-     -
-     -
-     -
-     -
-     -
+   * - sixth-pass
+     - fifth-pass global-route fit
+     - 10.67%
+     - +0.72%
+     - +42.8 ps
+     - +43.3 ps
+     - 0.5 ps
+     - 0.0 ps
+   * - release-1.0
+     - fifth-pass global-route fit
+     - 10.87%
+     - +1.28%
+     - +46.3 ps
+     - +38.3 ps
+     - 8.0 ps
+     - 0.0 ps
 
 The extracted WNS of pass1 was taken before its ECO stage failed, and that of first-pass on the routed database
 without an ECO. The extracted WNS of third-pass is after its ECO, and fifth-pass's ECO found nothing to mend. The
 worst nets of the capacitance comparison are long straight wires with few neighbours, whose extracted capacitance
 per micron is about half the global-route figure. On the layouts of second-pass and fifth-pass no per-layer
-constant brings the mean absolute error under 10%.
+constant brings the mean absolute error under 10%. The fit on the global route's lengths, from sixth-pass on, brings
+the two WNS figures within 8 ps and the capacitance error to 10.7 to 10.9%, and the refit of either later layout
+gives the same, so the capacitance part stays open (record rc-correlation).

@@ -8,7 +8,7 @@ interface manual and the block's behaviour in the Jhansi-MWT specification.
 
 The tables included from ``doc/handoff`` are written by ``make handoff`` from the final database, netlist and
 parasitics of one run and from that run's sign-off output. Each table names its generator and its run. The tables
-and figures below come from run fifth-pass.
+and figures below come from run release-1.0.
 
 Outline and pins
 ----------------
@@ -187,10 +187,18 @@ In shift mode every port has 5 ns of the 10 ns period.
 Port timing of the views
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The timing models of the views carry the block's own share of each port path at the slow and fast corners. The port
-timing report of the views (``views/port_timing.txt``, written with the models) sets that share against the budgets
-above, port by port. No such report had been written for run fifth-pass when these notes were generated, so no
-figure is given here.
+The timing models of the views carry the block's own share of each port path at the slow and fast corners.
+``views/port_timing.txt``, written and read back by ``make views``, gives for every port group the worst setup and
+hold slack of the flat block (final netlist, that corner's SPEF, the SDC view of the functional mode, whose port
+delays are the budgets above) beside the same slack computed through the Liberty model under a one-instance top.
+In run release-1.0 every port group meets its budget in the flat block at both corners. The tightest are the
+``wr_desc`` inputs for setup (+76.2 ps at SS) and the ``scan_in`` inputs for hold (+13.8 ps at FF).
+
+The models read more slack than the flat block at every data port: 25 to 43 ps for setup and 27 to 49 ps for hold
+at SS, and 13 to 30 ps and 15 to 28 ps at FF. The models are written without the block's clock uncertainty (35 ps for setup, 8 ps for hold)
+and its 5% derates, which the chip's own constraints apply to the whole path, and the differences are of that size.
+That cause was not confirmed port by port. The two reset inputs differ by 242 to 425 ps, because their bound is a
+``set_max_delay`` that ignores clock latency, which the models cannot carry.
 
 Power
 -----
@@ -240,7 +248,7 @@ stage. The table is traced through the final netlist.
 In shift mode ``scan_en`` is high, and the tester drives both clock ports in phase at up to 100 MHz. A load takes as
 many shift cycles as the longest chain has flops. ``scan_en`` must be low in functional operation, and it may change
 only while the tester holds both clocks between shift and capture. Sign-off times the shift mode at SS and FF together with the functional mode, and the project's scan check
-shifted data through every chain of the fifth-pass netlist in simulation.
+shifted data through every chain of the release-1.0 netlist in simulation.
 
 Estimates
 ---------
