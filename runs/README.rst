@@ -24,15 +24,17 @@ fifth-pass       2026-12-25  sign-off   +22.8   0       +0.1      0         0   
 rc-correlation   2026-12-25  grt        +44.1   0       \-        0         \-     43,627       \-
 eco-incremental  2026-12-25  eco        +22.8   0       +5.0      \-        0      43,627       \-
 sixth-pass       2026-12-25  sign-off   +43.3   0       +4.5      0         0      43,627       75,812
+release-1.0      2026-12-25  sign-off   +38.3   0       +6.4      0         0      43,627       76,073
 ===============  ==========  =========  ======  ======  ========  ========  =====  ===========  ======
 
 The DRC count of first-pass is the router's 5 markers and the sign-off deck's 171; that of second-pass is sign-off's
 routing check (32,783, the router's patches lost after extraction) and its deck (24,617); that of third-pass is one
 wire missing from the GDS. fourth-pass was stopped in its global-route hold repair. The sign-off figures of
-fifth-pass are in signoff.csv beside this file, written by ``signoff run signoff/mwt.toml --record``. The RTL freeze and its outline are
+fifth-pass were recorded in signoff.csv by ``signoff run signoff/mwt.toml --record`` until release-1.0 replaced them. The RTL freeze and its outline are
 in rtl-freeze.
 
 The row of rc-correlation is fifth-pass's repaired global route estimated again with the fit on the global route's
 lengths, and that of eco-incremental is fifth-pass's routed database after the incremental ECO stage with a 5 ps
 hold margin. sixth-pass was the trial of the closing run, and its sign-off failed only on a pending row with nothing
-under it.
+under it. release-1.0 is the closing run and release 1.0; its sign-off figures are in signoff.csv, written by
+``signoff run signoff/mwt.toml --record`` on its files.

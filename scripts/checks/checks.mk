@@ -145,7 +145,7 @@ signoff:
 	$(SIGNOFF) run $(CONFIG) --out build/signoff 2>&1 | tee $(CHECK_DIR)/signoff.log; \
 	verdict=$$(grep -E '^SIGNOFF ' $(CHECK_DIR)/signoff.log | tail -1); \
 	echo "$${verdict:-SIGNOFF ERROR: no verdict} (build/signoff)" >> $$summary; \
-	[ "$$verdict" = "SIGNOFF PASS" ] || failed="$$failed signoff"; \
+	case "$$verdict" in "SIGNOFF PASS "*) ;; *) failed="$$failed signoff";; esac; \
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
 	cat $(CHECK_DIR)/own_checks.txt >> $$summary; \
 	if $(MAKE) --no-print-directory rc-fit; then echo "PASS rc-fit, recorded in $(RC_FIT_OUT)" >> $$summary; \
