@@ -87,9 +87,15 @@ tee -q -o $reports/synth_units.txt stat {*}$units
 
 flatten
 opt_clean -purge
+
+# Objects come out of opt_clean's thread pool, and out of passes that keep them by heap address, in an order that
+# changes from run to run. abc maps, and techmap and insbuf name, by that order, so the design is sorted by name
+# ahead of each of them, which makes the netlist the same on every run and in every folder.
+sort
 synth -top $top -run fine:check -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 delete t:\$print
 chformal -remove
+sort
 
 # flops take the name of the rtl register bit they hold
 splitnets
@@ -128,6 +134,7 @@ foreach {type clear} {$_DFF_PP0_ ~R $_DFF_PN0_ R} {
 endmodule"
 }
 close $map_file
+sort
 techmap -map $async_map t:\$_DFF_PP0_ t:\$_DFF_PN0_
 techmap
 dfflibmap -liberty $seq_lib {*}$dont_use_args -dont_use DFFHQNx2* -dont_use DFFHQNx3* -dont_use SDF* -dont_use ICG*
@@ -141,9 +148,11 @@ set constr [open $constr_file w]
 puts $constr "set_driving_cell BUFx2_ASAP7_75t_L"
 puts $constr "set_load 3.898"
 close $constr
+sort
 abc {*}$lib_args {*}$dont_use_args -constr $constr_file -D $period \
   -script "+strash;dch,-f;map,-B,0.9,-D,$period;topo;stime,-c;buffer,-c;upsize,-c,-D,$period;dnsize,-c,-D,$period;stime,-p"
 
+sort
 splitnets
 opt_clean -purge
 hilomap -singleton -hicell {*}$tie_hi -locell {*}$tie_lo
@@ -173,4 +182,5 @@ foreach {label pattern} {
 }
 close $counts
 
+sort
 write_verilog -noexpr -noattr -nohex -nodec $results/1_synth.v
