@@ -14,7 +14,7 @@ set root [file normalize [env_or REPO_ROOT [pwd]]]
 set results [file normalize [env_or BUILD_DIR $root/build/mwt]]
 set reports [file normalize [env_or REPORT_DIR $results/reports]]
 file mkdir $results $reports
-source [file normalize [env_or TECH_TCL $root/build/tech/tech.tcl]]
+source [env_or TECH_TCL build/tech/tech.tcl]
 
 # rtl list in design.json order
 set design_file [open $root/design.json]
