@@ -123,14 +123,23 @@ foreach bare $renames {
 }
 yosys cd ..
 
-# reset synchronizers keep the asynchronous-clear flop, which no other flop may use
+# Reset synchronizers keep the asynchronous-clear flop, which no other flop may use. Its wire and inverters take the
+# flop's name, since techmap numbers new objects in an order that changes from run to run.
 set async_map $results/async_flops.v
 set map_file [open $async_map w]
-foreach {type clear} {$_DFF_PP0_ ~R $_DFF_PN0_ R} {
+foreach {type reset_inverter} {$_DFF_PP0_ 1 $_DFF_PN0_ 0} {
+  set clear R
+  if {$reset_inverter} {
+    set clear {\_TECHMAP_REPLACE_.resetn }
+  }
   puts $map_file "module \\$type (input C, input D, input R, output Q);
-  wire qn;
-  DFFASRHQNx1_ASAP7_75t_L _TECHMAP_REPLACE_ (.CLK(C), .D(D), .SETN(1'b1), .RESETN($clear), .QN(qn));
-  assign Q = ~qn;
+  wire \\_TECHMAP_REPLACE_.qn ;
+  wire \\_TECHMAP_REPLACE_.resetn ;"
+  if {$reset_inverter} {
+    puts $map_file "  INVx1_ASAP7_75t_L \\_TECHMAP_REPLACE_.reset_inverter  (.A(R), .Y(\\_TECHMAP_REPLACE_.resetn ));"
+  }
+  puts $map_file "  DFFASRHQNx1_ASAP7_75t_L _TECHMAP_REPLACE_ (.CLK(C), .D(D), .SETN(1'b1), .RESETN($clear), .QN(\\_TECHMAP_REPLACE_.qn ));
+  INVx1_ASAP7_75t_L \\_TECHMAP_REPLACE_.output_inverter  (.A(\\_TECHMAP_REPLACE_.qn ), .Y(Q));
 endmodule"
 }
 close $map_file
