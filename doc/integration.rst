@@ -40,7 +40,7 @@ Clock          Frequency    Source
 The block's constraints define ``axi_clk`` on its own port as a clock generated from the ``clk`` port by division
 by two, with no latency of its own. Inside the block the ``axi_clk`` tree is built to the mean insertion delay of the
 ``clk`` tree, so the chip must deliver both clocks to the block's pins with the same insertion delay, within the
-skew given below. Both clock pins sit together on the north edge, at the north end of the first logic channel.
+window given below. Both clock pins sit together on the north edge, at the north end of the first logic channel.
 
 Insertion delay
 ~~~~~~~~~~~~~~~
@@ -55,21 +55,45 @@ registers that drive them and are left out.
 Skew between the clock pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A skew between the two pins reaches only the register paths between the two clocks, because the port budgets of
-each clock are counted from the mean arrival at that clock's own registers. When ``axi_clk`` arrives later than
-``clk`` by some delay, the setup slack of the paths from ``clk`` to ``axi_clk`` grows by that delay and their hold
-slack shrinks by it. The paths from ``axi_clk`` to ``clk`` move the other way. The block therefore tolerates a late
-``axi_clk`` up to the smaller of the hold slack from ``clk`` to ``axi_clk`` and the setup slack from ``axi_clk`` to
-``clk``, and an early one up to the smaller of the other two. Each limit was then applied as a source latency on
-``axi_clk`` in the same session, and the worst slack of the crossing paths came out at zero, which shows that the
-slacks move one for one with the skew.
+In functional operation the chip must deliver ``axi_clk`` at its pin no more than 50 ps earlier or later than
+``clk`` at its pin, at every corner.
+
+A skew between the two pins reaches only the paths between the two clocks, because the port budgets of each clock
+are counted from the mean arrival at that clock's own registers. When ``axi_clk`` arrives later than ``clk`` by some
+delay, the setup slack of the paths from ``clk`` to ``axi_clk`` grows by that delay and their hold slack shrinks by
+it. The paths from ``axi_clk`` to ``clk`` move the other way. A path from a ``clk`` register to an output timed on
+``axi_clk``, or from an input timed on ``axi_clk`` to a ``clk`` register, moves in the same way, because its port
+delay counts from an ``axi_clk`` register inside the block. Such port paths are therefore counted as crossings,
+although on the release-1.0 layout no crossing path starts or ends at a port.
+
+The functional constraints carry the window as an inter-clock uncertainty on every path between the two clocks, in
+both directions. It is 85 ps for setup and 58 ps for hold, which is the clocks' own 35 ps and 8 ps plus the 50 ps
+window, because OpenSTA uses an inter-clock uncertainty in place of the clock's own rather than on top of it. Sign-off
+thus times every crossing at both ends of the window, and the flow repairs hold against the same margin.
+
+The block tolerates a late ``axi_clk`` up to the smaller of the hold slack from ``clk`` to ``axi_clk`` and the setup
+slack from ``axi_clk`` to ``clk``, each taken with the clocks' own uncertainty, and an early one up to the smaller of
+the other two. ``make handoff`` measures these limits by taking the inter-clock uncertainty out in its own session,
+so each limit is the window of the constraints plus the slack left under it. Each limit is then applied as a source
+latency on ``axi_clk`` in the same session, and the worst slack of the crossing paths must come out at zero, which
+shows that the slacks move one for one with the skew.
 
 .. include:: handoff/clock_crossings.rst
 
 .. include:: handoff/clock_skew.rst
 
-The chip must deliver ``axi_clk`` at its pin within the window of the last row, relative to ``clk`` at its pin. The
-clock uncertainty of the constraints is already taken out of that window.
+The two tables above are still those of run release-1.0, which was timed before the window was added to the
+constraints. Their slacks carry only the clocks' own uncertainty, and they have no window column. In that run the
+limits are 20.3 ps late and 33.4 ps early at FF, both set by hold, so the release-1.0 layout does not meet the 50 ps
+window. The tables, and the limits in them, are regenerated from the first run that is repaired and signed off with
+the window.
+
+In shift mode the window is not applied. The tester drives both clock ports in phase at 100 MHz, and the skew
+between them at the block's pins is set by the tester and the chip's test clock path, not by the functional
+divider. No scan chain crosses between the clocks, since chain 15 holds every ``axi_clk`` flop. The crossing paths
+that shift mode still times end at the data pins of scan flops, which take their scan input while ``scan_en`` is
+high, and at one clock gate enable, which the test enable overrides. A hold margin on them would not protect the
+shift.
 
 Resets
 ------

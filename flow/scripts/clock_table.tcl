@@ -60,14 +60,29 @@ dict for {key values} [sink_latencies] {
 
 # An axi_clk that arrives d later than clk adds d to the setup slack of clk to axi_clk paths and takes it from
 # their hold slack, and the other way round for axi_clk to clk paths. The port delays follow each clock's own
-# registers, so only these crossings bound the skew.
+# registers, so only these crossings bound the skew, ports timed on one clock and driven or read by the other
+# included.
 set base [crossings]
 dict for {key value} $base {
   lassign [split $key ,] from to side
   puts $channel [format "crossing %s %s %s %s %.1f %s" $corner $from $to $side {*}$value]
 }
-set late [expr {min([lindex [dict get $base clk,axi_clk,min] 0], [lindex [dict get $base axi_clk,clk,max] 0])}]
-set early [expr {min([lindex [dict get $base clk,axi_clk,max] 0], [lindex [dict get $base axi_clk,clk,min] 0])}]
+
+# The constraints carry the window as an inter-clock uncertainty. Unset, it gives way to the clocks' own
+# uncertainty, and the slack that comes back on each check is the window that sign-off timed.
+foreach {from to} {clk axi_clk axi_clk clk} {
+  unset_clock_uncertainty -from [get_clocks $from] -to [get_clocks $to] -setup -hold
+}
+set open [crossings]
+dict for {key value} $open {
+  lassign [split $key ,] from to side
+  puts $channel [format "window %s %s %s %s %.1f" $corner $from $to $side \
+    [expr {[lindex $value 0] - [lindex [dict get $base $key] 0]}]]
+}
+
+# skew limits: the window plus the slack left under it
+set late [expr {min([lindex [dict get $open clk,axi_clk,min] 0], [lindex [dict get $open axi_clk,clk,max] 0])}]
+set early [expr {min([lindex [dict get $open clk,axi_clk,max] 0], [lindex [dict get $open axi_clk,clk,min] 0])}]
 puts $channel [format "skew %s late %.1f early %.1f" $corner $late $early]
 
 # the same limits applied as a source latency on axi_clk, which must leave the worst crossing at zero

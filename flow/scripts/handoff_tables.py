@@ -43,7 +43,7 @@ def stamp_line(args, source):
 # clocks
 
 def read_clock_file(path):
-    found = {"latency": {}, "crossing": {}, "skew": {}, "applied": {}}
+    found = {"latency": {}, "crossing": {}, "window": {}, "skew": {}, "applied": {}}
     with open(need(path)) as handle:
         for line in handle:
             words = line.split()
@@ -54,6 +54,8 @@ def read_clock_file(path):
                 found["latency"][words[2]] = (int(words[3]), *map(float, words[4:7]))
             elif kind == "crossing" and len(words) == 7:
                 found["crossing"][(words[2], words[3], words[4])] = (float(words[5]), words[6])
+            elif kind == "window" and len(words) == 6:
+                found["window"][(words[2], words[3], words[4])] = float(words[5])
             elif kind == "skew" and len(words) == 6:
                 found["skew"] = {words[2]: float(words[3]), words[4]: float(words[5])}
             elif kind == "applied" and len(words) == 5:
@@ -63,8 +65,10 @@ def read_clock_file(path):
     for clock in ("clk", "axi_clk"):
         if clock not in found["latency"]:
             fail(f"{path} has no insertion delay of {clock}")
-    if len(found["crossing"]) != 4 or set(found["skew"]) != {"late", "early"} or set(found["applied"]) != {"late", "early"}:
-        fail(f"{path} lacks crossing slacks, skew limits or their check")
+    if len(found["crossing"]) != 4 or set(found["window"]) != set(found["crossing"]):
+        fail(f"{path} lacks crossing slacks or the window of each")
+    if set(found["skew"]) != {"late", "early"} or set(found["applied"]) != {"late", "early"}:
+        fail(f"{path} lacks skew limits or their check")
     return found
 
 
@@ -94,23 +98,28 @@ def clocks(args):
         for (launch, capture), label in names.items():
             for side, check in (("max", "setup"), ("min", "hold")):
                 slack, endpoint = corners[corner]["crossing"][(launch, capture, side)]
-                rows.append([corner.upper(), label, check, f"{slack:.1f}", f"``{endpoint}``"])
+                window = corners[corner]["window"][(launch, capture, side)]
+                rows.append([corner.upper(), label, check, f"{window:.1f}", f"{slack:.1f}", f"``{endpoint}``"])
     write_table(os.path.join(args.out, "clock_crossings.rst"), stamp,
-                "Worst slack of the register paths between the two clocks (ps)",
-                ["Corner", "Paths", "Check", "Slack", "Endpoint"], rows)
+                "Worst slack of the paths between the two clocks, with the window of skew timed on them (ps)",
+                ["Corner", "Paths", "Check", "Window", "Slack", "Endpoint"], rows)
 
+    # window timed by sign-off, the smallest of the four checks, and limits with the slack left under it
     rows = []
     for corner in ("ss", "ff"):
         skew = corners[corner]["skew"]
         applied = corners[corner]["applied"]
-        rows.append([corner.upper(), f"{skew['early']:.1f}", f"{skew['late']:.1f}",
+        window = min(corners[corner]["window"].values())
+        rows.append([corner.upper(), f"{window:.1f}", f"{skew['early']:.1f}", f"{skew['late']:.1f}",
                      f"{applied['early'][1]:.1f}", f"{applied['late'][1]:.1f}"])
+    window = min(min(corners[corner]["window"].values()) for corner in corners)
     early = min(corners[corner]["skew"]["early"] for corner in corners)
     late = min(corners[corner]["skew"]["late"] for corner in corners)
-    rows.append(["Both", f"{early:.1f}", f"{late:.1f}", "", ""])
+    rows.append(["Both", f"{window:.1f}", f"{early:.1f}", f"{late:.1f}", "", ""])
     write_table(os.path.join(args.out, "clock_skew.rst"), stamp,
                 "Arrival of ``axi_clk`` at its pin against ``clk`` at its pin that the block tolerates (ps)",
-                ["Corner", "Earlier by", "Later by", "Slack at the early limit", "Slack at the late limit"], rows)
+                ["Corner", "Window in the constraints", "Earlier by", "Later by", "Slack at the early limit",
+                 "Slack at the late limit"], rows)
 
 
 # power and IR drop

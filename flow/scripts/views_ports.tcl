@@ -146,8 +146,9 @@ if {$step eq "flat"} {
 }
 
 # Liberty model under a one-instance top, with the SDC's clocks, ports and exceptions. The model holds the clock
-# tree and derates, so derates on inner cells are left out, and each port delay moves by its reference pin's latency,
-# later for an input and earlier for an output.
+# tree, so derates on inner cells are left out, and each port delay moves by its reference pin's latency, later for
+# an input and earlier for an output. write_timing_model drops the derates, so the model reads more slack than the
+# flat block by their effect inside the block.
 if {$step eq "model"} {
   set latency {}
   set flat {}

@@ -6,8 +6,21 @@ create_clock -name clk -period $core_period [get_ports clk]
 # axi clock, divided from clk outside the block and rising on every second clk rise
 create_generated_clock -name axi_clk -source [get_ports clk] -divide_by 2 [get_ports axi_clk]
 
-set_clock_uncertainty -setup 35 [all_clocks]
-set_clock_uncertainty -hold 8 [all_clocks]
+set setup_uncertainty 35
+set hold_uncertainty 8
+set_clock_uncertainty -setup $setup_uncertainty [all_clocks]
+set_clock_uncertainty -hold $hold_uncertainty [all_clocks]
+
+# clock crossing window
+# The chip balances the clk and axi_clk pins to within 50 ps either way, so every path between the two clocks is
+# timed with that skew on top of the clocks' own uncertainty. An inter-clock uncertainty replaces the clock's own in
+# OpenSTA rather than adding to it, so the sum is given. Port paths from one clock to a port timed on the other count
+# too, because their port delays follow the registers of the other clock inside the block and move with its pin.
+set crossing_window 50
+foreach {from to} {clk axi_clk axi_clk clk} {
+  set_clock_uncertainty -from [get_clocks $from] -to [get_clocks $to] -setup [expr {$setup_uncertainty + $crossing_window}]
+  set_clock_uncertainty -from [get_clocks $from] -to [get_clocks $to] -hold [expr {$hold_uncertainty + $crossing_window}]
+}
 
 # scan enable
 if {![info exists ::mwt_scan_en_free] || !$::mwt_scan_en_free} {
