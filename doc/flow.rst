@@ -262,6 +262,164 @@ the margins are in ps.
 The clock tree stage follows the Jhansi-MWT specification, Clock trees, the floorplan follows its Floorplan
 section, and the views are listed in the Jhansi-MWT integration notes, Hand-off views.
 
+Fanout plan
+~~~~~~~~~~~
+
+Signal nets are limited to 20 loads by ``set_max_fanout 20`` in the flow SDC, so the ``repair_design`` runs of
+placement, global route and ECO build a buffer tree for every larger net. Without a limit, ``repair_design`` buffers
+only for slew and capacitance, and in release-1.0 it left 635 signal nets of 30 pins or more, 305 of them in the
+``scan_en`` tree. The global route charges these nets an M2 stub for every pin, which is most of its length error
+(record of run rc-correlation). Sign-off's mode constraints set no fanout limit.
+
+The limit follows from the drive of a ``BUFx4`` (LVT), a mid-size buffer of repair, at SS. The input
+capacitances of the usual loads at SS are:
+
+==============================  ===========
+Load pin                        Capacitance
+==============================  ===========
+``SDFHx1`` ``SE``               1.05 fF
+``SDFHx1`` ``D``                0.53 fF
+``ICGx1`` ``ENA``               0.41 fF
+``NAND2x1``, ``NOR2x1`` ``A``   0.96 fF
+``AND2x2`` ``A``                0.46 fF
+``AO22x1`` ``A1``               0.36 fF
+==============================  ===========
+
+A mean of 0.7 fF a load is assumed. The placed cells average 0.15 um2, so at a density of 0.62 each takes about
+0.25 um2. The scan flops, the densest sinks of a large net, then have about 1.1 um2 each, and the sinks of the large
+nets of the outstanding-write table about 2 um2. A Steiner tree over a cluster of such sinks needs at most about 1
+um of wire a sink, or 0.17 fF at the flow's estimate of 0.173 fF/um, which makes 0.9 fF a load. A ``BUFx4`` drives
+23 fF with a 74 ps transition at SS (2.9 ps/fF), and 75 ps is taken as the budget of one stage. With about 2.5 fF
+for the 15 um of wire from the buffer into its cluster, (23 - 2.5) / 0.9 gives 23 loads, and 20 leaves room for a
+cluster that is less compact. The limit also keeps every buffered net below the 30 pins at which the global route's
+stubs take over.
+
+Clock nets are not repaired by ``repair_design``, but the limit is reported on them. In release-1.0, five nets of
+the clock tree had 22 to 30 sinks, which ``report_check_types -max_fanout`` counts as over a limit of 20. The ECO
+stage counts such pins among its limit misses, and any miss starts its repair.
+
+The list of nets of 30 pins or more is written by ``scripts/checks/high_fanout_nets.tcl``. With ``GEOMETRY=global``
+it reads ``5_1_grt.odb`` and gives the global-route length of each net, and with ``ROUTED_ODB`` also the routed
+length from ``6_final.odb``. With ``GEOMETRY=placed`` it gives the half-perimeter of a placed database. Clock nets
+are left out, and each net is assigned to the root of its buffer tree (``scan_en``, a reset synchronizer, a
+register or other logic). It also counts the nets of 30 pins or more among the 2,000 longest nets, ranked as the
+global-route stage ranks them. It fails when its input has no global route, or when more than a tenth of the nets
+have no routed wire.
+
+Run fanout-place placed the floorplan database of release-1.0 with this limit and the spare cells, on 4 threads.
+No later stage was run on it, so its lengths are half-perimeters.
+
+=============================  ===========  ==========================================  ======================
+Layout                         Nets of 30+  Split by root                               30+ among the 2,000
+                                                                                        longest
+=============================  ===========  ==========================================  ======================
+release-1.0, global route      635          scan enable 305, register 176, logic 147,   335
+                                            reset 7
+release-1.0, placement         637          scan enable 306, register 176, logic 147,   not comparable
+                                            reset 8
+fanout-place, placement        0            none                                        not comparable
+=============================  ===========  ==========================================  ======================
+
+On release-1.0 the 635 nets have 56,744 um of global route against 45,635 um routed (24% more), and the
+``scan_en`` nets 62% more. The longest nets by half-perimeter at placement are mostly unbuffered clock nets, so that
+count is not set beside the global-route one. In fanout-place no signal net has more than 20 loads.
+
+The trees of ``scan_en``, of the reset after its synchronizer (``core_rst``), of the clock-gate enables of the
+outstanding-write table and of its read select lines must be buffered by sink cluster. In fanout-place
+``repair_design`` built them so, and no tree is placed by hand. Each tree was walked through its buffers and
+inverters, and for each last-level buffer the distance to the centroid of its loads was set beside the loads' mean
+distance from that centroid (the spread):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 14 14 18 18
+
+   * - Tree (root)
+     - Loads
+     - Buffers, release-1.0 and fanout-place
+     - Largest fanout, release-1.0 and fanout-place
+     - Last-level buffer to its loads' centroid, and spread (um)
+     - Last-level buffers beyond twice the spread plus 2 um
+   * - ``scan_en``
+     - 15314
+     - 421, 1038
+     - 77, 20
+     - 3.7, 2.7
+     - 7 of 583
+   * - ``core_rst``
+     - 741
+     - 44, 62
+     - 68, 20
+     - 14.7, 9.1
+     - 5 of 34
+   * - ``u_owt.m3_set`` and ``u_owt.m3_clear``, six bits
+     - 1025
+     - 34 to 43, 67 to 71
+     - 39 to 49, 20
+     - 8.6 to 11.4, 6.6 to 8.6
+     - 0 to 2 of 34 to 42
+   * - Three update decodes of ``u_owt`` (``_029489_``, ``_026839_``, ``_026827_``)
+     - 1026
+     - 34 to 56, 65 to 74
+     - 40 to 46, 20
+     - 9.9 to 12.9, 6.8 to 8.6
+     - 0 to 3 of 31 to 36
+
+The last two columns are those of fanout-place. In release-1.0 the last-level buffers of ``scan_en`` stood 6.3 um from
+their loads' centroid at a spread of 4.5 um, and those of ``core_rst`` 26.9 um at 9.8 um. The clock-gate enables of
+the outstanding-write table are decoded from nets of 32 loads each. Four of them were measured, and they had 2 to 6
+buffers in both layouts, because ``repair_design`` had already split them for slew in release-1.0. The read select
+lines of the table could not be told apart by name in the flat netlist and were not measured.
+
+Spare cells
+~~~~~~~~~~~
+
+The placement stage adds spare cells for late fixes in metal only (``flow/scripts/spares.tcl``). They are created
+after the scan chains are stitched and ahead of ``repair_design``, in clusters of the following cells:
+
+==============  ========================  =====  ==============
+Kind            Cell                      Count  Inputs tied to
+==============  ========================  =====  ==============
+``inv``         ``INVx2_ASAP7_75t_L``     2      ``TIELO``
+``nand``        ``NAND2x1_ASAP7_75t_L``   2      ``TIEHI``
+``nor``         ``NOR2x1_ASAP7_75t_L``    2      ``TIELO``
+``ao``          ``AO22x1_ASAP7_75t_L``    2      ``TIELO``
+``flop``        ``SDFHx1_ASAP7_75t_L``    1      ``TIELO``
+``tielo``       ``TIELOx1_ASAP7_75t_L``   1
+``tiehi``       ``TIEHIx1_ASAP7_75t_L``   1
+==============  ========================  =====  ==============
+
+The library has no multiplexer, so a 2:1 multiplexer is made from an ``AO22x1`` and an inverter of the same
+cluster. Each cluster is placed at the standard cell nearest its centre and legalized by detailed placement. There
+is one cluster for each of a 6 x 6 grid over the core whose centre lies in the standard-cell area, and further
+clusters at k-means centres of the units that are most likely to change: 8 over ``u_overlap``, 4 over
+``u_completion`` and 4 over ``u_scanner``. In fanout-place every grid cell took a cluster, which made 52 clusters
+with 468 spares and 104 tie cells, each cluster within 4 um (width plus height) after legalization.
+
+Cells are named ``spare_<cluster>_<kind>_<n>``, where the cluster is ``g<row><column>`` for the grid and
+``ovl<n>``, ``cmp<n>`` or ``scn<n>`` for the units. Outputs are left open. The tie nets are
+``spare_<cluster>_lo`` and ``spare_<cluster>_hi``. The ties, the tie nets and every spare except the flops are set
+dont_touch. The spare flops are left free, because the clock tree builder stops on a dont_touch register
+(ODB-0370). Their clock pin is on ``clk`` and the tree builder treats them as sinks. A flop with a tied clock is an
+unclocked register, which ``check_constraints`` rejects in the placement and clock tree stages. The stage writes
+``reports/spare_cells.txt`` with the name, cell, location and cluster of every spare, and it stops when a spare
+created earlier in the stage is missing at that point.
+
+Note the following about the spares:
+
+- Scan stitching takes every ``SDFH`` register of the database, so the spares must be created after it.
+- The chain checks of CI (``tests/floorplan/check_floorplan.tcl``) and of the final netlist
+  (``tests/scan/run_scan.py``) count every ``SDF`` register that is on no chain as a fault, so they fail on the
+  spare flops until they leave out the ``spare_`` names.
+- ``global_connect`` skips dont_touch cells, so the spares get their supplies before dont_touch is set. The
+  report stops on a spare without a supply.
+- The repair commands of the later stages (``repair_design``, ``repair_timing`` and the ECO's Vt swap) leave
+  dont_touch cells alone. The spare flops are not dont_touch, but they lie on no timed path, so repair has no
+  reason to resize them. No stage runs ``remove_buffers`` or ``eliminate_dead_logic``, either of which could strip
+  unloaded cells. The count of spares is checked only in the placement stage. On the result of fanout-place,
+  ``repair_design``, setup and hold repair with ideal clocks, ``remove_buffers`` and detailed placement, run in one
+  session, left all 572 cells in place.
+
 Content stamps
 ~~~~~~~~~~~~~~
 

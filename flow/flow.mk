@@ -99,7 +99,7 @@ $(BUILD_DIR)/2_floorplan.odb: $(STAMP_DIR)/2_floorplan.hash
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 
 # placement: global, scan chains, repair, detailed
-PLACE_INPUTS = $(BUILD_DIR)/2_floorplan.odb flow/scripts/open.tcl flow/scripts/place.tcl \
+PLACE_INPUTS = $(BUILD_DIR)/2_floorplan.odb flow/scripts/open.tcl flow/scripts/place.tcl flow/scripts/spares.tcl \
 	flow/$(BLOCK)/pins.tcl $(FLOW_SDC) $(FUNC_SDC) $(TECH_FILES) $(wildcard $(SCAN_SCRIPT))
 PLACE_VARS = $(PLACE_DENSITY) $(PLACE_PAD) $(PIN_LAYER_HORIZONTAL) $(PIN_LAYER_VERTICAL)
 

@@ -21,6 +21,10 @@ if {[file exists $::env(SCAN_SCRIPT)]} {
   set ::scan_step stitch
   source $::env(SCAN_SCRIPT)
 }
+
+# spares after the chains, so that stitching never takes a spare flop
+set ::spare_step create
+source flow/scripts/spares.tcl
 check_constraints
 
 # the chains' nets are new to the estimator
@@ -38,6 +42,8 @@ report_setup "detailed placement" $timing_report
 report_check_types -max_slew -max_capacitance -max_fanout -violators > [stage_report place_drv.rpt]
 report_design_area
 write_cell_counts [stage_report place_cells.txt]
+set ::spare_step report
+source flow/scripts/spares.tcl
 
 write_stage $::env(BUILD_DIR)/3_place.odb
 

@@ -432,16 +432,19 @@ proc clock_port {iterm} {
 
 set before $failures
 set scan_flops {}
+set spare_flops {}
 set other_flops {}
 foreach inst $cells {
   set master [[$inst getMaster] getName]
-  if {[string match SDF* $master]} {
+  if {[string match SDF* $master] && [string match spare_* [$inst getName]]} {
+    lappend spare_flops $inst
+  } elseif {[string match SDF* $master]} {
     lappend scan_flops $inst
   } elseif {[regexp {^(DFF|DHL|DLL)} $master]} {
     lappend other_flops $inst
   }
 }
-puts "flops: [llength $scan_flops] scan, [llength $other_flops] others"
+puts "flops: [llength $scan_flops] scan, [llength $spare_flops] spare, [llength $other_flops] others"
 foreach inst $other_flops {
   if {![string match {*u_sync.stage*} [$inst getName]]} {
     failure "flop [$inst getName] ([[$inst getMaster] getName]) is neither a scan flop nor a synchronizer stage"
@@ -514,6 +517,12 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
   lappend lengths [llength $flops]
   puts [format "  chain %2d: %4d flops on %s, last %s" $chain [llength $flops] $expected $last]
+}
+# spare flops stay off the chains until a metal fix takes one
+foreach inst $spare_flops {
+  if {[dict exists $on_chain [$inst getName]]} {
+    failure "spare flop [$inst getName] is on chain [dict get $on_chain [$inst getName]]"
+  }
 }
 set missing [expr {[llength $scan_flops] - [dict size $on_chain]}]
 if {$missing} {

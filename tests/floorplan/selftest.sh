@@ -133,6 +133,28 @@ foreach inst [$block getInsts] {
   }
 }
 
+# a spare flop joins chain 5
+set spare ""
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [string match SDF* [[$inst getMaster] getName]]} {
+    set spare $inst
+    break
+  }
+}
+if {$spare eq ""} {
+  error "selftest: no spare flop in the placed design"
+}
+set flop [lindex [chain_flops 5 10] 9]
+set source [[$flop findITerm SI] getNet]
+[$flop findITerm SI] disconnect
+[[$spare findITerm SI] getNet] setDoNotTouch 0
+[$spare findITerm SI] disconnect
+[$spare findITerm SI] connect $source
+set spare_out [odb::dbNet_create $block selftest_spare_out]
+[$spare findITerm QN] connect $spare_out
+[$flop findITerm SI] connect $spare_out
+puts "selftest: [$spare getName] on chain 5"
+
 write_db $::env(DAMAGED_ODB)
 TCL
 
@@ -153,7 +175,7 @@ for expected in 'CORE_UTILIZATION is' 'CORE_ASPECT_RATIO is' 'PORT_BAND is' 'MAC
   'orientation R180' 'pins west, east expected' 'vertical gap of' \
   'keep-out around the macros' 'on the east edge, west expected' 'routes signals up to M8' \
   'supply pin layers' 'is clocked by' 'breaks after' 'on no chain' 'differ in length' \
-  'synchronizer first stage' 'neither a scan flop'; do
+  'synchronizer first stage' 'neither a scan flop' 'spare flop'; do
   if grep -q "^FAIL: .*$expected" "$work/damaged.log"; then
     echo "selftest: fails with '$expected', as it must"
   else

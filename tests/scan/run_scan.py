@@ -167,7 +167,11 @@ def trace(instances, drivers, loads):
                 problems.append(f"chain {chain} ends on the synchronizer first stage {flops[-1]}")
         chains.append({"chain": chain, "flops": flops, "clocks": clocks, "complete": end is not None})
     scan_flops = {name for name, (cell, _) in instances.items() if cell.startswith("SDF")}
-    missing = scan_flops - on_chain
+    # spare flops stay off the chains until a metal fix takes one
+    spares = {name for name in scan_flops if name.startswith("spare_")}
+    for name in sorted(spares & on_chain):
+        problems.append(f"spare flop {name} is on a chain")
+    missing = scan_flops - spares - on_chain
     if missing:
         problems.append(f"{len(missing)} scan flops are on no chain, such as {sorted(missing)[0]}")
     return chains, problems

@@ -8,3 +8,7 @@ unset ::mwt_scan_en_free
 # scan_en changes only while the tester holds the clocks between shift and capture, and sign-off times none of its
 # paths, so its tree to the scan flops and clock gates gets the whole period
 set_input_delay {*}$core -max 0 [get_ports scan_en]
+
+# Signal nets are limited to 20 loads, so that repair builds their trees by sink cluster. The derivation is in the
+# implementation flow, Fanout plan. Sign-off's mode constraints carry no fanout limit.
+set_max_fanout 20 [current_design]
