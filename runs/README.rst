@@ -6,26 +6,27 @@ this file. Times are in ps at the slow corner (SS, 0.63 V, 100 C) against the fl
 before the tree and propagated clocks after it. Hold is the worse of the slow and fast corners. Cells are placed
 standard cells without taps, fill and macros. A dash means that the stage does not yet give the figure.
 
-===============  ==========  =========  ======  ======  ========  ========  =====  ===========  ======
-Run              Date        Stage      WNS     TNS     Hold WNS  Overflow  DRC    Core (um2)   Cells
-===============  ==========  =========  ======  ======  ========  ========  =====  ===========  ======
-place-w16        2026-12-25  place      +85.1   0       \-        \-        \-     \-           66,427
-abc-sizing       2026-12-25  place      +65.1   0       \-        \-        \-     43,718       65,963
-place-func       2026-12-25  place      +68.8   0       \-        \-        \-     43,627       63,703
-route-pins       2026-12-25  route      +11.3   0       +5.2      0         \-     43,627       \-
-cts-tree         2026-12-25  grt        +14.4   0       +5.3      0         \-     43,627       78,047
-pass1            2026-12-25  finish     +64.0   0       -6.7      0         5      43,627       77,588
-first-pass       2026-12-25  sign-off   +53.6   0       -4.1      0         176    43,627       77,974
-second-pass      2026-12-25  sign-off   +14.7   0       +2.4      0         57400  43,627       75,597
-grid-ir          2026-12-25  grid       \-      \-      \-        \-        \-     43,627       \-
-third-pass       2026-12-25  sign-off   +14.5   0       +0.7      0         1      43,627       75,540
-fourth-pass      2026-12-25  grt        \-      \-      \-        \-        \-     43,627       \-
-fifth-pass       2026-12-25  sign-off   +22.8   0       +0.1      0         0      43,627       75,518
-rc-correlation   2026-12-25  grt        +44.1   0       \-        0         \-     43,627       \-
-eco-incremental  2026-12-25  eco        +22.8   0       +5.0      \-        0      43,627       \-
-sixth-pass       2026-12-25  sign-off   +43.3   0       +4.5      0         0      43,627       75,812
-release-1.0      2026-12-25  sign-off   +38.3   0       +6.4      0         0      43,627       76,073
-===============  ==========  =========  ======  ======  ========  ========  =====  ===========  ======
+====================  ==========  =========  ======  ======  ========  ========  =====  ===========  ======
+Run                   Date        Stage      WNS     TNS     Hold WNS  Overflow  DRC    Core (um2)   Cells
+====================  ==========  =========  ======  ======  ========  ========  =====  ===========  ======
+place-w16             2026-12-25  place      +85.1   0       \-        \-        \-     \-           66,427
+abc-sizing            2026-12-25  place      +65.1   0       \-        \-        \-     43,718       65,963
+place-func            2026-12-25  place      +68.8   0       \-        \-        \-     43,627       63,703
+route-pins            2026-12-25  route      +11.3   0       +5.2      0         \-     43,627       \-
+cts-tree              2026-12-25  grt        +14.4   0       +5.3      0         \-     43,627       78,047
+pass1                 2026-12-25  finish     +64.0   0       -6.7      0         5      43,627       77,588
+first-pass            2026-12-25  sign-off   +53.6   0       -4.1      0         176    43,627       77,974
+second-pass           2026-12-25  sign-off   +14.7   0       +2.4      0         57400  43,627       75,597
+grid-ir               2026-12-25  grid       \-      \-      \-        \-        \-     43,627       \-
+third-pass            2026-12-25  sign-off   +14.5   0       +0.7      0         1      43,627       75,540
+fourth-pass           2026-12-25  grt        \-      \-      \-        \-        \-     43,627       \-
+fifth-pass            2026-12-25  sign-off   +22.8   0       +0.1      0         0      43,627       75,518
+rc-correlation        2026-12-25  grt        +44.1   0       \-        0         \-     43,627       \-
+eco-incremental       2026-12-25  eco        +22.8   0       +5.0      \-        0      43,627       \-
+sixth-pass            2026-12-25  sign-off   +43.3   0       +4.5      0         0      43,627       75,812
+release-1.0           2026-12-25  sign-off   +38.3   0       +6.4      0         0      43,627       76,073
+rebuild-determinism   2026-12-26  place      -27.1   -2458   \-        \-        \-     43,627       64,497
+====================  ==========  =========  ======  ======  ========  ========  =====  ===========  ======
 
 The DRC count of first-pass is the router's 5 markers and the sign-off deck's 171; that of second-pass is sign-off's
 routing check (32,783, the router's patches lost after extraction) and its deck (24,617); that of third-pass is one

@@ -72,6 +72,12 @@ timing and project groups). Open: the RC correlation's capacitance part (10.87% 
 not signed off, and the release goes on from this routed database. The hand-off views come from the same
 database.
 
+Rebuilds. From commit d9786ac on, two builds of one commit in two folders give the same netlist and the same placed
+design at one thread count, shown through placement on commit 1e5339a in folders of 25 and 64 characters
+(`runs/rebuild-determinism.rst`). Before it, synthesis mapped the design in an order that changed from run to run.
+Release 1.0 (commit 817260f) was built once, in one folder, before that fix, so a rebuild of it elsewhere gives only
+an equivalent layout with figures of its own. Release 1.0's figures stand as recorded.
+
 ## Hand-off views
 
 `make views` writes them from the final database into `build/mwt/views` and reads each one back: the GDS in
