@@ -43,8 +43,8 @@ define backend_stage
 endef
 
 # clock trees, post-tree repair, and every endpoint's slack at the slow corner for the stage-margin check
-CTS_INPUTS = $(BUILD_DIR)/3_place.odb flow/scripts/cts.tcl flow/$(BLOCK)/clock.tcl $(BACKEND_SCRIPTS) \
-	scripts/checks/common.tcl scripts/checks/endpoint_slacks.tcl
+CTS_INPUTS = $(BUILD_DIR)/3_place.odb flow/scripts/cts.tcl flow/$(BLOCK)/clock.tcl $(wildcard flow/$(BLOCK)/clock_report.tcl) \
+	$(wildcard $(SCAN_SCRIPT)) $(BACKEND_SCRIPTS) scripts/checks/common.tcl scripts/checks/endpoint_slacks.tcl
 CTS_VARS = $(CTS_SETUP_MARGIN) $(CTS_HOLD_MARGIN) $(PLACE_PAD)
 
 $(STAMP_DIR)/4_cts.hash: flow-force $(BUILD_DIR)/3_place.odb
