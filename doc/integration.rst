@@ -274,6 +274,30 @@ many shift cycles as the longest chain has flops. ``scan_en`` must be low in fun
 only while the tester holds both clocks between shift and capture. Sign-off times the shift mode at SS and FF together with the functional mode, and the project's scan check
 shifted data through every chain of the release-1.0 netlist in simulation.
 
+Spare cells
+-----------
+
+Spare cells are placed for metal-only fixes, in 52 clusters: one for each cell of a 6 x 6 grid over the core, and
+16 more over the units most likely to change (8 over ``u_overlap``, 4 over ``u_completion`` and 4 over
+``u_scanner``). Each spare is named ``spare_<cluster>_<kind>_<n>``, its outputs are open and its inputs are tied to
+its cluster's own tie cells. The placement stage lists every spare with its location in ``spare_cells.txt``. The
+kit has no multiplexer cell, so a multiplexer is made from an AO22 cell and an inverter.
+
+=======  ==========================  ===========  =====  ======================================
+Kind     Cell                        Per cluster  Total  Inputs
+=======  ==========================  ===========  =====  ======================================
+inv      ``INVx2_ASAP7_75t_L``       2            104    tied low
+nand     ``NAND2x1_ASAP7_75t_L``     2            104    tied high
+nor      ``NOR2x1_ASAP7_75t_L``      2            104    tied low
+ao       ``AO22x1_ASAP7_75t_L``      2            104    tied low
+flop     ``SDFHx1_ASAP7_75t_L``      1            52     D, SI and SE tied low, clock on ``clk``
+tie      ``TIELOx1``, ``TIEHIx1``    1 each       104
+=======  ==========================  ===========  =====  ======================================
+
+Every spare except the flops is marked don't-touch, so that repair leaves it alone. The spare flops are on no scan
+chain, and they are clocked from the ``clk`` tree because a flop with a tied clock is an unclocked register to
+timing. The tree builder stops on a don't-touch flop, so they are left unmarked.
+
 Estimates
 ---------
 
