@@ -184,7 +184,8 @@ the margins are in ps.
        their RTL names. Flops map to ``DFFHQNx1``, reset-synchronizer flops to ``DFFASRHQNx1``. ABC maps for
        delay at 1,176 ps (``SYNTH_PERIOD_PS``) with a ``BUFx2`` driver and a 3.898 fF load, LVT only
        (``SYNTH_VT``). Adders are mapped with ``lcu_kogge_stone.v`` of ``$FLOW_HOME/platforms/common``. Flops
-       named after an output port take a ``_reg`` suffix.
+       named after an output port take a ``_reg`` suffix. The design is sorted by name ahead of every step that
+       maps or names by object order (see Repeatability).
      - RTL files of ``design.json``, ``synth.tcl``, ``tech.tcl``, ``TOP``, ``WINDOWS``
    * - Floorplan
      - ``floorplan``
@@ -201,10 +202,12 @@ the margins are in ps.
      - ``place``
      - ``flow/scripts/place.tcl``, ``pins.tcl``, ``scan.tcl`` (stitch)
      - Ports buffered. Global placement at density 0.62 with one site of padding on each side, pins placed again
-       on the result, then timing-driven global placement. 16 scan chains stitched by location. ``repair_design``,
-       detailed placement, mirroring. Setup is also reported in functional mode after the database is written.
-     - ``open.tcl``, ``place.tcl``, ``pins.tcl``, both SDC files, ``tech.tcl``, ``scan.tcl``, density, padding,
-       pin layers
+       on the result, then timing-driven global placement. 16 scan chains stitched by location, then 468 spare
+       cells in 52 clusters (see Spare cells). ``repair_design`` with signal fanout limited to 20 (see Fanout
+       plan), detailed placement, mirroring. Setup is also reported in functional mode after the database is
+       written.
+     - ``open.tcl``, ``place.tcl``, ``spares.tcl``, ``pins.tcl``, both SDC files, ``tech.tcl``, ``scan.tcl``,
+       density, padding, pin layers
    * - Clock trees
      - ``cts``
      - ``flow/scripts/cts.tcl``, ``flow/mwt/clock.tcl``
@@ -437,8 +440,20 @@ Note the following limits of the stamps:
   The marked Liberty files are not hashed. They follow from ``make_tech.py`` and the kit, and a change of the
   script changes ``tech.tcl`` only if it changes a path or a list.
 - PDK files, the adder map of synthesis, ``FLOW_HOME``, ``SYNTH_VT`` and ``SYNTH_PERIOD_PS`` are not stamped.
-- ``tech.tcl`` holds absolute paths. A build folder copied to another place keeps reading the set-up where it was
-  made until the set-up is built again.
+- ``tech.tcl`` names the marked Liberty files and ``rc.tcl`` from the folder that it is sourced from, and the kit's
+  files by their absolute paths. A build folder copied to another place reads its own copy of the set-up.
+
+Repeatability
+~~~~~~~~~~~~~
+
+Two builds of one commit give the same netlist and the same databases through placement, byte for byte, in
+folders of any path at one thread count (run rebuild-determinism). Two things had to change for it. Yosys runs
+``opt_clean`` on a thread pool and keeps some objects in sets ordered by heap address, so the order of objects,
+which abc maps by and ``techmap`` and ``insbuf`` number by, changed from run to run, and abc's result with it.
+Synthesis therefore sorts the design by name (``sort``) after flattening, after the fine synthesis, and ahead of the
+reset-synchronizer map, abc, tie and buffer insertion and ``write_verilog``, and the reset-synchronizer map names its
+wire and inverters after the flop. The technology set-up names its own files relative to ``tech.tcl``, so that
+every checkout passes the tools the same strings. Stages after placement were not compared in two folders.
 
 Threads
 ~~~~~~~
