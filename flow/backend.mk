@@ -136,7 +136,8 @@ finish: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds
 VIEW_DIR = $(BUILD_DIR)/views
 VIEW_WORK = $(BUILD_DIR)/views_work
 VIEW_CORNERS = ss ff
-VIEW_SCRIPTS = flow/scripts/views.tcl flow/scripts/views_check.tcl flow/scripts/views_ports.tcl flow/scripts/views_gds.py
+VIEW_SCRIPTS = flow/scripts/views.tcl flow/scripts/views_check.tcl flow/scripts/views_ports.tcl flow/scripts/views_gds.py \
+	flow/scripts/views_derate.py
 VIEW_SPEFS = $(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/6_final_$(corner).spef)
 VIEW_INPUTS = $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.v $(BUILD_DIR)/6_final.gds $(VIEW_SPEFS) $(VIEW_SCRIPTS) \
 	$(FUNC_SDC) $(SHIFT_SDC) $(TECH_TCL)
@@ -154,6 +155,23 @@ VIEW_STA = $(STA) -no_init -no_splash -threads $(NUM_CORES) -exit
 ports_env = PORTS_CORNER=$(1) PORTS_SDC=$(VIEW_DIR)/$(TOP)_func.sdc PORTS_SOURCE_SDC=$(FUNC_SDC) PORTS_WORK=$(VIEW_WORK) \
 	PORTS_NETLIST=$(VIEW_DIR)/$(TOP).v PORTS_SPEF=$(VIEW_DIR)/$(TOP)_$(1).spef PORTS_LIB=$(VIEW_DIR)/$(TOP)_$(1).lib \
 	PORTS_WRAPPER=$(VIEW_WORK)/$(TOP)_wrapper.v
+
+# per corner: flat timing, each port's derate offsets, the corrected model and its read-back, then the model as
+# written and the corrected one against the flat block
+define view_corner
+	$(call view_step,ports_flat_$(1),PORTS_STEP=flat $(call ports_env,$(1)) $(VIEW_STA) flow/scripts/views_ports.tcl)
+	$(call view_step,ports_source_$(1),PORTS_STEP=source $(call ports_env,$(1)) $(VIEW_STA) flow/scripts/views_ports.tcl)
+	$(call view_step,ports_derate_$(1),PORTS_STEP=derate $(call ports_env,$(1)) $(VIEW_STA) flow/scripts/views_ports.tcl)
+	$(call view_step,derate_$(1),$(PYTHON_EXE) flow/scripts/views_derate.py --lib $(VIEW_WORK)/$(TOP)_$(1)_raw.lib \
+		--offsets $(VIEW_WORK)/ports_derate_$(1).tsv --corner $(1) --out $(VIEW_DIR)/$(TOP)_$(1).lib)
+	$(call view_step,check_lib_$(1),CHECK_STEP=lib CHECK_LEF=$(VIEW_DIR)/$(TOP).lef CHECK_LIB=$(VIEW_DIR)/$(TOP)_$(1).lib \
+		CHECK_NETLIST=$(VIEW_DIR)/$(TOP).v CHECK_WRAPPER=$(VIEW_WORK)/$(TOP)_wrapper.v $(VIEW_OPENROAD) flow/scripts/views_check.tcl)
+	$(call view_step,ports_model_raw_$(1),PORTS_STEP=model PORTS_TAG=raw $(call ports_env,$(1)) \
+		PORTS_LIB=$(VIEW_WORK)/$(TOP)_$(1)_raw.lib $(VIEW_STA) flow/scripts/views_ports.tcl)
+	$(call view_step,ports_model_$(1),PORTS_STEP=model PORTS_BEFORE=$(VIEW_WORK)/ports_model_raw_$(1).tsv \
+		$(call ports_env,$(1)) $(VIEW_STA) flow/scripts/views_ports.tcl)
+
+endef
 
 define view_step
 	@echo "views: $(1), log in $(LOG_DIR)/views_$(1).log"
@@ -175,9 +193,9 @@ $(VIEW_DIR)/port_timing.txt: $(STAMP_DIR)/views.hash
 	@grep -v '^set_driving_cell' $(VIEW_DIR)/$(TOP)_func.sdc > $(VIEW_WORK)/$(TOP)_func_model.sdc
 	@! grep -q set_driving_cell $(VIEW_WORK)/$(TOP)_func_model.sdc || { echo "views: set_driving_cell left in the SDC"; exit 1; }
 	$(call view_step,lib_ss,VIEW_STEP=lib VIEW_CORNER=ss VIEW_SDC=$(VIEW_WORK)/$(TOP)_func_model.sdc \
-		$(VIEW_OPENROAD) flow/scripts/views.tcl)
+		VIEW_LIB=$(VIEW_WORK)/$(TOP)_ss_raw.lib $(VIEW_OPENROAD) flow/scripts/views.tcl)
 	$(call view_step,lib_ff,VIEW_STEP=lib VIEW_CORNER=ff VIEW_SDC=$(VIEW_WORK)/$(TOP)_func_model.sdc \
-		$(VIEW_OPENROAD) flow/scripts/views.tcl)
+		VIEW_LIB=$(VIEW_WORK)/$(TOP)_ff_raw.lib $(VIEW_OPENROAD) flow/scripts/views.tcl)
 
 	@cp $(BUILD_DIR)/6_final.gds $(VIEW_DIR)/$(TOP).gds
 	@cp $(BUILD_DIR)/6_final.v $(VIEW_DIR)/$(TOP).v
@@ -185,10 +203,6 @@ $(VIEW_DIR)/port_timing.txt: $(STAMP_DIR)/views.hash
 
 	$(call view_step,check_gds,$(PYTHON_EXE) flow/scripts/views_gds.py --gds $(VIEW_DIR)/$(TOP).gds \
 		--lef $(VIEW_DIR)/$(TOP).lef --top $(TOP))
-	$(call view_step,check_lib_ss,CHECK_STEP=lib CHECK_LEF=$(VIEW_DIR)/$(TOP).lef CHECK_LIB=$(VIEW_DIR)/$(TOP)_ss.lib \
-		CHECK_NETLIST=$(VIEW_DIR)/$(TOP).v CHECK_WRAPPER=$(VIEW_WORK)/$(TOP)_wrapper.v $(VIEW_OPENROAD) flow/scripts/views_check.tcl)
-	$(call view_step,check_lib_ff,CHECK_STEP=lib CHECK_LEF=$(VIEW_DIR)/$(TOP).lef CHECK_LIB=$(VIEW_DIR)/$(TOP)_ff.lib \
-		CHECK_NETLIST=$(VIEW_DIR)/$(TOP).v CHECK_WRAPPER=$(VIEW_WORK)/$(TOP)_wrapper.v $(VIEW_OPENROAD) flow/scripts/views_check.tcl)
 	$(call view_step,check_sdc_func,CHECK_STEP=sdc CHECK_SDC=$(VIEW_DIR)/$(TOP)_func.sdc CHECK_CORNER=ss \
 		CHECK_NETLIST=$(VIEW_DIR)/$(TOP).v $(VIEW_STA) flow/scripts/views_check.tcl)
 	$(call view_step,check_sdc_shift,CHECK_STEP=sdc CHECK_SDC=$(VIEW_DIR)/$(TOP)_shift.sdc CHECK_CORNER=ss \
@@ -198,12 +212,7 @@ $(VIEW_DIR)/port_timing.txt: $(STAMP_DIR)/views.hash
 	$(call view_step,check_spef_ff,CHECK_STEP=spef CHECK_SPEF=$(VIEW_DIR)/$(TOP)_ff.spef CHECK_CORNER=ff \
 		CHECK_NETLIST=$(VIEW_DIR)/$(TOP).v $(VIEW_STA) flow/scripts/views_check.tcl)
 
-	$(call view_step,ports_flat_ss,PORTS_STEP=flat $(call ports_env,ss) $(VIEW_STA) flow/scripts/views_ports.tcl)
-	$(call view_step,ports_source_ss,PORTS_STEP=source $(call ports_env,ss) $(VIEW_STA) flow/scripts/views_ports.tcl)
-	$(call view_step,ports_model_ss,PORTS_STEP=model $(call ports_env,ss) $(VIEW_STA) flow/scripts/views_ports.tcl)
-	$(call view_step,ports_flat_ff,PORTS_STEP=flat $(call ports_env,ff) $(VIEW_STA) flow/scripts/views_ports.tcl)
-	$(call view_step,ports_source_ff,PORTS_STEP=source $(call ports_env,ff) $(VIEW_STA) flow/scripts/views_ports.tcl)
-	$(call view_step,ports_model_ff,PORTS_STEP=model $(call ports_env,ff) $(VIEW_STA) flow/scripts/views_ports.tcl)
+	$(foreach corner,$(VIEW_CORNERS),$(call view_corner,$(corner)))
 	@cat $(foreach corner,$(VIEW_CORNERS),$(VIEW_WORK)/port_timing_$(corner).txt) > $@.tmp
 	@for file in $(filter-out $@,$(VIEW_FILES)) $@.tmp; do test -s $$file || { echo "views: no $$file"; exit 1; }; done
 	@mv $@.tmp $@

@@ -157,13 +157,19 @@ if {$step eq "sdc"} {
 # Timing model of one corner. With several corners loaded, the fast model takes the slow clock-to-output, so each
 # corner gets a session of its own. The SDC has no driving cells, because write_timing_model would count the clock
 # port's driving cell into every arc.
+#
+# write_timing_model ignores set_timing_derate, so the arcs come out without the OCV derates and views_derate.py then
+# adds each port's derate effect from flat timing. Input setup and hold arcs carry the effect of their own check in
+# both models. A clock-to-output arc has one table for early and late paths, so the ss model carries the late effect
+# for output setup at the slow corner and the ff model the early effect for output hold at the fast corner. Output
+# hold read from the ss model and output setup read from the ff model are optimistic by both effects together.
 if {$step eq "lib"} {
   set corner $::env(VIEW_CORNER)
   open_final [list $corner]
   read_sdc $::env(VIEW_SDC)
   set_propagated_clock [all_clocks]
   set_clock_latency -source 0 [all_clocks]
-  write_timing_model -library_name $top\_$corner -cell_name $top $views/$top\_$corner.lib
+  write_timing_model -library_name $top\_$corner -cell_name $top $::env(VIEW_LIB)
   exit
 }
 

@@ -145,45 +145,96 @@ if {$step eq "flat"} {
   exit
 }
 
-# Liberty model under a one-instance top, with the SDC's clocks, ports and exceptions. The model holds the clock
-# tree, so derates on inner cells are left out, and each port delay moves by its reference pin's latency, later for
-# an input and earlier for an output. write_timing_model drops the derates, so the model reads more slack than the
-# flat block by their effect inside the block.
-if {$step eq "model"} {
-  set latency {}
-  set flat {}
-  set channel [open $flat_file]
+# the flat step's reference pin latencies, port slacks and summary
+proc read_flat {} {
+  set ::latency {}
+  set ::flat {}
+  set channel [open $::flat_file]
   while {[gets $channel line] >= 0} {
     set fields [split $line \t]
     switch [lindex $fields 0] {
-      latency { dict set latency [lindex $fields 1] [lrange $fields 3 4] }
-      port { dict set flat [lindex $fields 1] [lrange $fields 2 4] }
-      summary { set view_summary [lrange $fields 1 end] }
+      latency { dict set ::latency [lindex $fields 1] [lrange $fields 3 4] }
+      port { dict set ::flat [lindex $fields 1] [lrange $fields 2 4] }
+      summary { set ::view_summary [lrange $fields 1 end] }
     }
   }
   close $channel
-  set channel [open $::env(PORTS_WORK)/ports_source_$corner.tsv]
-  set source_summary [lrange [split [string trim [read $channel]] \t] 1 end]
-  close $channel
+}
 
-  set model_sdc $::env(PORTS_WORK)/$top\_$corner\_model_ports.sdc
-  set channel [open $model_sdc w]
+# The SDC view with each port delay moved by its reference pin's latency, later for an input and earlier for an
+# output. With inner set, commands on inner objects and the derates are kept. Returns the number left out.
+proc write_port_sdc {file inner} {
+  set channel [open $file w]
   set dropped 0
-  foreach command [sdc_commands $sdc] {
+  foreach command [sdc_commands $::sdc] {
     if {[regexp {^set_(?:input|output)_delay (\S+) (.*)-reference_pin \[get_pins \{([^\}]+)\}\] (.*)$} $command -> value head pin tail]} {
-      lassign [dict get $latency $pin] late early
+      lassign [dict get $::latency $pin] late early
       set shift [expr {[string match "*-min*" $head] ? $early : $late}]
       if {[string match set_output_delay* $command]} {
         set shift [expr {-$shift}]
       }
       set command "[lindex [split $command] 0] [expr {$value + $shift}] $head$tail"
-    } elseif {[regexp {^set_timing_derate|^current_design|get_pins|get_cells|get_nets|get_lib_cells} $command]} {
+    } elseif {!$inner && [regexp {^set_timing_derate|^current_design|get_pins|get_cells|get_nets|get_lib_cells} $command]} {
       incr dropped
       continue
     }
     puts $channel $command
   }
   close $channel
+  return $dropped
+}
+
+# The slack each port loses to the derates inside the block: the flat netlist with the port delays of the model SDC,
+# timed as read and again with every derate at 1.0. Timed as read, it must give the flat step's slacks, which shows
+# that the moved port delays stand for the reference pins.
+if {$step eq "derate"} {
+  read_flat
+  set derate_sdc $::env(PORTS_WORK)/$top\_$corner\_derate_ports.sdc
+  write_port_sdc $derate_sdc 1
+  open_flat
+  read_logged $derate_sdc
+  set derated [port_slacks]
+  unset_timing_derate
+  set plain [port_slacks]
+
+  set channel [open $::env(PORTS_WORK)/ports_derate_$corner.tsv w]
+  dict for {name values} $::flat {
+    set row [list port $name [lindex $values 0]]
+    foreach index {1 2} {
+      set flat_slack [lindex $values $index]
+      set derated_slack [lindex [dict get $derated $name] $index]
+      set plain_slack [lindex [dict get $plain $name] $index]
+      if {$flat_slack eq "" && $derated_slack eq "" && $plain_slack eq ""} {
+        lappend row ""
+        continue
+      }
+      if {$flat_slack eq "" || $derated_slack eq "" || $plain_slack eq ""} {
+        fail "$name is checked in only some of the flat sessions ($flat_slack, $derated_slack, $plain_slack)"
+      }
+      if {abs($derated_slack - $flat_slack) > 0.5} {
+        fail [format "%s: %.1f ps with the moved port delays, %.1f ps in the flat step" $name $derated_slack $flat_slack]
+      }
+      lappend row [format %.3f [expr {$plain_slack - $derated_slack}]]
+    }
+    puts $channel [join $row \t]
+  }
+  close $channel
+  exit
+}
+
+# Liberty model under a one-instance top, with the SDC's clocks, ports and exceptions. The model holds the clock
+# tree, so derates on inner cells are left out, and each port delay moves by its reference pin's latency, later for
+# an input and earlier for an output. PORTS_BEFORE names the slacks of the model as written, before the derate
+# offsets, for a second difference column.
+if {$step eq "model"} {
+  read_flat
+  set flat $::flat
+  set channel [open $::env(PORTS_WORK)/ports_source_$corner.tsv]
+  set source_summary [lrange [split [string trim [read $channel]] \t] 1 end]
+  close $channel
+
+  set model_sdc $::env(PORTS_WORK)/$top\_$corner\_model_ports.sdc
+  set dropped [write_port_sdc $model_sdc 0]
 
   # the cells' Liberty for the driving cells
   foreach lib $::libs($corner) {
@@ -195,6 +246,28 @@ if {$step eq "model"} {
   read_logged $model_sdc
   set model [port_slacks]
 
+  set tag [expr {[info exists ::env(PORTS_TAG)] ? "_$::env(PORTS_TAG)" : ""}]
+  set channel [open $::env(PORTS_WORK)/ports_model$tag\_$corner.tsv w]
+  dict for {name values} $model {
+    puts $channel [join [concat port $name $values] \t]
+  }
+  close $channel
+
+  # per-port slacks of the model as written, before the derate offsets
+  set before {}
+  if {[info exists ::env(PORTS_BEFORE)]} {
+    set channel [open $::env(PORTS_BEFORE)]
+    while {[gets $channel line] >= 0} {
+      set fields [split $line \t]
+      dict set before [lindex $fields 1] [lrange $fields 2 4]
+    }
+    close $channel
+    if {[lsort [dict keys $before]] ne [lsort [dict keys $model]]} {
+      fail "$::env(PORTS_BEFORE) does not hold the ports of the model"
+    }
+  }
+  set sources [expr {[dict size $before] ? {model before} : {model}}]
+
   # groups: a bus, or the ports whose names differ only in a digit
   set groups {}
   dict for {name values} $flat {
@@ -203,50 +276,70 @@ if {$step eq "model"} {
     dict lappend groups $group $name
   }
   set rows {}
-  set worst {setup {0 ""} hold {0 ""}}
+  set worst {}
+  foreach source $sources {
+    dict set worst $source {setup {0 ""} hold {0 ""}}
+  }
   foreach group [lsort [dict keys $groups]] {
     set row [list $group [llength [dict get $groups $group]] [lindex [dict get $flat [lindex [dict get $groups $group] 0]] 0]]
     foreach side {setup hold} index {1 2} {
       set flat_worst ""
-      set model_worst ""
       foreach name [dict get $groups $group] {
         set flat_slack [lindex [dict get $flat $name] $index]
-        set model_slack [lindex [dict get $model $name] $index]
         if {$flat_slack ne "" && ($flat_worst eq "" || $flat_slack < $flat_worst)} {
           set flat_worst $flat_slack
         }
-        if {$model_slack ne "" && ($model_worst eq "" || $model_slack < $model_worst)} {
-          set model_worst $model_slack
-        }
-        if {$flat_slack ne "" && $model_slack ne ""} {
-          set difference [expr {$model_slack - $flat_slack}]
-          if {abs($difference) > abs([lindex [dict get $worst $side] 0])} {
-            dict set worst $side [list $difference $name]
+      }
+      lappend row [expr {$flat_worst eq "" ? "-" : [format %.1f $flat_worst]}]
+      foreach source $sources {
+        set slacks [expr {$source eq "model" ? $model : $before}]
+        set model_worst ""
+        foreach name [dict get $groups $group] {
+          set flat_slack [lindex [dict get $flat $name] $index]
+          set model_slack [lindex [dict get $slacks $name] $index]
+          if {$model_slack ne "" && ($model_worst eq "" || $model_slack < $model_worst)} {
+            set model_worst $model_slack
           }
-        } elseif {$flat_slack ne $model_slack} {
-          fail "$name has a $side check in only one of the flat netlist ($flat_slack) and the model ($model_slack)"
+          if {$flat_slack ne "" && $model_slack ne ""} {
+            set difference [expr {$model_slack - $flat_slack}]
+            if {abs($difference) > abs([lindex [dict get $worst $source $side] 0])} {
+              dict set worst $source $side [list $difference $name]
+            }
+          } elseif {$flat_slack ne $model_slack} {
+            fail "$name has a $side check in only one of the flat netlist ($flat_slack) and the $source model ($model_slack)"
+          }
         }
+        if {$source eq "model"} {
+          lappend row [expr {$model_worst eq "" ? "-" : [format %.1f $model_worst]}]
+        }
+        lappend row [expr {$flat_worst eq "" || $model_worst eq "" ? "-" : [format %+.1f [expr {$model_worst - $flat_worst}]]}]
       }
-      foreach value [list $flat_worst $model_worst] {
-        lappend row [expr {$value eq "" ? "-" : [format %.1f $value]}]
-      }
-      lappend row [expr {$flat_worst eq "" || $model_worst eq "" ? "-" : [format %+.1f [expr {$model_worst - $flat_worst}]]}]
     }
     lappend rows $row
   }
 
-  set format "%-22s %5s %-6s %10s %10s %8s %10s %10s %8s"
-  set channel [open $::env(PORTS_WORK)/port_timing_$corner.txt w]
+  set channel [open $::env(PORTS_WORK)/port_timing$tag\_$corner.txt w]
   puts $channel "corner $corner, mode func: worst slack per port group in ps, flat netlist with SPEF against the Liberty model"
+  if {[dict size $before]} {
+    puts $channel "diff is model minus flat with the derate offsets in the model, before without them"
+    set format "%-22s %5s %-6s %10s %10s %8s %8s %10s %10s %8s %8s"
+    set header [list group ports dir "setup flat" model diff before "hold flat" model diff before]
+  } else {
+    set format "%-22s %5s %-6s %10s %10s %8s %10s %10s %8s"
+    set header [list group ports dir "setup flat" model diff "hold flat" model diff]
+  }
   puts $channel ""
-  puts $channel [format $format group ports dir "setup flat" model diff "hold flat" model diff]
+  puts $channel [format $format {*}$header]
   foreach row $rows {
     puts $channel [format $format {*}$row]
   }
   puts $channel ""
-  foreach side {setup hold} {
-    lassign [dict get $worst $side] difference name
-    puts $channel [format "largest %s difference at one port: %+.1f ps (%s)" $side $difference $name]
+  foreach source $sources {
+    foreach side {setup hold} {
+      lassign [dict get $worst $source $side] difference name
+      set label [expr {$source eq "model" ? "" : ", before the offsets"}]
+      puts $channel [format "largest %s difference at one port%s: %+.1f ps (%s)" $side $label $difference $name]
+    }
   }
   puts $channel "model SDC: $dropped commands on inner objects left out, port delays moved by the reference pin latency"
   puts $channel ""

@@ -46,6 +46,31 @@ expect_reject gds_small 'bounding box differs from the die' $PYTHON_EXE flow/scr
 expect_reject sdc_no_reason 'no reason in' VIEW_STEP=sdc VIEW_MODE=selftest VIEW_SDC=$cases/no_reason.sdc VIEW_DIR="$work" \
   $OPENROAD flow/scripts/views.tcl
 
+# derate offsets: a port left out, a table that does not parse
+grep -v -F "	wr_desc[117]	" "$VIEW_WORK/ports_derate_ss.tsv" > "$work/one_port_less.tsv"
+sed '0,/values("-/s//values("x-/' "$VIEW_WORK/${TOP}_ss_raw.lib" > "$work/bad_value.lib"
+if cmp -s "$work/one_port_less.tsv" "$VIEW_WORK/ports_derate_ss.tsv" || cmp -s "$work/bad_value.lib" "$VIEW_WORK/${TOP}_ss_raw.lib"; then
+  echo "views-selftest: no wr_desc[117] offset or no negative table value to spoil"
+  exit 1
+fi
+expect_reject derate_port_missing 'no offset for pin wr_desc\[117\]' $PYTHON_EXE flow/scripts/views_derate.py \
+  --lib "$VIEW_WORK/${TOP}_ss_raw.lib" --offsets "$work/one_port_less.tsv" --corner ss --out "$work/derate.lib"
+expect_reject derate_bad_value 'cannot parse table values' $PYTHON_EXE flow/scripts/views_derate.py \
+  --lib "$work/bad_value.lib" --offsets "$VIEW_WORK/ports_derate_ss.tsv" --corner ss --out "$work/derate.lib"
+
+# port sessions: a reference pin latency 5 ps off, slacks before the offsets with a port left out
+mkdir -p "$work/ports"
+awk -F '\t' -v OFS='\t' '$1 == "latency" && !done { $4 += 5; done = 1 } { print }' "$VIEW_WORK/ports_flat_ss.tsv" \
+  > "$work/ports/ports_flat_ss.tsv"
+cp "$VIEW_WORK/ports_source_ss.tsv" "$work/ports/"
+grep -v -F "	wr_desc[117]	" "$VIEW_WORK/ports_model_raw_ss.tsv" > "$work/ports/one_port_less.tsv"
+ports="PORTS_CORNER=ss PORTS_SDC=$VIEW_DIR/${TOP}_func.sdc PORTS_WORK=$work/ports PORTS_NETLIST=$VIEW_DIR/$TOP.v \
+  PORTS_SPEF=$VIEW_DIR/${TOP}_ss.spef PORTS_LIB=$VIEW_DIR/${TOP}_ss.lib PORTS_WRAPPER=$VIEW_WORK/${TOP}_wrapper.v"
+expect_reject ports_before_short 'does not hold the ports of the model' PORTS_STEP=model \
+  PORTS_BEFORE="$work/ports/one_port_less.tsv" $ports $STA flow/scripts/views_ports.tcl
+expect_reject ports_derate_latency 'with the moved port delays, .* in the flat step' PORTS_STEP=derate $ports \
+  $STA flow/scripts/views_ports.tcl
+
 if [ $accepted -ne 0 ]; then
   echo "views-selftest: FAIL, $accepted bad inputs not rejected"
   exit 1
