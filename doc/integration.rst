@@ -218,11 +218,18 @@ delays are the budgets above) beside the same slack computed through the Liberty
 In run release-1.0 every port group meets its budget in the flat block at both corners. The tightest are the
 ``wr_desc`` inputs for setup (+76.2 ps at SS) and the ``scan_in`` inputs for hold (+13.8 ps at FF).
 
-The models read more slack than the flat block at every data port: 25 to 43 ps for setup and 27 to 49 ps for hold
-at SS, and 13 to 30 ps and 15 to 28 ps at FF. The models are written without the block's clock uncertainty (35 ps for setup, 8 ps for hold)
-and its 5% derates, which the chip's own constraints apply to the whole path, and the differences are of that size.
-That cause was not confirmed port by port. The two reset inputs differ by 242 to 425 ps, because their bound is a
-``set_max_delay`` that ignores clock latency, which the models cannot carry.
+In release-1.0 the models read more slack than the flat block at every data port: 25 to 43 ps for setup and 27 to
+49 ps for hold at SS, and 13 to 30 ps and 15 to 28 ps at FF. The cause is that ``write_timing_model`` drops the
+block's 5% derates (run liberty-derates). The clock uncertainty is not part of it, since the model's constraints
+apply it as the flat block does. ``make views`` therefore times every port of the flat netlist with and without the
+derates and adds the difference to that port's arcs in the written model. The setup and hold arcs of inputs then
+carry the derates at both corners. A clock-to-output arc has one table for early and late paths, so it takes the
+late effect in ``mwt_ss.lib`` and the early effect in ``mwt_ff.lib``. Output setup must be timed with the SS model
+and output hold with the FF model, and output hold read from the SS model, or setup from the FF model, is optimistic
+by the derate effect. On release-1.0's files the corrected models came within 3.4 ps of the flat block at every data
+input and within 8 ps for setup at the data outputs at SS, while up to 24 ps of output hold at FF stays unexplained
+(run liberty-derates). The two reset inputs differ by 242 to 425 ps, because their bound is a ``set_max_delay``
+that ignores clock latency, which the models cannot carry.
 
 Power
 -----
