@@ -47,6 +47,15 @@ set block [ord::get_db_block]
 # slew, capacitance and fanout at the slow corner, from report_check_types. Returns per limit the number of pins
 # over it, the worst pin and the pins within the margin (in percent) of it. A line that does not parse is an error.
 set limit_margin 5
+proc clock_pin {name} {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    return 0
+  }
+  set net [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects $pin]]]
+  return [expr {$net ne "NULL" && [$net getSigType] eq "CLOCK"}]
+}
+
 proc read_limits {text margin} {
   set result [dict create]
   set kind ""
@@ -58,9 +67,15 @@ proc read_limits {text margin} {
       dict set result $kind [dict create over 0 worst "" worst_value 0 limit 0 near {}]
       continue
     }
-    if {$kind eq "" || ![regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \((VIOLATED|MET)\)$} \
+    # the fanout report leaves the slack column blank at -1
+    if {$kind eq "" || ![regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)? ?\((VIOLATED|MET)\)$} \
       [string trim $line] -> pin limit value slack status]} {
       error "eco: cannot read the limit report line '$line'"
+    }
+    # The fanout limit of the flow's constraints is meant for signal nets. The clock trees have their own
+    # clustering, and repair leaves clock nets alone, so their fanout is not counted.
+    if {$kind eq "fanout" && [clock_pin $pin]} {
+      continue
     }
     if {[dict get $result $kind worst] eq ""} {
       dict set result $kind worst $pin
