@@ -14,6 +14,32 @@ set port_register_window 20.0
 set port_register_reach 30.0
 set_wire_rc -clock -layer M5
 
+# Largest load (fF) that each gate drives with no more than 35 ps of output transition at the slow corner, read
+# from the library's tables at 20 ps of input transition. A gate with more load, or with sinks spread over more
+# than 40 um, gets a tree of its own below it.
+set clock_gate_loads {
+  ICGx1_ASAP7_75t_L 2.6
+  ICGx2_ASAP7_75t_L 5.3
+  ICGx3_ASAP7_75t_L 7.7
+  ICGx4_ASAP7_75t_L 10.0
+  ICGx5_ASAP7_75t_L 11.9
+}
+set clock_gate_span 40.0
+
+# the builder treats the gates' clock pins (2.1 fF each) like macro pins, four to a leaf unless told
+set gate_cluster_size 8
+set gate_cluster_diameter 40
+
+# Gates with a tree of their own are fed from earlier in the tree. The feed is a BUFx12 at the tap (about 25 ps
+# at the slow corner) and a wire to the gate, which the estimate on M5 puts at about 0.35 ps/um up to 100 um.
+set gate_feed_buffer BUFx12_ASAP7_75t_L
+set gate_feed_delay 25.0
+set gate_wire_delay 0.35
+set gate_reach 100.0
+set gate_far_reach 200.0
+set gate_window 10.0
+set entry_delay_window 8.0
+
 proc macro_insts {} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -89,26 +115,16 @@ proc pin_arrival {pin clock} {
   return [expr {[dict get $arrivals $clock ss] * 1e12}]
 }
 
-# leaf buffers of the ungated tree of a root net: {net x y arrival}, in dbu and ps
-proc ungated_leaves {root} {
-  sta::worst_slack_cmd max
-  set leaves {}
+# buffers of the trees above the clock gates, feeds aside
+proc ungated_buffers {} {
+  set found {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match clkbuf_leaf_* [$inst getName]]} {
-      continue
+    if {[regexp {^(clkbuf|delaybuf|entry_delay)} [$inst getName]] && [string match BUF* [[$inst getMaster] getName]] &&
+        [gate_above [[$inst findITerm A] getNet]] eq "NULL"} {
+      lappend found $inst
     }
-    set net [[$inst findITerm Y] getNet]
-    if {$net eq "NULL" || [leaf_root $net] ne $root} {
-      continue
-    }
-    set arrival [pin_arrival [get_pins [$inst getName]/Y] $root]
-    if {$arrival eq ""} {
-      continue
-    }
-    set box [$inst getBBox]
-    lappend leaves [list $net [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $arrival]
   }
-  return $leaves
+  return $found
 }
 
 # mean clock arrival of a macro's input registers at the slow corner, in ps
@@ -184,8 +200,9 @@ proc macro_offsets {name} {
 }
 
 # A macro is clocked ahead of its input registers, because its inputs need 50 ps of hold and the 218 ps clock to
-# output of its read keeps the other side's hold with room to spare. Each macro takes the leaf whose arrival, with
-# the wire to the macro, comes nearest to the target lead. A second pass corrects the target by the lead that the
+# output of its read keeps the other side's hold with room to spare. Each macro takes the buffer of the ungated
+# tree, at any level, whose arrival with the wire to the macro comes nearest to the target lead. Leaves alone are
+# too late once the gated registers are fed from the trunk. A second pass corrects the target by the lead that the
 # first one gave.
 proc attach_macro_clocks {} {
   set corrections [dict create]
@@ -233,7 +250,8 @@ proc attach_macro_clock {name root registers target} {
   set mean [register_mean $registers $root]
   set best NULL
   set best_cost 1e18
-  foreach leaf [ungated_leaves $root] {
+  sta::worst_slack_cmd max
+  foreach leaf [tree_taps $root $root [ungated_buffers]] {
     lassign $leaf net leaf_x leaf_y arrival
     set distance [expr {(abs($leaf_x - $x) + abs($leaf_y - $y)) / double($dbu)}]
     if {$mean eq ""} {
@@ -263,12 +281,18 @@ proc attach_macro_clock {name root registers target} {
   puts "clock: $name on [$best getName] through $buffer_name"
 }
 
-# The tree builder balances the clock gates' pins against the free registers and leaves out the gated branches, so
-# the free registers come out late by about those branches' delay. Delay buffers are taken out of the free tree's
-# root, one at a time, until the two means meet.
-proc balance_gated_registers {root} {
+# The builder balances the gates' clock pins against the free registers, so the registers of the directly driven
+# gates come out earlier by about the free tree's last level less the gate's own delay, and every path from them
+# into free registers needs hold buffers. Delay buffers go in front of the root buffer of the gates' tree, one at
+# a time, until the two means meet. Later steps load that trunk again, so the gap can reopen by the end.
+proc delay_entry_gates {root tree_nets} {
   set block [ord::get_db_block]
-  for {set count 0} {$count < 12} {incr count} {
+  set tree_gates [lmap name $tree_nets {[[[$block findNet $name] getFirstOutput] getInst] getName}]
+  set gate_root [$block findInst clkbuf_0_$root]
+  if {$gate_root eq "NULL"} {
+    error "clock: no root buffer clkbuf_0_$root for the gates of $root"
+  }
+  for {set count 0} {$count < 8} {incr count} {
     estimate_parasitics -placement
     sta::worst_slack_cmd max
     set sums {0.0 0.0}
@@ -278,67 +302,34 @@ proc balance_gated_registers {root} {
       if {[[$inst getMaster] isBlock] || [$inst findITerm CLK] eq "NULL"} {
         continue
       }
+      set gate [gate_above [[$inst findITerm CLK] getNet]]
+      if {$gate ne "NULL" && [$gate getName] in $tree_gates} {
+        continue
+      }
       set arrival [pin_arrival $pin $root]
       if {$arrival eq ""} {
         continue
       }
-      set gated [expr {[clock_gate_above [[$inst findITerm CLK] getNet]] ? 1 : 0}]
+      set gated [expr {$gate ne "NULL"}]
       lset sums $gated [expr {[lindex $sums $gated] + $arrival}]
       lset counts $gated [expr {[lindex $counts $gated] + 1}]
     }
     if {[lindex $counts 0] == 0 || [lindex $counts 1] == 0} {
-      return
+      error "clock: no free or no gated registers on $root"
     }
     set gap [expr {[lindex $sums 0] / [lindex $counts 0] - [lindex $sums 1] / [lindex $counts 1]}]
-    puts [format "clock: free registers %.1f ps after gated ones at ss" $gap]
-    if {$gap < 15.0} {
-      return
+    puts [format "clock: free registers %.1f ps after the direct gates' registers at ss" $gap]
+    if {$gap < $::entry_delay_window} {
+      break
     }
-
-    # the first delay buffer hung on the root net leaves, its load takes the root
-    set root_net [$block findNet $root]
-    set delay NULL
-    foreach iterm [$root_net getITerms] {
-      if {[string match delaybuf_* [[$iterm getInst] getName]]} {
-        set delay [$iterm getInst]
-        break
-      }
-    }
-    if {$delay eq "NULL"} {
-      return
-    }
-    set out [[$delay findITerm Y] getNet]
-    set loads {}
-    foreach iterm [$out getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend loads $iterm
-      }
-    }
-    odb::dbInst_destroy $delay
-    foreach iterm $loads {
-      $iterm connect $root_net
-    }
-    odb::dbNet_destroy $out
+    set cell [expr {$gap > 30.0 ? $::clock_root_buffer : $::clock_delay_buffer}]
+    set input [[$gate_root findITerm A] getNet]
+    set box [$gate_root getBBox]
+    set dbu [$block getDbUnitsPerMicron]
+    set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+    insert_buffer -buffer_cell $cell -net [get_nets [$input getName]] -load_pins [get_pins clkbuf_0_$root/A] \
+      -location $location -buffer_name entry_delay_${root}_$count -net_name entry_delay_${root}_$count
   }
-}
-
-proc clock_gate_above {net} {
-  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return 0
-    }
-    set inst [$driver getInst]
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-      return 1
-    }
-    set input [$inst findITerm A]
-    if {$input eq "NULL"} {
-      return 0
-    }
-    set net [$input getNet]
-  }
-  return 0
 }
 
 proc clock_mean {clock scene} {
@@ -434,7 +425,7 @@ proc align_port_registers {} {
       foreach tap [dict get $taps $root] {
         lassign $tap net tap_x tap_y arrival
         set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
-        if {$distance > $::port_register_reach} {
+        if {$distance > $::port_register_reach || [llength [$net getITerms]] > $::clock_net_fanout} {
           continue
         }
         set cost [expr {abs($arrival + $::macro_wire_delay * $distance - $target) + 0.5 * $distance}]
@@ -465,6 +456,10 @@ proc align_port_registers {} {
 # since their slew is the wire's and not the load's.
 set clock_split_slew 42.0
 set clock_split_min_sinks 8
+
+# The flow constraints' fanout limit of 20 reaches the clock nets too, so no clock net is built or left with more
+# sinks. A net over it is split like a slow one.
+set clock_net_fanout 20
 set clock_split_count 0
 
 proc clock_net_slew {net} {
@@ -568,7 +563,7 @@ proc split_slow_clock_nets {} {
         continue
       }
       lassign [clock_net_slew $net] slew worst_pin
-      if {$slew > $::clock_split_slew} {
+      if {$slew > $::clock_split_slew || [llength [$net getITerms]] - 1 > $::clock_net_fanout} {
         lappend split [list $net $slew $worst_pin]
       }
     }
@@ -588,6 +583,7 @@ proc split_slow_clock_nets {} {
 # Buffers break every clock wire longer than 60 um, which would pass 60 ps of slew at the typical corner, with LVT
 # cells only.
 proc repair_long_clock_wires {} {
+  estimate_parasitics -placement
   set others [get_lib_cells {*/BUF*_ASAP7_75t_SL */BUF*_ASAP7_75t_R}]
   set_dont_use $others
   repair_clock_nets -max_wire_length $::clock_wire_length
@@ -596,24 +592,337 @@ proc repair_long_clock_wires {} {
   estimate_parasitics -placement
 }
 
+proc clock_gate_insts {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# pin and wire load of a gate's output at the slow corner (fF), and the half perimeter of the gate and its sinks (um)
+proc clock_gate_load {inst} {
+  set net [[$inst findITerm GCLK] getNet]
+  set load [expr {[[get_nets [$net getName]] capacitance [sta::find_scene ss] max] * 1e15}]
+  set box [$inst getBBox]
+  set xs [list [$box xMin]]
+  set ys [list [$box yMin]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+  return [list $load $span]
+}
+
+proc clock_gate_size {load} {
+  dict for {master limit} $::clock_gate_loads {
+    if {$load <= $limit} {
+      return $master
+    }
+  }
+  return ""
+}
+
+# Gates that can drive their registers alone are sized for that load. The others keep a tree and are returned.
+proc plan_clock_gates {} {
+  estimate_parasitics -placement
+  set db [ord::get_db]
+  set tree_nets {}
+  set sizes [dict create]
+  foreach inst [clock_gate_insts] {
+    lassign [clock_gate_load $inst] load span
+    set master [clock_gate_size $load]
+    set net [[$inst findITerm GCLK] getNet]
+    if {$master eq "" || $span > $::clock_gate_span} {
+      lappend tree_nets [$net getName]
+      continue
+    }
+    $inst swapMaster [$db findMaster $master]
+    dict incr sizes $master
+  }
+  estimate_parasitics -placement
+  puts "clock: [llength $tree_nets] gates keep a tree, direct gates $sizes"
+  return $tree_nets
+}
+
+# Gates above a tree take the size for what they drive, at most the largest. This runs again at the end, because
+# the split can hang copies of a gate's first buffer on the gate's output.
+proc size_tree_gates {tree_nets} {
+  estimate_parasitics -placement
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  foreach name $tree_nets {
+    set inst [[[$block findNet $name] getFirstOutput] getInst]
+    lassign [clock_gate_load $inst] load span
+    set master [clock_gate_size $load]
+    if {$master eq ""} {
+      set master [lindex [dict keys $::clock_gate_loads] end]
+    }
+    $inst swapMaster [$db findMaster $master]
+  }
+  estimate_parasitics -placement
+}
+
+# the clock gate above a clock net, or NULL for the free tree
+proc gate_above {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return NULL
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return $inst
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      return NULL
+    }
+    set net [$input getNet]
+  }
+  return NULL
+}
+
+# Gates with a tree of their own reach their registers up to 180 ps after the gates that drive their registers
+# directly, because the builder does not balance the gated nets that it is given. Each such gate is fed instead
+# by a buffer of its own, hung on the earlier buffer of its clock's tree whose arrival, with the buffer and the
+# wire, brings the mean of the gate's registers nearest that of the other registers of the clock. The buffer keeps
+# the long wire off the trunk net. The estimate misses the gate's own tree and the repeaters of long feeds, so
+# each pass takes the error of the gate's present feed as a correction for every candidate. A gate that no tap
+# within 100 um can bring into the window looks up to 200 um away. A feed longer than 60 um is a chain of buffers
+# spaced evenly along the line to the gate, because repair_clock_nets puts its repeaters beside the driver and
+# adds one more on every call.
+proc hang_tree_gates {tree_nets} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $::gate_feed_buffer]
+  set gates [dict create]
+  set feeds [dict create]
+  set index 0
+  foreach name $tree_nets {
+    set gate [[[$block findNet $name] getFirstOutput] getInst]
+    dict set gates [$gate getName] [list [leaf_root [[$gate findITerm CLK] getNet]] gate_clock_[incr index]]
+  }
+  for {set pass 0} {$pass < 6} {incr pass} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set sums [dict create]
+    set counts [dict create]
+    foreach pin [sta::all_registers -clock_pins] {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {[[$inst getMaster] isBlock] || [$inst findITerm CLK] eq "NULL"} {
+        continue
+      }
+      set clock_net [[$inst findITerm CLK] getNet]
+      set gate [gate_above $clock_net]
+      if {$gate eq "NULL"} {
+        set key [leaf_root $clock_net]
+        set clock $key
+      } elseif {[dict exists $gates [$gate getName]]} {
+        set key [$gate getName]
+        set clock [lindex [dict get $gates $key] 0]
+      } else {
+        set key [leaf_root [[$gate findITerm CLK] getNet]]
+        set clock $key
+      }
+      set arrival [pin_arrival $pin $clock]
+      if {$arrival eq ""} {
+        continue
+      }
+      dict set sums $key [expr {([dict exists $sums $key] ? [dict get $sums $key] : 0.0) + $arrival}]
+      dict incr counts $key
+    }
+    set buffers [ungated_buffers]
+    set taps [dict create]
+    set moved 0
+    dict for {name record} $gates {
+      lassign $record root buffer_name
+      if {![dict exists $counts $name] || ![dict exists $counts $root]} {
+        continue
+      }
+      set target [expr {[dict get $sums $root] / [dict get $counts $root]}]
+      set late [expr {[dict get $sums $name] / [dict get $counts $name] - $target}]
+      if {abs($late) <= $::gate_window} {
+        continue
+      }
+      if {![dict exists $taps $root]} {
+        dict set taps $root [tree_taps $root $root $buffers]
+      }
+      set clock_pin [[$block findInst $name] findITerm CLK]
+      set now [pin_arrival [get_pins $name/CLK] $root]
+      set wanted [expr {$now - $late}]
+      lassign [$clock_pin getAvgXY] found x y
+
+      # error of the present feed's estimate
+      set correction 0.0
+      if {[dict exists $feeds $name]} {
+        lassign [dict get $feeds $name] tap_name tap_x tap_y
+        foreach tap [dict get $taps $root] {
+          lassign $tap net tap_x2 tap_y2 arrival
+          if {[$net getName] eq $tap_name} {
+            set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
+            set stages [expr {max(1, int(ceil($distance / $::clock_wire_length)))}]
+            set correction [expr {$now - ($arrival + $::gate_feed_delay * $stages + $::gate_wire_delay * $distance)}]
+            break
+          }
+        }
+      }
+
+      foreach reach [list $::gate_reach $::gate_far_reach] {
+        set best NULL
+        set best_cost 1e18
+        set best_error 0.0
+        foreach tap [dict get $taps $root] {
+          lassign $tap net tap_x tap_y arrival
+          set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
+          if {$distance > $reach} {
+            continue
+          }
+          set stages [expr {max(1, int(ceil($distance / $::clock_wire_length)))}]
+          set estimate [expr {$arrival + $::gate_feed_delay * $stages + $::gate_wire_delay * $distance + $correction}]
+          set cost [expr {abs($estimate - $wanted) + 0.1 * $distance}]
+          if {$cost < $best_cost} {
+            set best [list $net $tap_x $tap_y]
+            set best_cost $cost
+            set best_error [expr {$estimate - $wanted}]
+          }
+        }
+        if {$best ne "NULL" && abs($best_error) <= $::gate_window} {
+          break
+        }
+      }
+      if {$best eq "NULL"} {
+        continue
+      }
+      lassign $best net tap_x tap_y
+      if {[dict exists $feeds $name] && [lindex [dict get $feeds $name] 0] eq [$net getName]} {
+        continue
+      }
+      remove_gate_feed $clock_pin $buffer_name
+      set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
+      set stages [expr {max(1, int(ceil($distance / $::clock_wire_length)))}]
+      set source $net
+      for {set stage 0} {$stage < $stages} {incr stage} {
+        set cell_name [expr {$stage ? "${buffer_name}_$stage" : $buffer_name}]
+        set buffer [odb::dbInst_create $block $master $cell_name]
+        set fraction [expr {double($stage) / $stages}]
+        $buffer setLocation [expr {int($tap_x + ($x - $tap_x) * $fraction)}] [expr {int($tap_y + ($y - $tap_y) * $fraction)}]
+        $buffer setPlacementStatus PLACED
+        set feed [odb::dbNet_create $block ${cell_name}_net]
+        $feed setSigType CLOCK
+        [$buffer findITerm A] connect $source
+        [$buffer findITerm Y] connect $feed
+        set source $feed
+      }
+      $clock_pin connect $source
+      dict set feeds $name [list [$net getName] $tap_x $tap_y]
+      incr moved
+      puts [format "clock: pass %d, %s %.1f ps late, fed from %s" $pass $name $late [$net getName]]
+    }
+    if {!$moved} {
+      break
+    }
+  }
+  estimate_parasitics -placement
+}
+
+# the chain of feed buffers above a gate's clock pin
+proc remove_gate_feed {clock_pin buffer_name} {
+  set net [$clock_pin getNet]
+  $clock_pin disconnect
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst_name [[$driver getInst] getName]
+    if {$inst_name ne $buffer_name && ![string match ${buffer_name}_* $inst_name]} {
+      break
+    }
+    set inst [$driver getInst]
+    set input [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
+# clock buffers that the port register moves left without a load
+proc remove_idle_clock_buffers {} {
+  set block [ord::get_db_block]
+  set removed 0
+  for {set round 0} {$round < 8} {incr round} {
+    set idle {}
+    foreach inst [$block getInsts] {
+      if {![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      if {$output eq "NULL" || [$output getSigType] ne "CLOCK" || [llength [$output getBTerms]]} {
+        continue
+      }
+      if {[llength [$output getITerms]] == 1} {
+        lappend idle $inst
+      }
+    }
+    foreach inst $idle {
+      set output [[$inst findITerm Y] getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      incr removed
+    }
+    if {![llength $idle]} {
+      break
+    }
+  }
+  puts "clock: $removed idle clock buffers removed"
+  estimate_parasitics -placement
+}
+
 # The builder's obstruction-aware mode moved some trunk buffers out of the macro columns by up to 110 um from their
 # loads, whose slew then reached 150 ps at the typical corner. Without it, buffers over a macro are legalized to the
 # nearest row.
 proc build_clock_trees {} {
   detach_macro_clocks
+  set tree_nets [plan_clock_gates]
+  set roots {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend roots [get_full_name $source]
+    }
+  }
+
+  # With the list, the builder makes a tree only below the nets named. The names are passed as one string,
+  # since the builder splits it at spaces.
   clock_tree_synthesis \
+    -clk_nets [join [concat $roots $tree_nets]] \
     -buf_list $::clock_buffers \
     -root_buf $::clock_root_buffer \
     -sink_clustering_enable \
+    -macro_clustering_size $::gate_cluster_size \
+    -macro_clustering_max_diameter $::gate_cluster_diameter \
+    -dont_use_dummy_load \
     -repair_clock_nets \
     -apply_ndr none \
     -no_obstruction_aware
   set_propagated_clock [all_clocks]
+  size_tree_gates $tree_nets
   repair_long_clock_wires
-  balance_gated_registers clk
+  delay_entry_gates clk $tree_nets
+  hang_tree_gates $tree_nets
   attach_macro_clocks
   repair_long_clock_wires
   balance_axi_clock
   align_port_registers
+  remove_idle_clock_buffers
   split_slow_clock_nets
+  size_tree_gates $tree_nets
 }

@@ -1,3 +1,6 @@
+if {![file exists $::env(SCAN_SCRIPT)]} {
+  error "cts: no scan script at $::env(SCAN_SCRIPT)"
+}
 source flow/scripts/open.tcl
 source flow/scripts/backend.tcl
 
@@ -9,9 +12,14 @@ file delete $report
 estimate_parasitics -placement
 stage_timing "before the tree" $report
 source flow/$::env(BLOCK)/clock.tcl
+source flow/$::env(BLOCK)/clock_report.tcl
 build_clock_trees
 set_placement_padding -global -left $::env(PLACE_PAD) -right $::env(PLACE_PAD)
 detailed_placement
+
+# scan chains reordered by clock leaf
+set ::scan_step reorder
+source $::env(SCAN_SCRIPT)
 
 # port budgets now count from the built tree
 set ::clock_tree_built 1
@@ -31,6 +39,7 @@ estimate_parasitics -placement
 stage_timing "repaired" $report
 
 # tree figures
+write_clock_tree_table $report
 latency_summary $report
 report_clock_skew -setup >> $report
 report_clock_skew -hold >> $report
