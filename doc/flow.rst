@@ -210,13 +210,20 @@ the margins are in ps.
        density, padding, pin layers
    * - Clock trees
      - ``cts``
-     - ``flow/scripts/cts.tcl``, ``flow/mwt/clock.tcl``
-     - LVT buffers ``BUFx4`` to ``BUFx12``, ``BUFx12`` root, sink clustering, no obstruction awareness, no NDR.
+     - ``flow/scripts/cts.tcl``, ``flow/mwt/clock.tcl``, ``clock_report.tcl``, ``scan.tcl`` (reorder)
+     - Clock gates planned first: a gate whose registers load it with at most 11.9 fF and spread over at most
+       40 um drives them itself, sized from ``ICGx1`` to ``ICGx5`` for its load, and the other gates keep a tree.
+       The builder gets only the port nets and those gates' nets, with LVT buffers ``BUFx4`` to ``BUFx12``, a
+       ``BUFx12`` root, sink clustering, gate clock pins eight to a cluster within 40 um, no dummy loads, no
+       obstruction awareness and no NDR. Gates with a tree are fed from an earlier tap by a ``BUFx12`` of their
+       own, and a delay ahead of the directly driven gates brings their registers to the free registers' mean.
        Clock wires broken at 60 um. Macros clocked 40 ps ahead of their input registers, ``axi_clk`` balanced to
        ``clk`` within 10 ps, and a port register more than 20 ps from its clock's mean moved to a buffer within
-       30 um that brings it nearer. Clock nets of 8 sinks or more split when their estimated slew passes 42 ps.
+       30 um that brings it nearer. Clock nets of 8 sinks or more split when their estimated slew passes 42 ps,
+       and nets of more than 20 sinks split too. Scan chains reordered by clock leaf (``scan.tcl``, reorder).
        Repair with setup margin 25 and hold margin 15.
-     - ``cts.tcl``, ``clock.tcl``, ``open.tcl``, ``backend.tcl``, both SDC files, ``tech.tcl``, the check scripts
+     - ``cts.tcl``, ``clock.tcl``, ``clock_report.tcl``, ``scan.tcl``, ``open.tcl``, ``backend.tcl``, both SDC
+       files, ``tech.tcl``, the check scripts
        ``common.tcl`` and ``endpoint_slacks.tcl``, both margins, padding
    * - Global route
      - ``grt``
