@@ -131,7 +131,7 @@ if {[info exists ::env(ROUTED_ODB)] && $::env(ROUTED_ODB) ne ""} {
     }
     dict set routed [lindex $row 0] [expr {[tcl::mathop::+ 0 {*}[drt::route_layer_lengths [$net getWire]]] / $dbu}]
   }
-  if {[dict size $routed] == 0 || $routed_missing > [llength $rows] / 10} {
+  if {[llength $rows] && ([dict size $routed] == 0 || $routed_missing > [llength $rows] / 10)} {
     check_fail "$routed_missing of [llength $rows] nets have no routed wire in $::env(ROUTED_ODB)"
   }
 }
