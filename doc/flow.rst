@@ -202,8 +202,8 @@ the margins are in ps.
      - ``place``
      - ``flow/scripts/place.tcl``, ``pins.tcl``, ``scan.tcl`` (stitch)
      - Ports buffered. Global placement at density 0.62 with one site of padding on each side, pins placed again
-       on the result, then timing-driven global placement. 16 scan chains stitched by location, then 468 spare
-       cells in 52 clusters (see Spare cells). ``repair_design`` with signal fanout limited to 20 (see Fanout
+       on the result, then timing-driven global placement. 16 scan chains stitched by location, then spare
+       cells in up to 52 clusters (see Spare cells). ``repair_design`` with signal fanout limited to 20 (see Fanout
        plan), detailed placement, mirroring. Setup is also reported in functional mode after the database is
        written.
      - ``open.tcl``, ``place.tcl``, ``spares.tcl``, ``pins.tcl``, both SDC files, ``tech.tcl``, ``scan.tcl``,
@@ -403,8 +403,8 @@ The library has no multiplexer, so a 2:1 multiplexer is made from an ``AO22x1`` 
 cluster. Each cluster is placed at the standard cell nearest its centre and legalized by detailed placement. There
 is one cluster for each of a 6 x 6 grid over the core whose centre lies in the standard-cell area, and further
 clusters at k-means centres of the units that are most likely to change: 8 over ``u_overlap``, 4 over
-``u_completion`` and 4 over ``u_scanner``. In fanout-place every grid cell took a cluster, which made 52 clusters
-with 468 spares and 104 tie cells, each cluster within 4 um (width plus height) after legalization.
+``u_completion`` and 4 over ``u_scanner``, so at most 52 clusters. In trial-1.1b 35 of the 36 grid cells took a
+cluster, which made 51 clusters with 459 spares and 102 tie cells.
 
 Cells are named ``spare_<cluster>_<kind>_<n>``, where the cluster is ``g<row><column>`` for the grid and
 ``ovl<n>``, ``cmp<n>`` or ``scn<n>`` for the units. Outputs are left open. The tie nets are
@@ -419,16 +419,15 @@ Note the following about the spares:
 
 - Scan stitching takes every ``SDFH`` register of the database, so the spares must be created after it.
 - The chain checks of CI (``tests/floorplan/check_floorplan.tcl``) and of the final netlist
-  (``tests/scan/run_scan.py``) count every ``SDF`` register that is on no chain as a fault, so they fail on the
-  spare flops until they leave out the ``spare_`` names.
+  (``tests/scan/run_scan.py``) leave the ``spare_`` flops out of the registers that must be on a chain, and fail
+  when a spare flop is on one.
 - ``global_connect`` skips dont_touch cells, so the spares get their supplies before dont_touch is set. The
   report stops on a spare without a supply.
 - The repair commands of the later stages (``repair_design``, ``repair_timing`` and the ECO's Vt swap) leave
   dont_touch cells alone. The spare flops are not dont_touch, but they lie on no timed path, so repair has no
   reason to resize them. No stage runs ``remove_buffers`` or ``eliminate_dead_logic``, either of which could strip
-  unloaded cells. The count of spares is checked only in the placement stage. On the result of fanout-place,
-  ``repair_design``, setup and hold repair with ideal clocks, ``remove_buffers`` and detailed placement, run in one
-  session, left all 572 cells in place.
+  unloaded cells. The count of spares is checked only in the placement stage. In trial-1.1b the final layout held
+  all 561 spare and tie cells that placement listed.
 
 Content stamps
 ~~~~~~~~~~~~~~

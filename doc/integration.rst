@@ -284,22 +284,24 @@ shifted data through every chain of the release-1.0 netlist in simulation.
 Spare cells
 -----------
 
-Spare cells are placed for metal-only fixes, in 52 clusters: one for each cell of a 6 x 6 grid over the core, and
-16 more over the units most likely to change (8 over ``u_overlap``, 4 over ``u_completion`` and 4 over
+Spare cells are placed for metal-only fixes, in up to 52 clusters: one for each cell of a 6 x 6 grid over the core
+whose centre lies in the standard-cell area, and 16 more over the units most likely to change (8 over ``u_overlap``, 4 over ``u_completion`` and 4 over
 ``u_scanner``). Each spare is named ``spare_<cluster>_<kind>_<n>``, its outputs are open and its inputs are tied to
 its cluster's own tie cells. The placement stage lists every spare with its location in ``spare_cells.txt``. The
 kit has no multiplexer cell, so a multiplexer is made from an AO22 cell and an inverter.
 
-=======  ==========================  ===========  =====  ======================================
-Kind     Cell                        Per cluster  Total  Inputs
-=======  ==========================  ===========  =====  ======================================
-inv      ``INVx2_ASAP7_75t_L``       2            104    tied low
-nand     ``NAND2x1_ASAP7_75t_L``     2            104    tied high
-nor      ``NOR2x1_ASAP7_75t_L``      2            104    tied low
-ao       ``AO22x1_ASAP7_75t_L``      2            104    tied low
-flop     ``SDFHx1_ASAP7_75t_L``      1            52     D, SI and SE tied low, clock on ``clk``
-tie      ``TIELOx1``, ``TIEHIx1``    1 each       104
-=======  ==========================  ===========  =====  ======================================
+=======  ==========================  ===========  ======================================
+Kind     Cell                        Per cluster  Inputs
+=======  ==========================  ===========  ======================================
+inv      ``INVx2_ASAP7_75t_L``       2            tied low
+nand     ``NAND2x1_ASAP7_75t_L``     2            tied high
+nor      ``NOR2x1_ASAP7_75t_L``      2            tied low
+ao       ``AO22x1_ASAP7_75t_L``      2            tied low
+flop     ``SDFHx1_ASAP7_75t_L``      1            D, SI and SE tied low, clock on ``clk``
+tie      ``TIELOx1``, ``TIEHIx1``    1 each
+=======  ==========================  ===========  ======================================
+
+In trial-1.1b the grid gave 35 clusters, so the layout holds 51 clusters with 459 spares and 102 tie cells.
 
 Every spare except the flops is marked don't-touch, so that repair leaves it alone. The spare flops are on no scan
 chain, and they are clocked from the ``clk`` tree because a flop with a tied clock is an unclocked register to

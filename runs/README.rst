@@ -26,6 +26,11 @@ eco-incremental       2026-12-25  eco        +22.8   0       +5.0      \-       
 sixth-pass            2026-12-25  sign-off   +43.3   0       +4.5      0         0      43,627       75,812
 release-1.0           2026-12-25  sign-off   +38.3   0       +6.4      0         0      43,627       76,073
 rebuild-determinism   2026-12-26  place      -27.1   -2458   \-        \-        \-     43,627       64,497
+scan-leaf-order       2026-12-26  grt        +45.3   0       +15.0     0         \-     43,627       \-
+clock-tree-plan       2026-12-26  cts        +35.8   0       +12.6     \-        \-     43,627       \-
+liberty-derates       2026-12-26  views      \-      \-      \-        \-        \-     43,627       \-
+trial-1.1a            2026-12-26  sign-off   +75.2   0       +3.2      0         0      43,627       76,320
+trial-1.1b            2026-12-26  sign-off   +61.0   0       +2.7      0         0      43,627       71,490
 ====================  ==========  =========  ======  ======  ========  ========  =====  ===========  ======
 
 The DRC count of first-pass is the router's 5 markers and the sign-off deck's 171; that of second-pass is sign-off's

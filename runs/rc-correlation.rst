@@ -219,10 +219,40 @@ computed from the route segments written by ``write_global_route_segments`` and 
 ``5_1_grt.odb``, by scripts outside the repository. The pin-centre comparison covers only the 40 largest nets of
 the sample and 137 of its nets of 3 to 9 pins.
 
+Attempt 4: the fanout plan, and a refit
+---------------------------------------
+
+The flow now limits signal nets to 20 loads, so repair builds their trees by sink cluster. In trial-1.1a (run
+trial-1.1, flow of commit 1e5339a) no signal net of 30 pins or more was left, against 635 in release-1.0, 335 of
+them among the 2,000 longest. With the per-layer values of attempt 1, the check read 10.64% (release-1.0 10.87%),
+with a mean signed error of -0.40%, and the WNS part 7.6 ps apart. The split by pin count
+(``scripts/checks/rc_split.py``, global-route estimate at SS against the SS SPEF) shows where the error went:
+
+==========  ========  =======  ==========  =========  ========  ===========
+Pins        Nets 1.0  MAE 1.0  Signed 1.0  Nets 1.1a  MAE 1.1a  Signed 1.1a
+==========  ========  =======  ==========  =========  ========  ===========
+2           366       13.93    +2.33       434        16.12     -1.59
+3 to 9      845       10.65    +2.49       1,082      10.40     +0.74
+10 to 19    361       5.34     +0.99       425        6.07      -1.63
+20 to 29    93        9.16     -5.63       59         7.78      -3.50
+30 or more  335       14.48    -0.68       0          \-        \-
+All         2,000     10.87    +1.28       2,000      10.64     -0.40
+==========  ========  =======  ==========  =========  ========  ===========
+
+The nets of many pins are gone from the sample, and the two-pin nets that took their place carry the largest error.
+Refitted on trial-1.1a's own nets, the layer values reach 10.15% in sample (``make rc-fit``), still over the limit.
+
+Trial-1.1b, with the planned clock trees and the leaf-ordered chains on top, read 10.32% (signed -0.87%) with the
+same values, WNS 10.7 ps apart. Its split: two-pin nets 16.16% on 429 nets, 3 to 9 pins 10.01% on 1,093, 10 to 19
+pins 5.39% on 424, 20 to 29 pins 8.86% on 54. Refitted on trial-1.1b's nets (``make rc-fit``), the values reach
+9.66% in sample, with a mean signed error of +0.68%. That fit is now ``flow/tech/rc_fit.tcl``, so the next run
+estimates with it, and the check on that run's own layout is the out-of-sample figure. Until then the row stays in
+``signoff/pending`` with the best figure measured on a final layout, 10.32% (trial-1.1b).
+
 Not done
 --------
 
-All three attempts miss the 10% limit. The causes left, neighbour occupancy and the per-pin stubs that the global
+The first three attempts miss the 10% limit, and the fourth is not yet checked out of sample. The causes left, neighbour occupancy and the per-pin stubs that the global
 route charges on nets of many pins, are outside what ``estimate_parasitics`` can carry, and fitting the routed
 lengths themselves reaches 8.67% only. No flow run was made with the new values. The WNS figures are re-estimates of the repaired
 ``5_1_grt.odb``, so the global-route repairs, which will act on the new values, are not in them, and the check will

@@ -14,10 +14,10 @@ cells on their nets, and flow buffers and the clock trees are grey. The placed p
 `runs/release-1.0-place.png`.
 
 **Not signed off.** Run release-1.0 (`make signoff` from a clean checkout, flow of commit dd38fd1, sign-off of
-commit 817260f, record `runs/release-1.0.rst`) gives SIGNOFF PASS from the `signoff` command (28 groups pass, 6 do not apply), and
-every own check passes but one: the RC correlation's capacitance part, at 10.87% mean absolute error against
-10%, after three attempts. It stands in `signoff/pending`. The sign-off figures are recorded in `runs/signoff.csv`
-from the same run.
+commit 817260f, record `runs/release-1.0.rst`) gives SIGNOFF PASS from the `signoff` command (28 groups pass, 6 do
+not apply), and every own check passes but one: the RC correlation's capacitance part, 10.87% mean absolute error
+against 10%. It stands in `signoff/pending`, now with the 10.32% of trial run trial-1.1b. The sign-off figures are
+recorded in `runs/signoff.csv` from release-1.0.
 
 ## Targets and results
 
@@ -78,6 +78,18 @@ design at one thread count, shown through placement on commit 1e5339a in folders
 Release 1.0 (commit 817260f) was built once, in one folder, before that fix, so a rebuild of it elsewhere gives only
 an equivalent layout with figures of its own. Release 1.0's figures stand as recorded.
 
+## Toward release 1.1
+
+Release 1.1 changes the flow and the constraints only: clock trees planned from their sinks, scan chains ordered by
+clock leaf, a signal fanout limit of 20, spare cells, a 50 ps window between `clk` and `axi_clk` at both corners,
+Liberty models that carry the block's derates, and a fourth RC fit. Two trial runs took these through
+`make signoff` (`runs/trial-1.1.rst`). Trial-1.1b, with all of them, passes every sign-off group but `record`, which
+fails only because its figures moved from release 1.0's (cell area 10,541 against 11,313 um2). Against release-1.0
+it has 71,490 placed cells (76,073), 1,581 clock buffers (4,715), 819 hold buffers on scan shift paths (3,472),
+126.15 mW at the workload (126.80) with 7.46 mW of clock power (8.24), setup +61.0 ps, hold +2.7 ps at FF and
++4.0 ps at SS (+6.4 and +24.3), and IR drop 1.19% (0.83%). The release run itself is built once the
+folder-independent rebuild above has landed.
+
 ## Hand-off views
 
 `make views` writes them from the final database into `build/mwt/views` and reads each one back: the GDS in
@@ -120,22 +132,24 @@ Closed:
 
 Open:
 
-- RC correlation: the capacitance check fails on its mean absolute error (10.87% in release-1.0, 12.25% in
-  fifth-pass). The fit on the global route's lengths brought it from 12.25% to 10.7%, and two more attempts, the
-  global-route layer adjustments and the Steiner trade-off, did not help. What is left follows the neighbour
-  density of each wire and the per-pin stubs that the global route counts on nets of many pins, which no per-layer
-  figure carries (`runs/rc-correlation.rst`). The WNS part passes, 8.0 ps apart.
-- Size: 76,073 placed cells against a plan of about 50,000. The outstanding-write table's scoreboard (6,144
-  flops, 1,024 clock gates and two read trees) is most of it, and repair adds hold buffers, most of them on scan
-  shift paths.
+- RC correlation: the capacitance check fails on its mean absolute error (10.87% in release-1.0, 10.32% in
+  trial-1.1b). The fit on the global route's lengths brought it from 12.25% to 10.7%, two more attempts did not
+  help, and the fanout limit removed the nets of many pins on which most of the error lay. The error now sits on
+  two-pin nets. A refit on trial-1.1b reaches 9.66% in sample and is in the flow, but no layout has been checked
+  with it yet (`runs/rc-correlation.rst`). The WNS part passes.
+- Release 1.1 has not been built: only the two trial runs above. In them, hold at SS fell from +24.3 ps to +4.0 ps
+  (the crossing window and the ECO's 2 ps margin, and macro read paths under the new tree), port register skew
+  rose to 54.0 ps, IR drop to 1.19% (cause not traced), and hold buffers on data pins from 2,831 to 3,911. The
+  integration tables and the specification's Size and Clock trees sections still give release-1.0's figures.
+- Size: 71,490 placed cells in trial-1.1b against a plan of about 50,000. The outstanding-write table's scoreboard
+  (6,144 flops, 1,024 clock gates and two read trees) is most of it.
 - Macro timing views are typical only, so every figure on a path through a macro is an estimate.
-- Known weaknesses: hold at FF has +6.4 ps to spare, and the tolerated lateness of `axi_clk` against `clk` is
-  only 20.3 ps at FF (`doc/integration.rst`). The Liberty models read 13 to 50 ps more slack than the flat
-  block at the data ports, which matches the block's clock uncertainty and derates that the models leave out, but
-  that cause was not confirmed. The ECO stage's repair path ran once, on fifth-pass's database with a raised hold
-  margin, and not in release-1.0, where it found nothing to mend; its retry on DRT-1231 has never run. Two uncovered
-  points (the age counter's saturation and the scanner's `default` arm), and the scanner can pass over a region
-  more than once while spanning writes to it keep arriving.
+- Known weaknesses: hold at FF has +2.7 ps to spare in trial-1.1b. The Liberty models carry the derates by a
+  per-port offset, so output hold read from the SS model and output setup read from the FF model are optimistic by
+  the derate effect, and up to 24 ps of output hold at FF stays unexplained (`runs/liberty-derates.rst`). The
+  ECO stage's repair path ran on fifth-pass's database and in both trials; its DRT-1231 retry ran once, in
+  trial-1.1a. Two uncovered points (the age counter's saturation and the scanner's `default` arm), and the scanner
+  can pass over a region more than once while spanning writes to it keep arriving.
 
 ## Use
 
