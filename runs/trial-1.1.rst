@@ -94,8 +94,11 @@ What went the wrong way, and why:
 - Hold buffers on data pins rose from 2,831 to 3,911: the crossing window asks for 50 ps more hold on about 60
   crossing endpoints, and the planned tree has more skew (188 ps at SS against 100 ps), since the gates that drive
   their registers directly are balanced by delays and feeds rather than by the builder.
-- IR drop rose from 0.83% to 1.19% (limit 2%). The cause was not traced. The 1,023 entry gates now switch their
-  registers without a buffer between, in the densest part of the core, which is the first suspect.
+- IR drop rose from 0.83% to 1.19% (limit 2%). The lowest VDD in sign-off's ``ir/VDD.voltage.csv`` is at
+  ``gate_clock_45`` and ``gate_clock_48`` (0.6916 V at x 63.3 um, y 79.1 um), and 11 of the tree's ``BUFx12`` gate
+  feeds (``gate_clock_34`` to ``gate_clock_58``) stand within 6 x 4 um there, all hung on one tap. In release-1.0
+  the lowest points were at the macros' supply pins (0.6943 V). Feeds that share a tap should share a buffer or
+  spread along the row.
 
 Not checked in these runs: the integration tables (``make handoff``) were not regenerated, so the clock window
 table of the integration notes is still release-1.0's; the specification's Size and Clock trees sections still give

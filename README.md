@@ -139,7 +139,7 @@ Open:
   with it yet (`runs/rc-correlation.rst`). The WNS part passes.
 - Release 1.1 has not been built: only the two trial runs above. In them, hold at SS fell from +24.3 ps to +4.0 ps
   (the crossing window and the ECO's 2 ps margin, and macro read paths under the new tree), port register skew
-  rose to 54.0 ps, IR drop to 1.19% (cause not traced), and hold buffers on data pins from 2,831 to 3,911. The
+  rose to 54.0 ps, IR drop to 1.19% (11 clock-gate feed buffers side by side at one tap), and hold buffers on data pins from 2,831 to 3,911. The
   integration tables and the specification's Size and Clock trees sections still give release-1.0's figures.
 - Size: 71,490 placed cells in trial-1.1b against a plan of about 50,000. The outstanding-write table's scoreboard
   (6,144 flops, 1,024 clock gates and two read trees) is most of it.
