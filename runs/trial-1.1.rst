@@ -77,6 +77,12 @@ moved::
 
     fail cell_area_um2: 10541, recorded as 11313 (within 226)
 
+Every own check passed except ``rc_correlation`` (10.32%), and ``make checks-selftest`` and ``make views-selftest``
+passed, the latter with the four new cases of the derate correction. In ``views/port_timing.txt`` the corrected
+models read within 2.0 ps of the flat block for setup at every functional data input at SS and within 7.5 ps at
+every functional data output. The scan ports keep more: ``scan_in`` 5.9 ps pessimistic and ``scan_out`` 11.4 ps
+optimistic for setup.
+
 The planned tree and the leaf order took the clock buffers from 4,736 to 1,581, the hold buffers on shift paths
 from 3,340 to 819, the placed cells to 71,490 and clock power to 7.46 mW. Clock slew at TT stayed at 40.1 ps and
 port register skew passed at 54.0 ps, 8.5 ps wider than in release 1.0. The ECO stage found hold at -3.7 ps after
