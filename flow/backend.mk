@@ -15,11 +15,16 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 # buffers in 27 minutes with the worst at 16.2 ps when it was stopped, so the margin stays at 15 ps. Setup lost
 # 39.3 ps from the global route to extraction in fifth-pass and 21 to 23 ps on re-estimates with the RC fit of the
 # global route's lengths, so the global-route setup margin is 40 ps.
+# The ECO mends hold up to 10 ps at both corners. At 2 ps (release 1.0 and the trial runs) the crossings of the
+# 50 ps clk/axi_clk window ended at +2.7 ps at FF in trial-1.1b, below release 1.0's +6.4 ps. On trial-1.1b's routed
+# database a margin of 8 ps found 34 endpoints, added 6 hold buffers and left hold at +15.1 ps (SS) and +7.4 ps (FF)
+# with setup unchanged at +61.0 ps (run release-1.1, section ECO margin); 10 ps keeps room for the differences
+# between the stage's extraction and sign-off's.
 CTS_SETUP_MARGIN ?= 25
 CTS_HOLD_MARGIN ?= 15
 GRT_SETUP_MARGIN ?= 40
 GRT_HOLD_MARGIN ?= 15
-ECO_HOLD_MARGIN ?= 2
+ECO_HOLD_MARGIN ?= 10
 ROUTE_THREADS ?= 8
 
 CORNERS = ss tt ff
