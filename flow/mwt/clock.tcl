@@ -38,6 +38,8 @@ set gate_wire_delay 0.35
 set gate_reach 100.0
 set gate_far_reach 200.0
 set gate_window 10.0
+set gate_share_radius 20.0
+set gate_share_max 12
 set entry_delay_window 8.0
 
 proc macro_insts {} {
@@ -807,22 +809,7 @@ proc hang_tree_gates {tree_nets} {
         continue
       }
       remove_gate_feed $clock_pin $buffer_name
-      set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
-      set stages [expr {max(1, int(ceil($distance / $::clock_wire_length)))}]
-      set source $net
-      for {set stage 0} {$stage < $stages} {incr stage} {
-        set cell_name [expr {$stage ? "${buffer_name}_$stage" : $buffer_name}]
-        set buffer [odb::dbInst_create $block $master $cell_name]
-        set fraction [expr {double($stage) / $stages}]
-        $buffer setLocation [expr {int($tap_x + ($x - $tap_x) * $fraction)}] [expr {int($tap_y + ($y - $tap_y) * $fraction)}]
-        $buffer setPlacementStatus PLACED
-        set feed [odb::dbNet_create $block ${cell_name}_net]
-        $feed setSigType CLOCK
-        [$buffer findITerm A] connect $source
-        [$buffer findITerm Y] connect $feed
-        set source $feed
-      }
-      $clock_pin connect $source
+      $clock_pin connect [build_gate_feed $net $tap_x $tap_y $x $y $buffer_name]
       dict set feeds $name [list [$net getName] $tap_x $tap_y]
       incr moved
       puts [format "clock: pass %d, %s %.1f ps late, fed from %s" $pass $name $late [$net getName]]
@@ -831,7 +818,94 @@ proc hang_tree_gates {tree_nets} {
       break
     }
   }
+  share_gate_feeds $gates $feeds
   estimate_parasitics -placement
+}
+
+# A chain of feed buffers from a tap net at (tap_x, tap_y) toward the point (x, y): one BUFx12 at the tap, and one
+# more every clock_wire_length along the line. Returns the net at the chain's end.
+proc build_gate_feed {source tap_x tap_y x y buffer_name} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $::gate_feed_buffer]
+  set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
+  set stages [expr {max(1, int(ceil($distance / $::clock_wire_length)))}]
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set cell_name [expr {$stage ? "${buffer_name}_$stage" : $buffer_name}]
+    set buffer [odb::dbInst_create $block $master $cell_name]
+    set fraction [expr {double($stage) / $stages}]
+    $buffer setLocation [expr {int($tap_x + ($x - $tap_x) * $fraction)}] [expr {int($tap_y + ($y - $tap_y) * $fraction)}]
+    $buffer setPlacementStatus PLACED
+    set feed [odb::dbNet_create $block ${cell_name}_net]
+    $feed setSigType CLOCK
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $feed
+    set source $feed
+  }
+  return $source
+}
+
+# Gates fed from one tap over the same number of stages, whose clock pins lie within gate_share_radius of the first
+# of them, share one feed chain to their centroid, up to gate_share_max gates a chain. Trial-1.1b gave each gate a
+# BUFx12 of its own, and 11 of them stood side by side at one tap, switching 11 parallel wires of about 45 um: the
+# lowest supply of the block was there. Their estimates differ by the distance term alone (0.35 ps/um), and the
+# shared buffer's added pin load is small beside its wire.
+proc share_gate_feeds {gates feeds} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set groups [dict create]
+  foreach name [lsort [dict keys $feeds]] {
+    lassign [dict get $feeds $name] tap_name tap_x tap_y
+    lassign [[[$block findInst $name] findITerm CLK] getAvgXY] found x y
+    set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
+    set stages [expr {max(1, int(ceil($distance / $::clock_wire_length)))}]
+    dict lappend groups [list $tap_name $tap_x $tap_y $stages] [list $name $x $y]
+  }
+  set shared 0
+  set chains 0
+  dict for {key members} $groups {
+    lassign $key tap_name tap_x tap_y stages
+    set left $members
+    while {[llength $left] > 1} {
+      lassign [lindex $left 0] seed seed_x seed_y
+      set cluster {}
+      set rest {}
+      foreach member $left {
+        lassign $member name x y
+        set distance [expr {(abs($x - $seed_x) + abs($y - $seed_y)) / double($dbu)}]
+        if {[llength $cluster] < $::gate_share_max && $distance <= $::gate_share_radius} {
+          lappend cluster $member
+        } else {
+          lappend rest $member
+        }
+      }
+      set left $rest
+      if {[llength $cluster] < 2} {
+        continue
+      }
+      set sum_x 0
+      set sum_y 0
+      set pins {}
+      foreach member $cluster {
+        lassign $member name x y
+        set clock_pin [[$block findInst $name] findITerm CLK]
+        remove_gate_feed $clock_pin [lindex [dict get $gates $name] 1]
+        lappend pins $clock_pin
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set count [llength $cluster]
+      set end [build_gate_feed [$block findNet $tap_name] $tap_x $tap_y [expr {$sum_x / $count}] \
+        [expr {$sum_y / $count}] [lindex [dict get $gates $seed] 1]]
+      foreach clock_pin $pins {
+        $clock_pin connect $end
+      }
+      incr shared $count
+      incr chains
+      puts [format "clock: %d gates share the feed %s from %s" $count [lindex [dict get $gates $seed] 1] $tap_name]
+    }
+  }
+  puts "clock: $shared gates on $chains shared feeds"
 }
 
 # the chain of feed buffers above a gate's clock pin
