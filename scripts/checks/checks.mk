@@ -127,6 +127,19 @@ rc-fit:
 		--global-route $(CHECK_DIR)/global_geometry.csv $(CHECK_DIR)/net_geometry.csv 2>&1 | tee $(CHECK_DIR)/rc_fit.log; \
 		[ $${PIPESTATUS[0]} -eq 0 ] || { echo "FAIL: rc_fit"; exit 1; }
 
+# placed cells by kind on the tree-stage and final databases, against the floorplan's netlist
+.PHONY: cell-kinds
+cell-kinds:
+	@mkdir -p $(CHECK_DIR)
+	@for stage in 4_cts 6_final; do \
+		log=$(CHECK_DIR)/cell_kinds_$$stage.log; \
+		$(CHECK_ENV) CHECK_ODB=$(BUILD_DIR)/$$stage.odb CHECK_BASE=$(BUILD_DIR)/2_floorplan.odb \
+			$(OPENROAD) -exit -no_init -threads $(CHECK_THREADS) scripts/checks/cell_kinds.tcl > $$log 2>&1; \
+		status=$$?; grep -E '^(RESULT|FAIL|left out|[a-z_]+: )' $$log; \
+		if [ $$status -ne 0 ] || ! grep -q '^RESULT' $$log; then \
+			echo "FAIL: cell_kinds on $$stage.odb (exit $$status), log $$log"; exit 1; fi; \
+	done
+
 # each own check on a bad input made from the final layout, which it must fail
 checks-selftest:
 	@$(CHECK_ENV) SELFTEST_DIR=$(CHECK_DIR)/selftest REPORT_DIR=$(REPORT_DIR) FINAL=$(FINAL) \

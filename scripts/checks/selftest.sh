@@ -133,6 +133,19 @@ $openroad -exit -no_init "$work/unclock.tcl" > "$work/unclock.log" 2>&1
 expect_failure shift_hold 'scan registers unclocked' $python scripts/checks/shift_hold.py --odb "$work/unclocked.odb" \
   --spef-prefix "${final}_" --sdc "$SHIFT_SDC" --corners ff --work "$work/shift_hold"
 
+# cell kinds: a placed NAND gate that no step of the flow makes
+cat > "$work/stray.tcl" <<'TCL'
+read_db $::env(FINAL).odb
+set block [ord::get_db_block]
+set stray [odb::dbInst_create $block [[ord::get_db] findMaster NAND2x1_ASAP7_75t_L] selftest_stray]
+$stray setLocation [[$block getCoreArea] xMin] [[$block getCoreArea] yMin]
+$stray setPlacementStatus PLACED
+write_db $::env(SELFTEST_DIR)/stray.odb
+TCL
+$openroad -exit -no_init "$work/stray.tcl" > "$work/stray.log" 2>&1
+expect_failure cell_kinds 'fit no kind: 1, selftest_stray' env CHECK_ODB="$work/stray.odb" \
+  CHECK_BASE="$(dirname "$final")/2_floorplan.odb" $openroad -exit -no_init scripts/checks/cell_kinds.tcl
+
 if [ $status -eq 0 ]; then
   echo "PASS: checks selftest, every own check failed on its bad input"
 else
