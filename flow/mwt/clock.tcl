@@ -9,6 +9,7 @@ set macro_lead_target 40.0
 set macro_wire_delay 1.5
 set macro_buffer_delay 25.0
 set macro_clock_buffer BUFx12_ASAP7_75t_L
+set macro_feed_distance 20.0
 set clock_wire_length 60
 set port_register_window 20.0
 set port_register_reach 30.0
@@ -225,7 +226,10 @@ proc attach_macro_clocks {} {
   }
 }
 
-# The macro's clock pins take 25 fF each, so every macro gets a buffer of its own beside them.
+# The macro's clock pins take 25 fF each, so every macro gets a buffer of its own beside them. A tap more than
+# 20 um away feeds that buffer through a chain of its own that starts at the tap, as the gate feeds do. A bare wire
+# from a trunk tap loaded the trunk and slowed every branch below it, and the macros then ended between 158 ps
+# ahead of and 10 ps behind their registers (trial-1.1b).
 proc attach_macro_clock {name root registers target} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -243,6 +247,7 @@ proc attach_macro_clock {name root registers target} {
     $iterm disconnect
   }
   if {$old ne "NULL"} {
+    remove_gate_feed [$old findITerm A] ${buffer_name}_feed
     set old_net [[$old findITerm Y] getNet]
     odb::dbInst_destroy $old
     odb::dbNet_destroy $old_net
@@ -259,28 +264,38 @@ proc attach_macro_clock {name root registers target} {
     if {$mean eq ""} {
       set cost $distance
     } else {
-      set estimate [expr {$arrival + $::macro_wire_delay * $distance + $::macro_buffer_delay}]
+      if {$distance > $::macro_feed_distance} {
+        set stages [expr {max(1, int(ceil($distance / $::clock_wire_length)))}]
+        set wire [expr {$::gate_feed_delay * $stages + $::gate_wire_delay * $distance}]
+      } else {
+        set wire [expr {$::macro_wire_delay * $distance}]
+      }
+      set estimate [expr {$arrival + $wire + $::macro_buffer_delay}]
       set cost [expr {abs($estimate - ($mean + $target)) + 0.5 * $distance}]
     }
     if {$cost < $best_cost} {
-      set best $net
+      set best [list $net $leaf_x $leaf_y $distance]
       set best_cost $cost
     }
   }
   if {$best eq "NULL"} {
     error "clock: no leaf of $root for $name"
   }
+  lassign $best source tap_x tap_y distance
+  if {$distance > $::macro_feed_distance} {
+    set source [build_gate_feed $source $tap_x $tap_y $x $y ${buffer_name}_feed]
+  }
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::macro_clock_buffer] $buffer_name]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   set net [odb::dbNet_create $block ${buffer_name}_net]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect $best
+  [$buffer findITerm A] connect $source
   [$buffer findITerm Y] connect $net
   foreach iterm $iterms {
     $iterm connect $net
   }
-  puts "clock: $name on [$best getName] through $buffer_name"
+  puts "clock: $name on [[lindex $best 0] getName] through $buffer_name"
 }
 
 # The builder balances the gates' clock pins against the free registers, so the registers of the directly driven
