@@ -863,8 +863,9 @@ proc build_gate_feed {source tap_x tap_y x y buffer_name} {
 # Gates fed from one tap over the same number of stages, whose clock pins lie within gate_share_radius of the first
 # of them, share one feed chain to their centroid, up to gate_share_max gates a chain. Trial-1.1b gave each gate a
 # BUFx12 of its own, and 11 of them stood side by side at one tap, switching 11 parallel wires of about 45 um: the
-# lowest supply of the block was there. Their estimates differ by the distance term alone (0.35 ps/um), and the
-# shared buffer's added pin load is small beside its wire.
+# lowest supply of the block was there. The chain ends in a buffer among the gates. Without it, nine ingress slot
+# gates at the end of a 40 um wire saw 84 ps of slew at SS, and the split that followed hung a copy 110 um from
+# the feed's first stage.
 proc share_gate_feeds {gates feeds} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -910,8 +911,19 @@ proc share_gate_feeds {gates feeds} {
         incr sum_y $y
       }
       set count [llength $cluster]
-      set end [build_gate_feed [$block findNet $tap_name] $tap_x $tap_y [expr {$sum_x / $count}] \
-        [expr {$sum_y / $count}] [lindex [dict get $gates $seed] 1]]
+      set center_x [expr {$sum_x / $count}]
+      set center_y [expr {$sum_y / $count}]
+      set buffer_name [lindex [dict get $gates $seed] 1]
+      set feed [build_gate_feed [$block findNet $tap_name] $tap_x $tap_y $center_x $center_y $buffer_name]
+
+      # a last buffer among the gates, since the chain's own last stage stands up to 60 um short of them
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::gate_feed_buffer] ${buffer_name}_end]
+      $buffer setLocation $center_x $center_y
+      $buffer setPlacementStatus PLACED
+      set end [odb::dbNet_create $block ${buffer_name}_end_net]
+      $end setSigType CLOCK
+      [$buffer findITerm A] connect $feed
+      [$buffer findITerm Y] connect $end
       foreach clock_pin $pins {
         $clock_pin connect $end
       }
