@@ -215,9 +215,11 @@ the margins are in ps.
        40 um drives them itself, sized from ``ICGx1`` to ``ICGx5`` for its load, and the other gates keep a tree.
        The builder gets only the port nets and those gates' nets, with LVT buffers ``BUFx4`` to ``BUFx12``, a
        ``BUFx12`` root, sink clustering, gate clock pins eight to a cluster within 40 um, no dummy loads, no
-       obstruction awareness and no NDR. Gates with a tree are fed from an earlier tap by a ``BUFx12`` of their
-       own, and a delay ahead of the directly driven gates brings their registers to the free registers' mean.
-       Clock wires broken at 60 um. Macros clocked 40 ps ahead of their input registers, ``axi_clk`` balanced to
+       obstruction awareness and no NDR. Gates with a tree are fed from an earlier tap by a ``BUFx12`` chain,
+       and gates fed from one tap within 20 um of each other share one chain that ends in a buffer among them.
+       A delay ahead of the directly driven gates brings their registers to the free registers' mean. Clock
+       wires broken at 60 um. Macros clocked 40 ps ahead of their input registers, by a buffer beside the macro
+       and, from a tap more than 20 um away, a feed chain that starts at the tap. ``axi_clk`` balanced to
        ``clk`` within 10 ps, and a port register more than 20 ps from its clock's mean moved to a buffer within
        30 um that brings it nearer. Clock nets of 8 sinks or more split when their estimated slew passes 42 ps,
        and nets of more than 20 sinks split too. Scan chains reordered by clock leaf (``scan.tcl``, reorder).
@@ -241,10 +243,10 @@ the margins are in ps.
      - ``eco``
      - ``flow/mwt/eco.tcl``
      - Extraction of the routed database in a child session, then nothing more when setup at SS is at least
-       zero, hold at SS and FF at least 2 ps and no pin over or within 5% of a slew, capacitance or fanout limit
+       zero, hold at SS and FF at least 10 ps and no pin over or within 5% of a slew, capacitance or fanout limit
        at SS. Otherwise drivers near a limit are swapped to the SLVT twin of the same footprint, and inside an
        incremental global route ``repair_design`` with 5% margin, setup repair with margin 0 and hold repair with
-       margin 2 follow, with unchanged cells locked while the new ones are legalized. Only the nets whose pins,
+       margin 10 follow, with unchanged cells locked while the new ones are legalized. Only the nets whose pins,
        cells or guides changed lose their wires and are routed again, then fill, and extraction for the figures.
      - ``eco.tcl``, ``open.tcl``, ``backend.tcl``, both SDC files, ``tech.tcl``, hold margin, router threads
    * - Finish
