@@ -8,7 +8,7 @@ interface manual and the block's behaviour in the Jhansi-MWT specification.
 
 The tables included from ``doc/handoff`` are written by ``make handoff`` from the final database, netlist and
 parasitics of one run and from that run's sign-off output. Each table names its generator and its run. The tables
-and figures below come from run release-1.0.
+and figures below come from run release-1.1.
 
 Outline and pins
 ----------------
@@ -82,11 +82,10 @@ shows that the slacks move one for one with the skew.
 
 .. include:: handoff/clock_skew.rst
 
-The two tables above are still those of run release-1.0, which was timed before the window was added to the
-constraints. Their slacks carry only the clocks' own uncertainty, and they have no window column. In that run the
-limits are 20.3 ps late and 33.4 ps early at FF, both set by hold, so the release-1.0 layout does not meet the 50 ps
-window. The tables, and the limits in them, are regenerated from the first run that is repaired and signed off with
-the window.
+In run release-1.1 the block tolerates ``axi_clk`` up to 58.8 ps later and 66.7 ps earlier than ``clk`` at FF, and
+128.0 ps and 127.9 ps at SS, so the 50 ps window holds at both corners. Both FF limits are set by hold, the late one
+on ``s_axi_rdata[24]_reg`` (8.8 ps left under the window) and the early one on ``age_limit[5]`` (16.7 ps). Run
+release-1.0, timed before the window was in the constraints, tolerated only 20.3 ps late and 33.4 ps early at FF.
 
 In shift mode the window is not applied. The tester drives both clock ports in phase at 100 MHz, and the skew
 between them at the block's pins is set by the tester and the chip's test clock path, not by the functional
@@ -215,21 +214,23 @@ The timing models of the views carry the block's own share of each port path at 
 ``views/port_timing.txt``, written and read back by ``make views``, gives for every port group the worst setup and
 hold slack of the flat block (final netlist, that corner's SPEF, the SDC view of the functional mode, whose port
 delays are the budgets above) beside the same slack computed through the Liberty model under a one-instance top.
-In run release-1.0 every port group meets its budget in the flat block at both corners. The tightest are the
-``wr_desc`` inputs for setup (+76.2 ps at SS) and the ``scan_in`` inputs for hold (+13.8 ps at FF).
+In run release-1.1 every port group meets its budget in the flat block at both corners. The tightest are the
+``wr_desc`` inputs for setup (+82.8 ps at SS) and the ``scan_in`` inputs for hold (+8.4 ps at FF).
 
-In release-1.0 the models read more slack than the flat block at every data port: 25 to 43 ps for setup and 27 to
-49 ps for hold at SS, and 13 to 30 ps and 15 to 28 ps at FF. The cause is that ``write_timing_model`` drops the
-block's 5% derates (run liberty-derates). The clock uncertainty is not part of it, since the model's constraints
-apply it as the flat block does. ``make views`` therefore times every port of the flat netlist with and without the
-derates and adds the difference to that port's arcs in the written model. The setup and hold arcs of inputs then
-carry the derates at both corners. A clock-to-output arc has one table for early and late paths, so it takes the
-late effect in ``mwt_ss.lib`` and the early effect in ``mwt_ff.lib``. Output setup must be timed with the SS model
-and output hold with the FF model, and output hold read from the SS model, or setup from the FF model, is optimistic
-by the derate effect. On release-1.0's files the corrected models came within 3.4 ps of the flat block at every data
-input and within 8 ps for setup at the data outputs at SS, while up to 24 ps of output hold at FF stays unexplained
-(run liberty-derates). The two reset inputs differ by 242 to 425 ps, because their bound is a ``set_max_delay``
-that ignores clock latency, which the models cannot carry.
+In release-1.0 the models read more slack than the flat block at every data port: 25 to 43 ps for setup and 27 to 49
+ps for hold at SS, and 13 to 30 ps and 15 to 28 ps at FF. The cause is that ``write_timing_model`` drops the block's
+5% derates (run liberty-derates). The clock uncertainty is not part of it, since the model's constraints apply it as
+the flat block does. ``make views`` therefore times every port of the flat netlist with and without the derates and
+adds the difference to that port's arcs in the written model. The setup and hold arcs of inputs then carry the
+derates at both corners. A clock-to-output arc has one table for early and late paths, so it takes the late effect
+in ``mwt_ss.lib`` and the early effect in ``mwt_ff.lib``. Output setup must be timed with the SS model and output
+hold with the FF model, and output hold read from the SS model, or setup from the FF model, is optimistic by the
+derate effect. On release-1.0's files the corrected models came within 3.4 ps of the flat block at every data input
+and within 8 ps for setup at the data outputs at SS, while up to 24 ps of output hold at FF stays unexplained (run
+liberty-derates). On release-1.1's files they read within 2.0 ps of the flat block for setup at every data input at
+SS, within 8.3 ps at the data outputs and 13.1 ps at ``scan_out``, and output hold at FF differs by up to 24.1 ps
+(``rsy_copy_data[16]``). The two reset inputs differ by 226 to 377 ps in release-1.1, because their bound is a
+``set_max_delay`` that ignores clock latency, which the models cannot carry.
 
 Power
 -----
@@ -279,7 +280,7 @@ stage. The table is traced through the final netlist.
 In shift mode ``scan_en`` is high, and the tester drives both clock ports in phase at up to 100 MHz. A load takes as
 many shift cycles as the longest chain has flops. ``scan_en`` must be low in functional operation, and it may change
 only while the tester holds both clocks between shift and capture. Sign-off times the shift mode at SS and FF together with the functional mode, and the project's scan check
-shifted data through every chain of the release-1.0 netlist in simulation.
+shifted data through every chain of the release-1.1 netlist in simulation.
 
 Spare cells
 -----------
@@ -301,7 +302,8 @@ flop     ``SDFHx1_ASAP7_75t_L``      1            D, SI and SE tied low, clock o
 tie      ``TIELOx1``, ``TIEHIx1``    1 each
 =======  ==========================  ===========  ======================================
 
-In trial-1.1b the grid gave 35 clusters, so the layout holds 51 clusters with 459 spares and 102 tie cells.
+In release-1.1 the grid gave 35 clusters, so the layout holds 51 clusters with 459 spares and 102 tie cells (561
+cells in all, the count of ``make cell-kinds``).
 
 Every spare except the flops is marked don't-touch, so that repair leaves it alone. The spare flops are on no scan
 chain, and they are clocked from the ``clk`` tree because a flop with a tied clock is an unclocked register to

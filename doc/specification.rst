@@ -486,6 +486,29 @@ reset synchronizers                     4
 total                                   14,504  synthesis keeps fewer, dropping constant bits
 ======================================  ======  ==========================================================
 
+The routed block holds more than the synthesized netlist. Placed cells by kind on the final layouts of runs
+release-1.0 and release-1.1 (``make cell-kinds``):
+
+=================================  ============  ============
+Kind                               release-1.0   release-1.1
+=================================  ============  ============
+Logic (synthesized and scan)       57,054        55,949
+Clock gates                        1,098         1,098
+Clock tree buffers                 4,715         1,553
+Dummy loads                        731           0
+Hold buffers                       6,795         3,993
+Repair buffers                     4,170         5,481
+Port buffers                       863           863
+Spare cells with their ties        0             561
+Tie cells                          647           647
+Placed cells                       76,073        70,145
+Cell area (um2)                    11,313        10,437
+=================================  ============  ============
+
+Release 1.1 planned the clock trees from their sinks and ordered the scan chains by clock leaf, which took out
+most of the clock buffers and of the hold buffers on shift paths (3,472 to 633). The fanout limit of 20 added
+repair buffers. The block stays above the 50,000 placed cells of the estimate.
+
 The macro area is 14,045 um2 (ten 16.72 x 42 um, four 16.72 x 84 um and six 8.36 x 28 um macros). With 9,047 um2 of
 cells at 52% utilization the core needs 44,406 um2, and place-w16 uses a core of 210.8 x 211.7 um. The outline is
 fixed from the measured area at RTL freeze.
@@ -522,22 +545,56 @@ wider across M6's direction than the kit's 640 nm limit, so the grid steps throu
 Clock trees
 -----------
 
-One tree is built from each clock port with LVT buffers, and clock wires are estimated on M5. Macro clock pins join
-the register tree, each about 40 ps before its input registers, for the macro input hold. The ``axi_clk`` tree is
-built to the insertion delay of the ``clk`` tree, and registers on port paths stay within 30 ps of the mean arrival.
-Clock slew is at most 60 ps at the typical corner. Routed clock slew follows the wire more than the corner (70.8 ps at
-SS, 63.6 ps at TT and 62.9 ps at FF on the same leaf in run second-pass) and came out 1.28 times the placement
+One tree is built from each clock port with LVT buffers (``BUFx4`` to ``BUFx12``, a ``BUFx12`` root), and clock
+wires are estimated on M5. The trees are planned from their sinks. Of the 1,098 clock gates, the 1,024 entry gates
+of the outstanding-write table clock six registers each. A gate whose registers load it with at most 11.9 fF at SS
+and lie within 40 um drives them itself, sized from ``ICGx1`` to ``ICGx5`` for its load, so the entry gates are
+``ICGx2`` with no buffer below them. The other gates keep a tree of their own. The tree builder is given only the
+two clock port nets and those gates' nets, with at most eight gate clock pins to a cluster within 40 um and no
+dummy loads.
+
+The builder balances the entry gates' clock pins against the free registers, which leaves the entry registers
+early, so delay buffers ahead of the entry gates' common trunk bring the two means together. A gate whose
+registers end more than 10 ps from the clock's mean is fed from an earlier tap of the ungated tree by a ``BUFx12``
+chain that starts at the tap. Gates fed from one tap within 20 um of each other share one chain, which ends in a
+buffer among them.
+
+Macro clock pins leave the tree for the build. Each macro then gets a ``BUFx12`` beside its clock pins, hung on the
+tap estimated to clock it 40 ps before its input registers, for the macro input hold. A tap more than 20 um away
+feeds that buffer through a chain that starts at the tap, so that the trunk does not carry the wire. The
+``axi_clk`` tree is delayed to the mean insertion delay of the ``clk`` tree, and registers on port paths stay
+within 30 ps of the mean arrival. No clock net has more than 20 sinks.
+
+Clock slew is at most 60 ps at the typical corner. Routed clock slew follows the wire more than the corner (70.8 ps
+at SS, 63.6 ps at TT and 62.9 ps at FF on the same leaf in run second-pass) and came out 1.28 times the placement
 estimate at TT, so after the tree every clock net with 8 sinks or more whose estimated slew at SS passes 42 ps is
 split between its buffer and a copy of it on the same input net, each driving the sinks on one side of the median.
+
+Figures of the routed and extracted block (sign-off, runs release-1.0 and release-1.1), and of the tree stage's
+count of buffers reached from the clock ports:
+
+===================================  ============  ============
+Figure                               release-1.0   release-1.1
+===================================  ============  ============
+Clock buffers                        4,715         1,553
+Dummy loads                          731           0
+``clk`` insertion at SS / FF (ps)    428.6 / 260.3 376.0 / 223.5
+Clock skew, sign-off (ps)            99.9          141.6
+Port register skew (ps)              45.5          35.2
+Clock slew at TT (ps)                42.8          42.3
+Clock power at the workload (mW)     8.24          7.06
+===================================  ============  ============
 
 Scan
 ----
 
 The flops are swapped for scan flops on the database at floorplan and stitched by location after global placement
-into 16 chains. Chains 0 to 14 share the ``clk`` flops evenly and chain 15 holds the ``axi_clk`` flops, so no chain
-mixes the two clocks. In place-w16 (runs record) the 14,620 flops gave chains of 970 or 971 and one of 101. The four
-synchronizer flops stay off the chains. The kit's scan flop has only an inverted output, so chains invert between
-stages. In shift mode both clock ports run at 100 MHz in phase.
+into 16 chains. After the clock tree each chain is reordered by the clock leaf or gate that clocks its flops, so
+that consecutive flops share a leaf wherever the chain allows, which keeps hold buffers off most shift paths. Chains
+0 to 14 share the ``clk`` flops evenly and chain 15 holds the ``axi_clk`` flops, so no chain mixes the two clocks.
+In place-w16 (runs record) the 14,620 flops gave chains of 970 or 971 and one of 101. The four synchronizer flops
+stay off the chains. The kit's scan flop has only an inverted output, so chains invert between stages. In shift mode
+both clock ports run at 100 MHz in phase.
 
 Sign-off times shift mode with ``scan_en`` held at 1. The timer passes no edge through a clock gate whose test enable
 is held at 1 and would leave gated registers untimed, so the flow's own shift constraints leave ``scan_en`` free, and

@@ -31,6 +31,11 @@ clock-tree-plan       2026-12-26  cts        +35.8   0       +12.6     \-       
 liberty-derates       2026-12-26  views      \-      \-      \-        \-        \-     43,627       \-
 trial-1.1a            2026-12-26  sign-off   +75.2   0       +3.2      0         0      43,627       76,320
 trial-1.1b            2026-12-26  sign-off   +61.0   0       +2.7      0         0      43,627       71,490
+eco-margin            2026-12-26  eco        +61.0   0       +7.4      \-        0      43,627       \-
+macro-feeds           2026-12-26  cts        +28.9   0       +10.7     \-        \-     43,627       \-
+trial-1.1c            2026-12-26  eco        +63.4   0       +4.4      0         3      43,627       \-
+release-1.1           2026-12-26  sign-off   +66.2   0       +4.4      0         0      43,627       70,145
+eco-hold-round        2026-12-26  sign-off   +66.2   0       +8.4      0         0      43,627       \-
 ====================  ==========  =========  ======  ======  ========  ========  =====  ===========  ======
 
 The DRC count of first-pass is the router's 5 markers and the sign-off deck's 171; that of second-pass is sign-off's
@@ -42,5 +47,12 @@ in rtl-freeze.
 The row of rc-correlation is fifth-pass's repaired global route estimated again with the fit on the global route's
 lengths, and that of eco-incremental is fifth-pass's routed database after the incremental ECO stage with a 5 ps
 hold margin. sixth-pass was the trial of the closing run, and its sign-off failed only on a pending row with nothing
-under it. release-1.0 is the closing run and release 1.0; its sign-off figures are in signoff.csv, written by
-``signoff run signoff/mwt.toml --record`` on its files.
+under it. release-1.0 is the closing run and release 1.0; its sign-off figures stood in signoff.csv, written by
+``signoff run signoff/mwt.toml --record`` on its files, until release-1.1 replaced them.
+
+eco-margin, macro-feeds and eco-hold-round are stages run again on copies of a finished build, and are recorded in
+release-1.1 with trial-1.1c. eco-margin is trial-1.1b's routed database through the ECO stage with an 8 ps hold
+margin, and macro-feeds is the tree stage on trial-1.1b's placement with the macro feed chains. eco-hold-round is
+release-1.1's routed database through the ECO stage with its last hold round, then finish and sign-off's timing
+groups only. The DRC count of trial-1.1c is the router's, after the ECO's reroute. release-1.1 is the closing run
+and release 1.1; its sign-off figures are in signoff.csv.

@@ -245,16 +245,34 @@ Refitted on trial-1.1a's own nets, the layer values reach 10.15% in sample (``ma
 Trial-1.1b, with the planned clock trees and the leaf-ordered chains on top, read 10.32% (signed -0.87%) with the
 same values, WNS 10.7 ps apart. Its split: two-pin nets 16.16% on 429 nets, 3 to 9 pins 10.01% on 1,093, 10 to 19
 pins 5.39% on 424, 20 to 29 pins 8.86% on 54. Refitted on trial-1.1b's nets (``make rc-fit``), the values reach
-9.66% in sample, with a mean signed error of +0.68%. That fit is now ``flow/tech/rc_fit.tcl``, so the next run
-estimates with it, and the check on that run's own layout is the out-of-sample figure. Until then the row stays in
-``signoff/pending`` with the best figure measured on a final layout, 10.32% (trial-1.1b).
+9.66% in sample, with a mean signed error of +0.68%. That fit is now ``flow/tech/rc_fit.tcl``.
+
+Release-1.1 (run release-1.1, commit f3c843c) is the first layout estimated with that fit, so its check is out of
+sample. It passes at 9.81% mean absolute error, with a mean signed error of +1.03%, and the WNS part 24.0 ps apart
+(global route +42.2 ps, extracted +66.2 ps)::
+
+    PASS: rc_correlation, capacitance 9.81 % apart, WNS 24.0 ps apart
+
+==========  ====  =========  ===========  ===================
+Pins        Nets  MAE        Mean signed  Share of abs. error
+==========  ====  =========  ===========  ===================
+2           432   15.09%     +2.23%       33.2%
+3 to 9      1092  9.69%      +0.84%       53.9%
+10 to 19    420   5.18%      +0.07%       11.1%
+20 to 29    56    6.27%      +2.77%       1.8%
+All         2000  9.81%      +1.03%
+==========  ====  =========  ===========  ===================
+
+The row of ``signoff/pending`` was removed. The margin is 0.19 points, and the two-pin nets still carry a third of
+the error.
 
 Not done
 --------
 
-The first three attempts miss the 10% limit, and the fourth is not yet checked out of sample. The causes left, neighbour occupancy and the per-pin stubs that the global
-route charges on nets of many pins, are outside what ``estimate_parasitics`` can carry, and fitting the routed
-lengths themselves reaches 8.67% only. No flow run was made with the new values. The WNS figures are re-estimates of the repaired
-``5_1_grt.odb``, so the global-route repairs, which will act on the new values, are not in them, and the check will
-be judged on the next layout. The splits were computed from the net geometry and the final DEF by scripts outside
-the repository. Neighbour occupancy was sampled in 0.5 um steps on preferred-direction wire only.
+The first three attempts miss the 10% limit, and the fourth passes out of sample by 0.19 points. The causes left,
+neighbour occupancy and the per-pin stubs that the global route charges on nets of many pins, are outside what
+``estimate_parasitics`` can carry, and fitting the routed lengths themselves reaches 8.67% only. The WNS figures of
+attempts 1 to 3 are re-estimates of the repaired ``5_1_grt.odb``, so the global-route repairs are not in them.
+The splits of attempt 3 were computed from the net geometry and the final DEF by scripts outside the repository,
+and those of attempt 4 by ``scripts/checks/rc_split.py``. Neighbour occupancy was sampled in 0.5 um steps on
+preferred-direction wire only.
