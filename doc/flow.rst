@@ -246,8 +246,11 @@ the margins are in ps.
        zero, hold at SS and FF at least 10 ps and no pin over or within 5% of a slew, capacitance or fanout limit
        at SS. Otherwise drivers near a limit are swapped to the SLVT twin of the same footprint, and inside an
        incremental global route ``repair_design`` with 5% margin, setup repair with margin 0 and hold repair with
-       margin 10 follow, with unchanged cells locked while the new ones are legalized. Only the nets whose pins,
-       cells or guides changed lose their wires and are routed again, then fill, and extraction for the figures.
+       margin 10 follow. A last hold round then puts one ``BUFx2`` (``eco_hold_*``) in front of the load pin of
+       each endpoint still under the margin, judged on the extracted wires where its worst path is unchanged,
+       wherever setup at SS has 80 ps of room. Unchanged cells stay locked while the new ones are legalized. Only
+       the nets whose pins, cells or guides changed lose their wires and are routed again, then fill, and
+       extraction for the figures.
      - ``eco.tcl``, ``open.tcl``, ``backend.tcl``, both SDC files, ``tech.tcl``, hold margin, router threads
    * - Finish
      - ``finish``

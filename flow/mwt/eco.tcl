@@ -155,6 +155,39 @@ if {$setup >= 0 && $hold >= $::env(ECO_HOLD_MARGIN) && $misses == 0 && $near == 
 }
 puts "eco: setup $setup ps, hold $hold ps, $misses limit misses, $near pins within $limit_margin% of a limit"
 
+# endpoints under the hold margin on the extracted wires, each with the pins and cells of its worst path
+proc path_cells {path} {
+  set cells {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set name [get_full_name $pin]
+    set master ""
+    if {[string first / $name] >= 0} {
+      set master [get_property [get_cells -of_objects $pin] ref_name]
+    }
+    lappend cells $name $master
+  }
+  return $cells
+}
+
+proc hold_misses {margin {with_cells 0}} {
+  set result [dict create]
+  foreach scene {ss ff} {
+    foreach path [find_timing_paths -path_delay min -scenes $scene -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max $margin] {
+      set pin [get_property $path endpoint]
+      set slack [get_property $path slack]
+      if {[dict exists $result $pin] && $slack >= [lindex [dict get $result $pin] 1]} {
+        continue
+      }
+      set cells [expr {$with_cells ? [path_cells $path] : {}}]
+      dict set result $pin [list $scene $slack [get_full_name [get_property $path startpoint]] $cells]
+    }
+  }
+  return $result
+}
+set extracted_misses [hold_misses $::env(ECO_HOLD_MARGIN) 1]
+
 # threshold swap of drivers near a limit
 # The SLVT twin has the same footprint and pins, so its nets keep their wires. It is done before the incremental
 # global route starts, so that the router does not give these nets new guides. Clock drivers are left alone, since
@@ -276,6 +309,76 @@ global_route -start_incremental
 repair_design -slew_margin $limit_margin -cap_margin $limit_margin -verbose
 repair_timing -setup -setup_margin 0 -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+# last hold round at the load pins
+# repair_timing -hold can leave endpoints under its margin, with RSZ-0064 or without any warning. A net that the
+# repair has touched is timed on estimated wires from then on, even with its pins unchanged, and the estimate can
+# exceed the extracted load (6.0 against 4.1 fF on a flop output). That lifts the path over the margin until the
+# extraction after routing puts it back. An endpoint whose worst path still has the same pins and cells is therefore
+# judged by its slack on the extracted wires.
+# Each endpoint under the margin at ss or ff gets one delay cell in front of its load pin. The setup room at ss
+# covers the cell's delay there (about 30 ps) and leaves the floor as margin.
+set hold_cell BUFx2_ASAP7_75t_R
+set hold_setup_room 80
+set hold_setup_floor 30
+
+proc setup_slack {pin} {
+  set paths [find_timing_paths -to $pin -path_delay max -scenes ss]
+  if {![llength $paths]} {
+    return ""
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+set hold_targets [hold_misses $::env(ECO_HOLD_MARGIN)]
+dict for {pin miss} $extracted_misses {
+  lassign $miss scene hold start cells
+  set paths [find_timing_paths -to $pin -path_delay min -scenes $scene]
+  if {![llength $paths] || [path_cells [lindex $paths 0]] ne $cells} {
+    continue
+  }
+  if {![dict exists $hold_targets $pin] || $hold < [lindex [dict get $hold_targets $pin] 1]} {
+    dict set hold_targets $pin [list $scene $hold $start]
+  }
+}
+
+set hold_fixes {}
+set hold_skipped {}
+dict for {pin miss} $hold_targets {
+  lassign $miss scene hold start
+  set name [get_full_name $pin]
+  set setup [setup_slack $pin]
+  if {[get_property $pin direction] ne "input" || [get_cells -quiet -of_objects $pin] eq ""} {
+    lappend hold_skipped "$name $scene hold $hold ps, not a cell input"
+    continue
+  }
+  if {$setup eq "" || $setup < $hold_setup_room} {
+    lappend hold_skipped "$name $scene hold $hold ps, setup at ss $setup ps"
+    continue
+  }
+  # insert_buffer adds a running number to the base names
+  set cell [get_full_name [insert_buffer -buffer_cell $hold_cell -load_pins $pin -buffer_name eco_hold_ \
+    -net_name eco_hold_net_]]
+  if {![string match eco_hold_* $cell] || [$block findInst $cell] eq "NULL"} {
+    error "eco: insert_buffer at $name gave no cell eco_hold_*"
+  }
+
+  # The cell is taken out again when its delay leaves the path's setup slack under the floor.
+  set setup_after [setup_slack $pin]
+  if {$setup_after eq "" || $setup_after < $hold_setup_floor} {
+    remove_buffers $cell
+    lappend hold_skipped "$name $scene hold $hold ps, setup at ss $setup_after ps with the cell"
+    continue
+  }
+  lappend hold_fixes [format "%s %s at %s, %s hold %.1f ps, setup at ss %.1f to %.1f ps, from %s" \
+    $cell $hold_cell $name $scene $hold $setup $setup_after $start]
+}
+foreach line $hold_fixes {
+  puts "eco: $line"
+}
+foreach line $hold_skipped {
+  puts "eco: hold left at $line"
+}
 
 # Existing cells stay locked while the new and resized ones are legalized, so that only their nets move.
 set added {}
@@ -443,6 +546,13 @@ set lines [list "cells added [llength $added], resized [llength $resized], swapp
   removed $removed"]
 lappend lines "  added: [lrange $added 0 19]"
 lappend lines "  resized: [lrange $resized 0 19]"
+lappend lines "hold cells at load pins [llength $hold_fixes], endpoints left under the margin [llength $hold_skipped]"
+foreach line $hold_fixes {
+  lappend lines "  $line"
+}
+foreach line $hold_skipped {
+  lappend lines "  left: $line"
+}
 dict for {name masters} $swapped {
   lappend lines "  swapped: $name [lindex $masters 0] to [lindex $masters 1] (wires kept)"
 }

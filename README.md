@@ -168,7 +168,10 @@ Open:
 - Hold against release 1.0, listed in `signoff/pending`: +4.4 ps at FF against +6.4 ps, on the macro input
   `u_bitmap.bank[4].addr_q[4]` to its macro, which is clocked 25 ps after that register at FF, where the ECO's hold
   repair stopped short of its 10 ps margin without a warning; and +13.1 ps at SS against +24.3 ps, on `scan_in[12]`
-  into the first flop of its chain, clocked 39.9 ps after the register that the port delays count from.
+  into the first flop of its chain, clocked 39.9 ps after the register that the port delays count from. After the
+  release, the ECO stage gained a last hold round at the load pins. On a copy of release-1.1's routed database it
+  gave +8.4 ps at FF in sign-off's timing groups (run eco-hold-round), but no full run has been made with it, so
+  the flow at the head of the repository differs from release 1.1 in that stage.
 - Clock skew as sign-off reads it is 141.6 ps (99.9 ps in release-1.0), and hold buffers on data pins rose from
   2,831 to 2,969. The gated branches are balanced by feeds and delays rather than by the tree builder.
 - Size: 70,145 placed cells against a plan of about 50,000. The outstanding-write table's scoreboard (6,144 flops,
