@@ -231,6 +231,41 @@ The count of clock tree buffers takes every buffer reached from the clock ports,
 731 dummy loads where the tree walk counted 713, because 18 ``CKINVDC`` dummy loads are not buffers and the walk
 passes them by.
 
+Clock trees before and after
+----------------------------
+
+Measured on each run's tree-stage database (``4_cts.odb``) with placement estimates, one session per corner with
+the flow's constraints and wires on M5, by the measurement script of run clock-tree-plan, which is not part of the
+repository. Its tree table is ``write_clock_tree_table`` of ``flow/mwt/clock_report.tcl``. Clock power is the Clock
+group of ``report_power`` at TT with the activity of sign-off's workload simulation of release-1.0. The routed
+figures are in the table above.
+
+=====================================  ======================  ======================
+Tree stage, placement estimates        release-1.0             release-1.1
+=====================================  ======================  ======================
+Clock buffers, dummy loads             4,715, 713              1,553, 0
+Buffers at levels 1 to 8               56                      143
+Buffers at levels 9 to 12              777                     1,381
+Buffers at levels 13 to 19             3,882                   29
+Buffers driving 1 load                 87                      100
+Buffers driving 2 or 3 loads           3,283                   181
+Buffers driving 4 to 7 loads           576                     562
+Buffers driving 8 to 15 loads          697                     659
+Buffers driving 16 to 31 loads         71                      51
+Clock nets over 20 sinks               5                       0
+``clk`` insertion at SS, mean (spread) 426.4 (100.0) ps        375.1 (147.2) ps
+``clk`` insertion at TT, mean (spread) 318.8 (73.1) ps         277.6 (112.5) ps
+``clk`` insertion at FF, mean (spread) 257.0 (58.1) ps         221.7 (92.8) ps
+Worst clock slew at SS / TT / FF       83.1 / 55.8 / 42.4 ps   65.1 / 47.9 / 45.8 ps
+Port registers over 30 ps at SS        1 of 786                21 of 786
+Clock power at TT                      8.26 mW                 7.12 mW
+=====================================  ======================  ======================
+
+The deep levels of release-1.0 were the trees below each of the 1,024 entry gates, each a ``BUFx12`` driving two or
+three registers. In release 1.1 those gates drive their registers directly, and the remaining buffers sit in the
+trunk and in the 74 gated trees. The spread of insertion rose, since the gated branches are balanced by feeds and
+delays instead of by the builder. The routed port register skew is 35.2 ps against 45.5 ps.
+
 Hold lost against release 1.0
 -----------------------------
 
