@@ -562,8 +562,9 @@ buffer among them.
 Macro clock pins leave the tree for the build. Each macro then gets a ``BUFx12`` beside its clock pins, hung on the
 tap estimated to clock it 40 ps before its input registers, for the macro input hold. A tap more than 20 um away
 feeds that buffer through a chain that starts at the tap, so that the trunk does not carry the wire. The
-``axi_clk`` tree is delayed to the mean insertion delay of the ``clk`` tree, and registers on port paths stay
-within 30 ps of the mean arrival. No clock net has more than 20 sinks.
+``axi_clk`` tree is delayed to the mean insertion delay of the ``clk`` tree, and a register on a port path more than
+20 ps from its clock's mean arrival moves to a nearby buffer that brings it nearer. No clock net has more than 20
+sinks.
 
 Clock slew is at most 60 ps at the typical corner. Routed clock slew follows the wire more than the corner (70.8 ps
 at SS, 63.6 ps at TT and 62.9 ps at FF on the same leaf in run second-pass) and came out 1.28 times the placement
@@ -573,17 +574,17 @@ split between its buffer and a copy of it on the same input net, each driving th
 Figures of the routed and extracted block (sign-off, runs release-1.0 and release-1.1), and of the tree stage's
 count of buffers reached from the clock ports:
 
-===================================  ============  ============
-Figure                               release-1.0   release-1.1
-===================================  ============  ============
-Clock buffers                        4,715         1,553
-Dummy loads                          731           0
-``clk`` insertion at SS / FF (ps)    428.6 / 260.3 376.0 / 223.5
-Clock skew, sign-off (ps)            99.9          141.6
-Port register skew (ps)              45.5          35.2
-Clock slew at TT (ps)                42.8          42.3
-Clock power at the workload (mW)     8.24          7.06
-===================================  ============  ============
+=================================  =============  =============
+Figure                             release-1.0    release-1.1
+=================================  =============  =============
+Clock buffers                      4,715          1,553
+Dummy loads                        731            0
+``clk`` insertion at SS / FF (ps)  428.6 / 260.3  376.0 / 223.5
+Clock skew, sign-off (ps)          99.9           141.6
+Port register skew (ps)            45.5           35.2
+Clock slew at TT (ps)              42.8           42.3
+Clock power at the workload (mW)   8.24           7.06
+=================================  =============  =============
 
 Scan
 ----

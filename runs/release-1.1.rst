@@ -176,49 +176,49 @@ Figures of sign-off's ``report.json`` unless noted. Power is at TT at the bench 
 ``make cell-kinds`` (``scripts/checks/cell_kinds.tcl``) on each run's final database, against its floorplan
 netlist, and hold buffers by class with ``scripts/checks/hold_classes.tcl``.
 
-======================================  ============  ============  ============
-Figure                                  release-1.0   trial-1.1b    release-1.1
-======================================  ============  ============  ============
-Placed cells (no taps, fill or macros)  76,073        71,490        70,145
-Logic (synthesized and scan cells)      57,054        55,949        55,949
-Clock gates                             1,098         1,098         1,098
-Clock tree buffers                      4,715         1,581         1,553
-Dummy loads                             731           0             0
-Hold buffers                            6,795         5,306         3,993
-- on scan shift paths                   3,472         819           633
-- on macro inputs                       492           576           391
-- on other data pins                    2,831         3,911         2,969
-Repair buffers                          4,170         5,485         5,481
-Port buffers                            863           863           863
-Spare cells (with their ties)           0             561           561
-Tie cells                               647           647           647
-Cell area (um2)                         11,313        10,541        10,437
-Utilization                             58.6%         56.8%         56.6%
-Wire length (um)                        707,565       720,744       714,931
-Setup WNS at SS                         +38.3 ps      +61.0 ps      +66.2 ps
-Setup WNS at FF                         +243.5 ps     +236.5 ps     +235.9 ps
-Hold WNS at SS                          +24.3 ps      +4.0 ps       +13.1 ps
-Hold WNS at FF                          +6.4 ps       +2.7 ps       +4.4 ps
-Shift hold at FF, sign-off              +6.4 ps       +5.3 ps       +4.4 ps
-``clk`` insertion at SS / FF            428.6 / 260.3 399.1 / 231.9 376.0 / 223.5
-``axi_clk`` insertion at SS / FF        440.2 / 261.2 389.0 / 232.5 384.3 / 228.8
-Clock skew, sign-off                    99.9 ps       188.2 ps      141.6 ps
-Port register skew                      45.5 ps       54.0 ps       35.2 ps
-Clock slew at TT                        42.8 ps       40.1 ps       42.3 ps
-Power at the workload                   126.80 mW     126.15 mW     125.71 mW
-- clock                                 8.24 mW       7.46 mW       7.06 mW
-- sequential                            3.73 mW       3.78 mW       3.79 mW
-- combinational                         2.71 mW       2.79 mW       2.75 mW
-- macros                                112.11 mW     112.11 mW     112.11 mW
-Leakage                                 2.70 mW       2.68 mW       2.68 mW
-Static IR drop                          0.83%         1.19%         0.82%
-Crossing window at FF, late / early     20.3 / 33.4   \-            58.8 / 66.7
-Crossing window at SS, late / early     52.6 / 91.3   \-            128.0 / 127.9
-Signal nets of 30 pins or more          635           0             0
-RC correlation, capacitance MAE         10.87%        10.32%        9.81%
-DRC beyond stock markers / router       0 / 0         0 / 0         0 / 0
-Parents per 1,000 cycles (bench)        332           332           332
-======================================  ============  ============  ============
+======================================  =============  =============  =============
+Figure                                  release-1.0    trial-1.1b     release-1.1
+======================================  =============  =============  =============
+Placed cells (no taps, fill or macros)  76,073         71,490         70,145
+Logic (synthesized and scan cells)      57,054         55,949         55,949
+Clock gates                             1,098          1,098          1,098
+Clock tree buffers                      4,715          1,581          1,553
+Dummy loads                             731            0              0
+Hold buffers                            6,795          5,306          3,993
+Hold buffers on scan shift paths        3,472          819            633
+Hold buffers on macro inputs            492            576            391
+Hold buffers on other data pins         2,831          3,911          2,969
+Repair buffers                          4,170          5,485          5,481
+Port buffers                            863            863            863
+Spare cells (with their ties)           0              561            561
+Tie cells                               647            647            647
+Cell area (um2)                         11,313         10,541         10,437
+Utilization                             58.6%          56.8%          56.6%
+Wire length (um)                        707,565        720,744        714,931
+Setup WNS at SS                         +38.3 ps       +61.0 ps       +66.2 ps
+Setup WNS at FF                         +243.5 ps      +236.5 ps      +235.9 ps
+Hold WNS at SS                          +24.3 ps       +4.0 ps        +13.1 ps
+Hold WNS at FF                          +6.4 ps        +2.7 ps        +4.4 ps
+Shift hold at FF, sign-off              +6.4 ps        +5.3 ps        +4.4 ps
+``clk`` insertion at SS / FF            428.6 / 260.3  399.1 / 231.9  376.0 / 223.5
+``axi_clk`` insertion at SS / FF        440.2 / 261.2  389.0 / 232.5  384.3 / 228.8
+Clock skew, sign-off                    99.9 ps        188.2 ps       141.6 ps
+Port register skew                      45.5 ps        54.0 ps        35.2 ps
+Clock slew at TT                        42.8 ps        40.1 ps        42.3 ps
+Power at the workload                   126.80 mW      126.15 mW      125.71 mW
+Power, clock                            8.24 mW        7.46 mW        7.06 mW
+Power, sequential                       3.73 mW        3.78 mW        3.79 mW
+Power, combinational                    2.71 mW        2.79 mW        2.75 mW
+Power, macros                           112.11 mW      112.11 mW      112.11 mW
+Leakage                                 2.70 mW        2.68 mW        2.68 mW
+Static IR drop                          0.83%          1.19%          0.82%
+Crossing window at FF, late / early     20.3 / 33.4    \-             58.8 / 66.7
+Crossing window at SS, late / early     52.6 / 91.3    \-             128.0 / 127.9
+Signal nets of 30 pins or more          635            0              0
+RC correlation, capacitance MAE         10.87%         10.32%         9.81%
+DRC beyond stock markers / router       0 / 0          0 / 0          0 / 0
+Parents per 1,000 cycles (bench)        332            332            332
+======================================  =============  =============  =============
 
 Against the targets of the release: clock buffers 1,553 against at most 2,285 (half of the 4,571 of the
 rebuilt release 1.0), hold buffers on shift paths 633 against at most 1,703, clock power 7.06 mW against less than
@@ -240,26 +240,26 @@ repository. Its tree table is ``write_clock_tree_table`` of ``flow/mwt/clock_rep
 group of ``report_power`` at TT with the activity of sign-off's workload simulation of release-1.0. The routed
 figures are in the table above.
 
-=====================================  ======================  ======================
-Tree stage, placement estimates        release-1.0             release-1.1
-=====================================  ======================  ======================
-Clock buffers, dummy loads             4,715, 713              1,553, 0
-Buffers at levels 1 to 8               56                      143
-Buffers at levels 9 to 12              777                     1,381
-Buffers at levels 13 to 19             3,882                   29
-Buffers driving 1 load                 87                      100
-Buffers driving 2 or 3 loads           3,283                   181
-Buffers driving 4 to 7 loads           576                     562
-Buffers driving 8 to 15 loads          697                     659
-Buffers driving 16 to 31 loads         71                      51
-Clock nets over 20 sinks               5                       0
-``clk`` insertion at SS, mean (spread) 426.4 (100.0) ps        375.1 (147.2) ps
-``clk`` insertion at TT, mean (spread) 318.8 (73.1) ps         277.6 (112.5) ps
-``clk`` insertion at FF, mean (spread) 257.0 (58.1) ps         221.7 (92.8) ps
-Worst clock slew at SS / TT / FF       83.1 / 55.8 / 42.4 ps   65.1 / 47.9 / 45.8 ps
-Port registers over 30 ps at SS        1 of 786                21 of 786
-Clock power at TT                      8.26 mW                 7.12 mW
-=====================================  ======================  ======================
+======================================  =====================  =====================
+Tree stage, placement estimates         release-1.0            release-1.1
+======================================  =====================  =====================
+Clock buffers, dummy loads              4,715, 713             1,553, 0
+Buffers at levels 1 to 8                56                     143
+Buffers at levels 9 to 12               777                    1,381
+Buffers at levels 13 to 19              3,882                  29
+Buffers driving 1 load                  87                     100
+Buffers driving 2 or 3 loads            3,283                  181
+Buffers driving 4 to 7 loads            576                    562
+Buffers driving 8 to 15 loads           697                    659
+Buffers driving 16 to 31 loads          71                     51
+Clock nets over 20 sinks                5                      0
+``clk`` insertion at SS, mean (spread)  426.4 (100.0) ps       375.1 (147.2) ps
+``clk`` insertion at TT, mean (spread)  318.8 (73.1) ps        277.6 (112.5) ps
+``clk`` insertion at FF, mean (spread)  257.0 (58.1) ps        221.7 (92.8) ps
+Worst clock slew at SS / TT / FF        83.1 / 55.8 / 42.4 ps  65.1 / 47.9 / 45.8 ps
+Port registers over 30 ps at SS         1 of 786               21 of 786
+Clock power at TT                       8.26 mW                7.12 mW
+======================================  =====================  =====================
 
 The deep levels of release-1.0 were the trees below each of the 1,024 entry gates, each a ``BUFx12`` driving two or
 three registers. In release 1.1 those gates drive their registers directly, and the remaining buffers sit in the
