@@ -235,8 +235,9 @@ Clock trees before and after
 ----------------------------
 
 Measured on each run's tree-stage database (``4_cts.odb``) with placement estimates, one session per corner with
-the flow's constraints and wires on M5, by the measurement script of run clock-tree-plan, which is not part of the
-repository. Its tree table is ``write_clock_tree_table`` of ``flow/mwt/clock_report.tcl``. Clock power is the Clock
+the flow's constraints and wires on M5, by the measurement script of run clock-tree-plan. That script is now
+``scripts/checks/clock_tree_figures.tcl`` (``make clock-tree-figures``), which gives the same figures on both
+databases. Its tree table is ``write_clock_tree_table`` of ``flow/mwt/clock_report.tcl``. Clock power is the Clock
 group of ``report_power`` at TT with the activity of sign-off's workload simulation of release-1.0. The routed
 figures are in the table above.
 

@@ -140,6 +140,30 @@ cell-kinds:
 			echo "FAIL: cell_kinds on $$stage.odb (exit $$status), log $$log"; exit 1; fi; \
 	done
 
+# tree table, insertion, clock slew and port register offsets on the tree-stage database, one session a corner, and
+# the clock power at tt with the workload activity of the build's sign-off run
+CLOCK_ACTIVITY ?= build/signoff/activity/activity.tcl
+
+.PHONY: clock-tree-figures
+clock-tree-figures:
+	@mkdir -p $(CHECK_DIR)
+	@for corner in $(CHECK_CORNERS); do \
+		log=$(CHECK_DIR)/clock_tree_$$corner.log; \
+		( $(CHECK_ENV) CHECK_ODB=$(BUILD_DIR)/4_cts.odb CHECK_CORNER=$$corner CHECK_ACTIVITY=$(CLOCK_ACTIVITY) \
+			CHECK_OUT=$(CHECK_DIR)/clock_tree_$$corner.txt \
+			$(OPENROAD) -exit -no_init -threads $(CHECK_THREADS) scripts/checks/clock_tree_figures.tcl > $$log 2>&1 \
+			|| echo "FAIL: clock_tree_figures at $$corner ended with exit $$?" >> $$log ) & \
+	done; wait; \
+	failed=""; \
+	for corner in $(CHECK_CORNERS); do \
+		log=$(CHECK_DIR)/clock_tree_$$corner.log; \
+		grep -E '^(clock tree|latency|clock (slew|power) at [a-z]+|port registers|FAIL):' $$log; \
+		last=$$(grep -E '^(PASS|FAIL)' $$log | tail -1); \
+		if [ "$${last#PASS}" != "$$last" ]; then echo "$$last"; else failed="$$failed $$corner"; \
+			[ -n "$$last" ] || echo "FAIL: clock_tree_figures at $$corner ended without a verdict"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "clock tree figures failed at:$$failed, logs $(CHECK_DIR)/clock_tree_*.log"; exit 1; fi
+
 # each own check on a bad input made from the final layout, which it must fail
 checks-selftest:
 	@$(CHECK_ENV) SELFTEST_DIR=$(CHECK_DIR)/selftest REPORT_DIR=$(REPORT_DIR) FINAL=$(FINAL) \

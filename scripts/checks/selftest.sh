@@ -146,6 +146,15 @@ $openroad -exit -no_init "$work/stray.tcl" > "$work/stray.log" 2>&1
 expect_failure cell_kinds 'fit no kind: 1, selftest_stray' env CHECK_ODB="$work/stray.odb" \
   CHECK_BASE="$(dirname "$final")/2_floorplan.odb" $openroad -exit -no_init scripts/checks/cell_kinds.tcl
 
+# clock tree figures: a workload activity with values for the clock ports and none for the clock gates
+cat > "$work/ports_only.tcl" <<'TCL'
+set "::so::activity(clk)" {1.70068e+09 0.5}
+set "::so::activity(axi_clk)" {8.5034e+08 0.5}
+TCL
+expect_failure clock_tree_figures 'clock gate pins without an activity value' env CHECK_CORNER=tt \
+  CHECK_ODB="$(dirname "$final")/4_cts.odb" CHECK_ACTIVITY="$work/ports_only.tcl" CHECK_OUT="$work/clock_tree_tt.txt" \
+  $openroad -exit -no_init scripts/checks/clock_tree_figures.tcl
+
 if [ $status -eq 0 ]; then
   echo "PASS: checks selftest, every own check failed on its bad input"
 else

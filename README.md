@@ -198,6 +198,7 @@ rumur (Debian package) for `make model`.
 | `make model` | Both Murphi models (about two minutes); `make model-selftest` runs their broken variants |
 | `make place`, `make finish` | The flow to placement, or to the final database, GDS and extraction; a stage reruns when the content of its inputs changes |
 | `make views` | Hand-off views, each read back; `make views-selftest` checks the read-back on bad inputs |
+| `make clock-tree-figures` | The tree-stage database's clock tree by level and fanout, insertion and clock slew at SS, TT and FF, port register offsets, and clock power at TT with the activity of the build's sign-off run |
 | `make cell-kinds` | Placed cells of the tree-stage and final databases by kind (logic, clock gates, clock tree, dummy loads, hold, spare, tie, port and repair buffers) |
 | `make handoff HANDOFF_RUN=NAME` | The integration notes' tables and the layout picture from a finished run |
 | `make signoff` | Everything from a clean checkout to GDS and views, then `signoff run signoff/mwt.toml` in both modes and every group, the project's own checks, the RC fit and the self-tests |
