@@ -174,4 +174,5 @@ Not done
 --------
 
 No run went past the tree stage: no global or detailed route, no extraction and no sign-off run, so every figure
-above is a placement estimate. The power measurement script is not part of the flow.
+above is a placement estimate. The measurement script was later brought into the repository as
+``scripts/checks/clock_tree_figures.tcl`` (run release-1.1), which is not part of the flow's stages.
