@@ -298,6 +298,45 @@ proc attach_macro_clock {name root registers target} {
   puts "clock: $name on [[lindex $best 0] getName] through $buffer_name"
 }
 
+# The root buffer of the directly driven gates' tree: the buffer on the root net that every clock gate outside the
+# tree gates reaches by climbing through the tree's buffers, found by query so that no buffer name is assumed.
+# Gates whose climb ends on another net (those of axi_clk) are not counted; more than one such buffer is an error.
+proc root_buffer_below {root tree_gates} {
+  set block [ord::get_db_block]
+  set found {}
+  set gates 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || [$inst getName] in $tree_gates} {
+      continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set buffer [$driver getInst]
+      set input [$buffer findITerm A]
+      if {![string match BUF* [[$buffer getMaster] getName]] || $input eq "NULL" || [$input getNet] eq "NULL"} {
+        break
+      }
+      if {[[$input getNet] getName] eq $root} {
+        if {[$buffer getName] ni $found} {
+          lappend found [$buffer getName]
+        }
+        incr gates
+        break
+      }
+      set net [$input getNet]
+    }
+  }
+  if {[llength $found] != 1} {
+    error "clock: the directly driven gates of $root hang below [llength $found] root buffers: $found"
+  }
+  puts "clock: root buffer of the $gates directly driven gates of $root is [lindex $found 0]"
+  return [$block findInst [lindex $found 0]]
+}
+
 # The builder balances the gates' clock pins against the free registers, so the registers of the directly driven
 # gates come out earlier by about the free tree's last level less the gate's own delay, and every path from them
 # into free registers needs hold buffers. Delay buffers go in front of the root buffer of the gates' tree, one at
@@ -305,10 +344,7 @@ proc attach_macro_clock {name root registers target} {
 proc delay_entry_gates {root tree_nets} {
   set block [ord::get_db_block]
   set tree_gates [lmap name $tree_nets {[[[$block findNet $name] getFirstOutput] getInst] getName}]
-  set gate_root [$block findInst clkbuf_0_$root]
-  if {$gate_root eq "NULL"} {
-    error "clock: no root buffer clkbuf_0_$root for the gates of $root"
-  }
+  set gate_root [root_buffer_below $root $tree_gates]
   for {set count 0} {$count < 8} {incr count} {
     estimate_parasitics -placement
     sta::worst_slack_cmd max
@@ -344,7 +380,7 @@ proc delay_entry_gates {root tree_nets} {
     set box [$gate_root getBBox]
     set dbu [$block getDbUnitsPerMicron]
     set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
-    insert_buffer -buffer_cell $cell -net [get_nets [$input getName]] -load_pins [get_pins clkbuf_0_$root/A] \
+    insert_buffer -buffer_cell $cell -net [get_nets [$input getName]] -load_pins [get_pins [$gate_root getName]/A] \
       -location $location -buffer_name entry_delay_${root}_$count -net_name entry_delay_${root}_$count
   }
 }
