@@ -90,7 +90,7 @@ route: $(BUILD_DIR)/5_route.odb
 
 # timing, slew, capacitance and fanout ECO on the routed block, rerouting only the nets it changed. It copies the
 # database when nothing needs mending.
-ECO_INPUTS = $(BUILD_DIR)/5_route.odb flow/$(BLOCK)/eco.tcl $(BACKEND_SCRIPTS)
+ECO_INPUTS = $(BUILD_DIR)/5_route.odb flow/$(BLOCK)/eco.tcl flow/scripts/reroute.tcl $(BACKEND_SCRIPTS)
 ECO_VARS = $(ECO_HOLD_MARGIN) $(ROUTE_THREADS)
 
 # openroad for the stage's child session, which extracts the routed database

@@ -482,85 +482,14 @@ puts "eco: [llength $added] cells added, [llength $resized] resized, [dict size 
   $removed removed; [llength $reroute] nets to route again ($regrouted for new guides alone)"
 
 # detailed route of the open nets
-# The router can stop with DRT-1231 (a pin without an access point) on a net that the repair did not touch, or end
-# with violations. The nets named are routed again after their wires are destroyed, in at most three routes in all;
-# violations left after the third stop the stage (trial-1.1c's reroute ended with 3 and the stage had passed).
+source flow/scripts/reroute.tcl
 set_thread_count $::env(ROUTE_THREADS)
-set violations 0
 set routed 0
 if {[llength $reroute]} {
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {
-      detailed_route \
-        -output_drc [stage_report eco_drc.rpt] \
-        -droute_end_iter 64 \
-        -verbose 1
-    } message]
-    set log [utl::teeStringEnd]
-    if {!$failed} {
-      set violations [drt::detailed_route_num_drvs]
-      if {$violations == 0} {
-        break
-      }
-      # nets named in the router's violation report lose their wires and are routed again
-      set blocked {}
-      set channel [open [stage_report eco_drc.rpt]]
-      set drc_text [read $channel]
-      close $channel
-      foreach {- name} [regexp -all -inline {net:([^\s,]+)} $drc_text] {
-        set net [$block findNet $name]
-        if {$net ne "NULL" && ![$net isSpecial] && $name ni $blocked} {
-          lappend blocked $name
-        }
-      }
-      if {$attempt >= 3 || ![llength $blocked]} {
-        error "eco: $violations router violations remain after $attempt detailed routes\
-          (report [stage_report eco_drc.rpt])"
-      }
-      foreach name $blocked {
-        set net [$block findNet $name]
-        if {[$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-        }
-        if {$name ni $reroute} {
-          lappend reroute $name
-        }
-      }
-      puts "eco: $violations router violations on [llength $blocked] nets, routing them again: [lrange $blocked 0 9]"
-      continue
-    }
-    set blocked {}
-    foreach line [regexp -all -inline -line {^.*DRT-1231.*$} "$log\n$message"] {
-      foreach word [regexp -all -inline {[^\s,;()]+} $line] {
-        set net [$block findNet $word]
-        if {$net eq "NULL" && [regexp {^(.+)/([^/]+)$} $word -> inst_name term_name]} {
-          set inst [$block findInst $inst_name]
-          if {$inst ne "NULL" && [$inst findITerm $term_name] ne "NULL"} {
-            set net [[$inst findITerm $term_name] getNet]
-          }
-        }
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getName] ni $blocked} {
-          lappend blocked [$net getName]
-        }
-      }
-    }
-    if {$attempt >= 3 || ![llength $blocked]} {
-      error "eco: detailed_route failed: $message"
-    }
-    foreach name $blocked {
-      set net [$block findNet $name]
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      if {$name ni $reroute} {
-        lappend reroute $name
-      }
-    }
-    puts "eco: DRT-1231 on [llength $blocked] nets, routing again: [lrange $blocked 0 9]"
-  }
+  set reroute [route_open_nets eco $reroute [stage_report eco_drc.rpt]]
   set routed 1
 }
+set violations [expr {$routed ? [drt::detailed_route_num_drvs] : 0}]
 filler_placement $::fill_cells
 check_placement -verbose
 write_stage $::env(BUILD_DIR)/5_2_eco.odb

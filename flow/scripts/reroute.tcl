@@ -1,0 +1,67 @@
+# Detailed route of the nets whose wires were destroyed. The router can stop with DRT-1231 (a pin without an access
+# point) on a net that was not touched, or end with violations. The nets named then lose their wires and are routed
+# again, in at most three routes in all, and violations left after the third are an error. Returns the nets routed.
+proc violation_nets {words} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach word $words {
+    set net [$block findNet $word]
+    if {$net eq "NULL" && [regexp {^(.+)/([^/]+)$} $word -> inst_name term_name]} {
+      set inst [$block findInst $inst_name]
+      if {$inst ne "NULL" && [$inst findITerm $term_name] ne "NULL"} {
+        set net [[$inst findITerm $term_name] getNet]
+      }
+    }
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getName] ni $nets} {
+      lappend nets [$net getName]
+    }
+  }
+  return $nets
+}
+
+proc route_open_nets {tag reroute drc_report} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {
+      detailed_route \
+        -output_drc $drc_report \
+        -droute_end_iter 64 \
+        -verbose 1
+    } message]
+    set log [utl::teeStringEnd]
+
+    if {$failed} {
+      set text [join [regexp -all -inline -line {^.*DRT-1231.*$} "$log\n$message"] \n]
+      set blocked [violation_nets [regexp -all -inline {[^\s,;()]+} $text]]
+      if {$attempt >= 3 || ![llength $blocked]} {
+        error "$tag: detailed_route failed: $message"
+      }
+      set cause "DRT-1231"
+    } else {
+      set violations [drt::detailed_route_num_drvs]
+      if {$violations == 0} {
+        return $reroute
+      }
+      set channel [open $drc_report]
+      set text [read $channel]
+      close $channel
+      set blocked [violation_nets [lmap {- name} [regexp -all -inline {net:([^\s,]+)} $text] {set name}]]
+      if {$attempt >= 3 || ![llength $blocked]} {
+        error "$tag: $violations router violations remain after $attempt detailed routes (report $drc_report)"
+      }
+      set cause "$violations router violations"
+    }
+
+    foreach name $blocked {
+      set net [$block findNet $name]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      if {$name ni $reroute} {
+        lappend reroute $name
+      }
+    }
+    puts "$tag: $cause on [llength $blocked] nets, routing them again: [lrange $blocked 0 9]"
+  }
+}
