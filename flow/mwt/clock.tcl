@@ -298,42 +298,74 @@ proc attach_macro_clock {name root registers target} {
   puts "clock: $name on [[lindex $best 0] getName] through $buffer_name"
 }
 
-# The root buffer of the directly driven gates' tree: the buffer on the root net that every clock gate outside the
-# tree gates reaches by climbing through the tree's buffers, found by query so that no buffer name is assumed.
-# Gates whose climb ends on another net (those of axi_clk) are not counted; more than one such buffer is an error.
+# The buffers between a clock pin's net and the root net, nearest first, or {} when the climb meets anything but a
+# buffer (a clock gate) before it reaches the root
+proc buffers_above {net root} {
+  set buffers {}
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    if {[$net getName] eq $root} {
+      return $buffers
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return {}
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm A]
+    if {![string match BUF* [[$inst getMaster] getName]] || $input eq "NULL"} {
+      return {}
+    }
+    lappend buffers [$inst getName]
+    set net [$input getNet]
+  }
+  return {}
+}
+
+# The root buffer of the directly driven gates' tree, found by query so that no buffer name is assumed: climbing from
+# each clock gate outside the tree gates, the highest buffer that no free register of the root sits below. Repeaters
+# that the builder puts on the root net itself feed the free registers too, so they are passed over.
 proc root_buffer_below {root tree_gates} {
   set block [ord::get_db_block]
-  set found {}
-  set gates 0
+  set shared [dict create]
+  set gates {}
   foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]] || [$inst getName] in $tree_gates} {
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL" || [[$inst getMaster] isBlock]} {
       continue
     }
-    set net [[$inst findITerm CLK] getNet]
-    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL"} {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      if {[$inst getName] ni $tree_gates} {
+        lappend gates $inst
+      }
+      continue
+    }
+    foreach name [buffers_above [$clock getNet] $root] {
+      dict set shared $name 1
+    }
+  }
+
+  set found {}
+  set counted 0
+  foreach gate $gates {
+    set top ""
+    foreach name [buffers_above [[$gate findITerm CLK] getNet] $root] {
+      if {[dict exists $shared $name]} {
         break
       }
-      set buffer [$driver getInst]
-      set input [$buffer findITerm A]
-      if {![string match BUF* [[$buffer getMaster] getName]] || $input eq "NULL" || [$input getNet] eq "NULL"} {
-        break
-      }
-      if {[[$input getNet] getName] eq $root} {
-        if {[$buffer getName] ni $found} {
-          lappend found [$buffer getName]
-        }
-        incr gates
-        break
-      }
-      set net [$input getNet]
+      set top $name
+    }
+    if {$top eq ""} {
+      continue
+    }
+    incr counted
+    if {$top ni $found} {
+      lappend found $top
     }
   }
   if {[llength $found] != 1} {
-    error "clock: the directly driven gates of $root hang below [llength $found] root buffers: $found"
+    error "clock: the directly driven gates of $root hang below [llength $found] buffers of their own: [lrange $found 0 9]"
   }
-  puts "clock: root buffer of the $gates directly driven gates of $root is [lindex $found 0]"
+  puts "clock: root buffer of the $counted directly driven gates of $root is [lindex $found 0]"
   return [$block findInst [lindex $found 0]]
 }
 
