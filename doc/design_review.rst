@@ -185,6 +185,13 @@ Minor findings
      - minor
      - It is committed whole from the staging registers.
      - ``back_to_back``, ``map_change``
+   * - M16
+     - A stall that ends between two reads of ``STATUS`` is never seen, because ``REPLICA_STALLED`` follows the
+       table's stall flag and falls after the next completion (releases 1.0 and 1.1).
+     - minor
+     - ``REPLICA_STALLED`` is sticky and W1C in release 1.2, made as a metal-only ECO.
+     - ``sticky_stall`` (run ``stall,sticky_stall``) on the patched copy, and the ``[[fault]]`` of the ECO
+       configuration, which plants the read-only bit
 
 Second review
 -------------

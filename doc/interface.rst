@@ -264,11 +264,18 @@ STATUS bits:
 Bit     Name                Access  Description
 ======  ==================  ======  =================================================================================
 0       RESYNC_REQUIRED     W1C     Set by a core reset. Every volume needs a full resync (``BITMAP_SET``).
-1       REPLICA_STALLED     RO      The table has gone longer than ``AGE_LIMIT`` cycles without a completion.
+1       REPLICA_STALLED     W1C     Set in every cycle in which the table has gone longer than ``AGE_LIMIT`` cycles
+                                    without a completion, and kept after the stall ends. A write of 1 clears it,
+                                    unless the stall still lasts in that cycle. Cleared by a core reset.
 2       COMMAND_BUSY        RO      A command is running.
 3       COMMAND_REFUSED     W1C     A command was refused since this bit was last cleared.
 6:4     PORT_RETIRED        RO      Ports that are retired.
 ======  ==================  ======  =================================================================================
+
+A read returns ``REPLICA_STALLED`` as it stood when the read reached the core, so a stall that begins in that cycle
+shows from the next read on. Releases 1.0 and 1.1 have a read-only ``REPLICA_STALLED`` that follows the stall and
+falls after the next completion, so in those releases a stall that ends between two reads of ``STATUS`` is not seen
+(specification, section Return path).
 
 Map entry
 ~~~~~~~~~

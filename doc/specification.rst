@@ -201,8 +201,12 @@ A PARTIAL parent first sends its one or two regions to the bitmap as a set, and 
 after the bitmap reports that the set reached its macro. A FAILED parent sets no bit, because no replica holds the
 new data. The reclaim pointer advances after the host takes the completion.
 
-An age counter counts the cycles since the last completion while the table is not empty. When it exceeds
-``AGE_LIMIT`` the table raises ``STATUS.REPLICA_STALLED``.
+An age counter counts the cycles since the last completion while the table is not empty. The table's stall flag
+(``owt_stalled``) rises in the cycle after the count exceeds ``AGE_LIMIT`` and falls two cycles after the host takes
+the next completion. In every cycle in which the flag is high, the register half sets ``STATUS.REPLICA_STALLED``,
+which then stays set until a core reset or a write of 1 in a cycle in which the flag is low. Releases 1.0 and 1.1
+read the flag itself as a read-only bit, which misses a stall that ends between two reads. Release 1.2 adds the
+sticky bit as a metal-only change.
 
 The table holds 1,024 parents. At the sustained rate of one parent every four cycles this covers a replica round
 trip of up to about 4,000 cycles (1,024 x 4 = 4,096) from commit to the host taking the completion. A longer round

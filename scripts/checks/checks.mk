@@ -12,8 +12,9 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 	check-scan-chains check-netlist-reset check-slvt-share check-outline check-clock-slew \
 	check-rc-correlation check-stage-margins check-shift-hold
 
-# CI: bench, mutants and coverage, the flow to placement, the flow's constraints and supplies on the placed
-# design, sign-off's early checks, and the floorplan targets; every step runs, and any failure fails CI
+# CI: bench, mutants and coverage, the bench of release 1.2's patched copy, the flow to placement, the flow's
+# constraints and supplies on the placed design, sign-off's early checks, and the floorplan targets; every step
+# runs, and any failure fails CI
 CI_DIR = $(CHECK_DIR)/ci
 
 ci:
@@ -21,6 +22,7 @@ ci:
 	step() { name=$$1; shift; echo "== ci step $$name"; \
 		if "$$@"; then passed=$$((passed + 1)); else failed="$$failed $$name"; fi; }; \
 	step signoff $(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage --out $(CI_DIR)/signoff; \
+	step eco-bench $(MAKE) --no-print-directory eco-bench ECO_OUT=$(CI_DIR)/eco_bench; \
 	step place $(MAKE) --no-print-directory place; \
 	step flow-checks $(MAKE) --no-print-directory flow-checks; \
 	step early $(SIGNOFF) run $(CONFIG) --early $(BUILD_DIR)/3_place.odb --out $(CI_DIR)/early; \
@@ -169,10 +171,11 @@ checks-selftest:
 	@$(CHECK_ENV) SELFTEST_DIR=$(CHECK_DIR)/selftest REPORT_DIR=$(REPORT_DIR) FINAL=$(FINAL) \
 		sh scripts/checks/selftest.sh
 
-# everything from a clean checkout to GDS and views, then sign-off in every mode and group, the own checks, and
-# the selftests of the own checks and of the views' read-back; no failure stops the rest, and
+# everything from a clean checkout to GDS and views, then sign-off in every mode and group and the own checks, the
+# same for the metal-only ECO on that base, and the selftests of the own checks and of the views' read-back; no failure stops the rest, and
 # $(CHECK_DIR)/signoff_summary.txt lists each verdict
 SIGNOFF_SUMMARY = $(CHECK_DIR)/signoff_summary.txt
+ECO_CHECK_DIR = build/checks_eco
 
 signoff:
 	@mkdir -p $(CHECK_DIR)
@@ -187,6 +190,17 @@ signoff:
 	cat $(CHECK_DIR)/own_checks.txt >> $$summary; \
 	if $(MAKE) --no-print-directory rc-fit; then echo "PASS rc-fit, recorded in $(RC_FIT_OUT)" >> $$summary; \
 		else failed="$$failed rc-fit"; echo "FAIL rc-fit" >> $$summary; fi; \
+	if $(MAKE) --no-print-directory eco-finish; then echo "PASS ECO to GDS" >> $$summary; \
+		else failed="$$failed eco-flow"; echo "FAIL ECO to GDS" >> $$summary; fi; \
+	$(SIGNOFF) run $(ECO_CONFIG) --out build/signoff_eco 2>&1 | tee $(CHECK_DIR)/signoff_eco.log; \
+	verdict=$$(grep -E '^SIGNOFF ' $(CHECK_DIR)/signoff_eco.log | tail -1); \
+	echo "$${verdict:-SIGNOFF ERROR: no verdict} (build/signoff_eco)" >> $$summary; \
+	case "$$verdict" in "SIGNOFF PASS "*) ;; *) failed="$$failed signoff-eco";; esac; \
+	$(MAKE) --no-print-directory own-checks BUILD_DIR=$(ECO_DIR) CHECK_DIR=$(ECO_CHECK_DIR) REPORT_DIR=$(BASE_DIR)/reports \
+		|| failed="$$failed own-checks-eco"; \
+	sed 's/$$/ (ECO layout)/' $(ECO_CHECK_DIR)/own_checks.txt >> $$summary; \
+	if $(MAKE) --no-print-directory eco-records; then echo "PASS eco-records in $(ECO_DIR)/reports" >> $$summary; \
+		else failed="$$failed eco-records"; echo "FAIL eco-records" >> $$summary; fi; \
 	if $(MAKE) --no-print-directory checks-selftest; then echo "PASS checks-selftest" >> $$summary; \
 		else failed="$$failed checks-selftest"; echo "FAIL checks-selftest" >> $$summary; fi; \
 	if $(MAKE) --no-print-directory views-selftest; then echo "PASS views-selftest" >> $$summary; \
