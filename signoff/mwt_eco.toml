@@ -122,3 +122,30 @@ patch = "tests/faults/replica_stalled_read_only.patch"
 fails = "bench"
 
 # frozen netlist and goals of the metal-only change
+[frozen]
+start = "build/mwt/6_final.odb"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["M6", "M7", "M8", "M9", "V5", "V6", "V7", "V8"]
+reason = "release 1.2 is made in metal on the spare cells of the base's final layout; the changed nets are routed on M2 to M5 with the vias between them, and from M1 pins through V1"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# twice the 21 nets that the patch connects: 10 new nets (the nine cells' outputs and the register's QN), 9 base
+# nets that the plan reads or rewires, and the scan chain net and scan enable net of the new register
+[[goal]]
+figure = "nets_rerouted"
+max = 42

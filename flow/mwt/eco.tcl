@@ -1,6 +1,7 @@
 # timing and electrical ECO on the routed block: repair against extracted parasitics, then route only what changed
 source flow/scripts/open.tcl
 source flow/scripts/backend.tcl
+source flow/scripts/reroute.tcl
 
 set eco_dir $::env(BUILD_DIR)/eco
 file mkdir $eco_dir
@@ -273,25 +274,6 @@ proc net_signatures {} {
   return $result
 }
 
-proc guide_signatures {} {
-  set result [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set guides [$net getGuides]
-    set ends {}
-    foreach guide [list [lindex $guides 0] [lindex $guides end]] {
-      if {$guide ne ""} {
-        set box [$guide getBox]
-        lappend ends [[$guide getLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-      }
-    }
-    dict set result [$net getName] [list [llength $guides] $ends]
-  }
-  return $result
-}
-
 set masters_before [dict create]
 foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
@@ -440,40 +422,6 @@ dict for {name guides} $guides_after {
   }
 }
 
-proc boxes_touch {a b} {
-  expr {[$a xMin] <= [$b xMax] && [$b xMin] <= [$a xMax] && [$a yMin] <= [$b yMax] && [$b yMin] <= [$a yMax]}
-}
-
-proc unguided_nets {names} {
-  set block [ord::get_db_block]
-  set unguided {}
-  foreach name $names {
-    set net [$block findNet $name]
-    set boxes [lmap guide [$net getGuides] {$guide getBox}]
-    set pin_boxes [lmap iterm [$net getITerms] {$iterm getBBox}]
-    foreach bterm [$net getBTerms] {
-      lappend pin_boxes [$bterm getBBox]
-    }
-    if {[llength $pin_boxes] < 2} {
-      continue
-    }
-    foreach pin_box $pin_boxes {
-      set covered 0
-      foreach box $boxes {
-        if {[boxes_touch $box $pin_box]} {
-          set covered 1
-          break
-        }
-      }
-      if {!$covered} {
-        lappend unguided $name
-        break
-      }
-    }
-  }
-  return $unguided
-}
-
 set unguided [unguided_nets $reroute]
 if {[llength $unguided]} {
   error "eco: [llength $unguided] nets have a pin outside their guides: [lrange $unguided 0 9]"
@@ -482,7 +430,6 @@ puts "eco: [llength $added] cells added, [llength $resized] resized, [dict size 
   $removed removed; [llength $reroute] nets to route again ($regrouted for new guides alone)"
 
 # detailed route of the open nets
-source flow/scripts/reroute.tcl
 set_thread_count $::env(ROUTE_THREADS)
 set routed 0
 if {[llength $reroute]} {

@@ -19,7 +19,7 @@ proc violation_nets {words} {
   return $nets
 }
 
-proc route_open_nets {tag reroute drc_report} {
+proc route_open_nets {tag reroute drc_report args} {
   set block [ord::get_db_block]
   for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
@@ -27,7 +27,7 @@ proc route_open_nets {tag reroute drc_report} {
       detailed_route \
         -output_drc $drc_report \
         -droute_end_iter 64 \
-        -verbose 1
+        -verbose 1 {*}$args
     } message]
     set log [utl::teeStringEnd]
 
@@ -64,4 +64,58 @@ proc route_open_nets {tag reroute drc_report} {
     }
     puts "$tag: $cause on [llength $blocked] nets, routing them again: [lrange $blocked 0 9]"
   }
+}
+
+# layer, count and end boxes of each net's guides, to find nets whose guides an incremental route rewrote
+proc guide_signatures {} {
+  set result [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set guides [$net getGuides]
+    set ends {}
+    foreach guide [list [lindex $guides 0] [lindex $guides end]] {
+      if {$guide ne ""} {
+        set box [$guide getBox]
+        lappend ends [[$guide getLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      }
+    }
+    dict set result [$net getName] [list [llength $guides] $ends]
+  }
+  return $result
+}
+
+proc boxes_touch {a b} {
+  expr {[$a xMin] <= [$b xMax] && [$b xMin] <= [$a xMax] && [$a yMin] <= [$b yMax] && [$b yMin] <= [$a yMax]}
+}
+
+proc unguided_nets {names} {
+  set block [ord::get_db_block]
+  set unguided {}
+  foreach name $names {
+    set net [$block findNet $name]
+    set boxes [lmap guide [$net getGuides] {$guide getBox}]
+    set pin_boxes [lmap iterm [$net getITerms] {$iterm getBBox}]
+    foreach bterm [$net getBTerms] {
+      lappend pin_boxes [$bterm getBBox]
+    }
+    if {[llength $pin_boxes] < 2} {
+      continue
+    }
+    foreach pin_box $pin_boxes {
+      set covered 0
+      foreach box $boxes {
+        if {[boxes_touch $box $pin_box]} {
+          set covered 1
+          break
+        }
+      }
+      if {!$covered} {
+        lappend unguided $name
+        break
+      }
+    }
+  }
+  return $unguided
 }

@@ -8,7 +8,7 @@ CHECK_DIR = build/checks
 CHECK_THREADS ?= 2
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
-.PHONY: ci flow-checks floorplan-checks own-checks checks-selftest signoff rc-fit \
+.PHONY: ci flow-checks floorplan-checks own-checks checks-selftest signoff signoff-base signoff-eco rc-fit \
 	check-scan-chains check-netlist-reset check-slvt-share check-outline check-clock-slew \
 	check-rc-correlation check-stage-margins check-shift-hold
 
@@ -171,39 +171,57 @@ checks-selftest:
 	@$(CHECK_ENV) SELFTEST_DIR=$(CHECK_DIR)/selftest REPORT_DIR=$(REPORT_DIR) FINAL=$(FINAL) \
 		sh scripts/checks/selftest.sh
 
-# everything from a clean checkout to GDS and views, then sign-off in every mode and group and the own checks, the
-# same for the metal-only ECO on that base, and the selftests of the own checks and of the views' read-back; no failure stops the rest, and
-# $(CHECK_DIR)/signoff_summary.txt lists each verdict
+# everything from a clean checkout to GDS and views, then two branches side by side: sign-off of the base in every
+# mode and group with its own checks, the RC fit and the selftests, and the metal-only ECO on that base with its own
+# sign-off, own checks and records. No failure stops the rest, each branch logs to $(CHECK_DIR)/signoff_BRANCH.out,
+# and $(CHECK_DIR)/signoff_summary.txt lists each verdict.
 SIGNOFF_SUMMARY = $(CHECK_DIR)/signoff_summary.txt
 ECO_CHECK_DIR = build/checks_eco
 
+# a step: its name, then the command; a failure is written to the branch's list
+define signoff_step_shell
+step() { name=$$1; shift; if "$$@"; then echo "PASS $$name" >> $$summary; \
+	else echo "FAIL $$name" >> $$summary; echo $$name >> $$summary.failed; fi; }; \
+verdict() { log=$$1; out=$$2; key=$$3; line=$$(grep -E '^SIGNOFF ' $$log | tail -1); \
+	echo "$${line:-SIGNOFF ERROR: no verdict} ($$out)" >> $$summary; \
+	case "$$line" in "SIGNOFF PASS "*) ;; *) echo $$key >> $$summary.failed;; esac; }
+endef
+
+signoff-base:
+	@mkdir -p $(CHECK_DIR)
+	@summary=$(CHECK_DIR)/summary_base.txt; rm -f $$summary $$summary.failed; $(signoff_step_shell); \
+	$(SIGNOFF) run $(CONFIG) --out build/signoff > $(CHECK_DIR)/signoff.log 2>&1; \
+	verdict $(CHECK_DIR)/signoff.log build/signoff signoff; \
+	$(MAKE) --no-print-directory own-checks || echo own-checks >> $$summary.failed; \
+	cat $(CHECK_DIR)/own_checks.txt >> $$summary; \
+	step "rc-fit, recorded in $(RC_FIT_OUT)" $(MAKE) --no-print-directory rc-fit; \
+	step checks-selftest $(MAKE) --no-print-directory checks-selftest; \
+	step views-selftest $(MAKE) --no-print-directory views-selftest
+
+signoff-eco:
+	@mkdir -p $(CHECK_DIR)
+	@summary=$(CHECK_DIR)/summary_eco.txt; rm -f $$summary $$summary.failed; $(signoff_step_shell); \
+	step "ECO to GDS" $(MAKE) --no-print-directory eco-finish; \
+	$(SIGNOFF) run $(ECO_CONFIG) --out build/signoff_eco > $(CHECK_DIR)/signoff_eco.log 2>&1; \
+	verdict $(CHECK_DIR)/signoff_eco.log build/signoff_eco signoff-eco; \
+	$(MAKE) --no-print-directory own-checks BUILD_DIR=$(ECO_DIR) CHECK_DIR=$(ECO_CHECK_DIR) REPORT_DIR=$(BASE_DIR)/reports \
+		|| echo own-checks-eco >> $$summary.failed; \
+	sed 's/$$/ (ECO layout)/' $(ECO_CHECK_DIR)/own_checks.txt >> $$summary; \
+	step "eco-records in $(ECO_DIR)/reports" $(MAKE) --no-print-directory eco-records
+
 signoff:
 	@mkdir -p $(CHECK_DIR)
-	@failed=""; summary=$(SIGNOFF_SUMMARY); rm -f $$summary; \
+	@summary=$(SIGNOFF_SUMMARY); rm -f $$summary $(CHECK_DIR)/summary_*.txt*; failed=""; \
 	if $(MAKE) --no-print-directory finish views; then echo "PASS flow to GDS and views" >> $$summary; \
 		else failed="$$failed flow"; echo "FAIL flow to GDS and views" >> $$summary; fi; \
-	$(SIGNOFF) run $(CONFIG) --out build/signoff 2>&1 | tee $(CHECK_DIR)/signoff.log; \
-	verdict=$$(grep -E '^SIGNOFF ' $(CHECK_DIR)/signoff.log | tail -1); \
-	echo "$${verdict:-SIGNOFF ERROR: no verdict} (build/signoff)" >> $$summary; \
-	case "$$verdict" in "SIGNOFF PASS "*) ;; *) failed="$$failed signoff";; esac; \
-	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
-	cat $(CHECK_DIR)/own_checks.txt >> $$summary; \
-	if $(MAKE) --no-print-directory rc-fit; then echo "PASS rc-fit, recorded in $(RC_FIT_OUT)" >> $$summary; \
-		else failed="$$failed rc-fit"; echo "FAIL rc-fit" >> $$summary; fi; \
-	if $(MAKE) --no-print-directory eco-finish; then echo "PASS ECO to GDS" >> $$summary; \
-		else failed="$$failed eco-flow"; echo "FAIL ECO to GDS" >> $$summary; fi; \
-	$(SIGNOFF) run $(ECO_CONFIG) --out build/signoff_eco 2>&1 | tee $(CHECK_DIR)/signoff_eco.log; \
-	verdict=$$(grep -E '^SIGNOFF ' $(CHECK_DIR)/signoff_eco.log | tail -1); \
-	echo "$${verdict:-SIGNOFF ERROR: no verdict} (build/signoff_eco)" >> $$summary; \
-	case "$$verdict" in "SIGNOFF PASS "*) ;; *) failed="$$failed signoff-eco";; esac; \
-	$(MAKE) --no-print-directory own-checks BUILD_DIR=$(ECO_DIR) CHECK_DIR=$(ECO_CHECK_DIR) REPORT_DIR=$(BASE_DIR)/reports \
-		|| failed="$$failed own-checks-eco"; \
-	sed 's/$$/ (ECO layout)/' $(ECO_CHECK_DIR)/own_checks.txt >> $$summary; \
-	if $(MAKE) --no-print-directory eco-records; then echo "PASS eco-records in $(ECO_DIR)/reports" >> $$summary; \
-		else failed="$$failed eco-records"; echo "FAIL eco-records" >> $$summary; fi; \
-	if $(MAKE) --no-print-directory checks-selftest; then echo "PASS checks-selftest" >> $$summary; \
-		else failed="$$failed checks-selftest"; echo "FAIL checks-selftest" >> $$summary; fi; \
-	if $(MAKE) --no-print-directory views-selftest; then echo "PASS views-selftest" >> $$summary; \
-		else failed="$$failed views-selftest"; echo "FAIL views-selftest" >> $$summary; fi; \
+	for branch in base eco; do \
+		echo "signoff: branch $$branch, log in $(CHECK_DIR)/signoff_$$branch.out"; \
+		$(MAKE) --no-print-directory signoff-$$branch > $(CHECK_DIR)/signoff_$$branch.out 2>&1 & \
+	done; wait; \
+	for branch in base eco; do \
+		if [ -s $(CHECK_DIR)/summary_$$branch.txt ]; then cat $(CHECK_DIR)/summary_$$branch.txt >> $$summary; \
+		else echo "FAIL branch $$branch wrote no summary" >> $$summary; failed="$$failed $$branch"; fi; \
+		[ ! -s $(CHECK_DIR)/summary_$$branch.txt.failed ] || failed="$$failed $$(tr '\n' ' ' < $(CHECK_DIR)/summary_$$branch.txt.failed)"; \
+	done; \
 	echo; cat $$summary; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; echo "make signoff passed"
