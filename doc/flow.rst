@@ -434,6 +434,37 @@ Note the following about the spares:
   unloaded cells. The count of spares is checked only in the placement stage. In trial-1.1b the final layout held
   all 561 spare and tie cells that placement listed.
 
+Metal-only ECO
+~~~~~~~~~~~~~~
+
+A late logic fix is made on the base's final database without touching its base layers (``eco/metal.mk``). The
+RTL, bench and reference-model changes are patches in ``eco/``, applied to a copy under ``build/mwt_eco/src`` by
+``make eco-src``. The steps are:
+
+1. ``eco-synth``: the patched RTL synthesized by the base's script, settings and technology set-up
+   (``build/mwt_eco/1_synth.v``), which is the ECO configuration's ``files.synth``.
+2. ``eco-plan``: ``eco/plan.py`` simulates the base's final netlist and the patched netlist with the same random
+   register states and inputs, finds the registers whose next state differs, and maps their new logic onto the
+   spare kinds (inverter, NAND2, NOR2, AO22 and the ``SDFHx1`` flop). It tries several ways to cut the logic,
+   keeps the smallest plan that its own check (the base with the plan applied against the patched netlist on fresh
+   patterns) and a SAT proof of the changed registers' D functions both pass, and writes ``plan.json``. The new
+   register stores what the patched register stores, so that sign-off's equivalence pairs them, and the logic
+   that reads it takes the complement from its ``QN``.
+3. ``eco-apply``: ``eco/apply.tcl`` takes the free spares nearest to the pins that the plan reads, lifts their
+   don't-touch mark for the edit, disconnects their tied inputs and connects the plan. The new register keeps the
+   spare's name and its own leaf of the ungated ``clk`` tree, and it is stitched into the chain ahead of the
+   nearest chain flop of ``clk``, preferring one on the same leaf. Only the nets whose connections changed lose
+   their wires. They get guides from an incremental global route limited to ``ECO_TOP_LAYER`` (M5), and the
+   detailed router routes them, with the retries of the base's ECO stage. The stage fails when the global route
+   rewrites the guides of any other net.
+4. ``eco-finish``: the base's finish and GDS steps on the result (``build/mwt_eco``).
+5. ``eco-records``: ``eco/compare.py`` lists the cells and nets whose place, master, pins or wires differ between
+   the two DEFs, with shapes per layer, and ``eco/timing.tcl`` gives the slack of the change's paths and of the
+   whole block at SS and FF in both modes on each layout.
+
+The register keeps the spare's name because sign-off's frozen comparison counts a renamed instance as one cell
+removed and one added.
+
 Content stamps
 ~~~~~~~~~~~~~~
 
@@ -507,11 +538,13 @@ Views            ``views/``                                      ``logs/views_*.
 Full run and CI
 ~~~~~~~~~~~~~~~
 
-``make test``, which CI runs, covers sign-off's early groups, the flow to placement with its constraint and supply
-checks, ``signoff run --early`` on the placed database and the floorplan checks. ``make signoff`` runs the flow to
-the GDS and the views, the ``signoff`` command in every mode and group (``build/signoff``), the own checks, the RC
-fit, and the self-tests of the own checks and of the views' read-back. No failure stops the rest, and ``build/checks/signoff_summary.txt`` lists
-every verdict.
+``make test``, which CI runs, covers sign-off's early groups, the bench of the patched copy, the flow to placement
+with its constraint and supply checks, ``signoff run --early`` on the placed database and the floorplan checks.
+``make signoff`` runs the flow to the GDS and the views, then two branches side by side. The base branch runs the
+``signoff`` command in every mode and group (``build/signoff``), the own checks, the RC fit, and the self-tests of
+the own checks and of the views' read-back. The ECO branch runs the metal-only ECO to its GDS, the ``signoff``
+command at ``mwt_eco`` (``build/signoff_eco``), the own checks on the ECO's layout (``build/checks_eco``) and the
+ECO's records. No failure stops the rest, and ``build/checks/signoff_summary.txt`` lists every verdict.
 
 Correlation record
 ------------------

@@ -107,3 +107,11 @@ eco-records: $(ECO_DIR)/6_final.odb
 				|| { tail -5 $$out.log; echo "FAIL: eco timing $$layout $$corner $$mode"; exit 1; }; \
 			echo "== $$layout $$corner $$mode"; cat $$out; \
 		done; done; done
+
+# hand-off views, tables and layout picture from the ECO's final files
+.PHONY: eco-views eco-handoff
+eco-views:
+	@$(MAKE) --no-print-directory views BUILD_DIR=$(ECO_DIR)
+
+eco-handoff:
+	@$(MAKE) --no-print-directory handoff HANDOFF_BUILD=$(ECO_DIR) SIGNOFF_OUT=build/signoff_eco
