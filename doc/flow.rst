@@ -425,7 +425,8 @@ Note the following about the spares:
 - Scan stitching takes every ``SDFH`` register of the database, so the spares must be created after it.
 - The chain checks of CI (``tests/floorplan/check_floorplan.tcl``) and of the final netlist
   (``tests/scan/run_scan.py``) leave the ``spare_`` flops out of the registers that must be on a chain, and fail
-  when a spare flop is on one.
+  when a spare flop is on one. In the final netlist a spare flop whose scan input is no longer tied has been taken
+  by a metal fix, and it must be on a chain like any other register.
 - ``global_connect`` skips dont_touch cells, so the spares get their supplies before dont_touch is set. The
   report stops on a spare without a supply.
 - The repair commands of the later stages (``repair_design``, ``repair_timing`` and the ECO's Vt swap) leave

@@ -305,7 +305,25 @@ tie      ``TIELOx1``, ``TIEHIx1``    1 each
 In release-1.1 the grid gave 35 clusters, so the layout holds 51 clusters with 459 spares and 102 tie cells (561
 cells in all, the count of ``make cell-kinds``).
 
-Every spare except the flops is marked don't-touch, so that repair leaves it alone. The spare flops are on no scan
+Release 1.2 takes ten of them for the sticky ``REPLICA_STALLED`` (run release-1.2): the flop, two inverters, two
+NAND2 and two AO22 cells of cluster ``g40`` at (20, 160) um, both AO22 cells of ``g30`` and one of ``g41``. The new
+register keeps the spare's name, ``spare_g40_flop_0``, and sits on the scan chain ahead of ``u_csr.ack_rdata[4]``.
+449 spares are left:
+
+=======  ===========  ===========  ===================================
+Kind     Release 1.1  Release 1.2  Used
+=======  ===========  ===========  ===================================
+inv      102          100          ``g40``: 2
+nand     102          100          ``g40``: 2
+nor      102          102
+ao       102          97           ``g40``: 2, ``g30``: 2, ``g41``: 1
+flop     51           50           ``g40``: 1
+=======  ===========  ===========  ===================================
+
+Cluster ``g40`` has no AO22, NAND2, inverter or flop left, so a further change near ``u_csr`` takes its cells
+from the clusters around it.
+
+Every spare except the flops is marked don't-touch, so that repair leaves it alone. The free spare flops are on no scan
 chain, and they are clocked from the ``clk`` tree because a flop with a tied clock is an unclocked register to
 timing. The tree builder stops on a don't-touch flop, so they are left unmarked.
 

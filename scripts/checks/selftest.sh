@@ -43,19 +43,19 @@ PY
 expect_failure scan_chains 'breaks after' $python tests/scan/run_scan.py --netlist "$work/cut_chain.v" \
   --kit "$PLATFORM_DIR/verilog/stdcell" --work "$work/scan_chains"
 
-# scan: a chain flop renamed as a spare, which must stay off the chains
-$python - "$final.v" "$work/spare_on_chain.v" <<'PY'
+# scan: a spare flop taken by a fix, its scan input untied, but left off the chains
+$python - "$final.v" "$work/spare_off_chain.v" <<'PY'
 import re, sys
 text = open(sys.argv[1]).read()
-flops = [match for match in re.finditer(r"^(\s*SDFH\w+\s+)(\\\S+|\S+)(\s*\()", text, re.M)]
-flops = [match for match in flops if not match.group(2).lstrip("\\").startswith("spare_")]
-if not flops:
-    sys.exit("selftest: no scan flop in the netlist")
-flop = flops[len(flops) // 3]
-open(sys.argv[2], "w").write(text[:flop.start(2)] + "spare_selftest_flop" + text[flop.end(2):])
-print(f"selftest: {flop.group(2)} renamed spare_selftest_flop")
+spare = re.search(r"^\s*SDFH\w+\s+(spare_\S+)\s*\((.*?)\);", text, re.M | re.S)
+logic = re.findall(r"^\s*NAND2\w+\s+(?!spare_)\S+\s*\([^;]*?\.Y\(([^)\s]+)\)", text, re.M | re.S)
+if not spare or not logic:
+    sys.exit("selftest: no free spare flop or no logic net in the netlist")
+body = re.sub(r"\.SI\([^)]*\)", f".SI({logic[0]})", spare.group(2))
+open(sys.argv[2], "w").write(text[:spare.start(2)] + body + text[spare.end(2):])
+print(f"selftest: SI of {spare.group(1)} moved to {logic[0]}")
 PY
-expect_failure scan_chains 'spare flop' $python tests/scan/run_scan.py --netlist "$work/spare_on_chain.v" \
+expect_failure scan_chains 'on no chain' $python tests/scan/run_scan.py --netlist "$work/spare_off_chain.v" \
   --kit "$PLATFORM_DIR/verilog/stdcell" --work "$work/scan_spare"
 
 # reset: wr_credit left undriven

@@ -50,6 +50,11 @@ def cell_directions(paths):
     return outputs
 
 
+def tied(net, instances, drivers):
+    driver = drivers.get(net)
+    return driver is not None and driver[0] in instances and instances[driver[0]][0].startswith("TIE")
+
+
 def read_netlist(path, top, outputs):
     with open(path) as source:
         text = source.read()
@@ -167,10 +172,14 @@ def trace(instances, drivers, loads):
                 problems.append(f"chain {chain} ends on the synchronizer first stage {flops[-1]}")
         chains.append({"chain": chain, "flops": flops, "clocks": clocks, "complete": end is not None})
     scan_flops = {name for name, (cell, _) in instances.items() if cell.startswith("SDF")}
-    # spare flops stay off the chains until a metal fix takes one
-    spares = {name for name in scan_flops if name.startswith("spare_")}
+    # A spare flop whose scan input is tied is free and stays off the chains. One that a metal fix has taken keeps
+    # its spare name and must be on a chain like any other.
+    spares = {name for name in scan_flops if name.startswith("spare_") and tied(instances[name][1].get("SI"), instances, drivers)}
     for name in sorted(spares & on_chain):
         problems.append(f"spare flop {name} is on a chain")
+    for name in sorted(on_chain):
+        if tied(instances[name][1].get("SE"), instances, drivers):
+            problems.append(f"chain flop {name} has its scan enable tied")
     missing = scan_flops - spares - on_chain
     if missing:
         problems.append(f"{len(missing)} scan flops are on no chain, such as {sorted(missing)[0]}")
