@@ -9,7 +9,7 @@ proc worst {paths} {
   if {![llength $paths]} {
     return "-"
   }
-  format %.1f [expr {[get_property [lindex $paths 0] slack] * 1e12}]
+  format %.1f [get_property [lindex $paths 0] slack]
 }
 
 set lines {}
