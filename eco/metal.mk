@@ -75,13 +75,7 @@ $(ECO_DIR)/stamps/6_final_gds.hash: flow-force $(ECO_DIR)/6_final.odb
 
 $(ECO_DIR)/6_final.gds: private BUILD_DIR = $(ECO_DIR)
 $(ECO_DIR)/6_final.gds: $(ECO_DIR)/stamps/6_final_gds.hash
-	@echo "eco gds: $(KLAYOUT) flow/scripts/gds.py, log in $(LOG_DIR)/gds.log"
-	@$(TIME) -o $(LOG_DIR)/gds.time $(KLAYOUT) -zz -rd design_name=$(TOP) -rd in_def=$(ECO_DIR)/6_final.def \
-		-rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd tech_tcl=$(TECH_TCL) \
-		-rd allow_empty='fake(ram|regfile)_.*' -rd out_file=$@.tmp -r flow/scripts/gds.py \
-		> $(LOG_DIR)/gds.log 2>&1 || { tail -20 $(LOG_DIR)/gds.log; rm -f $@.tmp; echo "eco gds failed"; exit 1; }
-	@mv $@.tmp $@
-	@echo "eco gds: $$(cat $(LOG_DIR)/gds.time)"
+	$(call gds_stage,eco gds)
 
 eco-finish: $(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.gds
 

@@ -125,14 +125,18 @@ GDS_INPUTS = $(BUILD_DIR)/6_final.def flow/scripts/gds.py $(TECH_FILES)
 $(STAMP_DIR)/6_final_gds.hash: flow-force $(BUILD_DIR)/6_final.def
 	$(call stamp,$(GDS_INPUTS),)
 
-$(BUILD_DIR)/6_final.gds: $(STAMP_DIR)/6_final_gds.hash
-	@echo "gds: $(KLAYOUT) flow/scripts/gds.py, log in $(LOG_DIR)/gds.log"
+define gds_stage
+	@echo "$(1): $(KLAYOUT) flow/scripts/gds.py, log in $(LOG_DIR)/gds.log"
 	@$(TIME) -o $(LOG_DIR)/gds.time $(KLAYOUT) -zz -rd design_name=$(TOP) -rd in_def=$(BUILD_DIR)/6_final.def \
 		-rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd tech_tcl=$(TECH_TCL) \
 		-rd allow_empty='fake(ram|regfile)_.*' -rd out_file=$@.tmp -r flow/scripts/gds.py \
-		> $(LOG_DIR)/gds.log 2>&1 || { tail -20 $(LOG_DIR)/gds.log; rm -f $@.tmp; echo "gds failed"; exit 1; }
+		> $(LOG_DIR)/gds.log 2>&1 || { tail -20 $(LOG_DIR)/gds.log; rm -f $@.tmp; echo "$(1) failed"; exit 1; }
 	@mv $@.tmp $@
-	@echo "gds: $$(cat $(LOG_DIR)/gds.time)"
+	@echo "$(1): $$(cat $(LOG_DIR)/gds.time)"
+endef
+
+$(BUILD_DIR)/6_final.gds: $(STAMP_DIR)/6_final_gds.hash
+	$(call gds_stage,gds)
 
 finish: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds
 
