@@ -496,7 +496,9 @@ which abc maps by and ``techmap`` and ``insbuf`` number by, changed from run to 
 Synthesis therefore sorts the design by name (``sort``) after flattening, after the fine synthesis, and ahead of the
 reset-synchronizer map, abc, tie and buffer insertion and ``write_verilog``, and the reset-synchronizer map names its
 wire and inverters after the flop. The technology set-up names its own files relative to ``tech.tcl``, so that
-every checkout passes the tools the same strings. Stages after placement were not compared in two folders.
+every checkout passes the tools the same strings. Two builds of release 1.2's base in two folders at six threads
+gave equal databases through the final one, and equal final netlists and DEFs (run release-1.2). Their SPEF files
+differ in the date line and their GDS files in the structures' time stamps.
 
 Threads
 ~~~~~~~

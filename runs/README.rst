@@ -36,6 +36,9 @@ macro-feeds           2026-12-26  cts        +28.9   0       +10.7     \-       
 trial-1.1c            2026-12-26  eco        +63.4   0       +4.4      0         3      43,627       \-
 release-1.1           2026-12-26  sign-off   +66.2   0       +4.4      0         0      43,627       70,145
 eco-hold-round        2026-12-26  sign-off   +66.2   0       +8.4      0         0      43,627       \-
+base-1.2-trial        2026-12-26  sign-off   +66.2   0       +8.4      0         0      43,627       70,147
+eco-trials            2026-12-26  sign-off   +66.2   0       +8.4      \-        0      43,627       70,147
+release-1.2           2026-12-26  sign-off   +66.2   0       +8.4      0         0      43,627       70,147
 ====================  ==========  =========  ======  ======  ========  ========  =====  ===========  ======
 
 The DRC count of first-pass is the router's 5 markers and the sign-off deck's 171; that of second-pass is sign-off's
@@ -56,3 +59,8 @@ margin, and macro-feeds is the tree stage on trial-1.1b's placement with the mac
 release-1.1's routed database through the ECO stage with its last hold round, then finish and sign-off's timing
 groups only. The DRC count of trial-1.1c is the router's, after the ECO's reroute. release-1.1 is the closing run
 and release 1.1; its sign-off figures are in signoff.csv.
+
+base-1.2-trial is the trial of release 1.2's base, whose databases equal release-1.2's byte for byte through the
+final database, and eco-trials are the metal-only ECO's trials on it. release-1.2 is the closing run of release 1.2.
+Its row gives the ECO's layout, whose base has the same figures except hold at SS (+13.1 ps on the base, +12.7 ps
+after the ECO); the worse hold of the two corners is at FF in both.

@@ -7,51 +7,92 @@ completion, and records in a dirty-region bitmap every region that some replica 
 bitmap and issues copy descriptors. The block is one flat level, `mwt`, in Verilog with 20 SRAM macros, implemented
 on ASAP7 at 850 MHz (SS, 0.63 V, 100 C, 5% OCV) by the project's own make-driven Tcl flow.
 
-![Layout of run release-1.1: SRAM macros outlined and named by unit, standard cells coloured by unit, the M8 and M9 supply mesh drawn lightly](runs/layout.png)
+![Layout of run release-1.2: SRAM macros outlined and named by unit, standard cells coloured by unit, the M8 and M9 supply mesh drawn lightly](runs/layout.png)
 
 In the picture, cells that synthesis named without a unit prefix are coloured by the unit most common among the
 cells on their nets, and flow buffers and the clock trees are grey. The placed picture of release 1.0 is
 `runs/release-1.0-place.png`.
 
-**Signed off.** Run release-1.1 (`make signoff` from a clean checkout of commit f3c843c, record and release runs on
-commit 3967166, record `runs/release-1.1.rst`) gives SIGNOFF PASS from the `signoff` command in its release run,
-and every own check passes, the RC correlation among them at 9.81% against 10%. Two figures fall short of release
-1.0's and stand in `signoff/pending` with their causes: hold at FF +4.4 ps (+6.4 ps) and hold at SS +13.1 ps
-(+24.3 ps). The sign-off figures are recorded in `runs/signoff.csv` from release-1.1.
+**Signed off.** Release 1.2 is the metal-only ECO of run release-1.2 (`runs/release-1.2.rst`) on its base. One
+`make signoff` from a clean checkout of commit f60c385 gave SIGNOFF PASS at `mwt` (the base) and at `mwt_eco` (the
+ECO), and every own check passed on both layouts. The release runs gave `SIGNOFF PASS mwt: 28 passed` and `SIGNOFF PASS mwt_eco: 30 passed`. Hold at SS, +12.7 ps
+against release 1.0's +24.3 ps, stands in `signoff/pending` with its cause. Release 1.1 is commit 3967166 and
+release 1.0 commit 817260f. The sign-off figures of both configurations are recorded in `runs/signoff.csv` from
+release-1.2.
 
 ## Targets and results
 
-Figures come from run release-1.1 (SS 0.63 V 100 C with 5% derates for setup, SS and FF for hold) unless the last
-column names another run: place-func (placement) and rtl-freeze (outline). Paths through the SRAM macros rest on
-their typical-only timing views and are estimates.
+Figures come from run release-1.2, on the ECO's layout (SS 0.63 V 100 C with 5% derates for setup, SS and FF for
+hold), unless the last column names another run: place-func (placement) and rtl-freeze (outline). Paths through
+the SRAM macros rest on their typical-only timing views and are estimates.
 
 | Target | Bar | Measured | Run |
 |---|---|---|---|
-| Core clock 850 MHz, setup at SS, 5% OCV | slack at least 0 | +66.2 ps, routed and extracted, both modes | release-1.1 |
-| Hold at SS and FF | slack at least 0 | +4.4 ps at FF, +13.1 ps at SS | release-1.1 |
+| Core clock 850 MHz, setup at SS, 5% OCV | slack at least 0 | +66.2 ps, routed and extracted, both modes | release-1.2 |
+| Hold at SS and FF | slack at least 0 | +8.4 ps at FF, +12.7 ps at SS | release-1.2 |
 | Placed timing within 5% of the period | WNS at least -59 ps | +68.8 ps | place-func |
-| Port budgets and port register skew | sign-off `clocks`, `sdc`, `constrained` | pass; port register skew 35.2 ps | release-1.1 |
-| Clock slew at TT | at most 60 ps | 42.3 ps (sign-off `clocks` passes) | release-1.1 |
-| Slew, capacitance and fanout | sign-off `electrical` | pass; worst slew 295.5 ps at SS against 320 ps | release-1.1 |
-| Sustained rate at triple replication | at least 250 parents per 1,000 cycles | 332 | release-1.1 (bench `workload`) |
+| Port budgets and port register skew | sign-off `clocks`, `sdc`, `constrained` | pass; port register skew 35.2 ps | release-1.2 |
+| Clock slew at TT | at most 60 ps | 42.3 ps (sign-off `clocks` passes) | release-1.2 |
+| Slew, capacitance and fanout | sign-off `electrical` | pass | release-1.2 |
+| Sustained rate at triple replication | at least 250 parents per 1,000 cycles | 332 | release-1.2 (bench `workload`) |
 | Acceptance to first replica descriptor | at most 8 cycles | 8 | bench `workload` |
-| Size | about 50,000 placed cells, 20 macros | 70,145 placed cells (60,956 synthesized), 20 macros | release-1.1 |
-| SLVT share | at most 28% of cells | 0.02% | release-1.1 (own check) |
-| Outline | at most 45,451 um2, near square, 52% starting utilization | die 212.544 x 213.840 um (45,450 um2), core aspect 0.994, 56.6% routed | rtl-freeze, release-1.1 |
-| Routing | signals M1 to M7, M8 and M9 for power; no violation | sign-off `grid` and `routing` pass; 0 router violations | release-1.1 |
-| Static IR drop | at most 2% per rail | 0.82% (5.8 mV) | release-1.1 |
-| RC correlation, capacitance | at most 10% mean error, 2,000 longest nets | 9.81% mean absolute error (+1.03% mean signed error) | release-1.1 (own check) |
-| RC correlation, WNS | within 58.8 ps | 24.0 ps apart (global route +42.2 ps, extracted +66.2 ps) | release-1.1 (own check) |
-| Stage margins | miss at most 23.5 ps | largest miss 0.0 ps (every endpoint that met the post-CTS target of 25 ps still meets it) | release-1.1 (own check) |
-| Coverage | 90% of lines and branches | 99.9% and 99.6% | release-1.1 |
-| Mutants | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | release-1.1 |
-| Scan | about 16 chains, none mixing clocks | 15 chains on `clk`, 1 of 101 flops on `axi_clk`, 101 to 941 flops; shift simulation passes on all | release-1.1 (own check) |
-| Four-state reset simulation | no control output unknown | pass, 576 samples | release-1.1 (own check) |
-| Shift hold with `scan_en` free | no violation, no unclocked scan register | +4.4 ps at SS and FF; 14,267 scan registers, 0 unclocked | release-1.1 (own check) |
-| LVS | pass | pass (macros taken as their LEF pins; the kit has no device-level deck) | release-1.1 |
-| DRC | no error beyond a stock block's | pass: 0 markers beyond the 48,143 in rules that stock blocks break | release-1.1 |
-| Power at the workload | recorded | 125.71 mW at TT (clock 7.06 mW), 2.68 mW leakage | release-1.1 |
+| Size | about 50,000 placed cells, 20 macros | 70,147 placed cells (60,889 synthesized), 20 macros | release-1.2 |
+| SLVT share | at most 28% of cells | 0.02% | release-1.2 (own check) |
+| Outline | at most 45,451 um2, near square, 52% starting utilization | die 212.544 x 213.840 um (45,450 um2), core aspect 0.994, 56.6% routed | rtl-freeze, release-1.2 |
+| Routing | signals M1 to M7, M8 and M9 for power; no violation | sign-off `grid` and `routing` pass; 0 router violations | release-1.2 |
+| Static IR drop | at most 2% per rail | 0.82% (5.8 mV) | release-1.2 |
+| RC correlation, capacitance | at most 10% mean error, 2,000 longest nets | 9.80% mean absolute error (+1.02% mean signed error) | release-1.2 (own check) |
+| RC correlation, WNS | within 58.8 ps | 24.0 ps apart (global route +42.2 ps, extracted +66.2 ps) | release-1.2 (own check) |
+| Stage margins | miss at most 23.5 ps | largest miss 0.0 ps (every endpoint that met the post-CTS target of 25 ps still meets it) | release-1.2 (own check) |
+| Coverage | 90% of lines and branches | 99.9% and 99.6% (patched design) | release-1.2 |
+| Mutants | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 (patched design) | release-1.2 |
+| Scan | about 16 chains, none mixing clocks | 15 chains on `clk`, 1 of 101 flops on `axi_clk`, 101 to 942 flops; shift simulation passes on all | release-1.2 (own check) |
+| Four-state reset simulation | no control output unknown | pass, 576 samples | release-1.2 (own check) |
+| Shift hold with `scan_en` free | no violation, no unclocked scan register | +5.3 ps at FF, +7.5 ps at SS; 14,267 scan registers, 0 unclocked | release-1.2 (own check) |
+| LVS | pass | pass (macros taken as their LEF pins; the kit has no device-level deck) | release-1.2 |
+| DRC | no error beyond a stock block's | pass: 0 markers beyond the 48,144 in rules that stock blocks break | release-1.2 |
+| Power at the workload | recorded | 125.71 mW at TT (clock 7.06 mW), 2.68 mW leakage | release-1.2 |
 | Murphi models | no error | messages 1,514,620 states, pipeline 1,977,084 states, no error | `make model` |
+| ECO goals | no cell added, removed, moved or resized; at most 42 nets rerouted | 0, 0, 0, 0; 25 nets | release-1.2 |
+
+## Release 1.2
+
+Release 1.2 makes `STATUS.REPLICA_STALLED` sticky and write-1-to-clear, as a metal-only ECO on the spare cells of a
+frozen base. It is built by run release-1.2 (`runs/release-1.2.rst`): `make signoff` on a clean checkout of commit
+f60c385 with an empty build folder (the checkout advanced to 6a857d9 during the run, with no stamped input
+changed), `signoff run --record` at `mwt` and at `mwt_eco` on its files while its sign-off branches ran (rows
+committed as 75ca133), then `signoff run --release` at both, `make eco-views` and
+`make eco-handoff HANDOFF_RUN=release-1.2`.
+
+- The base (`build/mwt`, configuration `mwt`) is what `make` builds from the repository's RTL, which is release
+  1.0's, with the flow of release 1.1 and three changes: the ECO stage fails on router violations left after its
+  retries, the tree stage finds the entry delay's root buffer by query, and the ECO stage's last hold round. Its
+  databases are equal byte for byte to those of a trial build in another folder.
+- The change is in `eco/`: patches to the RTL, the bench (test `sticky_stall`), the reference model and
+  `design.json`, applied to a copy under `build/mwt_eco/src`, and the scripts that plan the logic on spare kinds
+  (`eco/plan.py`), wire the spares and reroute the changed nets (`eco/apply.tcl`), and record the result.
+- The ECO (`build/mwt_eco`, configuration `signoff/mwt_eco.toml`, the same locked limits) takes 10 spares (one
+  flop, five AO22, two NAND2, two inverters) and reroutes 25 nets on M2 to M5. M6 to M9 and their vias are held
+  in its `[frozen]` table, with the base layers, ports, pins, pin order, outline and clock tree. Its goals of no
+  cell added, removed, moved or resized and at most 42 nets rerouted are met. The pre-ECO bit, planted as its
+  `[[fault]]`, is caught by the patched bench.
+
+| Figure | release-1.1 | release 1.2 base | release 1.2 |
+|---|---|---|---|
+| Placed cells | 70,145 | 70,147 | 70,147 |
+| Setup at SS | +66.2 ps | +66.2 ps | +66.2 ps |
+| Hold at FF, at SS | +4.4 ps, +13.1 ps | +8.4 ps, +13.1 ps | +8.4 ps, +12.7 ps |
+| Power at the workload (clock) | 125.71 mW (7.06 mW) | 125.71 mW (7.06 mW) | 125.71 mW (7.06 mW) |
+| Wire length | \- | 714,932 um | 715,852 um |
+| Spares left | 459 | 459 | 449 |
+
+Verdicts as printed: make signoff's sign-off steps `SIGNOFF PASS mwt: 28 passed; not applicable: lock, frozen,
+antenna, rebuilt, levels, faults` and `SIGNOFF PASS mwt_eco: 30 passed; not applicable: lock, antenna, rebuilt,
+levels`, every own check passing on both layouts with both self-tests, and `make signoff passed`; the record runs
+wrote both configurations' figures to `runs/signoff.csv` while the branches ran, so the record checks of make
+signoff compared against them; the release runs (`--release`) gave the same two SIGNOFF PASS lines. The ECO's
+`[[fault]]` was caught by the patched bench (`stall,sticky_stall` reads `00000045` where `00000043` was expected).
+Timing of the change's paths and the masks that changed are in the run record.
 
 ## Release 1.1
 
@@ -162,29 +203,34 @@ Closed:
   correlation, which passes out of sample at 9.81% (`runs/rc-correlation.rst`, attempt 4). Clock buffers fell from
   4,715 to 1,553, hold buffers on shift paths from 3,472 to 633, placed cells from 76,073 to 70,145 and power from
   126.80 to 125.71 mW.
+- Release 1.2 (run release-1.2): a sticky, write-1-to-clear `REPLICA_STALLED` made in metal on ten spare cells of
+  a frozen base, with its own sign-off configuration, `[frozen]` table, goals and fault. The base's ECO stage now
+  fails on router violations left after its retries, the tree stage finds its root buffer by query, and the ECO
+  stage's last hold round lifted hold at FF to +8.4 ps, above release 1.0's +6.4 ps.
 
 Open:
 
-- Hold against release 1.0, listed in `signoff/pending`: +4.4 ps at FF against +6.4 ps, on the macro input
-  `u_bitmap.bank[4].addr_q[4]` to its macro, which is clocked 25 ps after that register at FF, where the ECO's hold
-  repair stopped short of its 10 ps margin without a warning; and +13.1 ps at SS against +24.3 ps, on `scan_in[12]`
-  into the first flop of its chain, clocked 39.9 ps after the register that the port delays count from. After the
-  release, the ECO stage gained a last hold round at the load pins. On a copy of release-1.1's routed database it
-  gave +8.4 ps at FF in sign-off's timing groups (run eco-hold-round), but no full run has been made with it, so
-  the flow at the head of the repository differs from release 1.1 in that stage.
+- Hold at SS against release 1.0, listed in `signoff/pending`: +13.1 ps on the base and +12.7 ps after the ECO,
+  against +24.3 ps, on `scan_in[12]` into the first flop of its chain, clocked 39.9 ps after the register that the
+  port delays count from.
 - Clock skew as sign-off reads it is 141.6 ps (99.9 ps in release-1.0), and hold buffers on data pins rose from
-  2,831 to 2,969. The gated branches are balanced by feeds and delays rather than by the tree builder.
-- Size: 70,145 placed cells against a plan of about 50,000. The outstanding-write table's scoreboard (6,144 flops,
+  2,831 to 2,969 in release 1.1. The gated branches are balanced by feeds and delays rather than by the tree
+  builder.
+- Size: 70,147 placed cells against a plan of about 50,000. The outstanding-write table's scoreboard (6,144 flops,
   1,024 clock gates and two read trees) is most of it.
 - Macro timing views are typical only, so every figure on a path through a macro is an estimate.
-- Known weaknesses: the RC correlation passes by 0.19 points, with a third of the error on two-pin nets. The
+- The ECO's register keeps the spare's name, `spare_g40_flop_0`, and not the RTL's `u_csr.replica_stalled`,
+  because sign-off's frozen comparison counts a renamed instance as a removed and an added cell. The ECO planner
+  finds the changed registers by random simulation (1,048,576 patterns) and proves only their D functions, and it
+  compares functional mode alone. Cluster `g40` has no AO22, NAND2, inverter or flop left.
+- Known weaknesses: the RC correlation passes by 0.2 points, with a third of the error on two-pin nets. The
   Liberty models carry the derates by a per-port offset, so output hold read from the SS model and output setup
   read from the FF model are optimistic by the derate effect, and up to 24 ps of output hold at FF stays unexplained
-  (`runs/liberty-derates.rst`). The tree's feed placement does not fully converge, its entry-delay step depends on
-  the builder's buffer name `clkbuf_0_clk`, and the tree's placement estimate of clock slew (65.1 ps at SS) breaks
-  the flow's own 42 ps rule although the routed slew passes. Two uncovered points (the age counter's saturation and
-  the scanner's `default` arm), and the scanner can pass over a region more than once while spanning writes to it
-  keep arriving.
+  (`runs/liberty-derates.rst`). The tree's feed placement does not fully converge, and the tree's placement
+  estimate of clock slew (65.1 ps at SS) breaks the flow's own 42 ps rule although the routed slew passes. Two
+  uncovered points (the age counter's saturation and the scanner's `default` arm), and the scanner can pass over a
+  region more than once while spanning writes to it keep arriving. The bench does not test a W1C of
+  `REPLICA_STALLED` in the exact last cycle of a stall, where the stall wins.
 
 ## Use
 
