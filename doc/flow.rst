@@ -498,7 +498,7 @@ reset-synchronizer map, abc, tie and buffer insertion and ``write_verilog``, and
 wire and inverters after the flop. The technology set-up names its own files relative to ``tech.tcl``, so that
 every checkout passes the tools the same strings. Two builds of release 1.2's base in two folders at six threads
 gave equal databases through the final one, and equal final netlists and DEFs (run release-1.2). Their SPEF files
-differ in the date line and their GDS files in the structures' time stamps.
+differ in the date line, and their GDS files in 648 bytes that were not traced further.
 
 Threads
 ~~~~~~~

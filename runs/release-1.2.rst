@@ -39,8 +39,8 @@ the routed database before it changes anything::
     eco: setup 66.079919314177 ps, hold 0.6427081089555031 ps, 0 limit misses, 0 pins within 5% of a limit
 
 The base was built twice, in two folders: run base-1.2-trial and this run. Every database, the final netlist and
-the DEF are equal byte for byte. The SPEF files differ only in their date line and the GDS files only in the
-structures' time stamps:
+the DEF are equal byte for byte. The SPEF files differ only in their date line, and the GDS files in 648 bytes,
+which were not traced further. The ECO's final database is equal to the trial's as well (SHA-256 c00b0b36345d128e):
 
 ===================  =====================  ==========
 File                 SHA-256 (first 16)     Both runs
@@ -116,7 +116,10 @@ the plan reads or rewires (``_004944_``, ``_006532_``, ``_014767_``, ``_025517_`
 ``_004544_`` and the scan enable net ``net12893``. The four tie nets of the spares' clusters lose pins, so 25 nets
 were routed again and no other. The goal is twice 21, 42. From ``eco/compare.py`` on the two DEFs::
 
-    cells added 0 / removed 0 / resized 0 / moved 0
+    cells added 0
+    cells removed 0
+    cells resized 0
+    cells moved 0
     nets reconnected 25
     nets rerouted 25, of them not reconnected 0
     special nets changed 0
