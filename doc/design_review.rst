@@ -189,9 +189,19 @@ Minor findings
      - A stall that ends between two reads of ``STATUS`` is never seen, because ``REPLICA_STALLED`` follows the
        table's stall flag and falls after the next completion (releases 1.0 and 1.1).
      - minor
-     - ``REPLICA_STALLED`` is sticky and W1C in release 1.2, made as a metal-only ECO.
-     - ``sticky_stall`` (run ``stall,sticky_stall``) on the patched copy, and the ``[[fault]]`` of the ECO
-       configuration, which plants the read-only bit
+     - ``REPLICA_STALLED`` is sticky and W1C. Release 1.2 made it as a metal-only ECO, and release 1.3 has it
+       in the RTL (``mwt_csr``).
+     - ``sticky_stall`` (run ``stall,sticky_stall``), and the ``[[fault]]`` of the sign-off configuration, which
+       plants the read-only bit
+   * - M17
+     - Every macro clock toggles in every cycle, and the kit's macro Liberty puts all macro power on the clock
+       pins whatever the enables are, so the 20 macros drew 62.1 mW of the block's 125.71 mW at the workload
+       (power report of run release-1.2), although the workload reaches each macro in a fraction of its cycles.
+     - minor
+     - Each macro clock pin is gated inside its wrapper by the access that the wrapper already decodes (``ce``, or
+       ``wen`` and ``ren`` for the register file's two clocks), with ``scan_en`` as test enable.
+     - bench, mutants and sign-off equivalence on the gated RTL; power and each macro's clock-enable duty on the
+       workload in the release record
 
 Second review
 -------------

@@ -275,7 +275,8 @@ Bit     Name                Access  Description
 A read returns ``REPLICA_STALLED`` as it stood when the read reached the core, so a stall that begins in that cycle
 shows from the next read on. Releases 1.0 and 1.1 have a read-only ``REPLICA_STALLED`` that follows the stall and
 falls after the next completion, so in those releases a stall that ends between two reads of ``STATUS`` is not seen
-(specification, section Return path).
+(specification, section Return path). Release 1.2 has the sticky bit as a metal-only change on spare cells, and
+release 1.3 has it in the RTL.
 
 Map entry
 ~~~~~~~~~

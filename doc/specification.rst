@@ -205,8 +205,8 @@ An age counter counts the cycles since the last completion while the table is no
 (``owt_stalled``) rises in the cycle after the count exceeds ``AGE_LIMIT`` and falls two cycles after the host takes
 the next completion. In every cycle in which the flag is high, the register half sets ``STATUS.REPLICA_STALLED``,
 which then stays set until a core reset or a write of 1 in a cycle in which the flag is low. Releases 1.0 and 1.1
-read the flag itself as a read-only bit, which misses a stall that ends between two reads. Release 1.2 adds the
-sticky bit as a metal-only change.
+read the flag itself as a read-only bit, which misses a stall that ends between two reads. Release 1.2 added the
+sticky bit as a metal-only change on spare cells, and from release 1.3 on it is part of the RTL.
 
 The table holds 1,024 parents. At the sustained rate of one parent every four cycles this covers a replica round
 trip of up to about 4,000 cycles (1,024 x 4 = 4,096) from commit to the host taking the completion. A longer round
@@ -388,16 +388,27 @@ Wrappers
 =====================  =======================================================================================
 Wrapper                Ports
 =====================  =======================================================================================
-``mwt_sram_256x64``    ``clk``, ``ce``, ``we``, ``addr[7:0]``, ``wdata[63:0]``, ``rdata[63:0]``
-``mwt_sram_256x128``   ``clk``, ``ce``, ``we``, ``addr[7:0]``, ``wdata[127:0]``, ``rdata[127:0]``
-``mwt_regfile_64x64``  ``clk``, ``wen``, ``waddr[5:0]``, ``wdata[63:0]``, ``ren``, ``raddr[5:0]``,
-                       ``rdata[63:0]``. Both macro clocks are ``clk`` and every write mask bit is set.
+``mwt_sram_256x64``    ``clk``, ``test_enable``, ``ce``, ``we``, ``addr[7:0]``, ``wdata[63:0]``, ``rdata[63:0]``
+``mwt_sram_256x128``   ``clk``, ``test_enable``, ``ce``, ``we``, ``addr[7:0]``, ``wdata[127:0]``,
+                       ``rdata[127:0]``
+``mwt_regfile_64x64``  ``clk``, ``test_enable``, ``wen``, ``waddr[5:0]``, ``wdata[63:0]``, ``ren``,
+                       ``raddr[5:0]``, ``rdata[63:0]``. Every write mask bit is set.
 ``mwt_clock_gate``     ``clk``, ``enable``, ``test_enable``, ``gclk``. An instance of the kit's ICG cell.
 ``mwt_sync``           ``clk``, ``clear`` (asynchronous, active high), ``d``, ``q``. Parameter ``STAGES``.
 ``mwt_reset_sync``     ``clk``, ``rst_n``, ``rst`` (active high, asserted at once, released after two edges).
 =====================  =======================================================================================
 
 A read on a single-port macro is ``ce`` high with ``we`` low, and ``rdata`` holds the word after the next edge.
+
+Each macro clock pin is driven by an ``mwt_clock_gate`` inside the wrapper. The gate of a single-port macro is
+enabled by ``ce``, and the register file's ``wclk`` and ``rclk`` gates by ``wen`` and ``ren``. The kit's Liberty
+puts all of a macro's power on its clock pins, as internal power at every edge, whatever the enables are, so an
+ungated macro draws its full power in every cycle (run release-1.2: 62.1 mW of the 125.71 mW at the workload
+went to the macros). The models hold their contents and their output on a cycle without an access, so the
+behaviour at the wrapper's ports is unchanged. Every enable comes from a register. The test enable is
+``scan_en``, as for every other gate. In scan shift the gates are open, so the macros are clocked in every shift
+cycle with whatever the shifting registers present on their enables and addresses, as before gating, and their
+contents are not kept across a scan test.
 
 Timing budgets
 --------------
@@ -550,7 +561,8 @@ Clock trees
 -----------
 
 One tree is built from each clock port with LVT buffers (``BUFx4`` to ``BUFx12``, a ``BUFx12`` root), and clock
-wires are estimated on M5. The trees are planned from their sinks. Of the 1,098 clock gates, the 1,024 entry gates
+wires are estimated on M5. The trees are planned from their sinks. Of the 1,124 clock gates, 26 clock the macros
+(see Wrappers), and the 1,024 entry gates
 of the outstanding-write table clock six registers each. A gate whose registers load it with at most 11.9 fF at SS
 and lie within 40 um drives them itself, sized from ``ICGx1`` to ``ICGx5`` for its load, so the entry gates are
 ``ICGx2`` with no buffer below them. The other gates keep a tree of their own. The tree builder is given only the
@@ -563,9 +575,10 @@ registers end more than 10 ps from the clock's mean is fed from an earlier tap o
 chain that starts at the tap. Gates fed from one tap within 20 um of each other share one chain, which ends in a
 buffer among them.
 
-Macro clock pins leave the tree for the build. Each macro then gets a ``BUFx12`` beside its clock pins, hung on the
-tap estimated to clock it 40 ps before its input registers, for the macro input hold. A tap more than 20 um away
-feeds that buffer through a chain that starts at the tap, so that the trunk does not carry the wire. The
+The macro clock gates leave the tree for the build. Each is then made an ``ICGx5``, which drives the 25 fF of a
+macro clock pin, placed beside its pin and hung on the tap estimated to clock the macro 40 ps before its input
+registers through the gate, for the macro input hold. A tap more than 20 um away feeds the macro's gates through a
+chain that starts at the tap, so that the trunk does not carry the wire. The
 ``axi_clk`` tree is delayed to the mean insertion delay of the ``clk`` tree, and a register on a port path more than
 20 ps from its clock's mean arrival moves to a nearby buffer that brings it nearer. No clock net has more than 20
 sinks.

@@ -318,12 +318,13 @@ module mwt_bitmap (
         out_q <= rdata;
 
       mwt_sram_256x64 u_ram (
-        .clk   (clk),
-        .ce    (ce_q),
-        .we    (we_q),
-        .addr  (addr_q),
-        .wdata (write_word),
-        .rdata (rdata)
+        .clk         (clk),
+        .test_enable (scan_en),
+        .ce          (ce_q),
+        .we          (we_q),
+        .addr        (addr_q),
+        .wdata       (write_word),
+        .rdata       (rdata)
       );
 
       assign bank_out[64*g +: 64] = out_q;

@@ -147,21 +147,23 @@ module mwt_map (
   wire [63:0] rdata1;
 
   mwt_sram_256x64 u_bank0 (
-    .clk   (clk),
-    .ce    (a_ce0),
-    .we    (a_write),
-    .addr  (a_addr),
-    .wdata (a_wdata),
-    .rdata (rdata0)
+    .clk         (clk),
+    .test_enable (scan_en),
+    .ce          (a_ce0),
+    .we          (a_write),
+    .addr        (a_addr),
+    .wdata       (a_wdata),
+    .rdata       (rdata0)
   );
 
   mwt_sram_256x64 u_bank1 (
-    .clk   (clk),
-    .ce    (a_ce1),
-    .we    (a_write),
-    .addr  (a_addr),
-    .wdata (a_wdata),
-    .rdata (rdata1)
+    .clk         (clk),
+    .test_enable (scan_en),
+    .ce          (a_ce1),
+    .we          (a_write),
+    .addr        (a_addr),
+    .wdata       (a_wdata),
+    .rdata       (rdata1)
   );
 
   // macro read stage

@@ -459,12 +459,13 @@ module mwt_owt (
       assign record[i] = record_word;
 
       mwt_sram_256x128 u_macro (
-        .clk   (clk),
-        .ce    (bank_ce[i]),
-        .we    (bank_we[i]),
-        .addr  (bank_addr[i]),
-        .wdata ({57'd0, write_data}),
-        .rdata (macro_data[i])
+        .clk         (clk),
+        .test_enable (scan_en),
+        .ce          (bank_ce[i]),
+        .we          (bank_we[i]),
+        .addr        (bank_addr[i]),
+        .wdata       ({57'd0, write_data}),
+        .rdata       (macro_data[i])
       );
     end
   endgenerate

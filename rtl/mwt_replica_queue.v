@@ -116,23 +116,25 @@ module mwt_replica_queue (
 
   // storage, low and high halves
   mwt_regfile_64x64 u_low (
-    .clk   (clk),
-    .wen   (wr_en),
-    .waddr (wr_addr),
-    .wdata (wr_data[63:0]),
-    .ren   (rd_en),
-    .raddr (rd_addr),
-    .rdata (macro_data[63:0])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .wen         (wr_en),
+    .waddr       (wr_addr),
+    .wdata       (wr_data[63:0]),
+    .ren         (rd_en),
+    .raddr       (rd_addr),
+    .rdata       (macro_data[63:0])
   );
 
   mwt_regfile_64x64 u_high (
-    .clk   (clk),
-    .wen   (wr_en),
-    .waddr (wr_addr),
-    .wdata (wr_data[127:64]),
-    .ren   (rd_en),
-    .raddr (rd_addr),
-    .rdata (macro_data[127:64])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .wen         (wr_en),
+    .waddr       (wr_addr),
+    .wdata       (wr_data[127:64]),
+    .ren         (rd_en),
+    .raddr       (rd_addr),
+    .rdata       (macro_data[127:64])
   );
 
 endmodule

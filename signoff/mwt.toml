@@ -114,3 +114,17 @@ scheme = "reset"
 from = ["axi_rst_n"]
 to = ["u_axi_reset.u_sync.stage"]
 reason = "AXI4-Lite reset, asserted asynchronously and released through its synchronizer"
+
+# release 1.0 and 1.1 behaviour of STATUS.REPLICA_STALLED: read-only, following the table's stall flag
+[[fault]]
+patch = "tests/faults/replica_stalled_read_only.patch"
+fails = "bench"
+
+# the macros' Liberty power of run release-1.2 (62.1 mW) halved by their clock gates
+[[goal]]
+figure = "power_mw"
+max = 95
+
+[[goal]]
+figure = "placed_cells"
+max = 67500
