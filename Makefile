@@ -15,8 +15,8 @@ include flow/flow.mk
 include flow/handoff.mk
 include model/model.mk
 include scripts/checks/checks.mk
-include eco/eco.mk
-include eco/metal.mk
+include flow/eco/eco.mk
+include flow/eco/metal.mk
 
 # the test command of the README, run by .ci/run
 test: ci

@@ -438,33 +438,140 @@ Note the following about the spares:
 Metal-only ECO
 ~~~~~~~~~~~~~~
 
-A late logic fix is made on the base's final database without touching its base layers (``eco/metal.mk``). The
-RTL, bench and reference-model changes are patches in ``eco/``, applied to a copy under ``build/mwt_eco/src`` by
-``make eco-src``. The steps are:
+A late logic fix is made on the base's final database without touching its base layers. The scripts are a library
+in ``flow/eco``, whose make files the top-level ``Makefile`` includes, and a change is described by its patches,
+its sign-off configuration and the registers that it must touch. The scripts are:
 
-1. ``eco-synth``: the patched RTL synthesized by the base's script, settings and technology set-up
-   (``build/mwt_eco/1_synth.v``), which is the ECO configuration's ``files.synth``.
-2. ``eco-plan``: ``eco/plan.py`` simulates the base's final netlist and the patched netlist with the same random
-   register states and inputs, finds the registers whose next state differs, and maps their new logic onto the
-   spare kinds (inverter, NAND2, NOR2, AO22 and the ``SDFHx1`` flop). It tries several ways to cut the logic,
-   keeps the smallest plan that its own check (the base with the plan applied against the patched netlist on fresh
-   patterns) and a SAT proof of the changed registers' D functions both pass, and writes ``plan.json``. The new
-   register stores what the patched register stores, so that sign-off's equivalence pairs them, and the logic
-   that reads it takes the complement from its ``QN``.
-3. ``eco-apply``: ``eco/apply.tcl`` takes the free spares nearest to the pins that the plan reads, lifts their
-   don't-touch mark for the edit, disconnects their tied inputs and connects the plan. The new register keeps the
-   spare's name and its own leaf of the ungated ``clk`` tree, and it is stitched into the chain ahead of the
-   nearest chain flop of ``clk``, preferring one on the same leaf. Only the nets whose connections changed lose
-   their wires. They get guides from an incremental global route limited to ``ECO_TOP_LAYER`` (M5), and the
-   detailed router routes them, with the retries of the base's ECO stage. The stage fails when the global route
-   rewrites the guides of any other net.
-4. ``eco-finish``: the base's finish and GDS steps on the result (``build/mwt_eco``).
-5. ``eco-records``: ``eco/compare.py`` lists the cells and nets whose place, master, pins or wires differ between
-   the two DEFs, with shapes per layer, and ``eco/timing.tcl`` gives the slack of the change's paths and of the
-   whole block at SS and FF in both modes on each layout.
+=========================  ==========================================================================================
+Script                     Function
+=========================  ==========================================================================================
+``plan.py``                Simulates the base's final netlist and the patched netlist with the same random register
+                           states and inputs, finds the registers whose next state differs, maps their new logic
+                           onto the spare kinds and proves the result
+``apply.tcl``              Wires the plan on free spares of the base's final database and routes the changed nets
+``compare.py``             Lists the cells and nets whose place, master, pins or wires differ between two DEFs, with
+                           the shapes removed and added per layer
+``timing.tcl``             Slack of the change's paths and of the whole block at one corner and mode of a layout
+``relocate.py``            Points the file lists of the patched copy's ``design.json`` at the copy
+``eco.mk``, ``metal.mk``   The make targets below
+``selftest.sh``            The self-test, with ``selftest_layout.tcl``, which builds its routed base
+=========================  ==========================================================================================
 
-The register keeps the spare's name because sign-off's frozen comparison counts a renamed instance as one cell
-removed and one added.
+The spare kinds are the inverter, NAND2, NOR2 and AO22 of the spare clusters and the ``SDFHx1`` flop (see Spare
+cells). ``plan.py`` tries several ways to cut the logic, drops every one that needs more spares of a kind than the
+base holds free (data inputs tied and outputs open), and keeps the smallest that passes both its own check (the
+base with the plan applied against the patched netlist on fresh patterns) and a SAT proof of the changed registers'
+D functions. It stops when the registers that differ are not exactly those of ``ECO_EXPECT``. A new register
+stores what the patched register stores, so that sign-off's equivalence pairs them, and the logic that reads it
+takes the complement from its ``QN``. The plan format holds at most one new register.
+
+``apply.tcl`` takes the free spares nearest to the pins that the plan reads, lifts their don't-touch mark for the
+edit, disconnects their tied inputs and connects the plan. The new register keeps the spare's name and its own leaf
+of the ungated clock tree, and it is stitched into the chain ahead of the nearest chain flop of the same clock,
+preferring one on the same leaf. Only the nets whose connections changed lose their wires. They get guides from an
+incremental global route limited to ``ECO_TOP_LAYER``, and the detailed router routes them with the retries of the
+base's ECO stage. The stage fails when no free spare of a needed kind is left, and when the global route rewrites the
+guides of any other net. The register keeps the spare's name because sign-off's frozen comparison counts a renamed
+instance as one cell removed and one added.
+
+Settings
+^^^^^^^^
+
+A change is pointed at by the following make variables. The first three have no default, and every ECO target
+stops with a message naming the missing ones.
+
+====================  ======================  =======================================================================
+Variable              Default                 Meaning
+====================  ======================  =======================================================================
+``ECO_PATCHES``       none                    Patches to the RTL, bench, reference model and ``design.json``, applied
+                                              in order with ``patch -p1``
+``ECO_CONFIG``        none                    The change's sign-off configuration
+``ECO_EXPECT``        none                    Every register that the change must touch, new ones included, by
+                                              instance name without escapes (``u_csr.ack_rdata[1]``)
+``ECO_DIR``           ``build/mwt_eco``       Patched copy, databases, logs and records of the change
+``ECO_TOP_LAYER``     ``M5``                  Highest layer of the changed nets
+``ECO_OUT``           ``build/signoff_eco_``  Sign-off folder of ``eco-bench``
+                      ``bench``
+``ECO_SIGNOFF_OUT``   ``build/signoff_eco``   Sign-off folder that ``eco-handoff`` reads
+====================  ======================  =======================================================================
+
+The change's configuration is modelled on ``signoff/mwt.toml``, with the same ``include`` of the locked limits,
+modes, macros, ``[[inserted]]`` table and waivers, and with these differences:
+
+- ``design`` is ``build/mwt_eco/src/design.json`` and ``[files]`` names ``1_synth.v``, ``6_final.odb`` and
+  ``6_final.gds`` in ``ECO_DIR``.
+- A ``[[fault]]`` patch plants the behaviour before the change in the patched copy, and the patched bench must
+  catch it (``fails = "bench"``).
+- A ``[frozen]`` table holds the base. ``start`` is ``build/mwt/6_final.odb``, ``keep`` lists ``base_layers``,
+  ``ports``, ``pins``, ``pin_order``, ``outline`` and ``clock_tree``, ``layers`` lists every layer above
+  ``ECO_TOP_LAYER`` with its vias (``M6`` to ``M9`` and ``V5`` to ``V8`` for ``M5``), and ``reason`` says why.
+- ``[[goal]]`` tables set ``cells_added``, ``cells_removed``, ``cells_moved`` and ``cells_resized`` to a ``max``
+  of 0, and ``nets_rerouted`` to a ``max`` of twice the nets that the plan connects.
+
+Targets
+^^^^^^^
+
+===================  ==================================================================================================
+Target               Function
+===================  ==================================================================================================
+``eco-src``          Copies ``rtl``, ``tb``, ``model`` and ``design.json`` to ``ECO_DIR/src`` and applies
+                     ``ECO_PATCHES``. A hunk that needs an offset or fuzz fails, so every patch must match the
+                     locked file exactly.
+``eco-bench``        ``signoff run`` on ``ECO_CONFIG`` with the lock, design and bench groups
+``eco-synth``        The patched RTL synthesized by the base's script, settings and technology set-up
+                     (``ECO_DIR/1_synth.v``)
+``eco-plan``         ``plan.py`` on the base's final netlist and ``1_synth.v`` (``plan.json``, ``plan.txt``)
+``eco-apply``        ``apply.tcl`` on the base's ``6_final.odb`` (``5_2_eco.odb``, ``metal_eco.txt``,
+                     ``change_pins.txt``)
+``eco-finish``       The base's finish and GDS steps on the result
+``eco-flow``         The base to its GDS (``make finish``), then ``eco-finish``
+``eco-records``      ``compare.py`` on the two final DEFs (``reports/compare.txt``) and ``timing.tcl`` at SS and FF
+                     in both modes on each layout (``reports/timing_*.txt``)
+``eco-views``,       Hand-off views, tables and layout picture from the change's final files
+``eco-handoff``
+``signoff-eco``      The change to its GDS, ``signoff run`` on ``ECO_CONFIG`` (``build/signoff_eco``), the own checks
+                     on its layout (``build/checks_eco``) and ``eco-records``, with a summary of the verdicts
+===================  ==================================================================================================
+
+Release 1.2
+^^^^^^^^^^^
+
+Release 1.2 is rebuilt from its commit (4d6e200), where ``eco/`` holds its patches and scripts and
+``signoff/mwt_eco.toml`` its configuration, and where ``make signoff`` runs the ECO beside the base. Its change has
+since been folded into the RTL, bench, reference model and ``design.json``, so the repository's base includes it.
+Its ``ECO_EXPECT`` was ``u_csr.replica_stalled u_csr.ack_rdata[1]``. Its fault patch,
+``tests/faults/replica_stalled_read_only.patch``, is kept as a ``[[fault]]`` of ``signoff/mwt.toml``.
+
+Self-test
+^^^^^^^^^
+
+``make eco-selftest`` runs the library on the small cases of ``tests/cases/eco`` in ``build/eco_selftest``. The
+base (``base.v``) has three scan registers on one chain behind a clock buffer and one spare cluster named as the
+placement stage names it. The patched netlist (``patched.v``) adds a sticky register that a status register reads
+in place of the stall flag. The self-test writes its own technology set-up with ``flow/tech/make_tech.py`` and
+reads the SS Liberty from it. It places and routes the base on a 12.96 um die with the flow's procs and marks the
+spares as the placement stage does. A good case must pass with its result line, and a bad input must fail with an
+error that names the fault.
+
+=================  ====================================================  ============================================
+Case               Input                                                 Expected result
+=================  ====================================================  ============================================
+``plan_good``      ``base.v``, ``patched.v``, both registers expected    Plan found, checked and proven (4 cells)
+``plan_swap``      As above with ``--plant-swap``                        Self-check finds a register that differs
+``plan_expect``    Only the status register expected                     Registers are not the expected ones
+``plan_spares``    ``base.v`` without its NAND2, NOR2 and AO22 spares    No alternative fits the free spares
+``compare_*``      ``base.def`` against itself, against ``changed.def``  No difference, then one cell moved, two nets
+                   and against a DEF without nets                        reconnected, three rerouted with their
+                                                                         shapes, then no NETS section
+``apply``          The good plan on the routed base                      No router violation, no cell added, removed,
+                                                                         moved or resized, only the connected nets
+                                                                         rerouted and no shape above M5
+``apply_spares``   The good plan with four AO22 cells more               No free AO22 spare left
+=================  ====================================================  ============================================
+
+A missing tool, case or Liberty file, a step that ends with an error or exceeds 600 s, and a report line that is
+absent all fail the self-test. The whole test takes about a minute on two cores. It does not run ``timing.tcl``,
+``relocate.py`` or the make targets of a change, which need a full base.
 
 Content stamps
 ~~~~~~~~~~~~~~
@@ -541,13 +648,17 @@ Views            ``views/``                                      ``logs/views_*.
 Full run and CI
 ~~~~~~~~~~~~~~~
 
-``make test``, which CI runs, covers sign-off's early groups, the bench of the patched copy, the flow to placement
-with its constraint and supply checks, ``signoff run --early`` on the placed database and the floorplan checks.
-``make signoff`` runs the flow to the GDS and the views, then two branches side by side. The base branch runs the
-``signoff`` command in every mode and group (``build/signoff``), the own checks, the RC fit, and the self-tests of
-the own checks and of the views' read-back. The ECO branch runs the metal-only ECO to its GDS, the ``signoff``
-command at ``mwt_eco`` (``build/signoff_eco``), the own checks on the ECO's layout (``build/checks_eco``) and the
-ECO's records. No failure stops the rest, and ``build/checks/signoff_summary.txt`` lists every verdict.
+``make test``, which CI runs, covers sign-off's early groups, the flow to placement with its constraint and supply
+checks, ``signoff run --early`` on the placed database and the floorplan checks. ``make signoff`` runs the flow to
+the GDS and the views, then the base branch. It runs the ``signoff`` command in every mode and group
+(``build/signoff``), the own checks, the RC fit, and the self-tests of the own checks, of the views' read-back and
+of the ECO library. No failure stops the rest, the branch logs to ``build/checks/signoff_base.out``, and
+``build/checks/signoff_summary.txt`` lists every verdict. A metal-only ECO is signed off on its own with
+``make signoff-eco`` and its settings.
+
+Note that ``make -n`` still runs every recipe line that calls ``$(MAKE)``, and the recipes of ``make signoff`` and
+``make ci`` are single shell lines, so a dry run of them runs the sign-off steps. They can be listed safely with
+``make -n signoff MAKE="echo make" SIGNOFF="echo signoff" CHECK_DIR=build/dry``.
 
 Correlation record
 ------------------

@@ -12,9 +12,8 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 	check-scan-chains check-netlist-reset check-slvt-share check-outline check-clock-slew \
 	check-rc-correlation check-stage-margins check-shift-hold
 
-# CI: bench, mutants and coverage, the bench of release 1.2's patched copy, the flow to placement, the flow's
-# constraints and supplies on the placed design, sign-off's early checks, and the floorplan targets; every step
-# runs, and any failure fails CI
+# CI: bench, mutants and coverage, the flow to placement, the flow's constraints and supplies on the placed design,
+# sign-off's early checks, and the floorplan targets; every step runs, and any failure fails CI
 CI_DIR = $(CHECK_DIR)/ci
 
 ci:
@@ -22,7 +21,6 @@ ci:
 	step() { name=$$1; shift; echo "== ci step $$name"; \
 		if "$$@"; then passed=$$((passed + 1)); else failed="$$failed $$name"; fi; }; \
 	step signoff $(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage --out $(CI_DIR)/signoff; \
-	step eco-bench $(MAKE) --no-print-directory eco-bench ECO_OUT=$(CI_DIR)/eco_bench; \
 	step place $(MAKE) --no-print-directory place; \
 	step flow-checks $(MAKE) --no-print-directory flow-checks; \
 	step early $(SIGNOFF) run $(CONFIG) --early $(BUILD_DIR)/3_place.odb --out $(CI_DIR)/early; \
@@ -171,10 +169,9 @@ checks-selftest:
 	@$(CHECK_ENV) SELFTEST_DIR=$(CHECK_DIR)/selftest REPORT_DIR=$(REPORT_DIR) FINAL=$(FINAL) \
 		sh scripts/checks/selftest.sh
 
-# everything from a clean checkout to GDS and views, then two branches side by side: sign-off of the base in every
-# mode and group with its own checks, the RC fit and the selftests, and the metal-only ECO on that base with its own
-# sign-off, own checks and records. No failure stops the rest, each branch logs to $(CHECK_DIR)/signoff_BRANCH.out,
-# and $(CHECK_DIR)/signoff_summary.txt lists each verdict.
+# everything from a clean checkout to GDS and views, then the base branch: sign-off in every mode and group with the
+# own checks, the RC fit and the selftests. No failure stops the rest, the branch logs to
+# $(CHECK_DIR)/signoff_base.out, and $(CHECK_DIR)/signoff_summary.txt lists each verdict.
 SIGNOFF_SUMMARY = $(CHECK_DIR)/signoff_summary.txt
 ECO_CHECK_DIR = build/checks_eco
 
@@ -196,9 +193,12 @@ signoff-base:
 	cat $(CHECK_DIR)/own_checks.txt >> $$summary; \
 	step "rc-fit, recorded in $(RC_FIT_OUT)" $(MAKE) --no-print-directory rc-fit; \
 	step checks-selftest $(MAKE) --no-print-directory checks-selftest; \
-	step views-selftest $(MAKE) --no-print-directory views-selftest
+	step views-selftest $(MAKE) --no-print-directory views-selftest; \
+	step eco-selftest $(MAKE) --no-print-directory eco-selftest
 
-signoff-eco:
+# sign-off of a metal-only ECO with its own settings, run by hand: the ECO to GDS, the signoff command on its
+# configuration, the own checks on its layout and its records
+signoff-eco: eco-settings
 	@mkdir -p $(CHECK_DIR)
 	@summary=$(CHECK_DIR)/summary_eco.txt; rm -f $$summary $$summary.failed; $(signoff_step_shell); \
 	step "ECO to GDS" $(MAKE) --no-print-directory eco-finish; \
@@ -207,21 +207,18 @@ signoff-eco:
 	$(MAKE) --no-print-directory own-checks BUILD_DIR=$(ECO_DIR) CHECK_DIR=$(ECO_CHECK_DIR) REPORT_DIR=$(BASE_DIR)/reports \
 		|| echo own-checks-eco >> $$summary.failed; \
 	sed 's/$$/ (ECO layout)/' $(ECO_CHECK_DIR)/own_checks.txt >> $$summary; \
-	step "eco-records in $(ECO_DIR)/reports" $(MAKE) --no-print-directory eco-records
+	step "eco-records in $(ECO_DIR)/reports" $(MAKE) --no-print-directory eco-records; \
+	cat $$summary; [ ! -s $$summary.failed ]
 
 signoff:
 	@mkdir -p $(CHECK_DIR)
 	@summary=$(SIGNOFF_SUMMARY); rm -f $$summary $(CHECK_DIR)/summary_*.txt*; failed=""; \
 	if $(MAKE) --no-print-directory finish views; then echo "PASS flow to GDS and views" >> $$summary; \
 		else failed="$$failed flow"; echo "FAIL flow to GDS and views" >> $$summary; fi; \
-	for branch in base eco; do \
-		echo "signoff: branch $$branch, log in $(CHECK_DIR)/signoff_$$branch.out"; \
-		$(MAKE) --no-print-directory signoff-$$branch > $(CHECK_DIR)/signoff_$$branch.out 2>&1 & \
-	done; wait; \
-	for branch in base eco; do \
-		if [ -s $(CHECK_DIR)/summary_$$branch.txt ]; then cat $(CHECK_DIR)/summary_$$branch.txt >> $$summary; \
-		else echo "FAIL branch $$branch wrote no summary" >> $$summary; failed="$$failed $$branch"; fi; \
-		[ ! -s $(CHECK_DIR)/summary_$$branch.txt.failed ] || failed="$$failed $$(tr '\n' ' ' < $(CHECK_DIR)/summary_$$branch.txt.failed)"; \
-	done; \
+	echo "signoff: branch base, log in $(CHECK_DIR)/signoff_base.out"; \
+	$(MAKE) --no-print-directory signoff-base > $(CHECK_DIR)/signoff_base.out 2>&1; \
+	if [ -s $(CHECK_DIR)/summary_base.txt ]; then cat $(CHECK_DIR)/summary_base.txt >> $$summary; \
+	else echo "FAIL branch base wrote no summary" >> $$summary; failed="$$failed base"; fi; \
+	[ ! -s $(CHECK_DIR)/summary_base.txt.failed ] || failed="$$failed $$(tr '\n' ' ' < $(CHECK_DIR)/summary_base.txt.failed)"; \
 	echo; cat $$summary; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; echo "make signoff passed"

@@ -1,18 +1,27 @@
-# release 1.2's change as patches on the locked sources: a patched copy under build/mwt_eco/src and its bench
+# metal-only ECO: the change as patches on the locked sources, applied to a copy under $(ECO_DIR)/src, and its bench
 # (included after scripts/checks/checks.mk; uses the stamp macro of flow/flow.mk)
 
-ECO_DIR = build/mwt_eco
+ECO_DIR ?= build/$(BLOCK)_eco
 ECO_SRC = $(ECO_DIR)/src
-ECO_CONFIG = signoff/mwt_eco.toml
 ECO_OUT ?= build/signoff_eco_bench
-ECO_PATCHES ?= eco/rtl.patch eco/tb.patch eco/model.patch eco/design.patch
 ECO_SOURCES := design.json $(shell find rtl tb model -type f | LC_ALL=C sort)
 
-.PHONY: eco-src eco-bench
+.PHONY: eco-settings eco-src eco-bench
+
+# ECO_PATCHES, ECO_CONFIG and ECO_EXPECT describe one change and have no default
+eco-settings:
+	@missing=""; \
+	[ -n "$(strip $(ECO_PATCHES))" ] || missing="$$missing ECO_PATCHES"; \
+	[ -n "$(strip $(ECO_CONFIG))" ] || missing="$$missing ECO_CONFIG"; \
+	[ -n "$(strip $(ECO_EXPECT))" ] || missing="$$missing ECO_EXPECT"; \
+	if [ -n "$$missing" ]; then \
+		echo "eco: set$$missing for the change (Jhansi-MWT implementation flow, Metal-only ECO)"; exit 1; fi
+	@for file in $(ECO_PATCHES) $(ECO_CONFIG); do \
+		test -s $$file || { echo "eco: $$file does not exist"; exit 1; }; done
 
 $(ECO_DIR)/stamps/src.hash: private BUILD_DIR = $(ECO_DIR)
-$(ECO_DIR)/stamps/src.hash: flow-force
-	$(call stamp,$(ECO_SOURCES) $(ECO_PATCHES) eco/relocate.py,$(ECO_PATCHES))
+$(ECO_DIR)/stamps/src.hash: flow-force | eco-settings
+	$(call stamp,$(ECO_SOURCES) $(ECO_PATCHES) flow/eco/relocate.py,$(ECO_PATCHES))
 
 # a hunk applied with an offset or fuzz fails too, so that every patch matches the locked file exactly
 $(ECO_SRC)/design.json: $(ECO_DIR)/stamps/src.hash
@@ -25,11 +34,11 @@ $(ECO_SRC)/design.json: $(ECO_DIR)/stamps/src.hash
 		if [ $$status -ne 0 ] || echo "$$out" | grep -q '^Hunk'; then \
 			echo "eco-src: $$patch does not apply cleanly"; rm -rf $(ECO_SRC).new; exit 1; fi; \
 	done
-	@$(PYTHON) eco/relocate.py $(ECO_SRC).new/design.json $(ECO_SRC) || { rm -rf $(ECO_SRC).new; exit 1; }
+	@$(PYTHON) flow/eco/relocate.py $(ECO_SRC).new/design.json $(ECO_SRC) || { rm -rf $(ECO_SRC).new; exit 1; }
 	@mv $(ECO_SRC).new $(ECO_SRC)
 	@echo "eco-src: $(ECO_SRC) patched with $(ECO_PATCHES)"
 
-eco-src: $(ECO_SRC)/design.json
+eco-src: eco-settings $(ECO_SRC)/design.json
 
 eco-bench: eco-src
 	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench --out $(ECO_OUT)
