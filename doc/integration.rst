@@ -221,15 +221,19 @@ In release-1.0 the models read more slack than the flat block at every data port
 ps for hold at SS, and 13 to 30 ps and 15 to 28 ps at FF. The cause is that ``write_timing_model`` drops the block's
 5% derates (run liberty-derates). The clock uncertainty is not part of it, since the model's constraints apply it as
 the flat block does. ``make views`` therefore times every port of the flat netlist with and without the derates and
-adds the difference to that port's arcs in the written model. The setup and hold arcs of inputs then carry the
-derates at both corners. A clock-to-output arc has one table for early and late paths, so it takes the late effect
-in ``mwt_ss.lib`` and the early effect in ``mwt_ff.lib``. Output setup must be timed with the SS model and output
-hold with the FF model, and output hold read from the SS model, or setup from the FF model, is optimistic by the
-derate effect. On release-1.0's files the corrected models came within 3.4 ps of the flat block at every data input
-and within 8 ps for setup at the data outputs at SS, while up to 24 ps of output hold at FF stays unexplained (run
-liberty-derates). On release-1.1's files they read within 2.0 ps of the flat block for setup at every data input at
-SS, within 8.3 ps at the data outputs and 13.1 ps at ``scan_out``, and output hold at FF differs by up to 24.1 ps
-(``rsy_copy_data[16]``). The two reset inputs differ by 226 to 377 ps in release-1.1, because their bound is a
+adds the difference to the setup and hold arcs of each input in the written model, at both corners. On release-1.0's
+files the corrected models came within 3.4 ps of the flat block at every data input (run liberty-derates).
+
+A clock-to-output arc is written from the late arrival at the port and has one table for early and late paths. Up to
+release 1.2 the FF model took the late arrival less the early derate effect, so it read up to 24.1 ps more output hold
+slack than the flat block (``rsy_copy_data[16]``). Early and late arrivals differ even without derates (26.3 ps at
+that port at FF), because the kit's Liberty gives each input pin a capacitance range whose minimum is on average 24%
+below its maximum, and min timing takes the minimum. ``make views`` moves each clock-to-output arc by the written
+model's excess over the flat block, in setup for ``mwt_ss.lib`` and in hold for ``mwt_ff.lib``, and it fails when a
+delivered model reads more than 0.1 ps above the flat block on that check at any output. Output setup must be timed
+with the SS model and output hold with the FF model. Both then equal the flat block at the port loads of the SDC view,
+and at other loads the arc follows the block's output driver. Output hold read from the SS model, or setup from the FF
+model, is optimistic. The two reset inputs differ by 226 to 377 ps in release-1.1, because their bound is a
 ``set_max_delay`` that ignores clock latency, which the models cannot carry.
 
 Power

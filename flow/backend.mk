@@ -165,18 +165,21 @@ ports_env = PORTS_CORNER=$(1) PORTS_SDC=$(VIEW_DIR)/$(TOP)_func.sdc PORTS_SOURCE
 	PORTS_NETLIST=$(VIEW_DIR)/$(TOP).v PORTS_SPEF=$(VIEW_DIR)/$(TOP)_$(1).spef PORTS_LIB=$(VIEW_DIR)/$(TOP)_$(1).lib \
 	PORTS_WRAPPER=$(VIEW_WORK)/$(TOP)_wrapper.v
 
-# per corner: flat timing, each port's derate offsets, the corrected model and its read-back, then the model as
-# written and the corrected one against the flat block
+# per corner: flat timing, each port's derate offsets, the model as written read back and timed, the corrected model
+# and its read-back, then the corrected model against the flat block
 define view_corner
 	$(call view_step,ports_flat_$(1),PORTS_STEP=flat $(call ports_env,$(1)) $(VIEW_STA) flow/scripts/views_ports.tcl)
 	$(call view_step,ports_source_$(1),PORTS_STEP=source $(call ports_env,$(1)) $(VIEW_STA) flow/scripts/views_ports.tcl)
 	$(call view_step,ports_derate_$(1),PORTS_STEP=derate $(call ports_env,$(1)) $(VIEW_STA) flow/scripts/views_ports.tcl)
-	$(call view_step,derate_$(1),$(PYTHON_EXE) flow/scripts/views_derate.py --lib $(VIEW_WORK)/$(TOP)_$(1)_raw.lib \
-		--offsets $(VIEW_WORK)/ports_derate_$(1).tsv --corner $(1) --out $(VIEW_DIR)/$(TOP)_$(1).lib)
-	$(call view_step,check_lib_$(1),CHECK_STEP=lib CHECK_LEF=$(VIEW_DIR)/$(TOP).lef CHECK_LIB=$(VIEW_DIR)/$(TOP)_$(1).lib \
+	$(call view_step,check_lib_raw_$(1),CHECK_STEP=lib CHECK_LEF=$(VIEW_DIR)/$(TOP).lef CHECK_LIB=$(VIEW_WORK)/$(TOP)_$(1)_raw.lib \
 		CHECK_NETLIST=$(VIEW_DIR)/$(TOP).v CHECK_WRAPPER=$(VIEW_WORK)/$(TOP)_wrapper.v $(VIEW_OPENROAD) flow/scripts/views_check.tcl)
 	$(call view_step,ports_model_raw_$(1),PORTS_STEP=model PORTS_TAG=raw $(call ports_env,$(1)) \
 		PORTS_LIB=$(VIEW_WORK)/$(TOP)_$(1)_raw.lib $(VIEW_STA) flow/scripts/views_ports.tcl)
+	$(call view_step,derate_$(1),$(PYTHON_EXE) flow/scripts/views_derate.py --lib $(VIEW_WORK)/$(TOP)_$(1)_raw.lib \
+		--offsets $(VIEW_WORK)/ports_derate_$(1).tsv --flat-slacks $(VIEW_WORK)/ports_flat_$(1).tsv \
+		--model-slacks $(VIEW_WORK)/ports_model_raw_$(1).tsv --corner $(1) --out $(VIEW_DIR)/$(TOP)_$(1).lib)
+	$(call view_step,check_lib_$(1),CHECK_STEP=lib CHECK_LEF=$(VIEW_DIR)/$(TOP).lef CHECK_LIB=$(VIEW_DIR)/$(TOP)_$(1).lib \
+		CHECK_NETLIST=$(VIEW_DIR)/$(TOP).v CHECK_WRAPPER=$(VIEW_WORK)/$(TOP)_wrapper.v $(VIEW_OPENROAD) flow/scripts/views_check.tcl)
 	$(call view_step,ports_model_$(1),PORTS_STEP=model PORTS_BEFORE=$(VIEW_WORK)/ports_model_raw_$(1).tsv \
 		$(call ports_env,$(1)) $(VIEW_STA) flow/scripts/views_ports.tcl)
 

@@ -105,8 +105,10 @@ for cell in output.each_cell():
         print(f"gds: ERROR orphan cell {cell.name}")
         errors += 1
 
+# no write time in BGNLIB and BGNSTR, so that one DEF always streams to the same bytes
 save = pya.SaveLayoutOptions()
 save.format = "GDS2"
+save.gds2_write_timestamps = False
 output.write(out_file, save)
 print(f"gds: {out_file}, {errors} errors")
 sys.exit(1 if errors else 0)

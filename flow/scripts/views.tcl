@@ -159,10 +159,10 @@ if {$step eq "sdc"} {
 # port's driving cell into every arc.
 #
 # write_timing_model ignores set_timing_derate, so the arcs come out without the OCV derates and views_derate.py then
-# adds each port's derate effect from flat timing. Input setup and hold arcs carry the effect of their own check in
-# both models. A clock-to-output arc has one table for early and late paths, so the ss model carries the late effect
-# for output setup at the slow corner and the ff model the early effect for output hold at the fast corner. Output
-# hold read from the ss model and output setup read from the ff model are optimistic by both effects together.
+# adds each input's derate effect from flat timing to its setup and hold arcs in both models. A clock-to-output arc is
+# written from the late arrival alone and has one table for early and late paths. views_derate.py moves it by the
+# model's excess over the flat block, for output setup in the ss model and for output hold in the ff model. Output
+# hold read from the ss model and output setup read from the ff model are optimistic.
 if {$step eq "lib"} {
   set corner $::env(VIEW_CORNER)
   open_final [list $corner]

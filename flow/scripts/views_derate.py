@@ -39,7 +39,35 @@ def read_offsets(path):
     return offsets
 
 
-def arc_offset(offsets, pin, timing_type, corner):
+def read_slacks(path):
+    slacks = {}
+    with open(path) as channel:
+        for number, line in enumerate(channel, 1):
+            fields = line.rstrip("\n").split("\t")
+            if fields[0] != "port":
+                continue
+            try:
+                name, direction, setup, hold = fields[1:]
+                slacks[name] = (float(setup) if setup else None, float(hold) if hold else None)
+            except ValueError:
+                fail(f"{path}:{number}: cannot parse '{line.strip()}'")
+    if not slacks:
+        fail(f"no port slacks in {path}")
+    return slacks
+
+
+def output_offset(flat, model, pin, corner):
+    index = 0 if corner == "ss" else 1
+    check = "setup" if corner == "ss" else "hold"
+    flat_slack = flat.get(pin, (None, None))[index]
+    model_slack = model.get(pin, (None, None))[index]
+    if flat_slack is None or model_slack is None:
+        fail(f"no {check} slack for output {pin} in the flat block ({flat_slack}) or the model as written ({model_slack})")
+    excess = model_slack - flat_slack
+    return excess if corner == "ss" else -excess
+
+
+def arc_offset(offsets, outputs, pin, timing_type, corner):
     if pin not in offsets:
         fail(f"no offset for pin {pin} ({timing_type} arc)")
     direction, setup, hold = offsets[pin]
@@ -48,8 +76,10 @@ def arc_offset(offsets, pin, timing_type, corner):
     elif timing_type in HOLD_TYPES and direction == "input":
         value = hold
     elif timing_type in OUTPUT_TYPES and direction == "output":
-        # the slow model carries the late effect for setup, the fast model the early one for hold
-        value = setup if corner == "ss" else None if hold is None else -hold
+        # A clock-to-output arc is written from the late arrival, which can lie well after the early one even without
+        # derates, because the kit's Liberty gives lower pin capacitances for min. The arc therefore moves by the
+        # written model's excess over the flat block, in setup for the slow model and in hold for the fast one.
+        return output_offset(*outputs, pin, corner)
     else:
         fail(f"{timing_type} arc on {direction} pin {pin} has no rule")
     if value is None:
@@ -75,11 +105,15 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--lib", required=True)
     parser.add_argument("--offsets", required=True)
+    parser.add_argument("--flat-slacks", required=True)
+    parser.add_argument("--model-slacks", required=True)
     parser.add_argument("--corner", required=True, choices=("ss", "ff"))
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     offsets = read_offsets(args.offsets)
+    check = "setup" if args.corner == "ss" else "hold"
+    outputs = (read_slacks(args.flat_slacks), read_slacks(args.model_slacks))
     with open(args.lib) as channel:
         lines = channel.read().split("\n")
 
@@ -89,6 +123,7 @@ def main():
     pending = None
     shifted = {"constraint": 0, "delay": 0}
     arcs = set()
+    moved = {}
     output = []
     commented = False
     for line in lines:
@@ -122,8 +157,8 @@ def main():
         if found and kind == "timing":
             timing_type = found.group(1)
         elif re.match(r"^\s*comment\s*:", line) and kind == "library":
-            line = (f'  comment : "write_timing_model arcs with the OCV derate effect of each port added by '
-                    f'views_derate.py, {args.corner} corner";')
+            line = (f'  comment : "write_timing_model arcs moved by views_derate.py, {args.corner} corner: inputs by the '
+                    f'OCV derate effect of each port, outputs to the flat block\'s {check} slack";')
             commented = True
         elif re.match(r"^\s*values\s*\(", line) and kind in CONSTRAINT_TABLES | DELAY_TABLES:
             if pin is None or timing_type is None:
@@ -131,8 +166,9 @@ def main():
             if timing_type in CLOCK_TYPES:
                 offset = 0.0
             else:
-                offset = arc_offset(offsets, pin, timing_type, args.corner)
+                offset = arc_offset(offsets, outputs, pin, timing_type, args.corner)
                 arcs.add((pin, timing_type))
+                moved[(pin, timing_type)] = offset
                 shifted["constraint" if kind in CONSTRAINT_TABLES else "delay"] += 1
             if re.search(r"\)\s*;\s*$", line):
                 line = shift_values(line, offset)
@@ -152,9 +188,13 @@ def main():
 
     with open(args.out, "w") as channel:
         channel.write("\n".join(output))
-    values = [value for direction, setup, hold in offsets.values() for value in (setup, hold) if value is not None]
+    ranges = []
+    for direction in ("input", "output"):
+        values = [value for (name, _), value in moved.items() if offsets[name][0] == direction]
+        if values:
+            ranges.append(f"{direction}s {min(values):.1f} to {max(values):.1f} ps")
     print(f"views derate: {args.corner}, {len(arcs)} arcs, {shifted['constraint']} constraint and "
-          f"{shifted['delay']} delay tables moved, offsets {min(values):.1f} to {max(values):.1f} ps, in {args.out}")
+          f"{shifted['delay']} delay tables moved, offsets of {', '.join(ranges)}, in {args.out}")
 
 
 if __name__ == "__main__":

@@ -224,8 +224,9 @@ if {$step eq "derate"} {
 
 # Liberty model under a one-instance top, with the SDC's clocks, ports and exceptions. The model holds the clock
 # tree, so derates on inner cells are left out, and each port delay moves by its reference pin's latency, later for
-# an input and earlier for an output. PORTS_BEFORE names the slacks of the model as written, before the derate
-# offsets, for a second difference column.
+# an input and earlier for an output. PORTS_BEFORE names the slacks of the model as written, before the offsets, for
+# a second difference column. The model as delivered (no PORTS_TAG) must not read more output slack than the flat
+# block on the check its corner is for, setup at ss and hold at ff.
 if {$step eq "model"} {
   read_flat
   set flat $::flat
@@ -253,7 +254,7 @@ if {$step eq "model"} {
   }
   close $channel
 
-  # per-port slacks of the model as written, before the derate offsets
+  # per-port slacks of the model as written, before the offsets
   set before {}
   if {[info exists ::env(PORTS_BEFORE)]} {
     set channel [open $::env(PORTS_BEFORE)]
@@ -321,7 +322,7 @@ if {$step eq "model"} {
   set channel [open $::env(PORTS_WORK)/port_timing$tag\_$corner.txt w]
   puts $channel "corner $corner, mode func: worst slack per port group in ps, flat netlist with SPEF against the Liberty model"
   if {[dict size $before]} {
-    puts $channel "diff is model minus flat with the derate offsets in the model, before without them"
+    puts $channel "diff is model minus flat with the offsets in the model, before without them"
     set format "%-22s %5s %-6s %10s %10s %8s %8s %10s %10s %8s %8s"
     set header [list group ports dir "setup flat" model diff before "hold flat" model diff before]
   } else {
@@ -348,6 +349,26 @@ if {$step eq "model"} {
   puts $channel [format "%-30s %10s %10s %10s %10s" "source SDC with its helper" {*}$source_summary]
   puts $channel ""
   close $channel
+
+  # optimistic outputs
+  if {$tag eq ""} {
+    set index [expr {$corner eq "ss" ? 1 : 2}]
+    set check [expr {$corner eq "ss" ? "setup" : "hold"}]
+    set optimistic {}
+    dict for {name values} $model {
+      if {[lindex $values 0] ne "output"} continue
+      set flat_slack [lindex [dict get $flat $name] $index]
+      set model_slack [lindex $values $index]
+      if {$flat_slack eq "" && $model_slack eq ""} continue
+      if {$model_slack - $flat_slack > 0.1} {
+        lappend optimistic [format "%s %+.1f" $name [expr {$model_slack - $flat_slack}]]
+      }
+    }
+    if {[llength $optimistic]} {
+      fail "[llength $optimistic] outputs read more $check slack in the $corner model than in the flat block:\
+        [join [lrange $optimistic 0 9] {, }]"
+    }
+  }
   exit
 }
 

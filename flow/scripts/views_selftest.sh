@@ -46,17 +46,23 @@ expect_reject gds_small 'bounding box differs from the die' $PYTHON_EXE flow/scr
 expect_reject sdc_no_reason 'no reason in' VIEW_STEP=sdc VIEW_MODE=selftest VIEW_SDC=$cases/no_reason.sdc VIEW_DIR="$work" \
   $OPENROAD flow/scripts/views.tcl
 
-# derate offsets: a port left out, a table that does not parse
+# derate offsets: a port left out, a table that does not parse, an output left out of the model's slacks
 grep -v -F "	wr_desc[117]	" "$VIEW_WORK/ports_derate_ss.tsv" > "$work/one_port_less.tsv"
 sed '0,/values("-/s//values("x-/' "$VIEW_WORK/${TOP}_ss_raw.lib" > "$work/bad_value.lib"
-if cmp -s "$work/one_port_less.tsv" "$VIEW_WORK/ports_derate_ss.tsv" || cmp -s "$work/bad_value.lib" "$VIEW_WORK/${TOP}_ss_raw.lib"; then
-  echo "views-selftest: no wr_desc[117] offset or no negative table value to spoil"
+grep -v -F "	rsy_copy_data[16]	" "$VIEW_WORK/ports_model_raw_ss.tsv" > "$work/one_output_less.tsv"
+if cmp -s "$work/one_port_less.tsv" "$VIEW_WORK/ports_derate_ss.tsv" || cmp -s "$work/bad_value.lib" "$VIEW_WORK/${TOP}_ss_raw.lib" \
+    || cmp -s "$work/one_output_less.tsv" "$VIEW_WORK/ports_model_raw_ss.tsv"; then
+  echo "views-selftest: no wr_desc[117] offset, no negative table value or no rsy_copy_data[16] slack to spoil"
   exit 1
 fi
+slacks="--flat-slacks $VIEW_WORK/ports_flat_ss.tsv --model-slacks $VIEW_WORK/ports_model_raw_ss.tsv"
 expect_reject derate_port_missing 'no offset for pin wr_desc\[117\]' $PYTHON_EXE flow/scripts/views_derate.py \
-  --lib "$VIEW_WORK/${TOP}_ss_raw.lib" --offsets "$work/one_port_less.tsv" --corner ss --out "$work/derate.lib"
+  --lib "$VIEW_WORK/${TOP}_ss_raw.lib" --offsets "$work/one_port_less.tsv" $slacks --corner ss --out "$work/derate.lib"
 expect_reject derate_bad_value 'cannot parse table values' $PYTHON_EXE flow/scripts/views_derate.py \
-  --lib "$work/bad_value.lib" --offsets "$VIEW_WORK/ports_derate_ss.tsv" --corner ss --out "$work/derate.lib"
+  --lib "$work/bad_value.lib" --offsets "$VIEW_WORK/ports_derate_ss.tsv" $slacks --corner ss --out "$work/derate.lib"
+expect_reject derate_output_missing 'no setup slack for output rsy_copy_data\[16\]' $PYTHON_EXE flow/scripts/views_derate.py \
+  --lib "$VIEW_WORK/${TOP}_ss_raw.lib" --offsets "$VIEW_WORK/ports_derate_ss.tsv" --flat-slacks "$VIEW_WORK/ports_flat_ss.tsv" \
+  --model-slacks "$work/one_output_less.tsv" --corner ss --out "$work/derate.lib"
 
 # port sessions: a reference pin latency 5 ps off, slacks before the offsets with a port left out
 mkdir -p "$work/ports"
@@ -69,6 +75,14 @@ ports="PORTS_CORNER=ss PORTS_SDC=$VIEW_DIR/${TOP}_func.sdc PORTS_WORK=$work/port
 expect_reject ports_before_short 'does not hold the ports of the model' PORTS_STEP=model \
   PORTS_BEFORE="$work/ports/one_port_less.tsv" $ports $STA flow/scripts/views_ports.tcl
 expect_reject ports_derate_latency 'with the moved port delays, .* in the flat step' PORTS_STEP=derate $ports \
+  $STA flow/scripts/views_ports.tcl
+
+# the fast model as written, whose output hold arcs come from the late arrival, delivered as the corrected one
+mkdir -p "$work/ports_ff"
+cp "$VIEW_WORK/ports_flat_ff.tsv" "$VIEW_WORK/ports_source_ff.tsv" "$work/ports_ff/"
+expect_reject ports_model_optimistic 'outputs read more hold slack in the ff model than in the flat block' PORTS_STEP=model \
+  PORTS_CORNER=ff PORTS_SDC="$VIEW_DIR/${TOP}_func.sdc" PORTS_WORK="$work/ports_ff" PORTS_NETLIST="$VIEW_DIR/$TOP.v" \
+  PORTS_SPEF="$VIEW_DIR/${TOP}_ff.spef" PORTS_LIB="$VIEW_WORK/${TOP}_ff_raw.lib" PORTS_WRAPPER="$VIEW_WORK/${TOP}_wrapper.v" \
   $STA flow/scripts/views_ports.tcl
 
 if [ $accepted -ne 0 ]; then
