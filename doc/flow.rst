@@ -605,7 +605,9 @@ reset-synchronizer map, abc, tie and buffer insertion and ``write_verilog``, and
 wire and inverters after the flop. The technology set-up names its own files relative to ``tech.tcl``, so that
 every checkout passes the tools the same strings. Two builds of release 1.2's base in two folders at six threads
 gave equal databases through the final one, and equal final netlists and DEFs (run release-1.2). Their SPEF files
-differ in the date line, and their GDS files in 648 bytes that were not traced further.
+differ in the date line, and their GDS files in the write times of the BGNLIB record and of each of the 107 BGNSTR
+records (648 bytes), which KLayout writes by default. The GDS step now writes no time stamps, and two streams of
+release 1.2's final DEF then gave equal files.
 
 Threads
 ~~~~~~~
