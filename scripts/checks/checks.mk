@@ -8,7 +8,7 @@ CHECK_DIR = build/checks
 CHECK_THREADS ?= 2
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
-.PHONY: ci flow-checks floorplan-checks own-checks checks-selftest signoff signoff-base signoff-eco rc-fit \
+.PHONY: ci flow-checks floorplan-checks own-checks checks-selftest signoff signoff-base signoff-eco rc-fit macro-duty \
 	check-scan-chains check-netlist-reset check-slvt-share check-outline check-clock-slew \
 	check-rc-correlation check-stage-margins check-shift-hold
 
@@ -95,6 +95,11 @@ check-shift-hold:
 	$(call run_check,shift_hold,$(PYTHON) scripts/checks/shift_hold.py --odb $(FINAL).odb \
 		--spef-prefix $(FINAL)_ --sdc $(SHIFT_SDC) --corners ss ff --work $(CHECK_DIR)/shift_hold)
 
+# each macro's clock-enable duty on sign-off's workload, beside its Liberty power
+macro-duty:
+	$(call run_check,macro_duty,$(PYTHON) scripts/checks/macro_duty.py --activity $(SIGNOFF_OUT)/activity/activity.tcl \
+		--instances $(SIGNOFF_OUT)/power/instances.tsv --out $(CHECK_DIR)/macro_duty.txt)
+
 OWN_CHECKS = check-scan-chains check-netlist-reset check-slvt-share check-outline check-clock-slew \
 	check-rc-correlation check-stage-margins check-shift-hold
 
@@ -140,6 +145,26 @@ cell-kinds:
 			echo "FAIL: cell_kinds on $$stage.odb (exit $$status), log $$log"; exit 1; fi; \
 	done
 
+# hold buffers by class of launch and capture branch at SS and FF, and repair buffers by the repair that placed them,
+# on the final layout, against the flow's constraints (scan_en free), which the repairs worked to
+.PHONY: buffer-classes
+buffer-classes:
+	@mkdir -p $(CHECK_DIR)
+	@for corner in ss ff; do \
+		log=$(CHECK_DIR)/hold_classes_$$corner.log; \
+		$(CHECK_ENV) CHECK_ODB=$(FINAL).odb CHECK_CORNER=$$corner CHECK_SDC=$(FLOW_SDC) CHECK_SPEF=$(FINAL)_$$corner.spef \
+			CHECK_OUT=$(CHECK_DIR)/hold_chains_$$corner.txt \
+			$(OPENROAD) -exit -no_init -threads $(CHECK_THREADS) scripts/checks/hold_classes.tcl > $$log 2>&1; \
+		status=$$?; grep -E '^(RESULT|PASS|FAIL|  )' $$log; \
+		if [ $$status -ne 0 ] || ! grep -q '^PASS' $$log; then echo "FAIL: hold_classes at $$corner, log $$log"; exit 1; fi; \
+	done
+	@log=$(CHECK_DIR)/repair_classes.log; \
+	$(CHECK_ENV) CHECK_ODB=$(FINAL).odb CHECK_BASE=$(BUILD_DIR)/2_floorplan.odb CHECK_LOGS=$(LOG_DIR) \
+		CHECK_STAGES="$(BUILD_DIR)/3_place.odb $(BUILD_DIR)/4_cts.odb $(BUILD_DIR)/5_1_grt.odb $(BUILD_DIR)/5_2_eco.odb" \
+		$(OPENROAD) -exit -no_init -threads $(CHECK_THREADS) scripts/checks/repair_classes.tcl > $$log 2>&1; \
+	status=$$?; grep -E '^(repair|  |log |signal|PASS|FAIL)' $$log; \
+	if [ $$status -ne 0 ] || ! grep -q '^PASS' $$log; then echo "FAIL: repair_classes, log $$log"; exit 1; fi
+
 # tree table, insertion, clock slew and port register offsets on the tree-stage database, one session a corner, and
 # the clock power at tt with the workload activity of the build's sign-off run
 CLOCK_ACTIVITY ?= build/signoff/activity/activity.tcl
@@ -166,7 +191,7 @@ clock-tree-figures:
 
 # each own check on a bad input made from the final layout, which it must fail
 checks-selftest:
-	@$(CHECK_ENV) SELFTEST_DIR=$(CHECK_DIR)/selftest REPORT_DIR=$(REPORT_DIR) FINAL=$(FINAL) \
+	@$(CHECK_ENV) SELFTEST_DIR=$(CHECK_DIR)/selftest REPORT_DIR=$(REPORT_DIR) FINAL=$(FINAL) SIGNOFF_OUT=$(SIGNOFF_OUT) \
 		sh scripts/checks/selftest.sh
 
 # everything from a clean checkout to GDS and views, then the base branch: sign-off in every mode and group with the
@@ -189,6 +214,7 @@ signoff-base:
 	@summary=$(CHECK_DIR)/summary_base.txt; rm -f $$summary $$summary.failed; $(signoff_step_shell); \
 	$(SIGNOFF) run $(CONFIG) --out build/signoff > $(CHECK_DIR)/signoff.log 2>&1; \
 	verdict $(CHECK_DIR)/signoff.log build/signoff signoff; \
+	step "macro-duty, in $(CHECK_DIR)/macro_duty.txt" $(MAKE) --no-print-directory macro-duty SIGNOFF_OUT=build/signoff; \
 	$(MAKE) --no-print-directory own-checks || echo own-checks >> $$summary.failed; \
 	cat $(CHECK_DIR)/own_checks.txt >> $$summary; \
 	step "rc-fit, recorded in $(RC_FIT_OUT)" $(MAKE) --no-print-directory rc-fit; \

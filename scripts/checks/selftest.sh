@@ -155,6 +155,59 @@ expect_failure clock_tree_figures 'clock gate pins without an activity value' en
   CHECK_ODB="$(dirname "$final")/4_cts.odb" CHECK_ACTIVITY="$work/ports_only.tcl" CHECK_OUT="$work/clock_tree_tt.txt" \
   $openroad -exit -no_init scripts/checks/clock_tree_figures.tcl
 
+# hold classes: the capture register of a hold chain on a data pin with its clock pin cut off its tree
+cat > "$work/unclock_capture.tcl" <<'TCL'
+read_db $::env(FINAL).odb
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {![regexp {^hold[0-9]+$} [$inst getName]]} {
+    continue
+  }
+  set driver [[[$inst findITerm A] getNet] getFirstOutput]
+  set loads [[[$inst findITerm Y] getNet] getITerms]
+  if {$driver eq "NULL" || [string match BUF* [[[$driver getInst] getMaster] getName]] || [llength $loads] != 2} {
+    continue
+  }
+  set load NULL
+  foreach iterm $loads {
+    if {[$iterm isInputSignal]} {
+      set load $iterm
+    }
+  }
+  if {$load eq "NULL" || [[$load getMTerm] getName] ne "D" || [[$load getInst] findITerm CLK] eq "NULL"} {
+    continue
+  }
+  set register [$load getInst]
+  puts "selftest: [$register getName]/CLK disconnected, behind [$inst getName]"
+  [$register findITerm CLK] disconnect
+  break
+}
+write_db $::env(SELFTEST_DIR)/unclocked_capture.odb
+TCL
+$openroad -exit -no_init "$work/unclock_capture.tcl" > "$work/unclock_capture.log" 2>&1
+expect_failure hold_classes 'hold chains with no class' env CHECK_ODB="$work/unclocked_capture.odb" CHECK_CORNER=ff \
+  CHECK_SDC="$FLOW_SDC" CHECK_SPEF="${final}_ff.spef" $openroad -exit -no_init scripts/checks/hold_classes.tcl
+
+# repair classes: a placed buffer that no stage of the flow made
+cat > "$work/stray_buffer.tcl" <<'TCL'
+read_db $::env(FINAL).odb
+set block [ord::get_db_block]
+set stray [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] selftest_stray_buffer]
+$stray setLocation [[$block getCoreArea] xMin] [[$block getCoreArea] yMin]
+$stray setPlacementStatus PLACED
+write_db $::env(SELFTEST_DIR)/stray_buffer.odb
+TCL
+$openroad -exit -no_init "$work/stray_buffer.tcl" > "$work/stray_buffer.log" 2>&1
+stages=$(dirname "$final")
+expect_failure repair_classes 'no class: 1, selftest_stray_buffer' env CHECK_ODB="$work/stray_buffer.odb" \
+  CHECK_BASE="$stages/2_floorplan.odb" CHECK_STAGES="$stages/3_place.odb $stages/4_cts.odb $stages/5_1_grt.odb \
+  $stages/5_2_eco.odb" CHECK_LOGS="$stages/logs" $openroad -exit -no_init scripts/checks/repair_classes.tcl
+
+# macro duty: sign-off's activity without one macro clock pin
+grep -v 'u_macro\.wclk)' "$SIGNOFF_OUT/activity/activity.tcl" > "$work/activity_no_wclk.tcl"
+expect_failure macro_duty 'no activity on' $python scripts/checks/macro_duty.py --activity "$work/activity_no_wclk.tcl" \
+  --instances "$SIGNOFF_OUT/power/instances.tsv" --out "$work/macro_duty.txt"
+
 if [ $status -eq 0 ]; then
   echo "PASS: checks selftest, every own check failed on its bad input"
 else
