@@ -216,14 +216,18 @@ the margins are in ps.
        The builder gets only the port nets and those gates' nets, with LVT buffers ``BUFx4`` to ``BUFx12``, a
        ``BUFx12`` root, sink clustering, gate clock pins eight to a cluster within 40 um, no dummy loads, no
        obstruction awareness and no NDR. Gates with a tree are fed from an earlier tap by a ``BUFx12`` chain,
-       and gates fed from one tap within 20 um of each other share one chain that ends in a buffer among them.
-       A delay ahead of the directly driven gates brings their registers to the free registers' mean. Clock
-       wires broken at 60 um. Macros clocked 40 ps ahead of their input registers, by a buffer beside the macro
-       and, from a tap more than 20 um away, a feed chain that starts at the tap. ``axi_clk`` balanced to
-       ``clk`` within 10 ps, and a port register more than 20 ps from its clock's mean moved to a buffer within
-       30 um that brings it nearer. Clock nets of 8 sinks or more split when their estimated slew passes 42 ps,
-       and nets of more than 20 sinks split too. Scan chains reordered by clock leaf (``scan.tcl``, reorder).
-       Repair with setup margin 25 and hold margin 15.
+       and gates fed from one tap within 20 um of each other share one chain that ends in a buffer among them,
+       started one stage up and moved to the tap within 25 um that measures best. ``BUFx2`` delay cells ahead of
+       a gate or shared chain still more than 8 ps early. A delay ahead of the directly driven gates brings their
+       registers to the free registers' mean. Clock wires broken at 60 um. Macro clock gates made ``ICGx5``
+       beside their pins and clocked 60 ps ahead of the macro's input registers, measured and corrected over up
+       to four passes, from a tap more than 20 um away by a feed chain that starts at the tap. ``axi_clk``
+       balanced to ``clk`` within 10 ps. Registers that capture an input port aimed 25 ps ahead of their clock's
+       mean, those that launch an output at the mean, within 15 ps, and any other register more than 45 ps from
+       the mean, moved to a buffer within 30 um that brings it nearer. Clock nets of 8 sinks or more split when
+       their estimated slew passes 42 ps, and nets of more than 20 sinks split too. Scan chains reordered by
+       clock leaf and started at an early leaf (``scan.tcl``, reorder).
+       Repair with setup margin 25 and hold margin 5.
      - ``cts.tcl``, ``clock.tcl``, ``clock_report.tcl``, ``scan.tcl``, ``open.tcl``, ``backend.tcl``, both SDC
        files, ``tech.tcl``, the check scripts
        ``common.tcl`` and ``endpoint_slacks.tcl``, both margins, padding
@@ -232,7 +236,7 @@ the margins are in ps.
      - ``flow/scripts/grt.tcl``
      - Capacity adjustment 0.5 on M2, 0.35 on M3 and 0.25 on M4 to M7, 100 congestion iterations.
        ``repair_design`` with 30% slew and 20% capacitance margin, then repair with setup margin 40 and hold
-       margin 15, each followed by an incremental global route.
+       margin 10, each followed by an incremental global route.
      - ``grt.tcl``, ``open.tcl``, ``backend.tcl``, both SDC files, ``tech.tcl``, both margins
    * - Detailed route
      - ``route``
@@ -280,14 +284,14 @@ section, and the views are listed in the Jhansi-MWT integration notes, Hand-off 
 Fanout plan
 ~~~~~~~~~~~
 
-Signal nets are limited to 20 loads by ``set_max_fanout 20`` in the flow SDC, so the ``repair_design`` runs of
+Signal nets are limited to 28 loads by ``set_max_fanout 28`` in the flow SDC, so the ``repair_design`` runs of
 placement, global route and ECO build a buffer tree for every larger net. Without a limit, ``repair_design`` buffers
 only for slew and capacitance, and in release-1.0 it left 635 signal nets of 30 pins or more, 305 of them in the
 ``scan_en`` tree. The global route charges these nets an M2 stub for every pin, which is most of its length error
 (record of run rc-correlation). Sign-off's mode constraints set no fanout limit.
 
-The limit follows from the drive of a ``BUFx4`` (LVT), a mid-size buffer of repair, at SS. The input
-capacitances of the usual loads at SS are:
+The limit is the largest that keeps every buffered net, its driver included, below the 30 pins at which the global
+route's stubs take over. The input capacitances of the usual loads at SS are:
 
 ==============================  ===========
 Load pin                        Capacitance
@@ -303,15 +307,14 @@ Load pin                        Capacitance
 A mean of 0.7 fF a load is assumed. The placed cells average 0.15 um2, so at a density of 0.62 each takes about
 0.25 um2. The scan flops, the densest sinks of a large net, then have about 1.1 um2 each, and the sinks of the large
 nets of the outstanding-write table about 2 um2. A Steiner tree over a cluster of such sinks needs at most about 1
-um of wire a sink, or 0.17 fF at the flow's estimate of 0.173 fF/um, which makes 0.9 fF a load. A ``BUFx4`` drives
-23 fF with a 74 ps transition at SS (2.9 ps/fF), and 75 ps is taken as the budget of one stage. With about 2.5 fF
-for the 15 um of wire from the buffer into its cluster, (23 - 2.5) / 0.9 gives 23 loads, and 20 leaves room for a
-cluster that is less compact. The limit also keeps every buffered net below the 30 pins at which the global route's
-stubs take over.
+um of wire a sink, or 0.17 fF at the flow's estimate of 0.173 fF/um, which makes 0.9 fF a load. With about 2.5 fF
+for the 15 um of wire from the buffer into its cluster, 28 loads make 27.7 fF, which a ``BUFx6f`` (LVT) drives with
+a transition of about 59 ps at SS, inside a budget of 75 ps for one stage. A ``BUFx4`` would take about 87 ps, so
+repair uses the larger buffer on the full clusters. Releases 1.1 and 1.2 limited nets to 20 loads, the most that a
+``BUFx4`` drives within the budget, and their fanout trees held 3,820 of the 5,483 repair buffers of release-1.2.
 
-Clock nets are not repaired by ``repair_design``, but the limit is reported on them. In release-1.0, five nets of
-the clock tree had 22 to 30 sinks, which ``report_check_types -max_fanout`` counts as over a limit of 20. The ECO
-stage counts such pins among its limit misses, and any miss starts its repair.
+Clock nets are not repaired by ``repair_design``, and the tree plan holds them to 20 sinks. The ECO stage counts
+a fanout miss among its limit misses, and any miss starts its repair.
 
 The list of nets of 30 pins or more is written by ``scripts/checks/high_fanout_nets.tcl``. With ``GEOMETRY=global``
 it reads ``5_1_grt.odb`` and gives the global-route length of each net, and with ``ROUTED_ODB`` also the routed

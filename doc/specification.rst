@@ -562,26 +562,32 @@ Clock trees
 
 One tree is built from each clock port with LVT buffers (``BUFx4`` to ``BUFx12``, a ``BUFx12`` root), and clock
 wires are estimated on M5. The trees are planned from their sinks. Of the 1,124 clock gates, 26 clock the macros
-(see Wrappers), and the 1,024 entry gates
-of the outstanding-write table clock six registers each. A gate whose registers load it with at most 11.9 fF at SS
-and lie within 40 um drives them itself, sized from ``ICGx1`` to ``ICGx5`` for its load, so the entry gates are
-``ICGx2`` with no buffer below them. The other gates keep a tree of their own. The tree builder is given only the
-two clock port nets and those gates' nets, with at most eight gate clock pins to a cluster within 40 um and no
-dummy loads.
+(see Wrappers) and the 1,024 entry gates of the outstanding-write table clock six registers each. A gate whose
+registers load it with at most 11.9 fF at SS and lie within 40 um drives them itself, sized from ``ICGx1`` to
+``ICGx5`` for its load, so the entry gates are ``ICGx2`` with no buffer below them. The other gates keep a tree of
+their own. The tree builder is given only the two clock port nets and those gates' nets, with at most eight gate
+clock pins to a cluster within 40 um and no dummy loads.
 
 The builder balances the entry gates' clock pins against the free registers, which leaves the entry registers
 early, so delay buffers ahead of the entry gates' common trunk bring the two means together. A gate whose
 registers end more than 10 ps from the clock's mean is fed from an earlier tap of the ungated tree by a ``BUFx12``
 chain that starts at the tap. Gates fed from one tap within 20 um of each other share one chain, which ends in a
-buffer among them.
+buffer among them and therefore starts one stage further up the tree. Each shared chain is then moved to the tap
+within 25 um that measures nearest the mean, and a gate or chain still more than 8 ps early gets ``BUFx2`` delay
+cells in front of it.
 
 The macro clock gates leave the tree for the build. Each is then made an ``ICGx5``, which drives the 25 fF of a
-macro clock pin, placed beside its pin and hung on the tap estimated to clock the macro 40 ps before its input
-registers through the gate, for the macro input hold. A tap more than 20 um away feeds the macro's gates through a
-chain that starts at the tap, so that the trunk does not carry the wire. The
-``axi_clk`` tree is delayed to the mean insertion delay of the ``clk`` tree, and a register on a port path more than
-20 ps from its clock's mean arrival moves to a nearby buffer that brings it nearer. No clock net has more than 20
-sinks.
+macro clock pin, placed beside its pin and hung on the tap that clocks the macro 60 ps before its input registers
+through the gate at SS, for the macro input hold of 50 ps, which the typical-only view gives at every corner. The
+choice is measured and corrected over up to four passes, a late macro counts three times an early one, and each
+macro ends on the tap that measured best. A tap more than 20 um away feeds the macro's gates through a chain that
+starts at the tap, so that the trunk does not carry the wire. The ``axi_clk`` tree is delayed to the mean insertion
+delay of the ``clk`` tree.
+
+Port paths get no credit for the tree that they share with the reference register, so registers that capture an
+input port are aimed 25 ps ahead of their clock's mean arrival and those that launch an output at the mean, within
+15 ps, and any other register more than 45 ps from the mean is moved too. Each moves to a buffer of its own branch
+within 30 um that brings it nearer its aim. No clock net has more than 20 sinks.
 
 Clock slew is at most 60 ps at the typical corner. Routed clock slew follows the wire more than the corner (70.8 ps
 at SS, 63.6 ps at TT and 62.9 ps at FF on the same leaf in run second-pass) and came out 1.28 times the placement
@@ -608,7 +614,10 @@ Scan
 
 The flops are swapped for scan flops on the database at floorplan and stitched by location after global placement
 into 16 chains. After the clock tree each chain is reordered by the clock leaf or gate that clocks its flops, so
-that consecutive flops share a leaf wherever the chain allows, which keeps hold buffers off most shift paths. Chains
+that consecutive flops share a leaf wherever the chain allows, which keeps hold buffers off most shift paths. Each
+chain then starts at the leaf boundary whose first flop is clocked earliest, among those that leave its last flop
+at or after the clock's mean arrival, because the scan port delays count from the register nearest that mean and a
+late first flop made ``scan_in[12]`` the worst hold path of release-1.2. Chains
 0 to 14 share the ``clk`` flops evenly and chain 15 holds the ``axi_clk`` flops, so no chain mixes the two clocks.
 In place-w16 (runs record) the 14,620 flops gave chains of 970 or 971 and one of 101. The four synchronizer flops
 stay off the chains. The kit's scan flop has only an inverted output, so chains invert between stages. In shift mode

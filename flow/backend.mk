@@ -12,7 +12,10 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 # margins in ps, threads of the detailed router. Hold at FF lost 12 to 15 ps between global route and extraction
 # after detailed routing (runs second-pass and third-pass), which the ECO stage mends. A global-route hold margin
 # of 25 ps was tried (run fourth-pass): it flagged 13,766 endpoints, mostly scan-in pins, and had added 2,412
-# buffers in 27 minutes with the worst at 16.2 ps when it was stopped, so the margin stays at 15 ps. Setup lost
+# buffers in 27 minutes with the worst at 16.2 ps when it was stopped. At 15 ps in both stages, a third of release
+# 1.2's 2,969 hold buffers on data pins served the margin alone (their paths had a positive slack without them),
+# and at 5 ps the tree stage of trial-1.3c placed 1,183 hold buffers where trial-1.3b had placed 2,996, so the tree
+# stage repairs to 5 ps and the global route, nearer the routed wires, to 10 ps. Setup lost
 # 39.3 ps from the global route to extraction in fifth-pass and 21 to 23 ps on re-estimates with the RC fit of the
 # global route's lengths, so the global-route setup margin is 40 ps.
 # The ECO mends hold up to 10 ps at both corners. At 2 ps (release 1.0 and the trial runs) the crossings of the
@@ -21,9 +24,9 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 # with setup unchanged at +61.0 ps (run release-1.1, section ECO margin); 10 ps keeps room for the differences
 # between the stage's extraction and sign-off's.
 CTS_SETUP_MARGIN ?= 25
-CTS_HOLD_MARGIN ?= 15
+CTS_HOLD_MARGIN ?= 5
 GRT_SETUP_MARGIN ?= 40
-GRT_HOLD_MARGIN ?= 15
+GRT_HOLD_MARGIN ?= 10
 ECO_HOLD_MARGIN ?= 10
 ROUTE_THREADS ?= 8
 

@@ -5,13 +5,17 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_delay_buffer BUFx2_ASAP7_75t_L
 set macro_clock_pins {clk wclk rclk}
-set macro_lead_target 40.0
+set macro_lead_target 60.0
 set macro_wire_delay 1.5
-set macro_buffer_delay 25.0
-set macro_clock_buffer BUFx12_ASAP7_75t_L
+set macro_gate_cell ICGx5_ASAP7_75t_L
+set macro_gate_delay 50.0
+set macro_late_window 5.0
+set macro_early_window 20.0
 set macro_feed_distance 20.0
 set clock_wire_length 60
-set port_register_window 20.0
+set port_register_window 15.0
+set port_input_lead 25.0
+set register_outlier 45.0
 set port_register_reach 30.0
 set_wire_rc -clock -layer M5
 
@@ -39,6 +43,10 @@ set gate_wire_delay 0.35
 set gate_reach 100.0
 set gate_far_reach 200.0
 set gate_window 10.0
+set gate_passes 10
+set feed_retune_reach 25.0
+set pad_window 8.0
+set pad_delay 14.0
 set gate_share_radius 20.0
 set gate_share_max 12
 set entry_delay_window 8.0
@@ -91,22 +99,38 @@ proc macro_input_registers {inst} {
   return [lsort -unique $found]
 }
 
-# The tree builder would put the macros on a tree of their own, clocked well before their registers. Their clock
-# pins leave the net for the build and rejoin the leaf of their input registers afterwards.
+# Each macro clock pin is driven by a clock gate of its memory wrapper. The tree builder would put those gates on a
+# tree of their own, clocked well before their registers, so their clock pins leave the net for the build and join
+# a tap of the register tree afterwards.
+proc macro_clock_gates {inst} {
+  set gates {}
+  foreach iterm [macro_clock_iterms $inst] {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      error "clock: [$inst getName]/[[$iterm getMTerm] getName] is not driven by a clock gate"
+    }
+    lappend gates [[$driver getInst] getName]
+  }
+  return [lsort -unique $gates]
+}
+
 proc detach_macro_clocks {} {
+  set block [ord::get_db_block]
   set ::macro_clock_nets {}
+  set ::macro_gates [dict create]
   foreach inst [macro_insts] {
-    set iterms [macro_clock_iterms $inst]
-    if {![llength $iterms]} {
+    if {![llength [macro_clock_iterms $inst]]} {
       continue
     }
-    set net [[lindex $iterms 0] getNet]
-    dict set ::macro_clock_nets [$inst getName] [list [$net getName] [macro_input_registers $inst]]
-    foreach iterm $iterms {
-      $iterm disconnect
+    set gates [macro_clock_gates $inst]
+    set net [[[$block findInst [lindex $gates 0]] findITerm CLK] getNet]
+    dict set ::macro_clock_nets [$inst getName] [list [$net getName] [macro_input_registers $inst] $gates]
+    foreach gate $gates {
+      dict set ::macro_gates $gate [$inst getName]
+      [[$block findInst $gate] findITerm CLK] disconnect
     }
   }
-  puts "clock: [dict size $::macro_clock_nets] macros taken off the clock nets for the tree build"
+  puts "clock: [dict size $::macro_gates] gates of [dict size $::macro_clock_nets] macros taken off the clock nets for the tree build"
 }
 
 # clock arrival at a pin at the slow corner, in ps
@@ -171,7 +195,7 @@ proc leaf_root {net} {
 # macro clock arrival less the mean of its input registers, in ps, per scene
 proc macro_offsets {name} {
   sta::worst_slack_cmd max
-  lassign [dict get $::macro_clock_nets $name] root registers
+  lassign [dict get $::macro_clock_nets $name] root registers gates
   set block [ord::get_db_block]
   set inst [$block findInst $name]
   set pin [get_pins $name/[[[lindex [macro_clock_iterms $inst] 0] getMTerm] getName]]
@@ -204,56 +228,109 @@ proc macro_offsets {name} {
 
 # A macro is clocked ahead of its input registers, because its inputs need 50 ps of hold and the 218 ps clock to
 # output of its read keeps the other side's hold with room to spare. Each macro takes the buffer of the ungated
-# tree, at any level, whose arrival with the wire to the macro comes nearest to the target lead. Leaves alone are
-# too late once the gated registers are fed from the trunk. A second pass corrects the target by the lead that the
-# first one gave.
-proc attach_macro_clocks {} {
-  set corrections [dict create]
-  foreach pass {1 2} {
-    dict for {name record} $::macro_clock_nets {
-      lassign $record root registers
-      set target [expr {-$::macro_lead_target - ([dict exists $corrections $name] ? [dict get $corrections $name] : 0.0)}]
-      attach_macro_clock $name $root $registers $target
+# tree, at any level, whose arrival with the wire to the macro comes nearest to the target lead, and a late macro
+# costs three times an early one, since lateness turns into hold buffers on every macro input. Leaves alone are too
+# late once the gated registers are fed from the trunk. Each pass corrects a macro's target by the lead that the
+# last one gave, and returns the macros that ended outside the window.
+proc attach_macro_clocks {names} {
+  foreach name $names {
+    lassign [dict get $::macro_clock_nets $name] root registers gates
+    set correction [expr {[dict exists $::macro_corrections $name] ? [dict get $::macro_corrections $name] : 0.0}]
+    attach_macro_clock $name $root $registers $gates [expr {-$::macro_lead_target - $correction}]
+  }
+  estimate_parasitics -placement
+  return [macro_misses $names]
+}
+
+# Each macro's error against the target is measured, kept as a correction for the next pass, and the tap that gave
+# the smallest error so far, lateness counted threefold, is remembered.
+proc macro_misses {names} {
+  set misses {}
+  foreach name $names {
+    set offsets [macro_offsets $name]
+    if {![dict exists $offsets ss]} {
+      continue
     }
-    estimate_parasitics -placement
-    dict for {name record} $::macro_clock_nets {
-      set offsets [macro_offsets $name]
-      if {[dict exists $offsets ss]} {
-        set error [expr {[dict get $offsets ss] + $::macro_lead_target}]
-        dict set corrections $name [expr {([dict exists $corrections $name] ? [dict get $corrections $name] : 0.0) + $error}]
+    set error [expr {[dict get $offsets ss] + $::macro_lead_target}]
+    set correction [expr {[dict exists $::macro_corrections $name] ? [dict get $::macro_corrections $name] : 0.0}]
+    dict set ::macro_corrections $name [expr {$correction + $error}]
+    set score [expr {$error > 0 ? 3.0 * $error : -$error}]
+    if {![dict exists $::macro_best $name] || $score < [lindex [dict get $::macro_best $name] 1]} {
+      dict set ::macro_best $name [list [macro_tap $name] $score]
+    }
+    if {$error > $::macro_late_window || $error < -$::macro_early_window} {
+      lappend misses $name
+    }
+  }
+  return $misses
+}
+
+# the tree net that a macro's gates hang on, above its feed chain
+proc macro_tap {name} {
+  set block [ord::get_db_block]
+  set gate [$block findInst [lindex [dict get $::macro_clock_nets $name] 2 0]]
+  set net [[$gate findITerm CLK] getNet]
+  set feed "macro_clock_[lsearch -exact [dict keys $::macro_clock_nets] $name]_feed"
+  while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+    set driver [[$net getFirstOutput] getInst]
+    if {[$driver getName] ne $feed && ![string match ${feed}_* [$driver getName]]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return [$net getName]
+}
+
+# Up to four passes of measured corrections, then each macro goes back to the best tap that it was measured on.
+proc tune_macro_clocks {names} {
+  for {set pass 0} {$pass < 4 && [llength $names]} {incr pass} {
+    set names [attach_macro_clocks $names]
+  }
+  set block [ord::get_db_block]
+  set restored 0
+  dict for {name best} $::macro_best {
+    lassign $best tap score
+    lassign [dict get $::macro_clock_nets $name] root registers gates
+    set known [lmap entry [tree_taps $root $root [ungated_buffers]] {[lindex $entry 0] getName}]
+    if {[macro_tap $name] ne $tap && $tap in $known} {
+      attach_macro_clock $name $root $registers $gates 0.0 $tap
+      incr restored
+    }
+  }
+  estimate_parasitics -placement
+  puts "clock: [llength $names] macros outside the lead window, $restored back on their best tap"
+}
+
+# The macro's clock pins take 25 fF each, so each of its gates is an ICGx5 beside the pin that it drives. A tap more
+# than 20 um away feeds the gates through a chain of their own that starts at the tap, as the gate feeds do. A bare
+# wire from a trunk tap loaded the trunk and slowed every branch below it, and the macros then ended between 158 ps
+# ahead of and 10 ps behind their registers (trial-1.1b).
+proc attach_macro_clock {name root registers gates target {forced ""}} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $::macro_gate_cell]
+  set feed_name "macro_clock_[lsearch -exact [dict keys $::macro_clock_nets] $name]_feed"
+  set clock_pins {}
+  foreach gate $gates {
+    lappend clock_pins [[$block findInst $gate] findITerm CLK]
+  }
+  remove_gate_feed [lindex $clock_pins 0] $feed_name
+  foreach clock_pin $clock_pins {
+    $clock_pin disconnect
+  }
+
+  foreach gate $gates {
+    set inst [$block findInst $gate]
+    $inst swapMaster $master
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        lassign [$iterm getAvgXY] found x y
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
       }
     }
   }
-}
-
-# The macro's clock pins take 25 fF each, so every macro gets a buffer of its own beside them. A tap more than
-# 20 um away feeds that buffer through a chain of its own that starts at the tap, as the gate feeds do. A bare wire
-# from a trunk tap loaded the trunk and slowed every branch below it, and the macros then ended between 158 ps
-# ahead of and 10 ps behind their registers (trial-1.1b).
-proc attach_macro_clock {name root registers target} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set inst [$block findInst $name]
-  set iterms {}
-  foreach pin $::macro_clock_pins {
-    set iterm [$inst findITerm $pin]
-    if {$iterm ne "NULL"} {
-      lappend iterms $iterm
-    }
-  }
-  set buffer_name "macro_clock_[lsearch -exact [dict keys $::macro_clock_nets] $name]"
-  set old [$block findInst $buffer_name]
-  foreach iterm $iterms {
-    $iterm disconnect
-  }
-  if {$old ne "NULL"} {
-    remove_gate_feed [$old findITerm A] ${buffer_name}_feed
-    set old_net [[$old findITerm Y] getNet]
-    odb::dbInst_destroy $old
-    odb::dbNet_destroy $old_net
-  }
-
-  lassign [[lindex $iterms 0] getAvgXY] found x y
+  lassign [[lindex $clock_pins 0] getAvgXY] found x y
   set mean [register_mean $registers $root]
   set best NULL
   set best_cost 1e18
@@ -261,7 +338,9 @@ proc attach_macro_clock {name root registers target} {
   foreach leaf [tree_taps $root $root [ungated_buffers]] {
     lassign $leaf net leaf_x leaf_y arrival
     set distance [expr {(abs($leaf_x - $x) + abs($leaf_y - $y)) / double($dbu)}]
-    if {$mean eq ""} {
+    if {$forced ne ""} {
+      set cost [expr {[$net getName] eq $forced ? 0.0 : 1e9}]
+    } elseif {$mean eq ""} {
       set cost $distance
     } else {
       if {$distance > $::macro_feed_distance} {
@@ -270,8 +349,8 @@ proc attach_macro_clock {name root registers target} {
       } else {
         set wire [expr {$::macro_wire_delay * $distance}]
       }
-      set estimate [expr {$arrival + $wire + $::macro_buffer_delay}]
-      set cost [expr {abs($estimate - ($mean + $target)) + 0.5 * $distance}]
+      set miss [expr {$arrival + $wire + $::macro_gate_delay - ($mean + $target)}]
+      set cost [expr {($miss > 0 ? 3.0 * $miss : -$miss) + 0.5 * $distance}]
     }
     if {$cost < $best_cost} {
       set best [list $net $leaf_x $leaf_y $distance]
@@ -283,19 +362,12 @@ proc attach_macro_clock {name root registers target} {
   }
   lassign $best source tap_x tap_y distance
   if {$distance > $::macro_feed_distance} {
-    set source [build_gate_feed $source $tap_x $tap_y $x $y ${buffer_name}_feed]
+    set source [build_gate_feed $source $tap_x $tap_y $x $y $feed_name]
   }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::macro_clock_buffer] $buffer_name]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block ${buffer_name}_net]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $source
-  [$buffer findITerm Y] connect $net
-  foreach iterm $iterms {
-    $iterm connect $net
+  foreach clock_pin $clock_pins {
+    $clock_pin connect $source
   }
-  puts "clock: $name on [[lindex $best 0] getName] through $buffer_name"
+  puts "clock: $name on [[lindex $best 0] getName] through [join $gates {, }]"
 }
 
 # The buffers between a clock pin's net and the root net, nearest first, or {} when the climb meets anything but a
@@ -471,17 +543,46 @@ proc tree_taps {root clock buffers} {
   return $taps
 }
 
-# Registers on port paths must stay within 30 ps of their clock's mean arrival. One that lies outside the window
-# moves to a nearby buffer of its own branch (the same clock gate, or none) whose arrival brings it nearest the mean.
-proc align_port_registers {} {
+# Port paths get no credit for the tree they share with the reference register, so the whole OCV of the tree counts
+# against their hold: about 37 ps on clk at SS. Registers that capture an input port are therefore aimed 25 ps ahead
+# of their clock's mean and those that launch an output at the mean, each within 15 ps. A register that captures one
+# port and launches another is aimed at the mean. Any other register more than 45 ps from its clock's mean (behind
+# the repeaters of a long leaf wire, say) sets the block's clock skew and is moved too. Each moves to a buffer of its
+# own branch within 30 um whose arrival brings it nearer its aim.
+proc align_registers {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  for {set round 0} {$round < 2} {incr round} {
+  for {set round 0} {$round < 3} {incr round} {
     estimate_parasitics -placement
     set means [dict create]
     dict for {key values} [sink_latencies] {
       dict set means $key [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
     }
+    set aims [dict create]
+    foreach row [port_register_offsets] {
+      lassign $row port name clock corner offset
+      if {$corner ne "ss"} {
+        continue
+      }
+      set aim [expr {[[$block findBTerm $port] getIoType] eq "INPUT" ? -$::port_input_lead : 0.0}]
+      if {[dict exists $aims $name] && [lindex [dict get $aims $name] 0] != $aim} {
+        set aim 0.0
+      }
+      dict set aims $name [list $aim $::port_register_window $clock]
+    }
+    foreach pin [sta::all_registers -clock_pins] {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {[[$inst getMaster] isBlock] || [dict exists $aims [$inst getName]]} {
+        continue
+      }
+      dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] {
+        if {[dict exists $corners ss] && [dict exists $means $clock,ss] &&
+            abs([dict get $corners ss] * 1e12 - [dict get $means $clock,ss]) > $::register_outlier} {
+          dict set aims [$inst getName] [list 0.0 $::register_outlier $clock]
+        }
+      }
+    }
+
     set buffers {}
     foreach inst [$block getInsts] {
       if {[regexp {^(clkbuf|delaybuf|wire)} [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
@@ -490,23 +591,25 @@ proc align_port_registers {} {
     }
     set taps [dict create]
     set moved 0
-    set done [dict create]
-    foreach row [port_register_offsets] {
-      lassign $row port name clock corner offset
-      if {$corner ne "ss" || abs($offset) <= $::port_register_window || [dict exists $done $name]} {
-        continue
-      }
-      dict set done $name 1
+    dict for {name record} $aims {
+      lassign $record aim window clock
       set inst [$block findInst $name]
       set clock_pin [$inst findITerm CLK]
+      set now [pin_arrival [get_pins $name/CLK] $clock]
+      if {$now eq ""} {
+        continue
+      }
+      set target [expr {[dict get $means $clock,ss] + $aim}]
+      if {abs($now - $target) <= $window} {
+        continue
+      }
       set root [leaf_root [$clock_pin getNet]]
       if {![dict exists $taps $root]} {
         dict set taps $root [tree_taps $root $clock $buffers]
       }
       lassign [$clock_pin getAvgXY] found x y
-      set target [dict get $means $clock,ss]
       set best NULL
-      set best_cost [expr {abs($offset)}]
+      set best_cost [expr {abs($now - $target)}]
       foreach tap [dict get $taps $root] {
         lassign $tap net tap_x tap_y arrival
         set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
@@ -525,7 +628,7 @@ proc align_port_registers {} {
         incr moved
       }
     }
-    puts "clock: $moved port registers moved to other clock buffers"
+    puts "clock: $moved of [dict size $aims] port and outlying registers moved to other clock buffers"
     if {!$moved} {
       break
     }
@@ -680,7 +783,7 @@ proc repair_long_clock_wires {} {
 proc clock_gate_insts {} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
+    if {[string match ICG* [[$inst getMaster] getName]] && ![dict exists $::macro_gates [$inst getName]]} {
       lappend found $inst
     }
   }
@@ -776,6 +879,39 @@ proc gate_above {net} {
   return NULL
 }
 
+# sums and counts of register clock arrivals at the slow corner, keyed by the gate with a tree above each register
+# (the gates of the dict given) or by its clock's root net
+proc gate_register_sums {gates} {
+  sta::worst_slack_cmd max
+  set sums [dict create]
+  set counts [dict create]
+  foreach pin [sta::all_registers -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[[$inst getMaster] isBlock] || [$inst findITerm CLK] eq "NULL"} {
+      continue
+    }
+    set clock_net [[$inst findITerm CLK] getNet]
+    set gate [gate_above $clock_net]
+    if {$gate eq "NULL"} {
+      set key [leaf_root $clock_net]
+      set clock $key
+    } elseif {[dict exists $gates [$gate getName]]} {
+      set key [$gate getName]
+      set clock [lindex [dict get $gates $key] 0]
+    } else {
+      set key [leaf_root [[$gate findITerm CLK] getNet]]
+      set clock $key
+    }
+    set arrival [pin_arrival $pin $clock]
+    if {$arrival eq ""} {
+      continue
+    }
+    dict set sums $key [expr {([dict exists $sums $key] ? [dict get $sums $key] : 0.0) + $arrival}]
+    dict incr counts $key
+  }
+  return [list $sums $counts]
+}
+
 # Gates with a tree of their own reach their registers up to 180 ps after the gates that drive their registers
 # directly, because the builder does not balance the gated nets that it is given. Each such gate is fed instead
 # by a buffer of its own, hung on the earlier buffer of its clock's tree whose arrival, with the buffer and the
@@ -796,35 +932,9 @@ proc hang_tree_gates {tree_nets} {
     set gate [[[$block findNet $name] getFirstOutput] getInst]
     dict set gates [$gate getName] [list [leaf_root [[$gate findITerm CLK] getNet]] gate_clock_[incr index]]
   }
-  for {set pass 0} {$pass < 6} {incr pass} {
+  for {set pass 0} {$pass < $::gate_passes} {incr pass} {
     estimate_parasitics -placement
-    sta::worst_slack_cmd max
-    set sums [dict create]
-    set counts [dict create]
-    foreach pin [sta::all_registers -clock_pins] {
-      set inst [sta::sta_to_db_inst [$pin instance]]
-      if {[[$inst getMaster] isBlock] || [$inst findITerm CLK] eq "NULL"} {
-        continue
-      }
-      set clock_net [[$inst findITerm CLK] getNet]
-      set gate [gate_above $clock_net]
-      if {$gate eq "NULL"} {
-        set key [leaf_root $clock_net]
-        set clock $key
-      } elseif {[dict exists $gates [$gate getName]]} {
-        set key [$gate getName]
-        set clock [lindex [dict get $gates $key] 0]
-      } else {
-        set key [leaf_root [[$gate findITerm CLK] getNet]]
-        set clock $key
-      }
-      set arrival [pin_arrival $pin $clock]
-      if {$arrival eq ""} {
-        continue
-      }
-      dict set sums $key [expr {([dict exists $sums $key] ? [dict get $sums $key] : 0.0) + $arrival}]
-      dict incr counts $key
-    }
+    lassign [gate_register_sums $gates] sums counts
     set buffers [ungated_buffers]
     set taps [dict create]
     set moved 0
@@ -901,8 +1011,70 @@ proc hang_tree_gates {tree_nets} {
       break
     }
   }
-  share_gate_feeds $gates $feeds
+  set chains [share_gate_feeds $gates $feeds]
   estimate_parasitics -placement
+  retune_shared_feeds $gates $chains
+  set ::tree_gates $gates
+  set ::shared_chains $chains
+}
+
+# Taps come in steps of a buffer, and the estimates miss loads, so a gate or shared chain whose registers still end
+# early gets BUFx2 delay cells (about 14 ps each at the slow corner) in front of its clock pin or chain. A late one is
+# left as it is, since only an earlier tap could help it.
+proc pad_early_gates {gates chains} {
+  set block [ord::get_db_block]
+  set fronts [dict create]
+  dict for {name record} $gates {
+    dict set fronts $name [list [list $name] $name CLK]
+  }
+  dict for {chain members} $chains {
+    foreach member $members {
+      dict unset fronts $member
+    }
+    dict set fronts $chain [list $members $chain A]
+  }
+  set padded 0
+  for {set round 0} {$round < 3} {incr round} {
+    lassign [gate_register_sums $gates] sums counts
+    set inserted 0
+    dict for {front record} $fronts {
+      lassign $record members inst_name pin_name
+      set root [lindex [dict get $gates [lindex $members 0]] 0]
+      set sum 0.0
+      set count 0
+      foreach name $members {
+        if {[dict exists $counts $name]} {
+          set sum [expr {$sum + [dict get $sums $name]}]
+          incr count [dict get $counts $name]
+        }
+      }
+      if {!$count || ![dict exists $counts $root]} {
+        continue
+      }
+      set late [expr {$sum / $count - [dict get $sums $root] / [dict get $counts $root]}]
+      if {$late >= -$::pad_window} {
+        continue
+      }
+      set steps [expr {max(1, int(round(-$late / $::pad_delay)))}]
+      set iterm [[$block findInst $inst_name] findITerm $pin_name]
+      set pin [get_pins [[$iterm getInst] getName]/$pin_name]
+      lassign [$iterm getAvgXY] found x y
+      set dbu [$block getDbUnitsPerMicron]
+      for {set step 0} {$step < $steps} {incr step} {
+        set net [get_nets -of_objects $pin]
+        set name "clock_pad_[incr padded]"
+        insert_buffer -buffer_cell $::clock_delay_buffer -net $net -load_pins $pin \
+          -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name $name -net_name ${name}_net
+      }
+      incr inserted $steps
+      puts [format "clock: round %d, %s %.1f ps early, %d delay cells" $round $front [expr {-$late}] $steps]
+    }
+    estimate_parasitics -placement
+    if {!$inserted} {
+      break
+    }
+  }
+  puts "clock: $padded delay cells ahead of early gates and shared feeds"
 }
 
 # A chain of feed buffers from a tap net at (tap_x, tap_y) toward the point (x, y): one BUFx12 at the tap, and one
@@ -946,7 +1118,7 @@ proc share_gate_feeds {gates feeds} {
     dict lappend groups [list $tap_name $tap_x $tap_y $stages] [list $name $x $y]
   }
   set shared 0
-  set chains 0
+  set chains [dict create]
   dict for {key members} $groups {
     lassign $key tap_name tap_x tap_y stages
     set left $members
@@ -982,7 +1154,12 @@ proc share_gate_feeds {gates feeds} {
       set center_x [expr {$sum_x / $count}]
       set center_y [expr {$sum_y / $count}]
       set buffer_name [lindex [dict get $gates $seed] 1]
-      set feed [build_gate_feed [$block findNet $tap_name] $tap_x $tap_y $center_x $center_y $buffer_name]
+      set source [$block findNet $tap_name]
+      set driver [$source getFirstOutput]
+      if {$driver ne "NULL" && [[$driver getInst] findITerm A] ne "NULL" && [[[$driver getInst] findITerm A] getNet] ne "NULL"} {
+        set source [[[$driver getInst] findITerm A] getNet]
+      }
+      set feed [build_gate_feed $source $tap_x $tap_y $center_x $center_y $buffer_name]
 
       # a last buffer among the gates, since the chain's own last stage stands up to 60 um short of them
       set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::gate_feed_buffer] ${buffer_name}_end]
@@ -996,11 +1173,109 @@ proc share_gate_feeds {gates feeds} {
         $clock_pin connect $end
       }
       incr shared $count
-      incr chains
-      puts [format "clock: %d gates share the feed %s from %s" $count [lindex [dict get $gates $seed] 1] $tap_name]
+      dict set chains $buffer_name [lmap member $cluster {lindex $member 0}]
+      puts [format "clock: %d gates share the feed %s from %s" $count $buffer_name [$source getName]]
     }
   }
-  puts "clock: $shared gates on $chains shared feeds"
+  puts "clock: $shared gates on [dict size $chains] shared feeds"
+  return $chains
+}
+
+# A shared chain ends in a buffer of its own, so it is started one stage up the tree, from the net above the tap
+# that its gates were estimated on. Each pass then measures a chain's registers against their clock's mean and moves
+# the chain's first buffer to the tap within 25 um whose arrival, with the wire, makes up the difference. The moves
+# also shift the loads of the taps, so each chain ends on the tap that measured best.
+proc retune_shared_feeds {gates chains} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set best [dict create]
+  set passes 5
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    lassign [gate_register_sums $gates] sums counts
+    set lates [dict create]
+    dict for {chain members} $chains {
+      set root [lindex [dict get $gates [lindex $members 0]] 0]
+      set sum 0.0
+      set count 0
+      foreach name $members {
+        if {[dict exists $counts $name]} {
+          set sum [expr {$sum + [dict get $sums $name]}]
+          incr count [dict get $counts $name]
+        }
+      }
+      if {!$count || ![dict exists $counts $root]} {
+        continue
+      }
+      set late [expr {$sum / $count - [dict get $sums $root] / [dict get $counts $root]}]
+      dict set lates $chain $late
+      set tap [[[$block findInst $chain] findITerm A] getNet]
+      if {![dict exists $best $chain] || abs($late) < [lindex [dict get $best $chain] 1]} {
+        dict set best $chain [list [$tap getName] [expr {abs($late)}]]
+      }
+    }
+    if {$pass == $passes - 1} {
+      break
+    }
+
+    set buffers [ungated_buffers]
+    set taps [dict create]
+    set moved 0
+    dict for {chain late} $lates {
+      if {abs($late) <= $::gate_window} {
+        continue
+      }
+      set root [lindex [dict get $gates [lindex [dict get $chains $chain] 0]] 0]
+      set input [[$block findInst $chain] findITerm A]
+      set now [pin_arrival [get_pins $chain/A] $root]
+      if {$now eq ""} {
+        continue
+      }
+      set wanted [expr {$now - $late}]
+      lassign [$input getAvgXY] found x y
+      if {![dict exists $taps $root]} {
+        dict set taps $root [tree_taps $root $root $buffers]
+      }
+      set choice NULL
+      set choice_cost [expr {abs($late)}]
+      foreach tap [dict get $taps $root] {
+        lassign $tap net tap_x tap_y arrival
+        set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
+        if {$distance > $::feed_retune_reach || [llength [$net getITerms]] > $::clock_net_fanout} {
+          continue
+        }
+        set cost [expr {abs($arrival + $::gate_wire_delay * $distance - $wanted) + 0.1 * $distance}]
+        if {$cost < $choice_cost} {
+          set choice $net
+          set choice_cost $cost
+        }
+      }
+      if {$choice eq "NULL" || $choice eq [$input getNet]} {
+        continue
+      }
+      $input disconnect
+      $input connect $choice
+      incr moved
+      puts [format "clock: pass %d, shared feed %s %.1f ps late, from %s" $pass $chain $late [$choice getName]]
+    }
+    estimate_parasitics -placement
+    if {!$moved} {
+      break
+    }
+  }
+
+  set restored 0
+  dict for {chain record} $best {
+    lassign $record tap_name error
+    set input [[$block findInst $chain] findITerm A]
+    set tap [$block findNet $tap_name]
+    if {$tap ne "NULL" && [[$input getNet] getName] ne $tap_name} {
+      $input disconnect
+      $input connect $tap
+      incr restored
+    }
+  }
+  estimate_parasitics -placement
+  puts "clock: [dict size $best] shared feeds tuned, $restored back on the tap that measured best"
 }
 
 # the chain of feed buffers above a gate's clock pin
@@ -1087,10 +1362,21 @@ proc build_clock_trees {} {
   repair_long_clock_wires
   delay_entry_gates clk $tree_nets
   hang_tree_gates $tree_nets
-  attach_macro_clocks
+  set ::macro_corrections [dict create]
+  set ::macro_best [dict create]
+  tune_macro_clocks [dict keys $::macro_clock_nets]
   repair_long_clock_wires
   balance_axi_clock
-  align_port_registers
+  remove_idle_clock_buffers
+  split_slow_clock_nets
+  size_tree_gates $tree_nets
+
+  # the edits since moved the taps, so the macros are measured again and those outside the window hung again, and
+  # the registers are aligned last, on the finished tree
+  set ::macro_best [dict create]
+  tune_macro_clocks [macro_misses [dict keys $::macro_clock_nets]]
+  pad_early_gates $::tree_gates $::shared_chains
+  align_registers
   remove_idle_clock_buffers
   split_slow_clock_nets
   size_tree_gates $tree_nets

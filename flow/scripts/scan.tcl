@@ -373,6 +373,53 @@ proc mwt_scan_tied {iterm} {
   return [string match TIE* [[[[$net getFirstOutput] getInst] getMaster] getName]]
 }
 
+# The port delays of scan_in and scan_out count from the register nearest the clock's mean arrival, so a chain that
+# starts on a late leaf or ends on an early one has the block's worst hold at its port (release-1.2: scan_in[12],
+# first flop 39.9 ps after the mean). Each chain starts instead at the leaf boundary whose first flop is earliest,
+# among those that leave a last flop at or after the mean. The walk's own start counts as a boundary, and the one
+# hop that the rotation adds is between two leaves like any other.
+proc mwt_scan_rotate {chains domains arrivals} {
+  set means [dict create]
+  foreach {clock flops} $domains {
+    set sum 0.0
+    foreach flop $flops {
+      set sum [expr {$sum + [dict get $arrivals [$flop getName]]}]
+    }
+    dict set means $clock [expr {[llength $flops] ? $sum / [llength $flops] : 0.0}]
+  }
+  set rotated {}
+  set moved 0
+  foreach entry $chains {
+    lassign $entry clock flops
+    set mean [dict get $means $clock]
+    set best 0
+    set best_arrival ""
+    for {set index 0} {$index < [llength $flops]} {incr index} {
+      set flop [lindex $flops $index]
+      set previous [lindex $flops [expr {$index - 1}]]
+      if {$index > 0 && [[$flop findITerm CLK] getNet] eq [[$previous findITerm CLK] getNet]} {
+        continue
+      }
+      set first [dict get $arrivals [$flop getName]]
+      set last [dict get $arrivals [[lindex $flops [expr {$index ? $index - 1 : [llength $flops] - 1}]] getName]]
+      if {$last < $mean} {
+        continue
+      }
+      if {$best_arrival eq "" || $first < $best_arrival} {
+        set best $index
+        set best_arrival $first
+      }
+    }
+    if {$best > 0} {
+      set flops [concat [lrange $flops $best end] [lrange $flops 0 [expr {$best - 1}]]]
+      incr moved
+    }
+    lappend rotated [list $clock $flops]
+  }
+  utl::report "scan: $moved chains start at an earlier leaf"
+  return $rotated
+}
+
 # Hops between leaves get no cell of their own: the walk makes most of them sibling hops from the later leaf, and
 # hold repair buffers the rest, so no lock-up latch or delay cell (both on the don't-use list) joins the chains.
 proc mwt_scan_reorder {report {netlist ""}} {
@@ -413,6 +460,7 @@ proc mwt_scan_reorder {report {netlist ""}} {
     set start $end
   }
   lappend chains [list axi_clk [mwt_scan_tree_order [dict get $domains axi_clk] $arrivals]]
+  set chains [mwt_scan_rotate $chains $domains $arrivals]
 
   # a synchronizer's first stage never ends a chain
   set fixed {}

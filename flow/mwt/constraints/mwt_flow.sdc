@@ -9,6 +9,6 @@ unset ::mwt_scan_en_free
 # paths, so its tree to the scan flops and clock gates gets the whole period
 set_input_delay {*}$core -max 0 [get_ports scan_en]
 
-# Signal nets are limited to 20 loads, so that repair builds their trees by sink cluster. The derivation is in the
-# implementation flow, Fanout plan. Sign-off's mode constraints carry no fanout limit.
-set_max_fanout 20 [current_design]
+# Signal nets are limited to 28 loads, so that repair builds their trees by sink cluster and no net reaches 30 pins.
+# The derivation is in the implementation flow, Fanout plan. Sign-off's mode constraints carry no fanout limit.
+set_max_fanout 28 [current_design]

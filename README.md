@@ -13,12 +13,19 @@ In the picture, cells that synthesis named without a unit prefix are coloured by
 cells on their nets, and flow buffers and the clock trees are grey. The placed picture of release 1.0 is
 `runs/release-1.0-place.png`.
 
-**Signed off.** Release 1.2 is the metal-only ECO of run release-1.2 (`runs/release-1.2.rst`) on its base. One
-`make signoff` from a clean checkout of commit f60c385 gave SIGNOFF PASS at `mwt` (the base) and at `mwt_eco` (the
-ECO), and every own check passed on both layouts. The release runs gave `SIGNOFF PASS mwt: 28 passed` and `SIGNOFF PASS mwt_eco: 30 passed`. Hold at SS, +12.7 ps
-against release 1.0's +24.3 ps, stands in `signoff/pending` with its cause. Release 1.1 is commit 3967166 and
-release 1.0 commit 817260f. The sign-off figures of both configurations are recorded in `runs/signoff.csv` from
-release-1.2.
+**Signed off.** Release 1.2 (commit 4d6e200) is the metal-only ECO of run release-1.2 (`runs/release-1.2.rst`) on
+its base. One `make signoff` from a clean checkout of commit f60c385 gave SIGNOFF PASS at `mwt` (the base) and at
+`mwt_eco` (the ECO), and every own check passed on both layouts. The release runs gave `SIGNOFF PASS mwt: 28 passed`
+and `SIGNOFF PASS mwt_eco: 30 passed`. Hold at SS, +12.7 ps against release 1.0's +24.3 ps, stands in
+`signoff/pending` with its cause. Release 1.2 is rebuilt from its commit, where `eco/` holds its patches and
+`signoff/mwt_eco.toml` its configuration. Release 1.1 is commit 3967166 and release 1.0 commit 817260f. The sign-off
+figures of both configurations are recorded in `runs/signoff.csv` from release-1.2.
+
+**In work: release 1.3.** The repository's RTL, bench, reference model and `design.json` are release 1.2's, with the
+sticky `REPLICA_STALLED` in the RTL, and every macro clock pin is gated in its memory wrapper. The flow plans the
+macro gates into the clock tree and changes the tree, the scan chain starts and the fanout limit to cut hold and
+repair buffers. Head has not yet been built through sign-off, so the figures below are release-1.2's. The metal-ECO
+scripts are a flow library in `flow/eco` with their own self-test (`make eco-selftest`).
 
 ## Targets and results
 
@@ -68,9 +75,10 @@ committed as 75ca133), then `signoff run --release` at both, `make eco-views` an
   1.0's, with the flow of release 1.1 and three changes: the ECO stage fails on router violations left after its
   retries, the tree stage finds the entry delay's root buffer by query, and the ECO stage's last hold round. Its
   databases are equal byte for byte to those of a trial build in another folder.
-- The change is in `eco/`: patches to the RTL, the bench (test `sticky_stall`), the reference model and
-  `design.json`, applied to a copy under `build/mwt_eco/src`, and the scripts that plan the logic on spare kinds
-  (`eco/plan.py`), wire the spares and reroute the changed nets (`eco/apply.tcl`), and record the result.
+- The change is in `eco/` at commit 4d6e200: patches to the RTL, the bench (test `sticky_stall`), the reference
+  model and `design.json`, applied to a copy under `build/mwt_eco/src`, and the scripts that plan the logic on spare
+  kinds (`eco/plan.py`), wire the spares and reroute the changed nets (`eco/apply.tcl`), and record the result. The
+  scripts are now the library in `flow/eco`.
 - The ECO (`build/mwt_eco`, configuration `signoff/mwt_eco.toml`, the same locked limits) takes 10 spares (one
   flop, five AO22, two NAND2, two inverters) and reroutes 25 nets on M2 to M5. M6 to M9 and their vias are held
   in its `[frozen]` table, with the base layers, ports, pins, pin order, outline and clock tree. Its goals of no
@@ -246,8 +254,11 @@ rumur (Debian package) for `make model`.
 | `make views` | Hand-off views, each read back; `make views-selftest` checks the read-back on bad inputs |
 | `make clock-tree-figures` | The tree-stage database's clock tree by level and fanout, insertion and clock slew at SS, TT and FF, port register offsets, and clock power at TT with the activity of the build's sign-off run |
 | `make cell-kinds` | Placed cells of the tree-stage and final databases by kind (logic, clock gates, clock tree, dummy loads, hold, spare, tie, port and repair buffers) |
+| `make buffer-classes` | Hold buffers of the final layout by the clock branches of launch and capture at SS and FF, and repair buffers by the repair and stage that placed them and by unit |
+| `make macro-duty` | Each macro's clock-enable duty on sign-off's workload beside its Liberty power, from `build/signoff` |
+| `make eco-selftest` | The metal-ECO library on its small cases in `tests/cases/eco`, each bad input of which must fail |
 | `make handoff HANDOFF_RUN=NAME` | The integration notes' tables and the layout picture from a finished run |
-| `make signoff` | Everything from a clean checkout to GDS and views, then `signoff run signoff/mwt.toml` in both modes and every group, the project's own checks, the RC fit and the self-tests |
+| `make signoff` | Everything from a clean checkout to GDS and views, then `signoff run signoff/mwt.toml` in both modes and every group, the macro duty record, the project's own checks, the RC fit and the self-tests |
 
 Unit benches are in `tests/unit/` (`run.sh` and `selftest.sh` in each folder). The documents are in `doc/`: the
 specification, the interface manual, the integration notes, the flow document and the design review table. Runs
