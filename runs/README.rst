@@ -39,6 +39,10 @@ eco-hold-round        2026-12-26  sign-off   +66.2   0       +8.4      0        
 base-1.2-trial        2026-12-26  sign-off   +66.2   0       +8.4      0         0      43,627       70,147
 eco-trials            2026-12-26  sign-off   +66.2   0       +8.4      \-        0      43,627       70,147
 release-1.2           2026-12-26  sign-off   +66.2   0       +8.4      0         0      43,627       70,147
+views-output-hold     2026-12-26  views      \-      \-      \-        \-        \-     43,627       \-
+trial-1.3a            2026-12-26  grt        +67.2   0       +15.0     \-        \-     43,627       71,300
+trial-1.3b            2026-12-26  grt        +82.9   0       +14.6     \-        \-     43,627       68,835
+trial-1.3c            2026-12-26  grt        +100.9  0       +4.9      \-        \-     43,627       67,040
 ====================  ==========  =========  ======  ======  ========  ========  =====  ===========  ======
 
 The DRC count of first-pass is the router's 5 markers and the sign-off deck's 171; that of second-pass is sign-off's
@@ -64,3 +68,7 @@ base-1.2-trial is the trial of release 1.2's base, whose databases equal release
 final database, and eco-trials are the metal-only ECO's trials on it. release-1.2 is the closing run of release 1.2.
 Its row gives the ECO's layout, whose base has the same figures except hold at SS (+13.1 ps on the base, +12.7 ps
 after the ECO); the worse hold of the two corners is at FF in both.
+
+views-output-hold wrote the hand-off views again from copies of release-1.2's final files with the corrected output
+arcs, and traced the GDS difference between two builds. trial-1.3a to trial-1.3c are tries of release 1.3's gated
+RTL and tree plan to global route (runs/trial-1.3.rst); their overflow was not read.

@@ -1,0 +1,80 @@
+Run trial-1.3: macro clock gating, the tree plan and the flow's buffers
+======================================================================
+
+Release 1.2's RTL with its sticky ``REPLICA_STALLED`` and with every macro clock pin gated in its wrapper was taken
+through the flow to global route in nine tries, each from a snapshot of the repository with the flow changes named
+below, at six threads. Three of them are runs of their own: trial-1.3a (try 1), trial-1.3b (try 6) and trial-1.3c
+(try 9). The cell counts are ``scripts/checks/cell_kinds.tcl`` and the hold counts the first line of
+``scripts/checks/hold_classes.tcl``, both on the global-route database. Release-1.2's global-route database is
+the reference.
+
+=====  =================================================  ======  =====  ======  =====  ======  =======  =========
+Try    Change against the one before                      Placed  Hold   Macro   Data   Repair  Setup    Clock
+                                                          cells   bufs   hold    hold   bufs    at SS    spread SS
+=====  =================================================  ======  =====  ======  =====  ======  =======  =========
+1.2    release-1.2 (reference)                            70,094  3,942  391     2,919  5,481  \-       147.2
+1      gated RTL, macro gates hung as the buffers were    71,300  5,103  642     3,798  5,555  +67.2    112.4
+2      macro taps measured again after the tree's edits,  \-      4,657  472     3,530  \-     +63.0    118.3
+       scan chains rotated to an early leaf
+4      macro target 60 ps kept on the best tap, shared    \-      3,707  213     2,781  \-     +41.0    131.1
+       feeds one stage up and retuned, port and outlying
+       registers aligned
+5      signal fanout limit 28                             69,165  3,596  118     2,703  5,009  +71.5    111.2
+6      shared-feed retune within 25 um, kept on the best  68,835  3,168  12      2,570  5,004  +82.9    113.9
+       tap
+9      delay cells ahead of early gates; hold margin 5    67,040  1,347  7       1,324  5,014  +100.9   113.8
+       ps at the tree stage and the global route
+=====  =================================================  ======  =====  ======  =====  ======  =======  =========
+
+Setup is the global-route stage's last figure, and the clock spread the tree stage's (latest less earliest register
+at SS, estimated). A dash is a figure that was not counted.
+
+Macro clocks
+------------
+
+With the gate in the wrapper, the tree plan takes each macro's gates off the clock net for the build, makes them
+``ICGx5`` beside the pins that they drive, and hangs them on the tap estimated to clock the macro ahead of its input
+registers. In try 1 the leads ranged from 20 ps late (``u_queue0.u_high``, clocked 37.4 ps after its registers at a
+target of 40 ahead) to 124 ps early, and the macro-input hold buffers rose from 391 to 642. The estimate misses the
+gate's delay at its real slew and the tree's later edits. Measuring each macro after every pass, counting lateness
+three times, aiming at 60 ps and keeping each macro on the tap that measured best gave leads of 44 to 89 ps at SS in
+try 4, and 7 macro hold buffers in try 9. The worst clock slew of the estimate is 71 ps at an ``ICGx5`` output at SS.
+
+Hold buffers on data pins
+-------------------------
+
+``hold_classes.tcl`` at FF on release-1.2's final layout put the 2,969 hold buffers on data pins in these main
+classes: gated branch to gated branch 755 (skew median 54.7 ps), port to ungated 739 (29.5 ps), gated branch to
+macro 601, ungated to gated branch 254 (56.4 ps), port to ``axi_clk`` 225 and ungated to ``axi_clk`` 119. The gated
+to gated transfers are wide register copies between pipeline gates with no logic between them, for example
+``u_map.o_word`` to ``u_overlap.cmp_*`` (63 ps at SS in try 4), ``u_map.a_fields`` to ``u_map.r_fields`` and
+``u_queue0.held_data`` to ``rdesc0_data``, so every bit takes a buffer when the capture gate is late. The gates on
+shared feeds ended 30.2 ps (SS) later than the entry registers, because a shared chain ends in a buffer of its own.
+
+Of the buffers of try 6 at FF (estimated parasitics), about 900 sat on paths whose slack without them was already
+positive: they served the 15 ps hold margin of the tree and global-route stages alone. A margin of 5 ps in both
+(try 9) left 1,183 hold buffers after the tree stage, where try 6 had 2,996. The routed and extracted layout loses
+12 to 15 ps of hold at FF against the global route, which the ECO stage mends to 10 ps on extracted parasitics, so
+the flow's settings take 5 ps at the tree stage and 10 ps at the global route.
+
+Repair buffers
+--------------
+
+``repair_classes.tcl`` on release-1.2's final layout found 3,820 of the 5,483 repair buffers on fanout trees and
+1,478 on setup rebuffering, all placed by the timing-driven global placement, which keeps its resizer's changes and
+had replaced 3,907 of the 3,930 synthesis buffers with 5,298 of its own. Global route and the ECO placed 140.
+
+Two changes were tried and dropped. Keeping none of the placement's resizer changes
+(``-keep_resize_below_overflow 0``, try 3) left setup at -351.6 ps after placement, with weak drivers on large
+loads, and was stopped. Adding ``repair_timing`` to the placement stage on top of it (try 8) met -8.0 ps, but the
+synthesis buffers came back as logic: 67,159 placed cells after placement against 63,963, so it was stopped too.
+The fanout limit of 28 (try 5), which keeps every net below 30 pins, cut the repair buffers to about 5,000.
+
+Open after these tries
+----------------------
+
+- Repair buffers stay near 5,000 against the target of 4,500. No kept change reached further.
+- Try 9 stops at global route. Whether the ECO stage's hold repair on the routed layout gives back what the lower
+  margins saved is decided only on the routed and extracted layout (run trial-1.3d).
+- The clock spread of the estimate stays near 114 ps at SS. The earliest registers are left where they are when no
+  later buffer lies within 30 um.
