@@ -912,6 +912,23 @@ proc gate_register_sums {gates} {
   return [list $sums $counts]
 }
 
+# mean arrival of the registers below a group of gates less that of their clock's registers, or "" when unknown
+proc members_late {members gates sums counts} {
+  set root [lindex [dict get $gates [lindex $members 0]] 0]
+  set sum 0.0
+  set count 0
+  foreach name $members {
+    if {[dict exists $counts $name]} {
+      set sum [expr {$sum + [dict get $sums $name]}]
+      incr count [dict get $counts $name]
+    }
+  }
+  if {!$count || ![dict exists $counts $root]} {
+    return ""
+  }
+  return [expr {$sum / $count - [dict get $sums $root] / [dict get $counts $root]}]
+}
+
 # Gates with a tree of their own reach their registers up to 180 ps after the gates that drive their registers
 # directly, because the builder does not balance the gated nets that it is given. Each such gate is fed instead
 # by a buffer of its own, hung on the earlier buffer of its clock's tree whose arrival, with the buffer and the
@@ -1039,19 +1056,10 @@ proc pad_early_gates {gates chains} {
     set inserted 0
     dict for {front record} $fronts {
       lassign $record members inst_name pin_name
-      set root [lindex [dict get $gates [lindex $members 0]] 0]
-      set sum 0.0
-      set count 0
-      foreach name $members {
-        if {[dict exists $counts $name]} {
-          set sum [expr {$sum + [dict get $sums $name]}]
-          incr count [dict get $counts $name]
-        }
-      }
-      if {!$count || ![dict exists $counts $root]} {
+      set late [members_late $members $gates $sums $counts]
+      if {$late eq ""} {
         continue
       }
-      set late [expr {$sum / $count - [dict get $sums $root] / [dict get $counts $root]}]
       if {$late >= -$::pad_window} {
         continue
       }
@@ -1194,19 +1202,10 @@ proc retune_shared_feeds {gates chains} {
     lassign [gate_register_sums $gates] sums counts
     set lates [dict create]
     dict for {chain members} $chains {
-      set root [lindex [dict get $gates [lindex $members 0]] 0]
-      set sum 0.0
-      set count 0
-      foreach name $members {
-        if {[dict exists $counts $name]} {
-          set sum [expr {$sum + [dict get $sums $name]}]
-          incr count [dict get $counts $name]
-        }
-      }
-      if {!$count || ![dict exists $counts $root]} {
+      set late [members_late $members $gates $sums $counts]
+      if {$late eq ""} {
         continue
       }
-      set late [expr {$sum / $count - [dict get $sums $root] / [dict get $counts $root]}]
       dict set lates $chain $late
       set tap [[[$block findInst $chain] findITerm A] getNet]
       if {![dict exists $best $chain] || abs($late) < [lindex [dict get $best $chain] 1]} {
