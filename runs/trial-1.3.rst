@@ -2,7 +2,7 @@ Run trial-1.3: macro clock gating, the tree plan and the flow's buffers
 ======================================================================
 
 Release 1.2's RTL with its sticky ``REPLICA_STALLED`` and with every macro clock pin gated in its wrapper was taken
-through the flow to global route in nine tries, each from a snapshot of the repository with the flow changes named
+through the flow to global route in ten tries, each from a snapshot of the repository with the flow changes named
 below, at six threads. Three of them are runs of their own: trial-1.3a (try 1), trial-1.3b (try 6) and trial-1.3c
 (try 9). The cell counts are ``scripts/checks/cell_kinds.tcl`` and the hold counts the first line of
 ``scripts/checks/hold_classes.tcl``, both on the global-route database. Release-1.2's global-route database is
@@ -24,6 +24,9 @@ Try    Change against the one before                      Placed  Hold   Macro  
        tap
 9      delay cells ahead of early gates; hold margin 5    67,040  1,347  7       1,324  5,014  +100.9   113.8
        ps at the tree stage and the global route
+10     try 9 with 10 ps at the global route, and          66,953  1,435  \-      \-     4,853  +40.3    \-
+       placement buffer trees that no limit needs
+       removed (dropped)
 =====  =================================================  ======  =====  ======  =====  ======  =======  =========
 
 Setup is the global-route stage's last figure, and the clock spread the tree stage's (latest less earliest register
@@ -64,17 +67,32 @@ Repair buffers
 1,478 on setup rebuffering, all placed by the timing-driven global placement, which keeps its resizer's changes and
 had replaced 3,907 of the 3,930 synthesis buffers with 5,298 of its own. Global route and the ECO placed 140.
 
-Two changes were tried and dropped. Keeping none of the placement's resizer changes
+Three changes were tried and dropped. Keeping none of the placement's resizer changes
 (``-keep_resize_below_overflow 0``, try 3) left setup at -351.6 ps after placement, with weak drivers on large
 loads, and was stopped. Adding ``repair_timing`` to the placement stage on top of it (try 8) met -8.0 ps, but the
 synthesis buffers came back as logic: 67,159 placed cells after placement against 63,963, so it was stopped too.
-The fanout limit of 28 (try 5), which keeps every net below 30 pins, cut the repair buffers to about 5,000.
+Removing, after placement, the placement's buffer trees whose sinks stay within the limit, whose driver has 100 ps of
+setup slack and whose nets load it with under 30 fF (try 10, on try 9's settings with a global-route hold margin of
+10 ps) took out 684 buffers, of which repair_design put back 203 more than before. The tree stage then met setup
+with 25.5 ps where try 9 had 75.4, and global-route repair added 495 buffers to reach its margin, so the global route
+ended with 4,853 repair buffers against try 9's 5,014 at +40.3 ps of setup against +100.9. The trees that it removed
+had their slack with ideal clocks only. The fanout limit of 28 (try 5), which keeps every net below 30 pins, is the
+one change kept, and it cut the repair buffers to about 5,000.
+
+Routed try
+----------
+
+Try 9 was routed and taken through the ECO stage (hold margins 5 ps at the tree stage and the global route). The
+routed layout read hold at -26.6 ps at SS and -14.4 ps at FF on the ECO stage's extraction, with 568 endpoints under
+the ECO's 10 ps margin. The ECO added 545 cells, and the hold buffers rose from 1,347 to 1,891. After it: setup +127.9 ps, hold +6.8
+ps at SS and +7.7 ps at FF on the stage's own extraction, 67,585 placed cells and 1,891 hold buffers (1,831 on data
+pins, 53 on shift paths, 7 on macro inputs). The hold left below the margin at both corners and the ECO's share of the
+buffers led to the global-route margin of 10 ps of the flow's settings, which run trial-1.3d takes through sign-off.
 
 Open after these tries
 ----------------------
 
 - Repair buffers stay near 5,000 against the target of 4,500. No kept change reached further.
-- Try 9 stops at global route. Whether the ECO stage's hold repair on the routed layout gives back what the lower
-  margins saved is decided only on the routed and extracted layout (run trial-1.3d).
+- Hold buffers on data pins were 1,831 after try 9's ECO, against the target of 1,500.
 - The clock spread of the estimate stays near 114 ps at SS. The earliest registers are left where they are when no
   later buffer lies within 30 um.
