@@ -1,6 +1,8 @@
 # Detailed route of the nets whose wires were destroyed. The router can stop with DRT-1231 (a pin without an access
 # point) on a net that was not touched, or end with violations. The nets named then lose their wires and are routed
-# again, in at most three routes in all, and violations left after the third are an error. Returns the nets routed.
+# again. Each cause has three routes of its own, because in trial-1.3d two DRT-1231 stops took the routes that the
+# violations then needed, and violations left after the third route that ends with them are an error. Returns the
+# nets routed.
 proc violation_nets {words} {
   set block [ord::get_db_block]
   set nets {}
@@ -21,7 +23,9 @@ proc violation_nets {words} {
 
 proc route_open_nets {tag reroute drc_report args} {
   set block [ord::get_db_block]
-  for {set attempt 1} {1} {incr attempt} {
+  set stops 0
+  set attempt 0
+  while {1} {
     utl::teeStringBegin
     set failed [catch {
       detailed_route \
@@ -32,9 +36,10 @@ proc route_open_nets {tag reroute drc_report args} {
     set log [utl::teeStringEnd]
 
     if {$failed} {
+      incr stops
       set text [join [regexp -all -inline -line {^.*DRT-1231.*$} "$log\n$message"] \n]
       set blocked [violation_nets [regexp -all -inline {[^\s,;()]+} $text]]
-      if {$attempt >= 3 || ![llength $blocked]} {
+      if {$stops >= 3 || ![llength $blocked]} {
         error "$tag: detailed_route failed: $message"
       }
       set cause "DRT-1231"
@@ -43,6 +48,7 @@ proc route_open_nets {tag reroute drc_report args} {
       if {$violations == 0} {
         return $reroute
       }
+      incr attempt
       set channel [open $drc_report]
       set text [read $channel]
       close $channel
