@@ -254,7 +254,8 @@ the margins are in ps.
        each endpoint still under the margin, judged on the extracted wires where its worst path is unchanged,
        wherever setup at SS has 80 ps of room. Unchanged cells stay locked while the new ones are legalized. Only
        the nets whose pins, cells or guides changed lose their wires and are routed again, then fill, and
-       extraction for the figures.
+       extraction for the figures. A DRT-1231 stop or router violations send the nets named back to the router,
+       three routes for each cause, and violations left after the third are an error.
      - ``eco.tcl``, ``open.tcl``, ``backend.tcl``, both SDC files, ``tech.tcl``, hold margin, router threads
    * - Finish
      - ``finish``

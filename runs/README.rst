@@ -43,6 +43,7 @@ views-output-hold     2026-12-26  views      \-      \-      \-        \-       
 trial-1.3a            2026-12-26  grt        +67.2   0       +15.0     \-        \-     43,627       71,300
 trial-1.3b            2026-12-26  grt        +82.9   0       +14.6     \-        \-     43,627       68,835
 trial-1.3c            2026-12-26  grt        +100.9  0       +4.9      \-        \-     43,627       67,040
+trial-1.3d            2026-12-27  eco        +132.3  0       -3.5      \-        25     43,627       67,352
 ====================  ==========  =========  ======  ======  ========  ========  =====  ===========  ======
 
 The DRC count of first-pass is the router's 5 markers and the sign-off deck's 171; that of second-pass is sign-off's
@@ -71,4 +72,6 @@ after the ECO); the worse hold of the two corners is at FF in both.
 
 views-output-hold wrote the hand-off views again from copies of release-1.2's final files with the corrected output
 arcs, and traced the GDS difference between two builds. trial-1.3a to trial-1.3c are tries of release 1.3's gated
-RTL and tree plan to global route (runs/trial-1.3.rst); their overflow was not read.
+RTL and tree plan to global route (runs/trial-1.3.rst); their overflow was not read. trial-1.3d is make signoff on
+those settings, stopped in the ECO stage by 25 router violations; its row gives the routed layout before the ECO,
+with the ECO's violations and the cells of the global route.

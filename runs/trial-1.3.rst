@@ -87,12 +87,36 @@ routed layout read hold at -26.6 ps at SS and -14.4 ps at FF on the ECO stage's 
 the ECO's 10 ps margin. The ECO added 545 cells, and the hold buffers rose from 1,347 to 1,891. After it: setup +127.9 ps, hold +6.8
 ps at SS and +7.7 ps at FF on the stage's own extraction, 67,585 placed cells and 1,891 hold buffers (1,831 on data
 pins, 53 on shift paths, 7 on macro inputs). The hold left below the margin at both corners and the ECO's share of the
-buffers led to the global-route margin of 10 ps of the flow's settings, which run trial-1.3d takes through sign-off.
+buffers led to the global-route margin of 10 ps of the flow's settings.
+
+Run trial-1.3d
+--------------
+
+``make signoff`` on a clean checkout of commit e0974b9 (the flow's settings: 5 ps at the tree stage, 10 ps at the
+global route) at six threads, in its own folder, stopped in the ECO stage. At global route it had 67,352 placed cells,
+1,659 hold buffers (1,607 on data pins, 45 on shift paths, 7 on macro inputs), 5,014 repair buffers and +100.9 ps of
+setup, with hold at +13.0 ps (SS) and +9.7 ps (FF). Routed and extracted, setup was +132.3 ps and hold -3.5 ps (SS) and
+-2.6 ps (FF). The ECO added 323 cells and rerouted 647 nets, and the router then stopped twice with DRT-1231 on one
+untouched net each, which used two of the stage's three routes, so it failed with 25 violations (16 shorts on M2
+and M3, 4 cut spacing, 4 recheck, 1 metal spacing). The reroute loop now gives each cause three routes of its own
+(commit b32b7c2). With that script alone changed, the ECO stage was run again in the same folder: the two DRT-1231
+stops recurred, and the 25 violations stayed through two more routes of their 35 nets, so the stage failed again and
+the run was stopped before finish, views and sign-off.
+
+The violations lie in small boxes (about 0.03 x 0.02 um) between a new net of the ECO (``net14xxx``) and a
+neighbouring net. Eight of the first ten are at the east and west core edges (x near 209.3 to 209.9 um and 4.5 um),
+among the port buffers, the hold buffers of port paths, the edge taps and the fill of the routed layout; the others
+are among registers and fill in the core. Not traced: which ECO cells were legalized there, and whether the fill that
+the ECO restores or the pin access of the new cells causes the shorts. Try 9, with 545 ECO cells and 1,090 nets
+rerouted, routed clean.
+
 
 Open after these tries
 ----------------------
 
 - Repair buffers stay near 5,000 against the target of 4,500. No kept change reached further.
-- Hold buffers on data pins were 1,831 after try 9's ECO, against the target of 1,500.
+- Hold buffers on data pins were 1,831 after try 9's ECO and 1,607 at trial-1.3d's global route, against the target
+  of 1,500, and placed cells 67,585 after try 9's ECO against 67,500.
+- The ECO stage's 25 router violations of trial-1.3d, so no release-1.3 layout has been signed off.
 - The clock spread of the estimate stays near 114 ps at SS. The earliest registers are left where they are when no
   later buffer lies within 30 um.
