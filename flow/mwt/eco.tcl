@@ -375,6 +375,12 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
+# New cells keep a site of padding from their neighbours, as the tree stage's legalization gives every cell. Without
+# it the new cells of trial-1.3d abutted locked cells at the core edges, and 25 shorts on their pins' wires stayed
+# through three routes.
+if {[llength $added]} {
+  set_placement_padding -instances [get_cells $added] -left $::env(PLACE_PAD) -right $::env(PLACE_PAD)
+}
 set removed 0
 dict for {name master} $masters_before {
   if {[$block findInst $name] eq "NULL" && ![string match FILLER* $master] && ![string match DECAP* $master]} {
