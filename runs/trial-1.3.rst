@@ -106,17 +106,22 @@ the run was stopped before finish, views and sign-off.
 The violations lie in small boxes (about 0.03 x 0.02 um) between a new net of the ECO (``net14xxx``) and a
 neighbouring net. Eight of the first ten are at the east and west core edges (x near 209.3 to 209.9 um and 4.5 um),
 among the port buffers, the hold buffers of port paths, the edge taps and the fill of the routed layout; the others
-are among registers and fill in the core. Not traced: which ECO cells were legalized there, and whether the fill that
-the ECO restores or the pin access of the new cells causes the shorts. Try 9, with 545 ECO cells and 1,090 nets
-rerouted, routed clean.
+are among registers and fill in the core. The ECO session legalized its new cells with no padding, while the tree
+stage legalizes every cell with a site on each side, so new hold buffers abutted locked cells. With the ECO stage
+legalizing its new cells with that padding (commit 86f116f), the stage was run once more on the same routed database
+in a copy of the folder: one DRT-1231 stop, then no violation, 323 cells added and 648 nets routed again in 883 s.
+On the stage's extraction setup was +124.2 ps and hold +17.9 ps (SS) and +9.4 ps (FF). The layout then had 67,675
+placed cells, 1,981 hold buffers (1,916 on data pins, 58 on shift paths, 7 on macro inputs) and 5,015 repair buffers.
 
 
 Open after these tries
 ----------------------
 
 - Repair buffers stay near 5,000 against the target of 4,500. No kept change reached further.
-- Hold buffers on data pins were 1,831 after try 9's ECO and 1,607 at trial-1.3d's global route, against the target
-  of 1,500, and placed cells 67,585 after try 9's ECO against 67,500.
-- The ECO stage's 25 router violations of trial-1.3d, so no release-1.3 layout has been signed off.
+- Hold buffers on data pins were 1,831 after try 9's ECO and 1,916 after trial-1.3d's, against the target of 1,500.
+  The ECO stage adds 300 to 550 hold buffers on the routed layout, which the lower margins of the earlier stages
+  leave to it.
+- No release-1.3 layout has been signed off. After the padded ECO, trial-1.3d's layout has 67,675 placed cells
+  against the goal of 67,500 and 1,916 hold buffers on data pins against 1,500.
 - The clock spread of the estimate stays near 114 ps at SS. The earliest registers are left where they are when no
   later buffer lies within 30 um.

@@ -26,7 +26,8 @@ sticky `REPLICA_STALLED` in the RTL, and every macro clock pin is gated in its m
 mutants pass on the gated RTL). The flow plans the macro gates into the clock tree and changes the tree, the scan
 chain starts, the fanout limit and the hold margins to cut hold and repair buffers (runs trial-1.3a to trial-1.3c
 to global route). Head has not been signed off: run trial-1.3d, `make signoff` on these settings, stopped in the ECO
-stage with 25 router violations (`runs/trial-1.3.rst`), so the figures below are release-1.2's. The metal-ECO
+stage with 25 router violations, which legalizing the ECO's new cells with a site of padding removed on the same
+routed database (`runs/trial-1.3.rst`); so the figures below are release-1.2's. The metal-ECO
 scripts are a flow library in `flow/eco` with their own self-test (`make eco-selftest`). The Liberty models' output
 arcs now equal the flat block at the SDC view's loads, and the GDS carries no time stamps (run views-output-hold).
 
@@ -221,12 +222,12 @@ Closed:
 
 Open:
 
-- Release 1.3 (runs trial-1.3a to trial-1.3d): the ECO stage of trial-1.3d ends with 25 router violations at the
-  core edges and among fill, untraced. At global route the settings gave 67,352 placed cells (goal at most 67,500),
-  1,607 hold buffers on data pins (at most 1,500), 5,014 repair buffers (at most 4,500, missed by every change tried:
-  the fanout limit of 28 kept, placement without the resizer's kept buffers, with repair_timing at placement, and the
-  removal of unneeded buffer trees dropped) and an estimated clock spread of 114 ps at SS. Power with the gated macros,
-  sign-off's clock skew, the RC correlation and the stage margins have not been measured on a release-1.3 layout.
+- Release 1.3 (runs trial-1.3a to trial-1.3d): no layout signed off yet. After trial-1.3d's ECO, with the padding,
+  the layout has 67,675 placed cells (goal at most 67,500), 1,916 hold buffers on data pins (at most 1,500) and
+  5,015 repair buffers (at most 4,500, missed by every change tried: the fanout limit of 28 kept, placement without
+  the resizer's kept buffers, with repair_timing at placement, and the removal of unneeded buffer trees dropped).
+  Power with the gated macros, sign-off's clock skew, the RC correlation and the stage margins have not been
+  measured on a release-1.3 layout.
 - Hold at SS against release 1.0, listed in `signoff/pending`: +13.1 ps on the base and +12.7 ps after the ECO,
   against +24.3 ps, on `scan_in[12]` into the first flop of its chain, clocked 39.9 ps after the register that the
   port delays count from.
