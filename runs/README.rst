@@ -74,4 +74,5 @@ views-output-hold wrote the hand-off views again from copies of release-1.2's fi
 arcs, and traced the GDS difference between two builds. trial-1.3a to trial-1.3c are tries of release 1.3's gated
 RTL and tree plan to global route (runs/trial-1.3.rst); their overflow was not read. trial-1.3d is make signoff on
 those settings, stopped in the ECO stage by 25 router violations; its row gives the routed layout before the ECO,
-with the ECO's violations and the cells of the global route.
+with the ECO's violations and the cells of the global route. Its ECO stage, run again on the same routed database with
+the new cells padded, routed with no violation (67,675 placed cells after it).
