@@ -113,6 +113,31 @@ in a copy of the folder: one DRT-1231 stop, then no violation, 323 cells added a
 On the stage's extraction setup was +124.2 ps and hold +17.9 ps (SS) and +9.4 ps (FF). The layout then had 67,675
 placed cells, 1,981 hold buffers (1,916 on data pins, 58 on shift paths, 7 on macro inputs) and 5,015 repair buffers.
 
+In that copy, ``make finish`` and ``signoff run signoff/mwt.toml`` (views, own checks and self-tests not run) printed
+``SIGNOFF FAIL mwt (not signed off): 27 passed; failed: goals, record; not applicable: lock, frozen, antenna,
+rebuilt, levels``. The lock was not applicable because the copy stands outside the project's folder. ``goals`` failed
+on ``placed_cells`` (67,675 against at most 67,500), and ``record`` on ``power_mw`` against release-1.2's row; every
+other group passed, among them equivalence, bench, mutants, coverage, the read-only ``REPLICA_STALLED`` fault, slack,
+clocks, electrical, routing, DRC and LVS. Sign-off's figures against release-1.2:
+
+===============================  ===========  ==================================
+Figure                           release-1.2  trial-1.3d, ECO with padded cells
+===============================  ===========  ==================================
+Power at the workload            125.71 mW    75.35 mW (goal at most 95)
+Macros' Liberty power            62.1 mW      11.69 mW
+Clock power                      7.06 mW      7.15 mW
+Clock skew                       141.6 ps     112.7 ps
+Clock insertion                  \-           385.9 ps
+Port register skew               35.2 ps      45.5 ps
+Setup at SS                      +66.2 ps     +89.7 ps
+Hold at SS, at FF                +12.7, +8.4  +20.5, +7.4 ps
+Placed cells                     70,147       67,675
+===============================  ===========  ==================================
+
+Each macro's clock-enable duty on the workload (``scripts/checks/macro_duty.py`` on that run's activity) and Liberty
+power: the four 256x128 table macros 12.5% and 1.68 mW together, the ten 256x64 macros (map and bitmap) 4.8% on
+average and 2.38 mW, and the six register files 24.8% and 7.63 mW.
+
 
 Open after these tries
 ----------------------
@@ -122,6 +147,7 @@ Open after these tries
   The ECO stage adds 300 to 550 hold buffers on the routed layout, which the lower margins of the earlier stages
   leave to it.
 - No release-1.3 layout has been signed off. After the padded ECO, trial-1.3d's layout has 67,675 placed cells
-  against the goal of 67,500 and 1,916 hold buffers on data pins against 1,500.
+  against the goal of 67,500, 1,916 hold buffers on data pins against 1,500, sign-off clock skew 112.7 ps against
+  100, clock power 7.15 mW against 7.06, and hold at FF +7.4 ps against +8.4.
 - The clock spread of the estimate stays near 114 ps at SS. The earliest registers are left where they are when no
   later buffer lies within 30 um.
