@@ -18,16 +18,17 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 # stage repairs to 5 ps and the global route, nearer the routed wires, to 10 ps. Setup lost
 # 39.3 ps from the global route to extraction in fifth-pass and 21 to 23 ps on re-estimates with the RC fit of the
 # global route's lengths, so the global-route setup margin is 40 ps.
-# The ECO mends hold up to 10 ps at both corners. At 2 ps (release 1.0 and the trial runs) the crossings of the
+# The ECO mends hold up to 12 ps at both corners. At 2 ps (release 1.0 and the trial runs) the crossings of the
 # 50 ps clk/axi_clk window ended at +2.7 ps at FF in trial-1.1b, below release 1.0's +6.4 ps. On trial-1.1b's routed
 # database a margin of 8 ps found 34 endpoints, added 6 hold buffers and left hold at +15.1 ps (SS) and +7.4 ps (FF)
-# with setup unchanged at +61.0 ps (run release-1.1, section ECO margin); 10 ps keeps room for the differences
-# between the stage's extraction and sign-off's.
+# with setup unchanged at +61.0 ps (run release-1.1, section ECO margin); 10 ps was to keep room for the
+# differences between the stage's extraction and sign-off's. In trial-1.3d 10 ps at the stage left +9.4 ps at FF on its
+# extraction and +7.4 ps at sign-off, under release 1.2's +8.4 ps, so the stage mends to 12 ps.
 CTS_SETUP_MARGIN ?= 25
 CTS_HOLD_MARGIN ?= 5
 GRT_SETUP_MARGIN ?= 40
 GRT_HOLD_MARGIN ?= 10
-ECO_HOLD_MARGIN ?= 10
+ECO_HOLD_MARGIN ?= 12
 ROUTE_THREADS ?= 8
 
 CORNERS = ss tt ff

@@ -290,7 +290,7 @@ remove_fillers
 global_route -start_incremental
 repair_design -slew_margin $limit_margin -cap_margin $limit_margin -verbose
 repair_timing -setup -setup_margin 0 -verbose
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+repair_hold $::env(ECO_HOLD_MARGIN)
 
 # last hold round at the load pins
 # repair_timing -hold can leave endpoints under its margin, with RSZ-0064 or without any warning. A net that the

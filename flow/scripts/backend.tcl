@@ -24,6 +24,21 @@ proc stage_timing {title file} {
     -fields {slew cap fanout} >> $file
 }
 
+# Hold repair with the delay cells freed for it alone (hold_cells of the technology view); every other repair
+# keeps the session's dont_use list.
+proc repair_hold {margin} {
+  set cells [get_lib_cells $::hold_cells]
+  if {![llength $cells]} {
+    error "repair_hold: no cell matches $::hold_cells"
+  }
+  unset_dont_use $cells
+  set failed [catch {repair_timing -hold -hold_margin $margin -verbose} message options]
+  set_dont_use $cells
+  if {$failed} {
+    return -options $options $message
+  }
+}
+
 # setup slack of every constrained endpoint, in ps, for the stage-margin check
 proc write_endpoint_slacks {file} {
   set channel [open $file w]

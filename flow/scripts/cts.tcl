@@ -32,7 +32,7 @@ stage_timing "tree built" $report
 # repair at both corners, setup first
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns 100 -verbose
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -verbose
+repair_hold $::env(CTS_HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

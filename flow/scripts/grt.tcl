@@ -31,7 +31,7 @@ global_route -end_incremental -congestion_report_file [stage_report grt_congesti
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -repair_tns 100 -verbose
 estimate_parasitics -global_routing
-repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -verbose
+repair_hold $::env(GRT_HOLD_MARGIN)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file [stage_report grt_congestion_timing.rpt]

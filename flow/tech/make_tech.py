@@ -41,6 +41,12 @@ DONT_USE = [
     "ICGx*DC_*",
 ]
 
+# Hold-repair delay cells: barred like the rest of the *xp* cells in every session, but left unmarked in the Liberty
+# views, since a Liberty dont_use cannot be lifted in a session. The stages lift the session's mark for hold repair
+# alone (repair_hold in the back-end procedures), where the resizer takes the buffer with the most delay for its area:
+# HB4xp67 gives about 2.4 times BUFx2's delay (35 against 14 ps at FF, RVT) for 1.4 times its area.
+HOLD_CELLS = ["HB*xp67_ASAP7*"]
+
 LAYER_LINE = re.compile(r"^\s*set_layer_rc\s+-layer\s+(M\d+)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)")
 VIA_LINE = re.compile(r"^\s*set_layer_rc\s+-via\s+(V\d+)\s+-resistance\s+(\S+)")
 WIRE_LINE = re.compile(r"^\s*set_wire_rc\s+-signal\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)")
@@ -53,6 +59,10 @@ VIAS = ["V1", "V2", "V3", "V4", "V5", "V6"]
 
 def dont_use(cell):
     return any(fnmatch.fnmatchcase(cell, pattern) for pattern in DONT_USE)
+
+
+def hold_cell(cell):
+    return any(fnmatch.fnmatchcase(cell, pattern) for pattern in HOLD_CELLS)
 
 
 def open_text(path):
@@ -74,7 +84,7 @@ def mark_library(source, target):
                     conditions.setdefault(nominal.group(1), float(nominal.group(2)))
                 continue
             cells.append(match.group(2))
-            if dont_use(match.group(2)):
+            if dont_use(match.group(2)) and not hold_cell(match.group(2)):
                 outfile.write(match.group(1) + "  dont_use : true;\n")
                 marked.append(match.group(2))
     if not cells:
@@ -200,6 +210,9 @@ def main():
     unmatched = [p for p in DONT_USE if not any(fnmatch.fnmatchcase(c, p) for c in every_cell)]
     if unmatched:
         raise SystemExit(f"make_tech: dont_use patterns match no cell: {unmatched}")
+    unmatched = [p for p in HOLD_CELLS if not any(fnmatch.fnmatchcase(c, p) and dont_use(c) for c in every_cell)]
+    if unmatched:
+        raise SystemExit(f"make_tech: hold cell patterns match no barred cell: {unmatched}")
     for needed in ("DFFHQNx1_ASAP7_75t_L", "SDFHx1_ASAP7_75t_L", "ICGx1_ASAP7_75t_L", "BUFx4_ASAP7_75t_L"):
         if needed in marked_cells or needed not in every_cell:
             raise SystemExit(f"make_tech: {needed} must stay usable")
@@ -263,6 +276,7 @@ def main():
     tcl.append("")
     tcl.append("# cells")
     tcl.append(f"set dont_use {tcl_list(DONT_USE)}")
+    tcl.append(f"set hold_cells {tcl_list(HOLD_CELLS)}")
     tcl.append("set site asap7sc7p5t")
     tcl.append("set tie_hi {TIEHIx1_ASAP7_75t_L H}")
     tcl.append("set tie_lo {TIELOx1_ASAP7_75t_L L}")
