@@ -27,14 +27,14 @@ writes the following into ``build/tech``:
      - Contents
    * - ``lib/ss``, ``lib/tt``, ``lib/ff``
      - The PDK's NLDM Liberty files of five cell groups in three Vt flavours, one folder per corner, with
-       ``dont_use : true`` added to every don't-use cell
+       ``dont_use : true`` added to every don't-use cell but the hold-repair delay cells
    * - ``tech.tcl``
      - The set-up that every stage sources: LEF, GDS and Liberty paths per corner and per Vt, corner conditions,
        cell roles, don't-use patterns, routing layers and the path of ``rc.tcl``
    * - ``rc.tcl``
      - Layer, via and wire resistance and capacitance for the estimates before extraction
    * - ``dont_use.txt``
-     - Every cell marked don't-use
+     - Every cell marked don't-use in the Liberty files
    * - ``tech.mk``
      - The same settings as make variables. No makefile of the flow includes it.
 
@@ -107,6 +107,14 @@ Pattern                                                   Reason
 In the set-up of fifth-pass these patterns marked 255 of the 606 cells, 85 in each Vt. The set-up stops when a
 pattern matches no cell, and when ``DFFHQNx1``, ``SDFHx1``, ``ICGx1`` or ``BUFx4`` (LVT) is missing or would become
 don't-use.
+
+The delay cells ``HB1xp67`` to ``HB4xp67`` (``hold_cells`` in ``tech.tcl``, pattern ``HB*xp67_ASAP7*``) fall under
+``*xp*_ASAP7*`` in every session, but their Liberty entries carry no ``dont_use``, since OpenROAD cannot lift a
+Liberty mark in a session. Each stage's hold repair (``repair_hold`` in ``backend.tcl``) lifts the session's mark
+for itself alone and sets it again. The resizer then takes the buffer with the most delay for its area,
+``HB4xp67_ASAP7_75t_R``: about 35 ps at FF against 14 ps for ``BUFx2_ASAP7_75t_R``, for 1.4 times its area, where
+port inputs had taken chains of five and six ``BUFx2``. The set-up then marks 243 cells, and stops when a hold-cell
+pattern matches no barred cell.
 
 Routing layers
 ~~~~~~~~~~~~~~
@@ -247,10 +255,10 @@ the margins are in ps.
      - ``eco``
      - ``flow/mwt/eco.tcl``
      - Extraction of the routed database in a child session, then nothing more when setup at SS is at least
-       zero, hold at SS and FF at least 10 ps and no pin over or within 5% of a slew, capacitance or fanout limit
+       zero, hold at SS and FF at least 12 ps and no pin over or within 5% of a slew, capacitance or fanout limit
        at SS. Otherwise drivers near a limit are swapped to the SLVT twin of the same footprint, and inside an
        incremental global route ``repair_design`` with 5% margin, setup repair with margin 0 and hold repair with
-       margin 10 follow. A last hold round then puts one ``BUFx2`` (``eco_hold_*``) in front of the load pin of
+       margin 12 follow. A last hold round then puts one ``BUFx2`` (``eco_hold_*``) in front of the load pin of
        each endpoint still under the margin, judged on the extracted wires where its worst path is unchanged,
        wherever setup at SS has 80 ps of room. Unchanged cells stay locked while the new ones are legalized. Only
        the nets whose pins, cells or guides changed lose their wires and are routed again, then fill, and
@@ -671,7 +679,12 @@ Correlation record
 
 Three figures show how well the estimates ahead of detailed routing predict the extracted layout, all at SS. The
 ``rc_correlation`` check compares the global-route wire capacitance of the 2,000 longest nets with the extracted
-one, taking the global route as the estimate, and gives the mean absolute and mean signed error. It also compares
+one, taking the global route as the estimate, and gives the mean absolute and mean signed error. The global-route
+stage writes each net's terminals beside its capacitance (a CRC-32 of its sorted pin names), and a net that a later
+stage rebuilt under the same name, such as a port net whose load the ECO moved behind a new hold buffer, is left
+out of the comparison and named; the check fails when more than a tenth of the nets are gone or rebuilt. In the
+first release-1.3 run five such nets (four ``scan_in`` nets and one other), each estimated three to five times its
+extracted capacitance, took the error from 9.83% on the 1,995 others to 10.61%. It also compares
 the setup WNS after global-route repair with the extracted WNS of the final layout. The ``stage_margins`` check
 takes every endpoint that met the post-CTS setup target of 25 ps (the clock tree stage's setup margin) and gives
 the largest amount by which its extracted slack falls below that target. The limits are 10% mean absolute error,

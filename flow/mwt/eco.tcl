@@ -35,12 +35,13 @@ if {![file exists $routed_spef]} {
   error "eco: the extraction of 5_route.odb wrote no $routed_spef"
 }
 
+# the extraction is read ahead of the SDC, whose port budgets count from the register nearest the mean clock
+# arrival as timed then (open_stage)
 set ::clock_tree_built 1
-open_stage $::env(BUILD_DIR)/5_route.odb
+open_stage $::env(BUILD_DIR)/5_route.odb $routed_spef
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $::min_routing_layer-$::max_routing_layer \
   -clock $::min_clock_routing_layer-$::max_routing_layer
-read_both $routed_spef
 set report [stage_report eco.txt]
 file delete $report
 set block [ord::get_db_block]

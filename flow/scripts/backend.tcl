@@ -127,6 +127,19 @@ proc latency_summary {file} {
 
 # routed length (um) and wire capacitance (fF) of the longest signal nets; lengths from the global route,
 # or from the detailed route once wires exist
+# a net's terminals (instance pins and ports, sorted) as a CRC-32, so that a later stage can tell a net that kept its
+# name but was rebuilt, say by a hold buffer put in front of one of its loads
+proc net_signature {db_net} {
+  set pins {}
+  foreach iterm [$db_net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$db_net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [zlib crc32 [join [lsort $pins] " "]]
+}
+
 proc write_net_caps {file count scene} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set rows {}
@@ -146,11 +159,12 @@ proc write_net_caps {file count scene} {
     }
   }
   set channel [open $file w]
-  puts $channel "# net length_um wire_cap_ff at $scene"
+  puts $channel "# net length_um wire_cap_ff terminals_crc32 at $scene"
   foreach row [lrange [lsort -real -decreasing -index 1 $rows] 0 [expr {$count - 1}]] {
     lassign $row net length
     set cap [$net wire_capacitance [sta::find_scene $scene] max]
-    puts $channel [format "%s %.3f %.4f" [get_full_name $net] $length [expr {$cap * 1e15}]]
+    puts $channel [format "%s %.3f %.4f %s" [get_full_name $net] $length [expr {$cap * 1e15}] \
+      [net_signature [sta::sta_to_db_net $net]]]
   }
   close $channel
   return [llength $rows]

@@ -41,9 +41,27 @@ proc check_constraints {} {
   }
 }
 
-proc open_stage {odb} {
+# After the tree the SDC's port budgets count from the register nearest the mean clock arrival (at_mean_arrival),
+# which is chosen when the SDC is read and kept for the session; sign-off chooses it on the extracted layout. Read
+# on bare cells, as the stages did up to release 1.3's first run, the register came out 26 ps later than sign-off's
+# at SS (u_map.skid0[0] against u_map.skid0[105]), so the global route and the ECO saw every input port's setup
+# 26 ps better than sign-off did, and its hold worse; the ECO then put a second HB4xp67 on input paths whose hold
+# met its margin, which left setup at SS at +26.4 ps on the final layout. The wires are therefore estimated from
+# the placement before the SDC is read: on that run's routed database the choice then timed the worst input path
+# within 4 ps of extraction (the ECO stage reads the extraction itself first).
+proc open_stage {odb {spef ""}} {
   read_libraries
   read_db $odb
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    source $::rc_file
+    if {$spef eq ""} {
+      estimate_parasitics -placement
+    } else {
+      foreach corner {ss ff} {
+        read_spef -corner $corner $spef
+      }
+    }
+  }
   read_constraints
 }
 

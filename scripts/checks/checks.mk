@@ -165,6 +165,20 @@ buffer-classes:
 	status=$$?; grep -E '^(repair|  |log |signal|PASS|FAIL)' $$log; \
 	if [ $$status -ne 0 ] || ! grep -q '^PASS' $$log; then echo "FAIL: repair_classes, log $$log"; exit 1; fi
 
+# worst setup and hold slack at the macro clock gates' enables, at SS and FF on the final layout in functional mode,
+# sign-off's mode for both checks
+.PHONY: gate-enables
+gate-enables:
+	@mkdir -p $(CHECK_DIR)
+	@for corner in ss ff; do \
+		log=$(CHECK_DIR)/gate_enables_$$corner.log; \
+		$(CHECK_ENV) CHECK_ODB=$(FINAL).odb CHECK_CORNER=$$corner CHECK_SDC=$(FUNC_SDC) CHECK_SPEF=$(FINAL)_$$corner.spef \
+			CHECK_OUT=$(CHECK_DIR)/gate_enables_$$corner.txt \
+			$(OPENROAD) -exit -no_init -threads $(CHECK_THREADS) scripts/checks/gate_enables.tcl > $$log 2>&1; \
+		status=$$?; grep -E '^(RESULT|PASS|FAIL)' $$log; \
+		if [ $$status -ne 0 ] || ! grep -q '^PASS' $$log; then echo "FAIL: gate_enables at $$corner, log $$log"; exit 1; fi; \
+	done
+
 # tree table, insertion, clock slew and port register offsets on the tree-stage database, one session a corner, and
 # the clock power at tt with the workload activity of the build's sign-off run
 CLOCK_ACTIVITY ?= build/signoff/activity/activity.tcl

@@ -17,6 +17,7 @@ foreach net [get_nets *] {
 set scene [sta::find_scene ss]
 set count 0
 set missing 0
+set rebuilt {}
 set sum 0.0
 set sum_abs 0.0
 set rows {}
@@ -25,12 +26,18 @@ while {[gets $channel line] >= 0} {
   if {[string match "#*" $line] || [string trim $line] eq ""} {
     continue
   }
-  if {[llength $line] != 3 || ![string is double [lindex $line 2]]} {
+  if {[llength $line] != 4 || ![string is double [lindex $line 2]] || ![string is wide [lindex $line 3]]} {
     check_fail "unparsed line in $::env(GRT_CAPS): $line"
   }
-  lassign $line name length grt_cap
+  lassign $line name length grt_cap terminals
   if {![dict exists $by_name $name]} {
     incr missing
+    continue
+  }
+  # A net that a later stage rebuilt under the same name (a hold buffer in front of a load, say) is no longer the
+  # wire that the global route estimated, so it is not compared.
+  if {[net_signature [sta::sta_to_db_net [dict get $by_name $name]]] != $terminals} {
+    lappend rebuilt $name
     continue
   }
   set rcx_cap [expr {[[dict get $by_name $name] wire_capacitance $scene max] * 1e15}]
@@ -50,7 +57,11 @@ if {$count == 0} {
 }
 set mean [expr {$sum / $count}]
 set mean_abs [expr {$sum_abs / $count}]
-puts [format "capacitance: %d nets compared, %d gone since global route" $count $missing]
+puts [format "capacitance: %d nets compared, %d gone and %d rebuilt since global route" $count $missing \
+  [llength $rebuilt]]
+if {[llength $rebuilt]} {
+  puts "  rebuilt: [join [lrange $rebuilt 0 9] {, }][expr {[llength $rebuilt] > 10 ? " and [expr {[llength $rebuilt] - 10}] more" : ""}]"
+}
 puts [format "capacitance: mean absolute error %.2f %% (limit %.1f %%), mean signed error %+.2f %%" $mean_abs $cap_limit \
   $mean]
 puts "  worst nets (length um, global route fF, extracted fF, error %):"
@@ -79,8 +90,9 @@ set gap [expr {abs($grt_wns - $rcx_wns)}]
 puts [format "wns: global route %.1f ps, extracted %.1f ps, apart %.1f ps (limit %.1f ps)" $grt_wns $rcx_wns $gap $wns_limit]
 
 set failed 0
-if {$missing > $count / 10} {
-  puts "FAIL: $missing of [expr {$count + $missing}] nets could not be compared"
+set left_out [expr {$missing + [llength $rebuilt]}]
+if {$left_out > $count / 10} {
+  puts "FAIL: $left_out of [expr {$count + $left_out}] nets could not be compared"
   set failed 1
 }
 if {$mean_abs > $cap_limit} {

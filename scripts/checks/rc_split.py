@@ -15,8 +15,10 @@ def read_estimates(path):
         for line in infile:
             if line.startswith("#") or not line.strip():
                 continue
-            name, _, cap = line.split()
-            estimates[name] = float(cap)
+            fields = line.split()
+            if len(fields) not in (3, 4):
+                sys.exit(f"rc_split: unparsed line in {path}: {line.strip()}")
+            estimates[fields[0]] = float(fields[2])
     if not estimates:
         sys.exit(f"rc_split: no net in {path}")
     return estimates

@@ -97,7 +97,7 @@ expect_failure clock_slew 'clock pins over 5' $python scripts/checks/clock_slew.
   --spef-prefix "${final}_" --sdc func="$work/tight.sdc" --corners ss --work "$work/clock_slew"
 
 # RC correlation: wire capacitance half as large again at global route, and a WNS 200 ps off
-awk '/^#/ {print; next} {printf "%s %s %.4f\n", $1, $2, $3 * 1.5}' "$REPORT_DIR/grt_net_caps.txt" \
+awk '/^#/ {print; next} {printf "%s %s %.4f %s\n", $1, $2, $3 * 1.5, $4}' "$REPORT_DIR/grt_net_caps.txt" \
   > "$work/grt_net_caps.txt"
 awk '$1 == "wns_ss_ps" {printf "%s %.1f\n", $1, $2 + 200; next} {print}' "$REPORT_DIR/grt_wns.txt" > "$work/grt_wns.txt"
 expect_failure rc_correlation 'capacitance mean absolute error' env GRT_CAPS="$work/grt_net_caps.txt" \
@@ -203,10 +203,22 @@ expect_failure repair_classes 'no class: 1, selftest_stray_buffer' env CHECK_ODB
   CHECK_BASE="$stages/2_floorplan.odb" CHECK_STAGES="$stages/3_place.odb $stages/4_cts.odb $stages/5_1_grt.odb \
   $stages/5_2_eco.odb" CHECK_LOGS="$stages/logs" $openroad -exit -no_init scripts/checks/repair_classes.tcl
 
+# RC correlation: every net's terminals changed since global route, so none can be compared
+awk '/^#/ {print; next} {printf "%s %s %s 0\n", $1, $2, $3}' "$REPORT_DIR/grt_net_caps.txt" > "$work/grt_net_rebuilt.txt"
+expect_failure rc_correlation_rebuilt 'nets could not be compared' env GRT_CAPS="$work/grt_net_rebuilt.txt" \
+  GRT_WNS="$REPORT_DIR/grt_wns.txt" CHECK_ODB="$final.odb" CHECK_SDC="$FUNC_SDC" CHECK_SPEF="${final}_ss.spef" \
+  $openroad -exit -no_init scripts/checks/rc_correlation.tcl
+
 # macro duty: sign-off's activity without one macro clock pin
 grep -v 'u_macro\.wclk)' "$SIGNOFF_OUT/activity/activity.tcl" > "$work/activity_no_wclk.tcl"
 expect_failure macro_duty 'no activity on' $python scripts/checks/macro_duty.py --activity "$work/activity_no_wclk.tcl" \
   --instances "$SIGNOFF_OUT/power/instances.tsv" --out "$work/macro_duty.txt"
+
+# gate enables: the functional constraints with every path to the macro clock gates' enables cut
+{ cat "$FUNC_SDC"; echo "set_false_path -to [get_pins *_gate.u_icg/ENA]"; } > "$work/gates_cut.sdc"
+expect_failure gate_enables 'without a timed setup and hold path' env CHECK_ODB="$final.odb" CHECK_CORNER=ss \
+  CHECK_SDC="$work/gates_cut.sdc" CHECK_SPEF="${final}_ss.spef" CHECK_OUT="$work/gate_enables.txt" \
+  $openroad -exit -no_init scripts/checks/gate_enables.tcl
 
 if [ $status -eq 0 ]; then
   echo "PASS: checks selftest, every own check failed on its bad input"
