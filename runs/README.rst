@@ -44,6 +44,7 @@ trial-1.3a            2026-12-26  grt        +67.2   0       +15.0     \-       
 trial-1.3b            2026-12-26  grt        +82.9   0       +14.6     \-        \-     43,627       68,835
 trial-1.3c            2026-12-26  grt        +100.9  0       +4.9      \-        \-     43,627       67,040
 trial-1.3d            2026-12-27  eco        +132.3  0       -3.5      \-        25     43,627       67,352
+trial-1.3e            2026-12-27  sign-off   +26.4   0       +12.0     0         0      43,627       66,975
 ====================  ==========  =========  ======  ======  ========  ========  =====  ===========  ======
 
 The DRC count of first-pass is the router's 5 markers and the sign-off deck's 171; that of second-pass is sign-off's
@@ -76,3 +77,7 @@ RTL and tree plan to global route (runs/trial-1.3.rst); their overflow was not r
 those settings, stopped in the ECO stage by 25 router violations; its row gives the routed layout before the ECO,
 with the ECO's violations and the cells of the global route. Its ECO stage, run again on the same routed database with
 the new cells padded, routed with no violation (67,675 placed cells after it).
+
+trial-1.3e is make signoff of commit d9aa4b8 (hold repair with the HB delay cells, ECO hold margin 12 ps). It met the
+placed-cell and power goals but read +26.4 ps of setup at SS, from a port reference chosen on bare cells, and its
+RC check failed on five nets that the ECO had rebuilt; its row gives sign-off's figures.

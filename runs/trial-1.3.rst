@@ -139,6 +139,65 @@ power: the four 256x128 table macros 12.5% and 1.68 mW together, the ten 256x64 
 average and 2.38 mW, and the six register files 24.8% and 7.63 mW.
 
 
+Run trial-1.3e
+--------------
+
+``make signoff`` on a clean checkout of commit d9aa4b8 at six threads, in its own folder, beside a second
+``make signoff`` of commit 24c40cf, which differs from e0974b9's flow only by the ECO's padding and which listed the
+placed-cell goal in ``signoff/pending``. The second run was stopped in its ECO stage: its placement equalled
+trial-1.3d's byte for byte, and a release run (``--release``) fails on any open item, so it could not have been
+released.
+
+Commit d9aa4b8 lets hold repair take the kit's delay cells. The ``*xp*`` cells are barred in every session, and
+a Liberty ``dont_use`` mark cannot be lifted in one, so the technology view leaves ``HB1xp67`` to ``HB4xp67``
+unmarked in its Liberty files and each stage's hold repair lifts the session's mark for itself alone. Run on
+trial-1.3d's global-route database with a 12 ps margin and the mark lifted, the resizer took ``HB4xp67_R`` for all
+318 buffers, where it took ``BUFx2_R`` before: about 35 ps at FF (RVT) against 14 ps, for 1.4 times the area. The
+commit also raised the ECO's hold margin from 10 to 12 ps, since trial-1.3d read +7.4 ps at FF at sign-off after
+its ECO had reached +9.4 ps on its own extraction.
+
+===========================  ============  ============
+Figure                       trial-1.3d    trial-1.3e
+===========================  ============  ============
+Hold buffers after the tree  1,183         634
+Hold buffers, global route   1,659         940
+Placed cells, global route   67,352        66,639
+Setup at SS, global route    +100.9 ps     +52.4 ps
+Cells added by the ECO       323           336
+Placed cells, final          67,675        66,975
+Hold buffers, final          1,981         1,276
+Hold buffers on data pins    1,916         1,185
+Repair buffers               5,015         5,020
+===========================  ============  ============
+
+Sign-off (``signoff run`` in make signoff)::
+
+    SIGNOFF FAIL mwt (not signed off): 28 passed; failed: record; not applicable: lock, frozen, antenna, rebuilt, levels
+
+``goals`` passed (``placed_cells`` 66,975, ``power_mw`` 75.33), and ``record`` failed on ``power_mw`` (75.33
+against 125.71) and ``setup_slack_ns`` (0.026366 against 0.066185). Hold was +12.0 ps at FF and +26.8 ps at SS,
+clock skew 119.1 ps, clock power 7.15 mW. Two results kept the run from release:
+
+- Setup at SS was +26.4 ps, under the +30 ps that release 1.3 keeps. The worst paths are input ports into
+  ``u_ingress.arrival``, ``wr_desc[117]`` to ``arrival[21]`` first, each through two ``HB4xp67`` (231 ps at SS).
+  The second was put by the ECO. The stages read the SDC before any wire was estimated, so ``at_mean_arrival``
+  chose its port reference on bare cells: ``u_map.skid0[0]``, which extraction clocks 26 ps earlier than sign-off's
+  ``u_map.skid0[105]`` at SS. The ECO thus timed input setup 26 ps better than sign-off (+52.5 ps against +26.4 ps
+  on the same path) and input hold at FF worse, and mended hold on paths that met it. With the extraction read
+  ahead of the SDC, the routed database gave ``arrival[21]`` +148.5 ps of setup and +17.4 ps of hold at FF, over
+  the ECO's margin with one ``HB4xp67``. Commit 0a85d3e makes the stages after the tree estimate their wires (the
+  ECO reads its extraction) before the SDC.
+- The own check ``rc_correlation`` failed: ``FAIL: capacitance mean absolute error 10.61 % over 10.0 %``. Five of
+  the 2,000 nets had been rebuilt by the ECO under their names (``scan_in[5]``, ``[10]``, ``[11]``, ``[15]`` and
+  ``_004074_``, each now ending at a new hold buffer beside its port), and the global route had estimated each at
+  three to five times its extracted capacitance (+324% on average). On the 1,995 others the error is 9.83% (signed
+  +1.41%). A refit of the layer values on this run's nets (``make rc-fit``, in sample) reached only 10.60%, so the
+  fit was kept; the check now leaves out nets whose terminals changed after global route (commit 0a85d3e).
+
+Every other own check passed (stage margins: all 47,052 endpoints that met the post-tree target still meet it;
+worst final slack +26.8 ps), as did the RC fit, ``checks-selftest``, ``views-selftest`` and ``eco-selftest``.
+make signoff ended ``make signoff failed: signoff own-checks`` after 127 minutes.
+
 Open after these tries
 ----------------------
 
