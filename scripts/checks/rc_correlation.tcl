@@ -53,7 +53,8 @@ while {[gets $channel line] >= 0} {
 }
 close $channel
 if {$count == 0} {
-  check_fail "no net of $::env(GRT_CAPS) is in the final layout"
+  check_fail "[expr {$missing + [llength $rebuilt]}] of [expr {$missing + [llength $rebuilt]}] nets could not be\
+ compared: $missing gone and [llength $rebuilt] rebuilt since global route"
 }
 set mean [expr {$sum / $count}]
 set mean_abs [expr {$sum_abs / $count}]

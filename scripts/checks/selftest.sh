@@ -203,8 +203,9 @@ expect_failure repair_classes 'no class: 1, selftest_stray_buffer' env CHECK_ODB
   CHECK_BASE="$stages/2_floorplan.odb" CHECK_STAGES="$stages/3_place.odb $stages/4_cts.odb $stages/5_1_grt.odb \
   $stages/5_2_eco.odb" CHECK_LOGS="$stages/logs" $openroad -exit -no_init scripts/checks/repair_classes.tcl
 
-# RC correlation: every net's terminals changed since global route, so none can be compared
-awk '/^#/ {print; next} {printf "%s %s %s 0\n", $1, $2, $3}' "$REPORT_DIR/grt_net_caps.txt" > "$work/grt_net_rebuilt.txt"
+# RC correlation: the terminals of every fifth net changed since global route, so a fifth cannot be compared
+awk '/^#/ {print; next} {n++; printf "%s %s %s %s\n", $1, $2, $3, (n % 5 == 0 ? 0 : $4)}' "$REPORT_DIR/grt_net_caps.txt" \
+  > "$work/grt_net_rebuilt.txt"
 expect_failure rc_correlation_rebuilt 'nets could not be compared' env GRT_CAPS="$work/grt_net_rebuilt.txt" \
   GRT_WNS="$REPORT_DIR/grt_wns.txt" CHECK_ODB="$final.odb" CHECK_SDC="$FUNC_SDC" CHECK_SPEF="${final}_ss.spef" \
   $openroad -exit -no_init scripts/checks/rc_correlation.tcl
