@@ -8,7 +8,7 @@ interface manual and the block's behaviour in the Jhansi-MWT specification.
 
 The tables included from ``doc/handoff`` are written by ``make handoff`` from the final database, netlist and
 parasitics of one run and from that run's sign-off output. Each table names its generator and its run. The tables
-and figures below come from run release-1.1.
+come from run release-1.3, the block's current release; a figure in the text names the run that it comes from.
 
 Outline and pins
 ----------------
@@ -307,7 +307,8 @@ tie      ``TIELOx1``, ``TIEHIx1``    1 each
 =======  ==========================  ===========  ======================================
 
 In release-1.1 the grid gave 35 clusters, so the layout holds 51 clusters with 459 spares and 102 tie cells (561
-cells in all, the count of ``make cell-kinds``).
+cells in all, the count of ``make cell-kinds``). Release 1.3's layout holds 572 spare and tie cells by the same
+count, all free; the use by release 1.2 below is of release 1.1's layout.
 
 Release 1.2 takes ten of them for the sticky ``REPLICA_STALLED`` (run release-1.2): the flop, two inverters, two
 NAND2 and two AO22 cells of cluster ``g40`` at (20, 160) um, both AO22 cells of ``g30`` and one of ``g41``. The new

@@ -45,6 +45,7 @@ trial-1.3b            2026-12-26  grt        +82.9   0       +14.6     \-       
 trial-1.3c            2026-12-26  grt        +100.9  0       +4.9      \-        \-     43,627       67,040
 trial-1.3d            2026-12-27  eco        +132.3  0       -3.5      \-        25     43,627       67,352
 trial-1.3e            2026-12-27  sign-off   +26.4   0       +12.0     0         0      43,627       66,975
+release-1.3           2026-12-27  sign-off   +39.1   0       +11.5     0         0      43,627       66,928
 ====================  ==========  =========  ======  ======  ========  ========  =====  ===========  ======
 
 The DRC count of first-pass is the router's 5 markers and the sign-off deck's 171; that of second-pass is sign-off's
@@ -81,3 +82,5 @@ the new cells padded, routed with no violation (67,675 placed cells after it).
 trial-1.3e is make signoff of commit d9aa4b8 (hold repair with the HB delay cells, ECO hold margin 12 ps). It met the
 placed-cell and power goals but read +26.4 ps of setup at SS, from a port reference chosen on bare cells, and its
 RC check failed on five nets that the ECO had rebuilt; its row gives sign-off's figures.
+
+release-1.3 is make signoff of commit 0a85d3e and release 1.3; its sign-off figures are in signoff.csv.

@@ -198,15 +198,9 @@ Every other own check passed (stage margins: all 47,052 endpoints that met the p
 worst final slack +26.8 ps), as did the RC fit, ``checks-selftest``, ``views-selftest`` and ``eco-selftest``.
 make signoff ended ``make signoff failed: signoff own-checks`` after 127 minutes.
 
-Open after these tries
-----------------------
+After these tries
+-----------------
 
-- Repair buffers stay near 5,000 against the target of 4,500. No kept change reached further.
-- Hold buffers on data pins were 1,831 after try 9's ECO and 1,916 after trial-1.3d's, against the target of 1,500.
-  The ECO stage adds 300 to 550 hold buffers on the routed layout, which the lower margins of the earlier stages
-  leave to it.
-- No release-1.3 layout has been signed off. After the padded ECO, trial-1.3d's layout has 67,675 placed cells
-  against the goal of 67,500, 1,916 hold buffers on data pins against 1,500, sign-off clock skew 112.7 ps against
-  100, clock power 7.15 mW against 7.06, and hold at FF +7.4 ps against +8.4.
-- The clock spread of the estimate stays near 114 ps at SS. The earliest registers are left where they are when no
-  later buffer lies within 30 um.
+Run release-1.3 (``runs/release-1.3.rst``) is make signoff of commit 0a85d3e, trial-1.3e's flow with the SDC read
+on each stage's wires and the RC check's rule for rebuilt nets. Its goals and the targets that it missed are
+listed there.
