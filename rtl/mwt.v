@@ -198,6 +198,7 @@ module mwt #(
   wire [127:0] done_record;
   wire [2:0]   done_accepted;
   wire [2:0]   done_rejected;
+  wire         done_assumed;
   wire         cpl_fire;
 
   // bitmap clients
@@ -437,6 +438,7 @@ module mwt #(
     .done_record    (done_record),
     .done_accepted  (done_accepted),
     .done_rejected  (done_rejected),
+    .done_assumed   (done_assumed),
     .cpl_fire       (cpl_fire),
     .age_limit      (age_limit),
     .owt_stalled    (owt_stalled),
@@ -451,6 +453,7 @@ module mwt #(
     .done_record   (done_record),
     .done_accepted (done_accepted),
     .done_rejected (done_rejected),
+    .done_assumed  (done_assumed),
     .cpl_fire      (cpl_fire),
     .set_valid     (set_valid),
     .set_index     (set_index),

@@ -7,6 +7,7 @@ module mwt_completion (
   input      [127:0] done_record,
   input      [2:0]   done_accepted,
   input      [2:0]   done_rejected,
+  input              done_assumed,
   output reg         cpl_fire,
 
   output reg         set_valid,
@@ -34,6 +35,7 @@ module mwt_completion (
   wire        missed = rec_status == 3'd0 & (|done_rejected);
   wire        partial = missed & (|done_accepted);
   wire [2:0]  status = missed ? (partial ? 3'd1 : 3'd2) : rec_status;
+  wire        marked = partial | (missed & done_assumed);
 
   // parent stage, waits here for the bitmap set
   reg         parent_valid;
@@ -60,7 +62,7 @@ module mwt_completion (
     end else begin
       parent_valid <= take | (parent_valid & ~parent_go);
       if (take)
-        set_valid <= partial;
+        set_valid <= marked;
       else if (set_done)
         set_valid <= 1'b0;
     end

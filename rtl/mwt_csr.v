@@ -126,7 +126,19 @@ module mwt_csr (
   reg ar_have;
   reg last_write;
 
-  wire core_busy = rst | init_busy;
+  // the core reset is asserted asynchronously, so this half sees it only through its own synchronizer
+  wire core_down;
+
+  mwt_sync #(
+    .STAGES (2)
+  ) u_core_seen (
+    .clk   (axi_clk),
+    .clear (1'b0),
+    .d     (rst),
+    .q     (core_down)
+  );
+
+  wire core_busy = core_down | init_busy;
 
   wire aw_take = s_axi_awvalid & s_axi_awready;
   wire w_take = s_axi_wvalid & s_axi_wready;
@@ -185,7 +197,6 @@ module mwt_csr (
       s_axi_rvalid <= 1'b0;
       s_axi_rresp <= OKAY;
       req <= 1'b0;
-      req_write <= 1'b0;
       last_write <= 1'b0;
     end else begin
       aw_have <= aw_have_next;
@@ -229,7 +240,7 @@ module mwt_csr (
 
   mwt_clock_gate u_w_gate (
     .clk         (axi_clk),
-    .enable      (w_take | axi_rst),
+    .enable      (w_take),
     .test_enable (scan_en),
     .gclk        (w_clk)
   );

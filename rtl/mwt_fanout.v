@@ -65,9 +65,16 @@ module mwt_fanout (
     end
   end
 
+  // a port retired while the parent waits is walked as a rejection, so it is sent nothing
+  always @(posedge clk) begin
+    if (commit)
+      need <= ports & ~port_retired;
+    else
+      need <= need & ~port_retired;
+  end
+
   always @(posedge clk) begin
     if (commit) begin
-      need <= ports & ~port_retired;
       refused <= ports & port_retired;
       slot <= cmt_slot;
       gen <= cmt_gen;

@@ -35,6 +35,7 @@ module mwt_owt (
   output     [127:0] done_record,
   output     [2:0]   done_accepted,
   output     [2:0]   done_rejected,
+  output             done_assumed,
   input              cpl_fire,
 
   input      [19:0]  age_limit,
@@ -478,6 +479,42 @@ module mwt_owt (
   assign done_rejected = head_rejected;
   assign done_accepted = record[head][61:59] & ~head_rejected;
 
+  // slots that were outstanding when a port was retired, up to the allocation pointer of that moment
+  reg  [10:0] done_ptr;
+  reg  [2:0]  zone_on;
+  reg  [10:0] zone_end [0:2];
+  wire [10:0] done_ptr_next = done_ptr + {10'd0, pop};
+
+  always @(posedge clk) begin
+    if (rst)
+      done_ptr <= 11'd0;
+    else
+      done_ptr <= done_ptr_next;
+  end
+
+  generate
+    for (i = 0; i < 3; i = i + 1) begin : g_zone
+      wire walk_start = retire_valid & ~walk_busy & ~retire_restore & (retire_port == i);
+
+      always @(posedge clk) begin
+        if (rst)
+          zone_on[i] <= 1'b0;
+        else if (walk_start)
+          zone_on[i] <= alloc_ptr != done_ptr_next;
+        else if (done_ptr_next == zone_end[i])
+          zone_on[i] <= 1'b0;
+      end
+
+      always @(posedge clk) begin
+        if (walk_start)
+          zone_end[i] <= alloc_ptr;
+      end
+    end
+  endgenerate
+
+  // a rejection that the walk entered leaves the retired replica's copy unknown
+  assign done_assumed = |(head_rejected & ~record[head][70:68] & zone_on);
+
   always @(posedge clk) begin
     if (rst) begin
       head <= 2'd0;
@@ -492,19 +529,19 @@ module mwt_owt (
     end
   end
 
-  // age of the oldest parent
-  reg [19:0] age;
+  // age of the oldest parent, one bit wider than the limit so that it can pass FFFFF
+  reg [20:0] age;
 
   always @(posedge clk) begin
     if (rst) begin
-      age <= 20'd0;
+      age <= 21'd0;
       owt_stalled <= 1'b0;
     end else begin
       if ((alloc_ptr == reclaim_ptr) | cpl_fire)
-        age <= 20'd0;
+        age <= 21'd0;
       else if (~(&age))
-        age <= age + 20'd1;
-      owt_stalled <= age > age_limit;
+        age <= age + 21'd1;
+      owt_stalled <= age > {1'b0, age_limit};
     end
   end
 

@@ -34,7 +34,8 @@ module mwt_replica_queue (
 
   // a read starts only while the read stages and the output register hold at most one descriptor
   wire [2:0]   in_flight = {2'd0, rd_en} + {2'd0, arriving} + {2'd0, held} + {2'd0, out_valid};
-  wire         idle = (count == 7'd0) & ~rd_en & ~arriving & ~held & ~out_valid;
+  // an output register that the replica empties in this cycle counts as free
+  wire         idle = (count == 7'd0) & ~rd_en & ~arriving & ~held & (~out_valid | out_ready);
   wire         bypass = push & idle & ~flush;
   wire         store = push & ~idle & ~flush;
   wire         fetch = (count != 7'd0) & (in_flight < 3'd2) & ~flush;

@@ -466,7 +466,7 @@ proc mwt_scan_reorder {report {netlist ""}} {
   set fixed {}
   foreach entry $chains {
     lassign $entry clock flops
-    if {[llength $flops] > 1 && [regexp {(^|\.)u_sync\.stage\[0\]$} [[lindex $flops end] getName]]} {
+    if {[llength $flops] > 1 && [regexp {\.stage(_reg)?\[0\]$} [[lindex $flops end] getName]]} {
       set flops [concat [lrange $flops 0 end-2] [lindex $flops end] [lindex $flops end-1]]
     }
     lappend fixed [list $clock $flops]

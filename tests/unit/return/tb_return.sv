@@ -53,6 +53,7 @@ module tb_return;
   logic [127:0] done_record;
   logic [2:0]   done_accepted;
   logic [2:0]   done_rejected;
+  logic         done_assumed;
   logic         cpl_fire;
   logic         set_valid;
   logic [16:0]  set_index;
@@ -145,6 +146,7 @@ module tb_return;
     .done_record    (done_record),
     .done_accepted  (done_accepted),
     .done_rejected  (done_rejected),
+    .done_assumed   (done_assumed),
     .cpl_fire       (cpl_fire),
     .age_limit      (age_limit),
     .owt_stalled    (owt_stalled),
@@ -159,6 +161,7 @@ module tb_return;
     .done_record   (done_record),
     .done_accepted (done_accepted),
     .done_rejected (done_rejected),
+    .done_assumed  (done_assumed),
     .cpl_fire      (cpl_fire),
     .set_valid     (set_valid),
     .set_index     (set_index),
