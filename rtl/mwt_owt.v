@@ -479,41 +479,33 @@ module mwt_owt (
   assign done_rejected = head_rejected;
   assign done_accepted = record[head][61:59] & ~head_rejected;
 
-  // slots that were outstanding when a port was retired, up to the allocation pointer of that moment
+  // slots that were outstanding when a port was retired, up to the allocation pointer of the latest walk
   reg  [10:0] done_ptr;
-  reg  [2:0]  zone_on;
-  reg  [10:0] zone_end [0:2];
+  reg  [2:0]  zone_ports;
+  reg  [10:0] zone_end;
   wire [10:0] done_ptr_next = done_ptr + {10'd0, pop};
+  wire        walk_start = retire_valid & ~walk_busy & ~retire_restore;
 
   always @(posedge clk) begin
-    if (rst)
+    if (rst) begin
       done_ptr <= 11'd0;
-    else
+      zone_ports <= 3'd0;
+    end else begin
       done_ptr <= done_ptr_next;
+      if (walk_start)
+        zone_ports <= (alloc_ptr == done_ptr_next) ? 3'd0 : (zone_ports | retire_mask);
+      else if (done_ptr_next == zone_end)
+        zone_ports <= 3'd0;
+    end
   end
 
-  generate
-    for (i = 0; i < 3; i = i + 1) begin : g_zone
-      wire walk_start = retire_valid & ~walk_busy & ~retire_restore & (retire_port == i);
-
-      always @(posedge clk) begin
-        if (rst)
-          zone_on[i] <= 1'b0;
-        else if (walk_start)
-          zone_on[i] <= alloc_ptr != done_ptr_next;
-        else if (done_ptr_next == zone_end[i])
-          zone_on[i] <= 1'b0;
-      end
-
-      always @(posedge clk) begin
-        if (walk_start)
-          zone_end[i] <= alloc_ptr;
-      end
-    end
-  endgenerate
+  always @(posedge clk) begin
+    if (walk_start)
+      zone_end <= alloc_ptr;
+  end
 
   // a rejection that the walk entered leaves the retired replica's copy unknown
-  assign done_assumed = |(head_rejected & ~record[head][70:68] & zone_on);
+  assign done_assumed = |(head_rejected & ~record[head][70:68] & zone_ports);
 
   always @(posedge clk) begin
     if (rst) begin
