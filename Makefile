@@ -7,7 +7,7 @@ export NUM_CORES
 SIGNOFF := signoff
 CONFIG := signoff/mwt.toml
 
-.PHONY: all test bench mutants early model clean
+.PHONY: all test bench mutants unit early model clean
 
 all: place
 
@@ -26,6 +26,18 @@ bench:
 
 mutants:
 	$(SIGNOFF) run $(CONFIG) --only design,bench,mutants
+
+# unit benches, each folder's run.sh; every folder runs and any failure fails the target
+UNIT_DIR = build/unit
+
+unit:
+	@failed=""; \
+	for unit in front overlap resync return; do \
+		echo "== unit $$unit"; \
+		OUT=$(UNIT_DIR)/$$unit RESYNC_BUILD=$(UNIT_DIR)/$$unit RETURN_BUILD=$(UNIT_DIR)/$$unit \
+			sh tests/unit/$$unit/run.sh || failed="$$failed $$unit"; \
+	done; \
+	[ -z "$$failed" ] || { echo "unit benches failed:$$failed"; exit 1; }
 
 clean:
 	rm -rf build/mwt build/tech build/signoff

@@ -105,6 +105,8 @@ package mwt_ref;
     bit [2:0]  rejected;
     bit [2:0]  retired_seen;
     bit [2:0]  retired_at_accept;
+    bit [2:0]  walked;
+    longint    first_take;
     bit        marked;
     bit        overtaken;
     bit        completed;
@@ -158,8 +160,9 @@ package mwt_ref;
     int        map_prepared[512];
     bit        invalidate_running[512];
 
-    // dirty-region bitmap, word {volume, region[7:6]}
+    // dirty-region bitmap, word {volume, region[7:6]}, and bits that the block may or may not have set
     bit [63:0] bitmap[2048];
+    bit [63:0] bitmap_maybe[2048];
 
     // writes
     write_rec by_tag[bit [31:0]];
@@ -170,6 +173,7 @@ package mwt_ref;
     longint   arrivals;
     longint   last_port_slot[3];
     bit [2:0] retired;
+    bit [2:0] walked_ports;
 
     // windows and copies
     copy_rec     open_copy[int];
@@ -231,13 +235,17 @@ package mwt_ref;
         map_prepared[v] = 0;
         invalidate_running[v] = 0;
       end
-      for (int w = 0; w < 2048; w++) bitmap[w] = '0;
+      for (int w = 0; w < 2048; w++) begin
+        bitmap[w] = '0;
+        bitmap_maybe[w] = '0;
+      end
       completions = 0;
       max_slot_seen = -1;
       last_port_slot[0] = -1;
       last_port_slot[1] = -1;
       last_port_slot[2] = -1;
       retired = 0;
+      walked_ports = 0;
       open_copy.delete();
       open_on_region.delete();
       last_close.delete();
@@ -274,8 +282,13 @@ package mwt_ref;
       return bitmap[{region[16:6]}][region[5:0]];
     endfunction
 
-    function void set_bit(bit [16:0] region, longint cycle);
-      bitmap[{region[16:6]}][region[5:0]] = 1;
+    function bit maybe_of(bit [16:0] region);
+      return bitmap_maybe[{region[16:6]}][region[5:0]];
+    endfunction
+
+    function void set_bit(bit [16:0] region, longint cycle, bit maybe = 0);
+      if (maybe) bitmap_maybe[{region[16:6]}][region[5:0]] = 1;
+      else bitmap[{region[16:6]}][region[5:0]] = 1;
       foreach (pending[i]) begin
         if (!pending[i].marked && pending[i].touches(region)) mark(pending[i]);
       end
@@ -283,6 +296,7 @@ package mwt_ref;
 
     function void clear_bit(bit [16:0] region);
       bitmap[{region[16:6]}][region[5:0]] = 0;
+      bitmap_maybe[{region[16:6]}][region[5:0]] = 0;
     endfunction
 
     function int dirty_regions_of_valid_volumes();
@@ -319,7 +333,7 @@ package mwt_ref;
     endfunction
 
     function bit region_hot(bit [16:0] region, longint cycle);
-      if (bit_of(region)) return 1;
+      if (bit_of(region) || maybe_of(region)) return 1;
       if (open_on_region.exists(region) && open_on_region[region] > 0) return 1;
       if (last_close.exists(region) && cycle - last_close[region] < CLOSE_MARGIN) return 1;
       return 0;
@@ -392,6 +406,7 @@ package mwt_ref;
       w.tag = desc[127:96];
       w.arrival = arrivals++;
       w.accept_cycle = cycle;
+      w.first_take = -1;
       w.slot = -1;
       w.regions = 0;
       if (by_tag.exists(w.tag)) return $sformatf("bench reused tag %08h", w.tag);
@@ -444,6 +459,8 @@ package mwt_ref;
                                                    w.name(), w.status);
       if (!w.ports[p]) return $sformatf("port %0d sent %s, whose volume uses ports %03b", p, w.name(), w.ports);
       if (w.retired_at_accept[p]) return $sformatf("port %0d is retired and sent %s", p, w.name());
+      if (w.retired_seen[p]) return $sformatf("port %0d sent %s after its retirement counted the port as rejected", p,
+                                              w.name());
       if (w.desc_seen[p]) return $sformatf("port %0d sent %s twice", p, w.name());
       if (data[12:11] != p[1:0]) return $sformatf("port %0d sent %s with port field %0d", p, w.name(), data[12:11]);
       if (data[15:13] != w.flags[2:0]) return $sformatf("port %0d sent %s with flags %03b, expected %03b", p,
@@ -460,6 +477,7 @@ package mwt_ref;
       err = bind_slot(w, slot);
       if (err != "") return err;
       last_port_slot[p] = slot;
+      if (w.first_take < 0) w.first_take = cycle;
       w.desc_seen = w.desc_seen | (3'b001 << p);
       return "";
     endfunction
@@ -553,9 +571,13 @@ package mwt_ref;
       if (index < 0) return $sformatf("completion of %s, which is not pending", w.name());
       pending.delete(index);
 
-      if (status == ST_PARTIAL) begin
+      // a failed parent is marked when one of its rejections may stand for a replica that a walk left unknown
+      if (status == ST_PARTIAL || (status == ST_FAILED && (rejected & w.walked) != 0)) begin
         for (int i = 0; i < w.regions; i++) set_bit(w.region[i], cycle);
+      end else if (status == ST_FAILED && (rejected & ~w.retired_at_accept & walked_ports) != 0) begin
+        for (int i = 0; i < w.regions; i++) set_bit(w.region[i], cycle, 1);
       end
+      if (pending.size() == 0) walked_ports = 0;
       if (w.status == ST_NORMAL) begin
         for (int i = 0; i < w.regions; i++) begin
           if (open_on_region.exists(w.region[i]) && open_on_region[w.region[i]] > 0) begin
@@ -606,7 +628,9 @@ package mwt_ref;
         return $sformatf("copy of volume %0d has lba %0h, not a region start under shift %0d", volume, lba, shift);
       end
       region = {volume, region_number[7:0]};
-      if (!bit_of(region)) return $sformatf("copy of region %s, whose bitmap bit is clear", region_name(region));
+      if (!bit_of(region) && !maybe_of(region)) begin
+        return $sformatf("copy of region %s, whose bitmap bit is clear", region_name(region));
+      end
       if (open_on_region.exists(region) && open_on_region[region] > 0) begin
         return $sformatf("second copy of region %s while one is in flight", region_name(region));
       end
@@ -722,7 +746,8 @@ package mwt_ref;
       command_refused = 1;
     endfunction
 
-    function void command_apply(bit [31:0] value, longint cycle);
+    // command answered in this cycle, written in cycle from
+    function void command_apply(bit [31:0] value, longint cycle, longint from = -1);
       int op;
       int port;
       int volume;
@@ -763,7 +788,10 @@ package mwt_ref;
           end
         end
         CMD_BITMAP_CLEAR: begin
-          for (int w = volume * 4; w < volume * 4 + 4; w++) bitmap[w] = '0;
+          for (int w = volume * 4; w < volume * 4 + 4; w++) begin
+            bitmap[w] = '0;
+            bitmap_maybe[w] = '0;
+          end
           map_prepared[volume] = 1;
         end
         CMD_BITMAP_SET: begin
@@ -772,18 +800,32 @@ package mwt_ref;
         end
         CMD_PORT_RETIRE: begin
           retired[port] = 1;
+          if (pending.size() > 0) walked_ports[port] = 1;
           foreach (open_copy[w]) begin
             if (open_copy[w].ports[port]) open_copy[w].tainted = 1;
           end
           foreach (pending[i]) begin
             write_rec w;
             w = pending[i];
-            if (w.status == ST_NORMAL && w.ports[port]) w.retired_seen = w.retired_seen | (3'b001 << port);
+            if (w.status == ST_NORMAL && w.ports[port]) begin
+              walk_zone(w, port, cycle, from);
+              w.retired_seen = w.retired_seen | (3'b001 << port);
+            end
           end
         end
         CMD_PORT_RESTORE: retired[port] = 0;
         default: ;
       endcase
+    endfunction
+
+    // a parent that the walk surely finds allocated and not yet passed to the completion unit is flagged for the
+    // port. The walk starts between the command's write and its response, and the ports show neither the commit of
+    // a parent that has presented no descriptor nor the hand-off of one with every acknowledgement in. The table also
+    // flags its parents with every port walked since it was last empty, so a failed parent with a rejection on such
+    // a port, not retired at its acceptance, may be marked or not.
+    function void walk_zone(write_rec w, int port, longint cycle, longint from);
+      if (w.retired_at_accept[port] || w.accept_cycle + 6 >= cycle) return;
+      if (w.first_take >= 0 && w.first_take <= from && (w.ports & ~w.retired_seen & ~w.acked) != 0) w.walked[port] = 1;
     endfunction
 
     function void invalidate_finished(int volume);

@@ -260,6 +260,7 @@ module mwt_tb;
     int        recent_ack_port[$];
     longint  descs_taken[3];
     longint  ack_taken_cycle[bit [31:0]];
+    longint  port_shown_cycle[bit [33:0]];
 
     // host
     int      cpl_ready_pct;
@@ -684,6 +685,9 @@ module mwt_tb;
           if (!first_desc_cycle.exists(bus.rdesc_data[p][127:96])) begin
             first_desc_cycle[bus.rdesc_data[p][127:96]] = cycle;
             if (table_held_cycle < 0) table_held_cycle = cycle + 1;
+          end
+          if (!port_shown_cycle.exists({p[1:0], bus.rdesc_data[p][127:96]})) begin
+            port_shown_cycle[{p[1:0], bus.rdesc_data[p][127:96]}] = cycle;
           end
           if (bus.rdesc_ready[p]) begin
             note($sformatf("rdesc%0d %032h", p, bus.rdesc_data[p]));
@@ -1194,7 +1198,7 @@ module mwt_tb;
       end
       if (access.resp != RESP_OKAY) fail($sformatf("command %0d on volume %0d refused (response %0d)", op,
                                                    model.map_volume, access.resp));
-      model.command_apply(value, cycle);
+      model.command_apply(value, cycle, access.submit_cycle);
       command_running = 1;
       if (wait_done) wait_command();
       if (op == CMD_PORT_RESTORE) port_retiring[port] = 0;
@@ -1712,10 +1716,11 @@ module mwt_tb;
         if (first_desc_cycle.exists(between)) fail($sformatf("write %08h was sent while its region was under copy",
                                                              between));
 
-        // the two commit in successive cycles. The first passes the empty replica queue, and the output register
-        // is still busy when the second arrives, so that one takes the queue macro, four cycles longer.
-        if (first_desc_cycle[second] != first_desc_cycle[first] + 5) begin
-          fail($sformatf("held write %08h sent %0d cycles after the held write %08h on its region, expected 5", second,
+        // the two commit in successive cycles. The replicas take the first from the output registers in the cycle
+        // that the second reaches the queues, and a register emptied in that cycle counts as free, so the second
+        // passes the queue one cycle behind the first.
+        if (first_desc_cycle[second] != first_desc_cycle[first] + 1) begin
+          fail($sformatf("held write %08h sent %0d cycles after the held write %08h on its region, expected 1", second,
                          first_desc_cycle[second] - first_desc_cycle[first], first));
         end
         if (!release_done(region_id(4, 42), cycle + 5)) fail("bench lost a copy-done that it kept back");
@@ -1914,6 +1919,158 @@ module mwt_tb;
       stop_traffic();
       cpl_ready_pct = 100;
       scan_enable(0);
+      finish_test();
+    endtask
+
+    // bursts of 8 writes in successive cycles from an idle block, each on its own region. The map's three lookups
+    // in four cycles hold the fourth and the seventh write one more cycle than the one before.
+
+    int burst_latency[8] = '{8, 8, 8, 9, 9, 9, 10, 10};
+
+    task burst(int volumes[$], string what, inout string miss);
+      bit [31:0] tags[8];
+      string     seen[3];
+      drain();
+      for (int i = 0; i < 8; i++) tags[i] = send_region(volumes[i % volumes.size()], 20 + 16 * i);
+      wait_sent();
+      drain();
+      for (int i = 0; i < 8; i++) begin
+        write_rec w;
+        w = model.by_tag[tags[i]];
+        if (w.accept_cycle != model.by_tag[tags[0]].accept_cycle + i) fail("bench did not send the burst in successive cycles");
+        for (int p = 0; p < 3; p++) begin
+          longint latency;
+          if (!w.ports[p]) begin
+            seen[p] = {seen[p], " -"};
+            continue;
+          end
+          latency = port_shown_cycle[{p[1:0], w.tag}] - w.accept_cycle;
+          seen[p] = {seen[p], $sformatf(" %0d", latency)};
+          if (latency != burst_latency[i] && miss == "") begin
+            miss = $sformatf("%s: write %0d of the burst (%08h) presented on port %0d %0d cycles after its wr_valid, expected %0d",
+                             what, i + 1, w.tag, p, latency, burst_latency[i]);
+          end
+        end
+      end
+      $display("%s, cycles from wr_valid to the descriptor: port 0%s, port 1%s, port 2%s", what, seen[0], seen[1], seen[2]);
+    endtask
+
+    task run_burst();
+      longint start;
+      longint taken;
+      longint drained;
+      string  miss;
+      bring_up();
+      map_clean(33, 3'b111, 4);
+      map_clean(34, 3'b011, 4);
+      map_clean(35, 3'b101, 4);
+      set_ack_latency(10, 40);
+      burst('{33}, "burst on ports 0, 1 and 2", miss);
+      burst('{34, 35}, "burst on ports 0 and 1 and on ports 0 and 2 in turn", miss);
+      check(miss);
+
+      // a full queue drains from its macro at two descriptors in five cycles
+      hold_rdesc[1] = 1;
+      for (int i = 0; i < 66; i++) void'(send_region(34, 100 + i % 100));
+      wait_sent();
+      wait_cycles(60);
+      taken = descs_taken[1];
+      hold_rdesc[1] = 0;
+      start = cycle;
+      while (descs_taken[1] < taken + 66) begin
+        if (cycle - start > 1000) fail("port 1 did not drain its queue");
+        @(tick);
+      end
+      drained = cycle - start;
+      $display("a full queue of 66 descriptors drained in %0d cycles", drained);
+      if (drained < 64 * 5 / 2 || drained > 64 * 5 / 2 + 8) begin
+        fail($sformatf("a full queue of 66 descriptors drained in %0d cycles, expected two in five cycles from its macro",
+                       drained));
+      end
+      finish_test();
+    endtask
+
+    // a replica that wrote the data and never acknowledged it is retired, while the other replica rejected the write
+
+    task run_retire_written();
+      bit [31:0] tag;
+      bit [16:0] region;
+      longint    start;
+      bring_up();
+      map_clean(1, 3'b011, 4);
+      set_ack_latency(10, 40);
+      region = region_id(1, 17);
+      silent[0] = 1;
+      tag = send_region(1, 17);
+      reject_plan[tag] = 3'b010;
+      wait_sent();
+      start = cycle;
+      while (model.by_tag[tag].desc_seen != 3'b011 || !model.by_tag[tag].acked[1]) begin
+        if (cycle - start > 2000) fail("bench could not place the write on both replicas");
+        @(tick);
+      end
+      wait_cycles(20);
+      command(CMD_PORT_RETIRE, 0);
+      port_dead[0] = 1;
+      wait_write(tag);
+
+      // the replica's link is reset before its port returns
+      silent[0] = 0;
+      ack_q[0].delete();
+      port_dead[0] = 0;
+      command(CMD_PORT_RESTORE, 0);
+      scan_enable(1);
+      start = cycle;
+      while (!region_copies.exists(region)) begin
+        if (cycle - start > 32000) begin
+          fail($sformatf("region %s of write %08h, which replica 0 wrote before its retirement, was not copied in %0d cycles of scanning",
+                         region_name(region), tag, cycle - start));
+        end
+        @(tick);
+      end
+      finish_test();
+    endtask
+
+    // a parent that waits in the fan-out register for a full queue on port 1 while port 0 is retired and restored
+
+    task run_retire_fanout();
+      bit [31:0] parent;
+      bit [16:0] region;
+      longint    start;
+      longint    taken;
+      bring_up();
+      map_clean(1, 3'b011, 4);
+      set_ack_latency(10, 40);
+      region = region_id(1, 7);
+      hold_rdesc[1] = 1;
+      taken = descs_taken[0];
+      for (int i = 0; i < 66; i++) void'(send_region(1, range(100, 255)));
+      parent = send_region(1, 7);
+      reject_plan[parent] = 3'b010;
+      wait_sent();
+      start = cycle;
+      while (descs_taken[0] < taken + 66 || !replicas_idle()) begin
+        if (cycle - start > 2000) fail("replica 0 did not take and acknowledge the writes ahead of the parent");
+        @(tick);
+      end
+      wait_cycles(20);
+      if (first_desc_cycle.exists(parent)) fail("the parent was presented before port 1 filled");
+      command(CMD_PORT_RETIRE, 0);
+      port_dead[0] = 1;
+      ack_q[0].delete();
+      port_dead[0] = 0;
+      command(CMD_PORT_RESTORE, 0);
+      hold_rdesc[1] = 0;
+      wait_write(parent);
+      scan_enable(1);
+      start = cycle;
+      while (!region_copies.exists(region)) begin
+        if (cycle - start > 32000) begin
+          fail($sformatf("region %s of parent %08h, which the walk counted as rejected on port 0, was not copied in %0d cycles of scanning",
+                         region_name(region), parent, cycle - start));
+        end
+        @(tick);
+      end
       finish_test();
     endtask
 
@@ -2892,12 +3049,32 @@ module mwt_tb;
       finish_test();
     endtask
 
+    // offsets of a core reset by outcome: 0 SLVERR before the undisturbed time, 1 SLVERR at it, 2 OKAY
+    function string outcome_ranges(int outcome[$], longint base);
+      string names[3];
+      string text;
+      names = '{"SLVERR early", "SLVERR on time", "OKAY"};
+      text = "";
+      for (int first = 0; first < outcome.size(); ) begin
+        int last;
+        last = first;
+        while (last + 1 < outcome.size() && outcome[last + 1] == outcome[first]) last++;
+        text = {text, (first > 0) ? ", " : "", names[outcome[first]], (first == last) ? $sformatf(" at %0d", base + first) :
+                $sformatf(" at %0d to %0d", base + first, base + last)};
+        first = last + 1;
+      end
+      return text;
+    endfunction
+
     // a reset in each cycle of a register access between the clocks
 
     task run_cdc();
       axi_op op;
       longint normal[2];
-      bit cut_on_time[2];
+      int outcome[2][$];
+      longint seen_first[2];
+      longint seen_last[2];
+      longint outcome_base[2];
       bring_up();
 
       // response time of an undisturbed access
@@ -2909,19 +3086,23 @@ module mwt_tb;
         axi_wait(op);
         if (op.resp != RESP_OKAY) fail("undisturbed AGE_LIMIT access failed");
         normal[kind] = op.valid_cycle - op.address_cycle;
-        cut_on_time[kind] = 0;
+        seen_first[kind] = -1;
+        seen_last[kind] = -1;
       end
       $display("AGE_LIMIT response after the address: read %0d cycles, write %0d cycles", normal[0], normal[1]);
 
-      // the register half registers its acknowledgement at one core edge. A reset in the core cycle before that
-      // edge still ends the access at its undisturbed time, with SLVERR, and a reset one cycle later finds the
-      // acknowledgement and must keep its OKAY, so resets in successive cycles never both give SLVERR on time.
+      // the register half registers its acknowledgement at least one core cycle before the AXI edge that takes it,
+      // so a reset from the last core cycle before the edge that takes the undisturbed response on comes after the
+      // acknowledgement and must leave the OKAY.
       for (int offset = 0; offset < 24; offset++) begin
         for (int kind = 0; kind < 2; kind++) begin
           bit [31:0] previous;
           bit [31:0] written;
-          bit on_time;
-          string what;
+          longint    down;
+          longint    taken_in;
+          longint    answer;
+          longint    edge_after;
+          string     what;
           previous = model.age_limit;
           written = 32'(offset * 16 + kind + 100);
           op = (kind == 0) ? make_op(0, REG_AGE_LIMIT) : make_op(1, REG_AGE_LIMIT, written);
@@ -2929,6 +3110,7 @@ module mwt_tb;
           axi_submit(op);
           wait_cycles(offset);
           core_reset(4);
+          down = core_down_cycle;
           axi_wait(op, 2000);
           if (op.resp != RESP_OKAY && op.resp != RESP_SLVERR) fail("access cut by a core reset answered DECERR");
           if (kind == 0 && op.resp == RESP_OKAY && op.rdata != previous) begin
@@ -2939,16 +3121,34 @@ module mwt_tb;
           if (op.address_cycle < 0 || op.valid_cycle - op.address_cycle > normal[kind]) begin
             fail($sformatf("%s cut by a core reset answered after its undisturbed time", what));
           end
-          on_time = op.valid_cycle - op.address_cycle == normal[kind] && op.resp == RESP_SLVERR;
-          if (on_time && cut_on_time[kind]) begin
-            fail($sformatf("%s answered SLVERR at its undisturbed time with the reset %0d and %0d cycles after submission",
-                           what, offset - 1, offset));
+          taken_in = op.address_cycle + normal[kind] - 2;
+          answer = op.valid_cycle - op.address_cycle;
+          if (op.resp == RESP_SLVERR && down >= taken_in) begin
+            fail($sformatf("%s answered SLVERR with the core reset %0d cycles after submission, after the core had acknowledged it",
+                           what, offset));
           end
-          cut_on_time[kind] = on_time;
+          if (offset == 0) outcome_base[kind] = down - op.address_cycle;
+          if (op.resp == RESP_OKAY) outcome[kind].push_back(2);
+          else outcome[kind].push_back(answer == normal[kind] ? 1 : 0);
+
+          // edges from the reset to the SLVERR of an access whose address the AXI half already holds
+          edge_after = op.valid_cycle - 2 - down;
+          if (op.resp == RESP_SLVERR && down > op.address_cycle) begin
+            if (seen_first[kind] < 0 || edge_after < seen_first[kind]) seen_first[kind] = edge_after;
+            if (edge_after > seen_last[kind]) seen_last[kind] = edge_after;
+          end
           wait_link();
           reg_check(REG_AGE_LIMIT);
           reg_write(REG_AGE_LIMIT, 32'(offset + 7));
         end
+      end
+      for (int kind = 0; kind < 2; kind++) begin
+        string what;
+        what = (kind == 0) ? "read" : "write";
+        $display("AGE_LIMIT %s with rst_n falling N cycles after the cycle whose edge takes the address: %s",
+                 what, outcome_ranges(outcome[kind], outcome_base[kind]));
+        $display("AGE_LIMIT %s held by the AXI half answered SLVERR at the AXI edge that ends the cycle %0d to %0d cycles after the one in which rst_n fell",
+                 what, seen_first[kind], seen_last[kind]);
       end
       axi_prompt = 0;
       for (int offset = 0; offset < 24; offset++) begin
@@ -3029,6 +3229,9 @@ module mwt_tb;
         "map_change": run_map_change();
         "stall": run_stall();
         "sticky_stall": run_sticky_stall();
+        "retire_written": run_retire_written();
+        "retire_fanout": run_retire_fanout();
+        "burst": run_burst();
         "resets": run_resets();
         "cdc": run_cdc();
         default: fail($sformatf("unknown test %s", test_name));

@@ -12,8 +12,8 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 	check-scan-chains check-netlist-reset check-slvt-share check-outline check-clock-slew \
 	check-rc-correlation check-stage-margins check-shift-hold
 
-# CI: bench, mutants and coverage, the flow to placement, the flow's constraints and supplies on the placed design,
-# sign-off's early checks, and the floorplan targets; every step runs, and any failure fails CI
+# CI: bench, mutants and coverage, the unit benches, the flow to placement, the flow's constraints and supplies on the
+# placed design, sign-off's early checks, and the floorplan targets; every step runs, and any failure fails CI
 CI_DIR = $(CHECK_DIR)/ci
 
 ci:
@@ -21,6 +21,7 @@ ci:
 	step() { name=$$1; shift; echo "== ci step $$name"; \
 		if "$$@"; then passed=$$((passed + 1)); else failed="$$failed $$name"; fi; }; \
 	step signoff $(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage --out $(CI_DIR)/signoff; \
+	step unit $(MAKE) --no-print-directory unit; \
 	step place $(MAKE) --no-print-directory place; \
 	step flow-checks $(MAKE) --no-print-directory flow-checks; \
 	step early $(SIGNOFF) run $(CONFIG) --early $(BUILD_DIR)/3_place.odb --out $(CI_DIR)/early; \
@@ -232,6 +233,7 @@ signoff-base:
 	$(MAKE) --no-print-directory own-checks || echo own-checks >> $$summary.failed; \
 	cat $(CHECK_DIR)/own_checks.txt >> $$summary; \
 	step "rc-fit, recorded in $(RC_FIT_OUT)" $(MAKE) --no-print-directory rc-fit; \
+	step "unit benches, in build/unit" $(MAKE) --no-print-directory unit; \
 	step checks-selftest $(MAKE) --no-print-directory checks-selftest; \
 	step views-selftest $(MAKE) --no-print-directory views-selftest; \
 	step eco-selftest $(MAKE) --no-print-directory eco-selftest

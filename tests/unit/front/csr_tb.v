@@ -601,6 +601,8 @@ module csr_tb;
     read_expect(STATUS, 32'h3, 32'hffff_ffff, OKAY, "REPLICA_STALLED");
     owt_stalled = 1'b0;
     write_expect(STATUS, 32'h1, OKAY, "RESYNC_REQUIRED clear");
+    read_expect(STATUS, 32'h2, 32'hffff_ffff, OKAY, "REPLICA_STALLED kept after the stall");
+    write_expect(STATUS, 32'h2, OKAY, "REPLICA_STALLED clear");
     read_expect(STATUS, 32'h0, 32'hffff_ffff, OKAY, "STATUS after W1C");
 
     // event counters

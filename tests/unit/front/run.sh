@@ -38,7 +38,8 @@ run models_tb "$rtl/mwt_sram_256x64.v" "$rtl/mwt_regfile_64x64.v" "$rtl/mwt_cloc
 run ingress_tb "$rtl/mwt_ingress.v" "$rtl/mwt_clock_gate.v" "$models/asap7_cells.v"
 run map_tb "$rtl/mwt_map.v" "$rtl/mwt_sram_256x64.v" "$rtl/mwt_clock_gate.v" "$models/fakeram_256x64.v" \
   "$models/asap7_cells.v"
-run csr_tb "$rtl/mwt_csr.v" "$rtl/mwt_map.v" "$rtl/mwt_sram_256x64.v" "$rtl/mwt_clock_gate.v" \
+run csr_tb "$rtl/mwt_csr.v" "$rtl/mwt_map.v" "$rtl/mwt_sram_256x64.v" "$rtl/mwt_clock_gate.v" "$rtl/mwt_sync.v" \
   "$models/fakeram_256x64.v" "$models/asap7_cells.v"
+run csr_reset_tb "$rtl/mwt_csr.v" "$rtl/mwt_clock_gate.v" "$rtl/mwt_sync.v" "$models/asap7_cells.v"
 
 exit $status

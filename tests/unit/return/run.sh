@@ -38,6 +38,7 @@ for bench in $benches; do
     status=1
   elif grep -q "^PASS $bench" "$log" && ! grep -q "^FAIL\|^ERROR" "$log"; then
     grep "^FIGURE\|^PASS" "$log"
+    sed -n "s/.*walltime \([0-9.]*\) s.*/$bench: simulation \1 s/p" "$log"
   else
     echo "FAIL $bench, see $log"
     grep "FAIL\|ERROR" "$log" | head -5

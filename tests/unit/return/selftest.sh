@@ -64,7 +64,7 @@ broken completion_before_set mwt_completion.v tb_return \
   "wire        parent_go = parent_valid & ~set_valid & ~spare_valid;" \
   "wire        parent_go = parent_valid & ~spare_valid;"
 broken no_stall_flag mwt_owt.v tb_return \
-  "owt_stalled <= age > age_limit;" \
+  "owt_stalled <= age > {1'b0, age_limit};" \
   "owt_stalled <= 1'b0;"
 broken partial_event mwt_completion.v tb_return \
   "ev_partial <= cpl_valid & cpl_ready & (cpl_status == 3'd1 | cpl_status == 3'd2);" \

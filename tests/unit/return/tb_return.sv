@@ -515,9 +515,34 @@ module tb_return;
     send(port, a);
   endtask
 
+  // cycles from the commit of a lone parent, whose port 1 stays silent, to the rise of the stall flag, less the limit
+  task automatic stall_delay(input logic [19:0] limit, input string name, output int delay);
+    int seq;
+    seq = committed;
+    age_limit = limit;
+    silent = '{0, 1, 0};
+    offer(make_parent(0, 3'b011, 1'b0));
+    while (committed == seq)
+      step(1);
+    while (!owt_stalled && cycle - parents[seq].commit_cycle < int'(limit) + 200)
+      step(1);
+    delay = cycle - parents[seq].commit_cycle - int'(limit);
+    if (!owt_stalled) begin
+      fail($sformatf("stall flag not raised within %0d cycles of a commit with AGE_LIMIT %s", int'(limit) + 200, name));
+      delay = -1;
+    end
+    send(1, good(seq));
+    settle(200);
+    if (owt_stalled)
+      fail($sformatf("stall flag held after a completion with AGE_LIMIT %s", name));
+    silent = '{0, 0, 0};
+  endtask
+
   initial begin
     int first;
     int mark;
+    int delay;
+    int delay_top;
     int start_cycle;
     int start_done;
     parent_t p;
@@ -736,6 +761,20 @@ module tb_return;
     if (owt_stalled)
       fail("stall flag raised on an empty table");
     silent = '{0, 0, 0};
+
+    // the flag rises as far from the commit at the reset value FFFFF and just below it as at a small limit
+    stall_delay(20'd100, "100", delay);
+    $display("stall flag %0d cycles after the commit with AGE_LIMIT 100", 100 + delay);
+    stall_delay(20'hFFFFE, "FFFFE", delay_top);
+    if (delay_top >= 0 && delay_top != delay)
+      fail($sformatf("stall flag with AGE_LIMIT FFFFE rose %0d cycles after the commit, expected %0d",
+                     32'hFFFFE + delay_top, 32'hFFFFE + delay));
+    stall_delay(20'hFFFFF, "FFFFF", delay_top);
+    if (delay_top >= 0 && delay_top != delay)
+      fail($sformatf("stall flag with AGE_LIMIT FFFFF rose %0d cycles after the commit, expected %0d",
+                     32'hFFFFF + delay_top, 32'hFFFFF + delay));
+    if (delay_top == delay)
+      $display("FIGURE stall_cycles_at_age_limit_fffff %0d", 32'hFFFFF + delay);
     age_limit = 20'd3000;
 
     // sustained rate at triple replication
@@ -766,7 +805,7 @@ module tb_return;
   end
 
   initial begin
-    #2000000;
+    #8000000;
     $fatal(1, "FAIL tb_return time-out");
   end
 
