@@ -247,3 +247,67 @@ Second review
      - An own check times shift hold with ``scan_en`` free on the extracted final layout at the slow and fast
        corners with OCV, and fails on any violation or unclocked scan register.
      - ``check-shift-hold``
+
+Faults of release 1.3
+---------------------
+
+These were found in release 1.3 by tests at the block's ports and by working through its reset crossings, and
+release 1.4 mends them in the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - Write W to region 17 on ports 0 and 1. Replica 1 rejects it, replica 0 writes the data and stops before it
+       acknowledges. ``PORT_RETIRE`` of port 0 walks W's slot as a rejection, W completes FAILED and no bit is set,
+       so after the port is restored the replicas differ and nothing records it.
+     - serious
+     - A rejection that the retirement walk enters leaves the replica's copy unknown. The table flags the records
+       that it passes on before the allocation pointer saved at the walk's start, and the completion unit marks a
+       flagged FAILED parent like a PARTIAL one. A port retired at commit still marks nothing.
+     - ``retire_written`` (run ``stall,sticky_stall,retire_written``), with the reference model's
+       marking rule
+   * - F2
+     - Parent P waits in the fan-out register for room on port 1 while port 0 is retired and restored. The walk
+       counts P as rejected on port 0, but P's descriptor is still sent to port 0 after the restore, and replica 0
+       writes data that the completion reports as rejected.
+     - serious
+     - The fan-out register drops a port from the ports that a waiting parent still needs as soon as the port is
+       retired.
+     - ``retire_fanout`` (run ``drops,retire_fanout``)
+   * - F3
+     - Back-to-back writes reach the replicas 4 to 11 cycles late (8, 12, 12, 15, 15, 18, 18 and 21 cycles for a
+       burst of eight), because the queue bypass is refused while the output register holds a descriptor that the
+       replica takes in that cycle.
+     - minor
+     - The bypass counts an output register that empties in the same cycle as free. The specification states the
+       queue's own read rule and drain rate.
+     - ``burst`` (run ``back_to_back,burst``: latency on every port of two bursts, and a full queue's
+       drain), ``holds``
+   * - F4
+     - With ``AGE_LIMIT`` at its reset value FFFFF, ``REPLICA_STALLED`` is never set, because the 20-bit age
+       counter stops at FFFFF and never exceeds the limit.
+     - minor
+     - The age counter has 21 bits.
+     - unit bench ``tb_return`` (``make unit``), with ``AGE_LIMIT`` at FFFFE and FFFFF
+   * - F5
+     - The core reset, asserted asynchronously, reaches the AXI half's registers through combinational paths of
+       different delay. Near an ``axi_clk`` edge, ``s_axi_bvalid`` answers a write with SLVERR while ``req`` takes
+       the grant, and the abandoned request answers the same write again.
+     - serious
+     - The AXI half sees the core reset only through ``init_busy`` and a two-stage ``axi_clk`` synchronizer.
+     - unit bench ``csr_reset_tb`` (``make unit``), which delays one group of registers' view of the reset
+       and sweeps it across an access, and ``cdc``
+   * - F6
+     - An AXI4-Lite reset that reaches the write-data clock gate before ``req`` reloads the write data from the bus
+       while ``req`` takes the grant, so the core carries out a write that the master never sent.
+     - serious
+     - The write data and strobes load only on the W handshake and ``req_write`` has no reset, so the core sees an
+       AXI4-Lite reset only through ``req``.
+     - unit bench ``csr_reset_tb`` (``make unit``)

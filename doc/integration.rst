@@ -128,8 +128,8 @@ five partners. It falls at the first ``clk`` edge of a core reset and rises afte
 
 The write sender and the resync engine are reset only together with the block's core, because the block cannot
 return lost credits or forget a copy on its own. A replica can be reset alone. It is first taken out of service with
-``PORT_RETIRE``, and returned with ``PORT_RESTORE`` once its link has been reset, and the regions that it missed are
-then copied.
+``PORT_RETIRE``, and returned with ``PORT_RESTORE`` once its link has been reset. The regions that it missed, and
+those of writes that it may have written without acknowledging them, are then copied.
 
 Write sender (west)
 -------------------
@@ -140,7 +140,8 @@ block within a few microns of the pin, and the chip has 765 ps of the period for
 The sender keeps a credit count, which is zero while ``wr_link_up`` is low. The count rises by one in every cycle
 in which ``wr_credit`` is high, and the first 8 credits come in the 8 cycles that follow the rise of ``wr_link_up``.
 It falls by one in each cycle in which the sender drives ``wr_valid``, which the sender does only with a count above
-zero and while ``wr_link_up`` is high.
+zero and while ``wr_link_up`` is high. A credit may be spent from the cycle in which ``wr_credit`` is high, so a
+descriptor may be driven in the same cycle as the credit that it uses.
 
 The FIFO drains into the map lookup at up to three descriptors in four cycles, and credits return as descriptors
 leave it. The sustained rate at triple replication is one parent every four cycles. A sender that drives
@@ -167,7 +168,8 @@ The copy port is valid/ready for 128-bit copy descriptors, and the copy-done por
 generation bit and a status, with 590 ps for the chip. A copy names a region of 2^shift blocks of one volume, with
 the volume's ports and their targets. The resync engine chooses the replica that holds the current data and copies
 the region to the others. It returns exactly one copy-done for each copy, echoing the window id and generation bit,
-with status 0 only when every replica of the volume now holds the same data. At most 16 copies are outstanding.
+with status 0 only when every replica of the volume now holds the same data. At most ``WINDOWS`` (16 in this
+block) copies are outstanding.
 A failed copy is retried by the block on a later pass of its scanner.
 
 Host completion (south)

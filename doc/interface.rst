@@ -56,7 +56,9 @@ Port            Direction   Description
 
 The link carries 8 credits and at most one descriptor a cycle. While ``wr_link_up`` is low the sender holds its
 credit count at zero, and a ``wr_valid`` driven in a cycle with ``wr_link_up`` low is ignored. ``wr_link_up`` rises
-after the initialization walk, and the block returns the 8 credits on the 8 cycles that start one cycle later.
+after the initialization walk, first high in the 259th cycle after the cycle in which ``rst_n`` rises, and the block
+returns the 8 credits on the 8 cycles that start one cycle later. A credit may be spent from the cycle in which
+``wr_credit`` is high.
 Afterwards one credit is returned in the cycle after each descriptor leaves the ingress FIFO. A credit for a
 departing descriptor that falls in the initial 8 cycles takes the place of an initial credit, which follows one
 cycle later, so the sender sees at most one credit a cycle and the total is kept. A ``wr_valid`` without a credit
@@ -75,7 +77,9 @@ Bits        Field         Description
 ==========  ============  ===============================================================================
 
 Without contention, a write raises ``rdescN_valid`` on its replica ports 8 cycles after the cycle in which
-``wr_valid`` was driven, and never later.
+``wr_valid`` was driven, and never later. In a back-to-back burst with every replica ready, the map lookups add one
+cycle to every fourth write, so the writes of a burst of eight are presented after 8, 8, 8, 9, 9, 9, 10 and 10
+cycles.
 
 Replica descriptors (east)
 --------------------------
@@ -153,15 +157,19 @@ Bits        Field       Description
 [56:48]     volume      Volume number.
 ==========  ==========  =====================================================================
 
-Other bits are zero. Completions leave in commit order, which is the order in which writes took their slots. A write
-held by the overlap check commits after later writes to other regions, so completions are not in arrival order.
+Other bits are zero. For statuses 3 to 6, accepted and rejected are zero. Completions leave in commit order, which
+is the order in which writes took their slots. A write held by the overlap check commits after later writes to other
+regions, so completions are not in arrival order.
 
 =======  ============  ===========================================================================================
 Status   Name          Meaning
 =======  ============  ===========================================================================================
 0        OK            Every replica of the volume accepted the write.
 1        PARTIAL       Some replicas accepted. The regions are marked in the bitmap before the completion.
-2        FAILED        No replica accepted. No bitmap bit is set.
+2        FAILED        No replica accepted. When the rejected ports include one that was retired after the
+                       write's commit and before the table passed the write to completion, that replica may hold
+                       the data, and the regions are marked in the bitmap before the completion (specification,
+                       section Return path). Otherwise no bitmap bit is set.
 3        UNMAPPED      The volume is not valid in the map. Nothing was sent.
 4        LENGTH_ZERO   The length is zero. Nothing was sent.
 5        RANGE         The last block lies beyond 2^48 - 1, or the last region is beyond 255. Nothing was sent.
@@ -218,12 +226,15 @@ AXI4-Lite slave (north)
 
 The slave has 12 address bits and 32-bit data, runs on ``axi_clk`` and serves one read and one write at a time.
 ``AWVALID`` and ``WVALID`` may come in either order or together. The address is word aligned (bits [1:0] are
-ignored). Writes honour ``WSTRB`` per byte on read-write registers. A write to a read-only register is ignored with
-OKAY. A read or write of an address not listed gives SLVERR.
+ignored). Writes honour ``WSTRB`` per byte on read-write registers, and a W1C bit of ``STATUS`` is cleared only by
+a write with ``WSTRB[0]`` set. A write to a read-only register is ignored with OKAY. A read or write of an address
+not listed gives SLVERR. Bits outside the listed fields of a register read as zero and ignore writes.
 
 ``ID`` and ``CORE_STATE`` are held in the ``axi_clk`` domain and always answer OKAY. Every other register is held in
 the core domain. An access to it while the core is in reset or in its initialization walk completes with SLVERR and
-has no effect. The response time of an access is not specified.
+has no effect. The slave sees a core reset from the first ``clk`` edge after ``rst_n`` falls, so an access that waits
+for the core is answered with SLVERR at the next ``axi_clk`` edge after that one, which is the first or second
+``axi_clk`` edge after ``rst_n`` falls. The response time of an access is not specified otherwise.
 
 Register map
 ~~~~~~~~~~~~
@@ -326,9 +337,10 @@ Code    Name              Action                                                
 5       BITMAP_SET        Sets the volume's 256 region bits, then records ``prepared`` = 2.   when accepted
                           Refused when the entry is valid.
 6       PORT_RETIRE       Retires the port: its queue is emptied, every parent still          when accepted
-                          waiting for it counts it as rejected, new parents count it as
-                          rejected at commit, and its acknowledgements are dropped. Ends
-                          when every live slot has been walked.
+                          waiting for it counts it as rejected and sends it nothing more,
+                          new parents count it as rejected at commit, and its
+                          acknowledgements are dropped. Ends when every live slot has been
+                          walked.
 7       PORT_RESTORE      Returns a retired port to service. Used only after the replica's    when accepted
                           link has been reset.
 ======  ================  ==================================================================  ====================

@@ -19,7 +19,8 @@ Volumes                   512          9-bit volume number
 Regions per volume        256          131,072 regions, bitmap index {volume, region}
 Parent slots              1,024        11-bit allocation and reclaim pointers
 Replica ports             3            a volume uses two or three
-Queue depth               64           per replica port, plus the output register
+Queue depth               64           per replica port. A stalled port holds 66 descriptors: the 64
+                                       entries, the read register and the output register
 Ingress credits           8            8-entry descriptor FIFO
 Windows                   16           parameter ``WINDOWS`` of ``mwt``, allowed range 16 to 48
 Holding queue             4            entries
@@ -73,7 +74,10 @@ Cycle  Stage                    Unit                    Register at the end of t
 
 A descriptor accepted at the clock edge that ends cycle 1 is presented on every replica port that it uses after the
 edge that ends cycle 8, with no spare cycle. The ingress FIFO is bypassed when it is empty, and a replica queue that
-is empty, with its output register free, is bypassed from the fan-out register into the output register.
+is empty, with its output register free, is bypassed from the fan-out register into the output register. An output
+register that the replica empties in the same cycle counts as free. In a back-to-back burst on an idle block with
+every replica ready, the first descriptors of the eight writes are therefore presented 8, 8, 8, 9, 9, 9, 10 and 10
+cycles after their ``wr_valid`` (see Stalls), on every port that each write uses.
 
 Map lookups
 ~~~~~~~~~~~
@@ -81,8 +85,10 @@ Map lookups
 A macro output lasts one cycle, so the map unit starts a read only when a register is sure to take the data. It
 counts the lookups in the address register, in the macro read and in the output register with its two-entry skid
 buffer, and starts a lookup only while that count is below three. Lookups are therefore limited to three in any four
-cycles, and the fourth cycle is free for the register port and the scanner port. The same rule applies to every
-macro read in the block (map, table records, bitmap and queues).
+cycles, and the fourth cycle is free for the register port and the scanner port. The same rule applies to the
+table records and the bitmap. A replica queue has a rule of its own: it starts a read of its macro only while fewer
+than two descriptors are in its read stages, its read register and its output register. A backlog therefore drains
+at two descriptors in five cycles while the replica is ready, and the bypass covers a queue that is empty.
 
 The register port (from ``mwt_csr``) has a request, a write flag, a volume and 64 bits of write data, and the
 scanner port a request and a volume. An access is started in a cycle with no lookup start, the register port ahead of
@@ -150,7 +156,9 @@ Windows and copies
 ~~~~~~~~~~~~~~~~~~
 
 While ``CONTROL.SCAN_ENABLE`` is set, the scanner reads bitmap words in order, one word at a time. An empty word is
-passed over with the read request held, and the scanner goes straight on to the next word. For a word with a set bit
+passed over with the read request held, and the scanner goes straight on to the next word. An empty word takes about
+five cycles, so a pass over the 2,048 words takes about 10,300 cycles, and a dirty region can wait that long before
+the scanner finds it. For a word with a set bit
 the scanner reads the volume's map entry once, and skips the word when the volume is not valid. Otherwise it asks
 the overlap unit to open a window on each set region of the word in turn, lowest first. The scanner alone opens and
 closes windows, so it counts its own open windows and asks only while one of them is free, serving copy-dones and
@@ -198,10 +206,20 @@ completion unit. A recorded error status (3 to 6) is kept. Otherwise the status 
 PARTIAL when some port accepted and some rejected, and FAILED when every port rejected.
 
 A PARTIAL parent first sends its one or two regions to the bitmap as a set, and the completion is presented only
-after the bitmap reports that the set reached its macro. A FAILED parent sets no bit, because no replica holds the
-new data. The reclaim pointer advances after the host takes the completion.
+after the bitmap reports that the set reached its macro. A FAILED parent whose rejections all came from its replicas,
+or from ports retired at its commit, sets no bit, because no replica holds the new data. A rejection that the
+retirement walk enters is different: the descriptor may have reached the replica, which may hold the data without
+having acknowledged it. A FAILED parent with such a rejection is marked like a PARTIAL one.
 
-An age counter counts the cycles since the last completion while the table is not empty. The table's stall flag
+To find those parents the table saves the allocation pointer at the start of each walk and keeps the set of ports
+walked since it last passed a saved pointer. A record that the table passes on before it reaches the pointer is
+flagged when its rejected mask holds one of those ports that was not retired at its commit. The flag also covers a
+parent whose replica had rejected before the walk, and, when walks of two ports overlap, a later parent that one of
+those replicas rejected. Each such case costs a copy that was not needed. The reclaim pointer advances after the
+host takes the completion.
+
+An age counter counts the cycles since the last completion while the table is not empty. It has 21 bits and stops
+at its maximum, so every ``AGE_LIMIT`` up to FFFFF can be passed. The table's stall flag
 (``owt_stalled``) rises in the cycle after the count exceeds ``AGE_LIMIT`` and falls two cycles after the host takes
 the next completion. In every cycle in which the flag is high, the register half sets ``STATUS.REPLICA_STALLED``,
 which then stays set until a core reset or a write of 1 in a cycle in which the flag is low. Releases 1.0 and 1.1
@@ -236,8 +254,12 @@ passed from one half to the other by a level handshake. The AXI half raises a re
 and holds it until the register half raises its acknowledgement with the read data and response, which the register
 half holds until the request falls. The two clocks are synchronous and these paths are timed in one core period.
 The AXI half answers ``ID``, ``CORE_STATE`` and unlisted addresses itself, and answers SLVERR without a request while
-the core is in reset or in its walk. It abandons a pending request with SLVERR when the core enters reset. When a
-read and a write wait together, the AXI half alternates between them.
+it sees the core in reset or in its walk. It abandons a pending request with SLVERR when it sees the core enter
+reset. The core reset is asserted asynchronously, so the AXI half sees it only through registers: ``init_busy``,
+which the reset sets at the first core edge, and a two-stage synchronizer of the core reset on ``axi_clk``. Every
+``axi_clk`` register then takes the same view at an edge. The register half, in turn, sees an AXI4-Lite reset only
+through the request flag, because the write data and strobes are loaded only by the W handshake and hold until the
+request ends. When a read and a write wait together, the AXI half alternates between them.
 
 The register half runs the commands through the map unit's register port, the bitmap controller and the table.
 Their rules follow.
@@ -253,7 +275,8 @@ The overlap, completion, bitmap and scanner units keep these rules.
    A write that commits in cycle t or earlier has taken its slot in that cycle and is a prior write.
 3. A copy leaves the block only after every prior write of its window has completed to the host, which is when the
    reclaim pointer reaches the allocation pointer saved at window open.
-4. The bitmap set of a PARTIAL parent reaches its macro before that parent's completion is presented.
+4. The bitmap set of a PARTIAL parent, or of a FAILED parent with a rejection from a retirement walk, reaches its
+   macro before that parent's completion is presented.
 5. A copy-done that counts as successful clears the region bit in its macro before its window closes, and held
    writes are released only after that. A failed copy leaves the bit set and closes the window.
 6. No region has two windows open.
@@ -302,7 +325,9 @@ A replica that never acknowledges would hold the reclaim pointer, fill the table
 descriptor presented on the port is withdrawn without a transfer, since the replica no longer counts. New parents
 count the port as rejected at commit. A retirement walk passes every live slot through the merge pipeline as a
 rejection from that port, so every waiting parent completes as PARTIAL or FAILED and its regions are marked in the
-bitmap. The port's acknowledgements are taken and dropped.
+bitmap (section Return path). A parent that waits in the fan-out register drops the port from the ports it still has
+to send to, so no descriptor of a walked parent reaches the port, also after ``PORT_RESTORE``. The port's
+acknowledgements are taken and dropped.
 
 ``PORT_RESTORE`` returns the port to service at once. Software restores a port only after the replica's link has been
 reset, so that no acknowledgement of a retired descriptor arrives afterwards. The regions that the replica missed are
@@ -312,11 +337,14 @@ Resets
 ------
 
 ``clk`` clocks every unit and every macro. ``axi_clk`` clocks only the AXI half of ``mwt_csr``. Each reset goes
-through ``mwt_reset_sync``, which asserts its output at once and releases it after two edges of its clock. Those two
-flops are the only ones with an asynchronous clear and stay off the scan chains. Every other flop is reset
+through ``mwt_reset_sync``, which asserts its output at once and releases it after two edges of its clock. Those
+flops are the only ones with an asynchronous clear and stay off the scan chains. An asynchronously asserted reset is
+used as a synchronous reset only in its own domain, and reaches the other domain through a synchronizer or a
+register (section Register access). Every other flop is reset
 synchronously or not at all. A flop without a reset holds only data that a reset valid flag or pointer qualifies.
 Every clock gate in front of a flop with a reset value is enabled while its domain is in reset. The gates of the
-table's scoreboard entries, record write data and record output registers, whose flops have no reset, are not.
+table's scoreboard entries, record write data and record output registers, and of the AXI half's write data and
+strobes, whose flops have no reset, are not.
 
 ========================  ===================  ===============================================================
 Reset                     Minimum length       What it does alone
