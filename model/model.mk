@@ -6,7 +6,7 @@ MODEL_TIMEOUT ?= 300
 RUMUR_FLAGS = --threads $(MODEL_THREADS)
 
 # broken variants: model name and BUG value, each must report an error
-MODEL_BUGS = mwt_pipeline:1 mwt_pipeline:2 mwt_messages:2 mwt_messages:3 mwt_messages:4 mwt_messages:5
+MODEL_BUGS = mwt_pipeline:1 mwt_pipeline:2 mwt_messages:2 mwt_messages:3 mwt_messages:4 mwt_messages:5 mwt_messages:6
 
 .PHONY: model model-selftest
 

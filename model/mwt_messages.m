@@ -39,6 +39,8 @@ type
     rejected: mask_t;
     accepted: boolean;
     epoch: boolean;
+    walked: boolean;
+    holder: mask_t;
   end;
 
   replica_t: enum { IDLE, HOLDS, ACKED };
@@ -49,6 +51,7 @@ type
     gen: boolean;
     rejected: boolean;
     epoch: boolean;
+    written: boolean;
   end;
 
   window_state_t: enum { FREE, BARRIER, ISSUED, CLEARING };
@@ -247,14 +250,17 @@ begin
   parent[slot].write := pending[i];
   parent[slot].accepted := false;
   parent[slot].epoch := epoch;
+  parent[slot].walked := false;
   for p: port_t do
     parent[slot].pending[p] := pending[i].mapped & !retired[p];
     parent[slot].rejected[p] := pending[i].mapped & retired[p];
+    parent[slot].holder[p] := false;
     if parent[slot].pending[p] then
       assert ack[p][slot].state = IDLE "replica holds two descriptors of one slot";
       ack[p][slot].state := HOLDS;
       ack[p][slot].gen := generation(alloc);
       ack[p][slot].epoch := epoch;
+      ack[p][slot].written := false;
     end;
   end;
   alloc := (alloc + 1) % (2 * SLOTS);
@@ -262,13 +268,25 @@ begin
 end;
 end;
 
--- replicas acknowledge in any order
--- the ports are alike, so only the last one rejects, is retired or has its acknowledgement in flight
+-- replicas acknowledge in any order, and only after writing the data when they accept
+-- the ports are alike, so only the last one writes before it acknowledges, is retired or has its acknowledgement
+-- in flight
+ruleset p: port_t do
+ruleset s: slot_t do
+rule "replica writes the data"
+  core_up & ack[p][s].state = HOLDS & p = PORTS - 1 & !ack[p][s].written
+==>
+begin
+  ack[p][s].written := true;
+end;
+end;
+end;
+
 ruleset p: port_t do
 ruleset s: slot_t do
 ruleset reject: boolean do
 rule "replica acknowledges"
-  core_up & ack[p][s].state = HOLDS & (p = PORTS - 1 | !reject)
+  core_up & ack[p][s].state = HOLDS & (p < PORTS - 1 | ack[p][s].written != reject)
 ==>
 begin
   if p = PORTS - 1 then
@@ -277,7 +295,11 @@ begin
   else
     assert is_live(s) & parent[s].pending[p] "acknowledgement that matches no pending replica";
     parent[s].pending[p] := false;
-    parent[s].accepted := true;
+    if reject then
+      parent[s].rejected[p] := true;
+    else
+      parent[s].accepted := true;
+    end;
     undefine ack[p][s];
     ack[p][s].state := IDLE;
   end;
@@ -310,7 +332,8 @@ end;
 end;
 end;
 
--- completion in slot order, a partial parent sets its bitmap bits before the host sees it
+-- completion in slot order, a partial parent, or a failed one with a rejection from a retirement walk, sets its
+-- bitmap bits before the host sees it
 rule "host takes the completion"
   core_up & alloc != reclaim
   & forall p: port_t do !parent[reclaim % SLOTS].pending[p] endforall
@@ -318,15 +341,33 @@ rule "host takes the completion"
 var
   s: slot_t;
   partial: boolean;
+  assumed: boolean;
 begin
   s := reclaim % SLOTS;
   partial := parent[s].accepted & exists p: port_t do parent[s].rejected[p] endexists;
-  if partial then
+  assumed := !parent[s].accepted & parent[s].walked & BUG != 6;
+  if partial | assumed then
     for r: region_t do
       if writes_region(parent[s].write, r) then
         bitmap[r] := true;
       end;
     end;
+  end;
+
+  -- a retired replica that wrote the data leaves every other replica of a failed parent behind it
+  if !parent[s].accepted & exists p: port_t do parent[s].holder[p] endexists then
+    for p: port_t do
+      if !parent[s].holder[p] then
+        for b: block_t do
+          if writes_block(parent[s].write.kind, b) then
+            stale[device_of(p, parent[s].write.target)][b] := true;
+          end;
+        end;
+      end;
+    end;
+  end;
+
+  if partial then
     for p: port_t do
       if parent[s].rejected[p] then
         for b: block_t do
@@ -504,13 +545,16 @@ rule "PORT_RETIRE"
 begin
   retired[p] := true;
   for s: slot_t do
-    if ack[p][s].state = HOLDS then
-      undefine ack[p][s];
-      ack[p][s].state := IDLE;
-    end;
     if is_live(s) & parent[s].pending[p] then
       parent[s].pending[p] := false;
       parent[s].rejected[p] := true;
+      parent[s].walked := true;
+      parent[s].holder[p] := (ack[p][s].state = HOLDS & ack[p][s].written)
+                             | (ack[p][s].state = ACKED & !ack[p][s].rejected);
+    end;
+    if ack[p][s].state = HOLDS then
+      undefine ack[p][s];
+      ack[p][s].state := IDLE;
     end;
   end;
 end;
