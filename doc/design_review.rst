@@ -272,7 +272,7 @@ release 1.4 mends them in the RTL.
        that it passes on before the allocation pointer saved at the walk's start, and the completion unit marks a
        flagged FAILED parent like a PARTIAL one. A port retired at commit still marks nothing.
      - ``retire_written`` (run ``stall,sticky_stall,retire_written``), with the reference model's
-       marking rule
+       marking rule; message model, whose variant with release 1.3's rule leaves a stale replica unmarked
    * - F2
      - Parent P waits in the fan-out register for room on port 1 while port 0 is retired and restored. The walk
        counts P as rejected on port 0, but P's descriptor is still sent to port 0 after the restore, and replica 0

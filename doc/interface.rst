@@ -228,7 +228,7 @@ The slave has 12 address bits and 32-bit data, runs on ``axi_clk`` and serves on
 ``AWVALID`` and ``WVALID`` may come in either order or together. The address is word aligned (bits [1:0] are
 ignored). Writes honour ``WSTRB`` per byte on read-write registers, and a W1C bit of ``STATUS`` is cleared only by
 a write with ``WSTRB[0]`` set. A write to a read-only register is ignored with OKAY. A read or write of an address
-not listed gives SLVERR. Bits outside the listed fields of a register read as zero and ignore writes.
+not listed gives SLVERR.
 
 ``ID`` and ``CORE_STATE`` are held in the ``axi_clk`` domain and always answer OKAY. Every other register is held in
 the core domain. An access to it while the core is in reset or in its initialization walk completes with SLVERR and
@@ -266,8 +266,8 @@ Offset    Name                 Access  Reset     Description
 0x05C     COPIES_FAILED        RO      0         Failed copy-dones, and successful ones handled as failed.
 ========  ===================  ======  ========  ===================================================================
 
-Counters are 32 bits and wrap. Each counts in the cycle after its event, so a read issued right after an event may
-not show it.
+Bits outside the listed fields of a register read as zero and ignore writes. Counters are 32 bits and wrap. Each
+counts in the cycle after its event, so a read issued right after an event may not show it.
 
 STATUS bits:
 

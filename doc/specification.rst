@@ -680,9 +680,11 @@ rule: writes, commits, acknowledgements (accepted or rejected), completions with
 windows, copies and copy-dones, the map commands, ``PORT_RETIRE``, ``PORT_RESTORE`` and core resets. A message
 that its receiver does not expect, such as an acknowledgement that matches nothing pending, is an error. It checks
 that every stale region of a replica of a valid volume is covered by its bitmap bit or an open window, that no
-return from before a core reset is counted, and that every unit goes idle when new work stops. Only port 1 rejects,
-is retired or has an acknowledgement in flight, since the ports are alike, and only the region shift of an entry
-changes between mappings. A copy-done is taken by the scanner in the step that sends it, so window generations are
+return from before a core reset is counted, and that every unit goes idle when new work stops. Both ports accept or
+reject. Only port 1 writes the data as a step of its own before it acknowledges, is retired or has an
+acknowledgement in flight, since the ports are alike, so a retired replica can hold data that it never
+acknowledged. Only the region shift of an entry changes between mappings. One of its broken variants keeps release
+1.3's rule that a FAILED parent sets no bit, and leaves the other replica stale after the walk. A copy-done is taken by the scanner in the step that sends it, so window generations are
 not modelled. Two parent slots did not finish within five minutes, so parents that are live together are covered
 only by the pipeline model. It leaves out the clock-level timing, the credit link, error statuses other than
 ``UNMAPPED``, more than one volume, the order of accesses to one bitmap word (a bench case) and the AXI4-Lite side.
