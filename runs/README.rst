@@ -46,6 +46,8 @@ trial-1.3c            2026-12-26  grt        +100.9  0       +4.9      \-       
 trial-1.3d            2026-12-27  eco        +132.3  0       -3.5      \-        25     43,627       67,352
 trial-1.3e            2026-12-27  sign-off   +26.4   0       +12.0     0         0      43,627       66,975
 release-1.3           2026-12-27  sign-off   +39.1   0       +11.5     0         0      43,627       66,928
+trial-1.4a            2026-12-27  place      \-      \-      \-        \-        \-     43,627       64,386
+release-1.4           2026-12-27  sign-off   +29.6   0       +11.7     0         0      43,627       67,456
 ====================  ==========  =========  ======  ======  ========  ========  =====  ===========  ======
 
 The DRC count of first-pass is the router's 5 markers and the sign-off deck's 171; that of second-pass is sign-off's
@@ -84,3 +86,8 @@ placed-cell and power goals but read +26.4 ps of setup at SS, from a port refere
 RC check failed on five nets that the ECO had rebuilt; its row gives sign-off's figures.
 
 release-1.3 is make signoff of commit 0a85d3e and release 1.3; its sign-off figures are in signoff.csv.
+
+trial-1.4a is make signoff of commit 115b37c, release 1.4's first RTL, stopped at the tree stage after its
+synthesis gave 617 more cells than release 1.3's RTL; its row gives the placement log's cell count, and
+runs/trial-1.4.rst the synthesis of each change. release-1.4 is make signoff of commit 271816a and release 1.4; its
+sign-off figures are in signoff.csv.

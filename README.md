@@ -7,58 +7,117 @@ completion, and records in a dirty-region bitmap every region that some replica 
 bitmap and issues copy descriptors. The block is one flat level, `mwt`, in Verilog with 20 SRAM macros, implemented
 on ASAP7 at 850 MHz (SS, 0.63 V, 100 C, 5% OCV) by the project's own make-driven Tcl flow.
 
-![Layout of run release-1.3: SRAM macros outlined and named by unit, standard cells coloured by unit, the M8 and M9 supply mesh drawn lightly](runs/layout.png)
+![Layout of run release-1.4: SRAM macros outlined and named by unit, standard cells coloured by unit, the M8 and M9 supply mesh drawn lightly](runs/layout.png)
 
 In the picture, cells that synthesis named without a unit prefix are coloured by the unit most common among the
 cells on their nets, and flow buffers and the clock trees are grey. The placed picture of release 1.0 is
 `runs/release-1.0-place.png`.
 
-**Signed off.** Release 1.3 (commit bf837ac) is built by run release-1.3 (`runs/release-1.3.rst`): one
-`make signoff` on a clean checkout of commit 0a85d3e with an empty build folder, its record, the release run
-(`SIGNOFF PASS mwt`), `make views` and `make handoff HANDOFF_RUN=release-1.3`. Every own check passed on its
-layout; one self-test case of make signoff was wrong and failed (see Release 1.3), so that make signoff is not clean. It carries release 1.2's sticky `REPLICA_STALLED` in the RTL, gates every macro clock pin in its memory
-wrapper (power at the workload 75.33 mW against 125.71 mW) and has 66,928 placed cells (70,147). Goals that three
-attempts or more did not reach stand in `signoff/pending` with their cause: repair buffers, clock skew and clock
-power, and hold at SS against release 1.0. Release 1.2 (commit 4d6e200, run release-1.2) is the metal-only ECO of
-the same change on release 1.1's layout and is rebuilt from its commit, where `eco/` holds its patches and
-`signoff/mwt_eco.toml` its configuration. Release 1.1 is commit 3967166 and release 1.0 commit 817260f. The
-figures in `runs/signoff.csv` are release-1.3's at `mwt` and release-1.2's at `mwt_eco`.
+**Not signed off.** Release 1.4 (commit 0cb9927) is built by run release-1.4 (`runs/release-1.4.rst`): one
+`make signoff` on a clean checkout of commit 271816a with an empty build folder, its record, the release run
+(`SIGNOFF PASS mwt`), `make views` and `make handoff HANDOFF_RUN=release-1.4`. It mends six faults of release 1.3 in the
+RTL (design review, section Faults of release 1.3), each with a test that fails on release 1.3. Sign-off passes,
+and every own check passed on its layout but one: the RC correlation, one of the two flow results, reads 10.19%
+against its 10% limit, so the release is not signed off. It stands in `signoff/pending` with its cause, as do the
+goals that earlier attempts did not reach (repair buffers, clock skew, hold at SS against release 1.0) and the reset
+crossing that sign-off cannot name. Release 1.3 (commit bf837ac, run release-1.3) is the same flow on the RTL before
+the mends, with every own check passing. Release 1.2 (commit 4d6e200, run release-1.2) is the metal-only ECO of the
+sticky `REPLICA_STALLED` on release 1.1's layout and is rebuilt from its commit, where `eco/` holds its patches and
+`signoff/mwt_eco.toml` its configuration. Release 1.1 is commit 3967166 and release 1.0 commit 817260f. The figures
+in `runs/signoff.csv` are release-1.4's at `mwt` and release-1.2's at `mwt_eco`.
 
 ## Targets and results
 
-Figures come from run release-1.3 (SS 0.63 V 100 C with 5% derates for setup, SS and FF for hold), unless the last
+Figures come from run release-1.4 (SS 0.63 V 100 C with 5% derates for setup, SS and FF for hold), unless the last
 column names another run: place-func (placement) and rtl-freeze (outline). Paths through the SRAM macros rest on
 their typical-only timing views and are estimates.
 
 | Target | Bar | Measured | Run |
 |---|---|---|---|
-| Core clock 850 MHz, setup at SS, 5% OCV | slack at least 0 | +39.1 ps, routed and extracted, both modes | release-1.3 |
-| Hold at SS and FF | slack at least 0 | +11.5 ps at FF, +19.6 ps at SS | release-1.3 |
+| Core clock 850 MHz, setup at SS, 5% OCV | slack at least 0 | +29.6 ps, routed and extracted, both modes | release-1.4 |
+| Hold at SS and FF | slack at least 0 | +11.7 ps at FF, +22.7 ps at SS | release-1.4 |
 | Placed timing within 5% of the period | WNS at least -59 ps | +68.8 ps | place-func |
-| Port budgets and port register skew | sign-off `clocks`, `sdc`, `constrained` | pass; port register skew 49.8 ps | release-1.3 |
-| Clock slew at TT | at most 60 ps | 43.4 ps (sign-off `clocks` passes) | release-1.3 |
-| Slew, capacitance and fanout | sign-off `electrical` | pass | release-1.3 |
-| Sustained rate at triple replication | at least 250 parents per 1,000 cycles | 332 | release-1.3 (bench `workload`) |
-| Acceptance to first replica descriptor | at most 8 cycles | 8 | bench `workload` |
-| Size | about 50,000 placed cells, 20 macros | 66,928 placed cells (60,916 synthesized), 20 macros | release-1.3 |
-| Placed cells, goal | at most 67,500 | 66,928 | release-1.3 |
-| Power at the workload, goal | at most 95 mW | 75.33 mW at TT (clock 7.15 mW, macros 61.69 mW), 2.68 mW leakage | release-1.3 |
-| SLVT share | at most 28% of cells | 0.06% | release-1.3 (own check) |
-| Outline | at most 45,451 um2, near square, 52% starting utilization | die 212.544 x 213.840 um (45,450 um2), core aspect 0.994, 56.2% routed | rtl-freeze, release-1.3 |
-| Routing | signals M1 to M7, M8 and M9 for power; no violation | sign-off `grid` and `routing` pass; 0 router violations | release-1.3 |
-| Static IR drop | at most 2% per rail | 0.75% (5.3 mV) | release-1.3 |
-| RC correlation, capacitance | at most 10% mean error, 2,000 longest nets | 9.76% mean absolute error (+1.43% mean signed error) on the 1,996 nets that no later stage rebuilt; 10.38% with the 4 rebuilt | release-1.3 (own check) |
-| RC correlation, WNS | within 58.8 ps | 4.8 ps apart (global route +37.2 ps, extracted +42.0 ps) | release-1.3 (own check) |
-| Stage margins | miss at most 23.5 ps | largest miss 0.0 ps (every endpoint that met the post-CTS target of 25 ps still meets it) | release-1.3 (own check) |
-| Coverage | 90% of lines and branches | 99.9% and 99.6% | release-1.3 |
-| Mutants | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | release-1.3 |
-| Scan | about 16 chains, none mixing clocks | 16 chains of 101 to 942 flops (14,217 flops), `axi_clk` flops on their own chain; shift simulation passes on all | release-1.3 (own check) |
-| Four-state reset simulation | no control output unknown | pass, 576 samples | release-1.3 (own check) |
-| Shift hold with `scan_en` free | no violation, no unclocked scan register | +6.9 ps at SS and FF | release-1.3 (own check) |
-| LVS | pass | pass (macros taken as their LEF pins; the kit has no device-level deck) | release-1.3 |
-| DRC | no error beyond a stock block's | pass: 0 markers beyond the 48,987 in rules that stock blocks break | release-1.3 |
-| Murphi models | no error | messages 1,514,620 states, pipeline 1,977,084 states, no error | `make model` |
+| Port budgets and port register skew | sign-off `clocks`, `sdc`, `constrained` | pass; port register skew 49.7 ps | release-1.4 |
+| Clock slew at TT | at most 60 ps | 59.5 ps (sign-off `clocks` passes) | release-1.4 |
+| Slew, capacitance and fanout | sign-off `electrical` | pass | release-1.4 |
+| Sustained rate at triple replication | at least 250 parents per 1,000 cycles | 335 | release-1.4 (bench `workload`) |
+| Acceptance to first replica descriptor | at most 8 cycles | 8, and 8, 8, 8, 9, 9, 9, 10 and 10 for a back-to-back burst of eight | bench `workload` and `burst` |
+| Size | about 50,000 placed cells, 20 macros | 67,456 placed cells (61,255 synthesized), 20 macros | release-1.4 |
+| Placed cells, goal | at most 67,500 | 67,456 | release-1.4 |
+| Power at the workload, goal | at most 95 mW | 68.61 mW at TT (clock 6.73 mW, macros 54.85 mW), 2.68 mW leakage | release-1.4 |
+| SLVT share | at most 28% of cells | 0.06% | release-1.4 (own check) |
+| Outline | at most 45,451 um2, near square, 52% starting utilization | die 212.544 x 213.840 um (45,450 um2), core aspect 0.994, 56.3% routed | rtl-freeze, release-1.4 |
+| Routing | signals M1 to M7, M8 and M9 for power; no violation | sign-off `grid` and `routing` pass; 0 router violations | release-1.4 |
+| Static IR drop | at most 2% per rail | 0.52% (3.6 mV) | release-1.4 |
+| RC correlation, capacitance | at most 10% mean error, 2,000 longest nets | **missed**: 10.19% mean absolute error (+1.85% mean signed error) on the 1,999 nets that no later stage rebuilt (9.76% in release-1.3) | release-1.4 (own check) |
+| RC correlation, WNS | within 58.8 ps | 3.1 ps apart (global route +35.9 ps, extracted +32.8 ps) | release-1.4 (own check) |
+| Stage margins | miss at most 23.5 ps | largest miss 0.0 ps (every endpoint that met the post-CTS target of 25 ps still meets it) | release-1.4 (own check) |
+| Coverage | 90% of lines and branches | 99.9% and 99.6% | release-1.4 |
+| Mutants | 85% of 30, 70% of 20 | 30 of 30, 19 of 20 (the survivor cannot change an output in release 1.4, see Release 1.4) | release-1.4 |
+| Scan | about 16 chains, none mixing clocks | 16 chains of 103 to 943 flops (14,245 flops), `axi_clk` flops on their own chain; shift simulation passes on all | release-1.4 (own check) |
+| Four-state reset simulation | no control output unknown | pass, 576 samples | release-1.4 (own check) |
+| Shift hold with `scan_en` free | no violation, no unclocked scan register | +11.7 ps at SS and FF | release-1.4 (own check) |
+| LVS | pass | pass (macros taken as their LEF pins; the kit has no device-level deck) | release-1.4 |
+| DRC | no error beyond a stock block's | pass: 0 markers beyond the 49,213 in rules that stock blocks break | release-1.4 |
+| Murphi models | no error | messages 10,485,200 states, pipeline 1,977,084 states, no error | `make model` |
 | ECO goals (release 1.2) | no cell added, removed, moved or resized; at most 42 nets rerouted | 0, 0, 0, 0; 25 nets | release-1.2 |
+
+## Release 1.4
+
+Release 1.4 is built by run release-1.4 (`runs/release-1.4.rst`): `make signoff` on a clean checkout of commit
+271816a with an empty build folder (the checkout advanced to d9cc438 before the sign-off branch, with the release's
+tests and documents and no stamped input changed), then `signoff run signoff/mwt.toml --record` on its files (rows
+committed as 0cb9927), `signoff run signoff/mwt.toml --release`, `make views` and
+`make handoff HANDOFF_RUN=release-1.4` at that commit on the same files.
+
+It mends six faults of release 1.3 in the RTL. Each has a test that fails on release 1.3 and passes on release 1.4
+(design review, section Faults of release 1.3):
+
+| Fault of release 1.3 | Mend | Test |
+|---|---|---|
+| A FAILED parent whose descriptor the retired replica had written sets no bitmap bit | A rejection that a retirement walk entered marks the regions (`mwt_owt`, `mwt_completion`) | bench `retire_written` |
+| A parent waiting in the fan-out register reaches a port that the walk counted as rejected, after its restore | The fan-out register drops a retired port (`mwt_fanout`) | bench `retire_fanout` |
+| Back-to-back writes reach the replicas 4 to 11 cycles late | The queue bypass takes an output register that empties in the same cycle (`mwt_replica_queue`) | bench `burst`, `holds` |
+| `REPLICA_STALLED` is never set with `AGE_LIMIT` at FFFFF | The age counter has 21 bits (`mwt_owt`) | unit bench `tb_return` |
+| The asynchronously asserted core reset reaches the AXI half combinationally, which can answer a write twice | The AXI half sees the core reset through `init_busy` and its own synchronizer (`mwt_csr`) | unit bench `csr_reset_tb`, bench `cdc` |
+| An AXI4-Lite reset can make the core carry out a write that the master never sent | The write data load only on the W handshake and `req_write` has no reset (`mwt_csr`) | unit bench `csr_reset_tb` |
+
+The top-level bench keeps twelve runs, the new tests joined to existing ones. `make unit` runs every unit bench and
+is a step of CI and of `make signoff`. The reset-skew bench runs two copies of `mwt_csr` whose reset reaches one group
+of registers late and sweeps 361 reset times across an access. Sign-off cannot name the mend's reset crossing, since
+it takes `clk` and `axi_clk` as one domain, so that bench stands in for it (`signoff/pending`, a `tool:` row).
+
+| Figure | release-1.3 | release-1.4 |
+|---|---|---|
+| Synthesized cells | 60,916 | 61,255 |
+| Placed cells | 66,928 | 67,456 |
+| Hold buffers (on data pins) | 1,229 (1,137) | 1,548 (1,440) |
+| Repair buffers | 5,020 | 4,894 |
+| Clock tree buffers | 1,583 | 1,592 |
+| Setup at SS | +39.1 ps | +29.6 ps |
+| Hold at FF, at SS | +11.5 ps, +19.6 ps | +11.7 ps, +22.7 ps |
+| Power at the workload (clock) | 75.33 mW (7.15 mW) | 68.61 mW (6.73 mW) |
+| Clock skew, sign-off | 118.5 ps | 129.1 ps |
+| Port register skew | 49.8 ps | 49.7 ps |
+| IR drop | 0.75% | 0.52% |
+| RC correlation, capacitance | 9.76% | 10.19% (misses the 10% limit) |
+
+The macros draw less because the bypass takes every descriptor of the workload, whose replicas are always ready, so
+the queue register files are not clocked at all in it. Clock power (6.73 mW) now meets its goal of at most 7.06 mW.
+
+Verdicts as printed: make signoff's sign-off step `SIGNOFF FAIL mwt (not signed off): 28 passed; failed: record;
+not applicable: lock, frozen, antenna, rebuilt, levels`, because power moved from release 1.3's record (`fail
+power_mw: 68.605, recorded as 75.332 (within 1.51)`); every own check passed but `check-rc-correlation` (`FAIL:
+capacitance mean absolute error 10.19 % over 10.0 %`), and the RC fit, the unit benches and the three self-tests
+passed; the record run `SIGNOFF PASS mwt: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels,
+record`, which wrote `runs/signoff.csv`; the release run (`--release`) `SIGNOFF PASS mwt: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels`.
+
+Not reached (listed in `signoff/pending`): the RC correlation (10.19%; a fit on this layout reaches only 10.10% in
+sample), repair buffers 4,894 against at most 4,500, sign-off clock skew 129.1 ps against at most 100, and hold at
+SS +22.7 ps against release 1.0's +24.3. One mutant of the bench's draw survives, `'~(req & req_write)' stuck at 1`
+in `u_csr.write_waiting`: the term matters only while the AXI half sees the core busy with its acknowledgement high,
+which release 1.4 cannot reach, since the core reset clears the acknowledgement at the edge at which it sets
+`init_busy`.
 
 ## Release 1.3
 
@@ -265,34 +324,46 @@ Closed:
   the tree plan for the gates, hold repair with the `HB4xp67` delay cells (hold buffers 3,993 to 1,229, placed
   cells 70,147 to 66,928), the SDC read on each stage's wires, Liberty models whose output arcs equal the flat
   block (run views-output-hold), GDS files without time stamps, and the metal-ECO scripts as a flow library.
+- Release 1.4 (run release-1.4): six faults of release 1.3 mended in the RTL, each with a test that fails on
+  release 1.3, the unit benches in CI and `make signoff`, and the documents on the new rules. Clock power met its
+  goal (6.73 mW).
 
 Open:
 
-- Goals of release 1.3 not reached, each in `signoff/pending` with its cause and the attempts made: repair buffers
-  5,020 (at most 4,500; four changes tried, one kept), sign-off clock skew 118.5 ps (at most 100; four tree
-  changes), clock power 7.15 mW (at most 7.06).
-- Hold at SS against release 1.0, listed in `signoff/pending`: +19.6 ps in release-1.3 (+12.7 ps in release-1.2)
-  against +24.3 ps, on `scan_in[10]` into the first flop of its chain, clocked 40.3 ps after the register that the
-  port delays count from.
+- The RC correlation of release-1.4 misses its limit: 10.19% against 10.0% (`signoff/pending`), so release 1.4 is
+  not signed off. A per-layer fit on this layout reaches 10.10% in sample, and the causes found in
+  `runs/rc-correlation.rst` (neighbour occupancy, pin stubs on nets of many pins) are not in the estimate.
+- Sign-off cannot name the reset crossing from the core reset into the AXI half's synchronizer
+  (`signoff/pending`, `tool:`); the unit bench `csr_reset_tb` stands in.
+
+- Goals not reached, each in `signoff/pending` with its cause and the attempts made: repair buffers 4,894 in
+  release-1.4 (at most 4,500; four changes tried, one kept) and sign-off clock skew 129.1 ps (at most 100; four tree
+  changes).
+- Hold at SS against release 1.0, listed in `signoff/pending`: +22.7 ps in release-1.4 (+19.6 ps in release-1.3)
+  against +24.3 ps, now on a window register of `u_overlap`.
 - The flow and sign-off can still choose different port reference registers: sign-off chooses one a corner, each in
   a session of its own, and the flow one for both corners. In release-1.3 the own checks' worst setup (+42.0 ps)
-  and sign-off's (+39.1 ps) differ by that choice.
-- Size: 66,928 placed cells against a plan of about 50,000. The outstanding-write table's scoreboard (6,144 flops,
+  and sign-off's (+39.1 ps) differed by that choice.
+- Size: 67,456 placed cells against a plan of about 50,000, 44 under the placed-cell goal. The outstanding-write table's scoreboard (6,144 flops,
   1,024 clock gates and two read trees) is most of it.
 - Macro timing views are typical only, so every figure on a path through a macro is an estimate.
 - The ECO's register keeps the spare's name, `spare_g40_flop_0`, and not the RTL's `u_csr.replica_stalled`,
   because sign-off's frozen comparison counts a renamed instance as a removed and an added cell. The ECO planner
   finds the changed registers by random simulation (1,048,576 patterns) and proves only their D functions, and it
   compares functional mode alone. Cluster `g40` has no AO22, NAND2, inverter or flop left.
-- Known weaknesses: the RC correlation passes by 0.24 points on the 1,996 nets that no later stage rebuilt
-  (10.38% with the four that the ECO rebuilt), with a third of the error on two-pin nets. The
-  Liberty models carry the derates by a per-port offset, so output hold read from the SS model and output setup
-  read from the FF model are optimistic by the derate effect, and up to 24 ps of output hold at FF stays unexplained
+- Known weaknesses: the Liberty models carry the derates by a per-port offset, so output hold read from the SS model
+  and output setup read from the FF model are optimistic by the derate effect, and up to 24 ps of output hold at FF stays unexplained
   (`runs/liberty-derates.rst`). The tree's feed placement does not fully converge, and the tree's placement
   estimate of clock slew (65.1 ps at SS) breaks the flow's own 42 ps rule although the routed slew passes. Two
   uncovered points (the age counter's saturation and the scanner's `default` arm), and the scanner can pass over a
   region more than once while spanning writes to it keep arriving. The bench does not test a W1C of
-  `REPLICA_STALLED` in the exact last cycle of a stall, where the stall wins.
+  `REPLICA_STALLED` in the exact last cycle of a stall, where the stall wins. One mutant survives in `mwt_csr`
+  (see Release 1.4). The retirement zone flags a superset of the parents that a walk found, and the reference model
+  accepts a mark or none for every FAILED parent in that zone, so the bench checks "no bit set" weakly around
+  retirements. The message model does not cover a parent that waits in the fan-out register across a retirement. The
+  reset-skew bench drives a stub of the core half with a short walk, and its
+  `COMMAND` sweep ends before `MAP_READ`'s response. The workload's replicas are always ready, so its power has no
+  queue macro activity. Sign-off's clock slew at TT passes its 60 ps limit by 0.5 ps.
 
 ## Use
 
