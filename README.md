@@ -373,7 +373,7 @@ rumur (Debian package) for `make model`.
 
 | Command | What it does |
 |---|---|
-| `make test` | The test command, run by `.ci/run`: `signoff run signoff/mwt.toml --only lock,design,bench,mutants,coverage`, the flow through placement with its checks for unconstrained endpoints, unmatched constraints, illegal macros and open supply pins, `signoff run --early` on the placed database, and the floorplan and scan check |
+| `make test` | The test command, run by `.ci/run`: `signoff run signoff/mwt.toml --only lock,design,bench,mutants,coverage`, the unit benches, the flow through placement with its checks for unconstrained endpoints, unmatched constraints, illegal macros and open supply pins, `signoff run --early` on the placed database, and the floorplan and scan check |
 | `make unit` | The unit benches of `tests/unit` (front end, overlap, resync and return path), among them the reset-skew bench of `mwt_csr`; CI and `make signoff` run it |
 | `make model` | Both Murphi models (about two minutes); `make model-selftest` runs their broken variants |
 | `make place`, `make finish` | The flow to placement, or to the final database, GDS and extraction; a stage reruns when the content of its inputs changes |
@@ -384,7 +384,7 @@ rumur (Debian package) for `make model`.
 | `make macro-duty` | Each macro's clock-enable duty on sign-off's workload beside its Liberty power, from `build/signoff` |
 | `make eco-selftest` | The metal-ECO library on its small cases in `tests/cases/eco`, each bad input of which must fail |
 | `make handoff HANDOFF_RUN=NAME` | The integration notes' tables and the layout picture from a finished run |
-| `make signoff` | Everything from a clean checkout to GDS and views, then `signoff run signoff/mwt.toml` in both modes and every group, the macro duty record, the project's own checks, the RC fit and the self-tests |
+| `make signoff` | Everything from a clean checkout to GDS and views, then `signoff run signoff/mwt.toml` in both modes and every group, the macro duty record, the project's own checks, the RC fit, the unit benches and the self-tests |
 
 Unit benches are in `tests/unit/` (`run.sh` and `selftest.sh` in each folder; `make unit` runs every `run.sh`). The documents are in `doc/`: the
 specification, the interface manual, the integration notes, the flow document and the design review table. Runs
