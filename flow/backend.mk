@@ -69,7 +69,8 @@ $(BUILD_DIR)/4_cts.odb: $(STAMP_DIR)/4_cts.hash
 cts: $(BUILD_DIR)/4_cts.odb
 
 # global route and repair against it
-GRT_INPUTS = $(BUILD_DIR)/4_cts.odb flow/scripts/grt.tcl $(BACKEND_SCRIPTS)
+GRT_INPUTS = $(BUILD_DIR)/4_cts.odb flow/scripts/grt.tcl flow/scripts/global_estimate.tcl flow/scripts/route_occupancy.py $(TECH_DIR)/rc_occupancy.txt \
+	$(BACKEND_SCRIPTS)
 GRT_VARS = $(GRT_SETUP_MARGIN) $(GRT_HOLD_MARGIN)
 
 $(STAMP_DIR)/5_1_grt.hash: flow-force $(BUILD_DIR)/4_cts.odb

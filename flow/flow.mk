@@ -55,7 +55,7 @@ endef
 flow-force:
 
 # technology view
-TECH_INPUTS = flow/tech/make_tech.py $(wildcard flow/tech/rc_fit.tcl)
+TECH_INPUTS = flow/tech/make_tech.py $(wildcard flow/tech/rc_fit.tcl) $(wildcard flow/tech/rc_occupancy.txt)
 
 $(STAMP_DIR)/0_tech.hash: flow-force
 	$(call stamp,$(TECH_INPUTS),$(TECH_DIR))

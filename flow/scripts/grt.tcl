@@ -1,5 +1,6 @@
 source flow/scripts/open.tcl
 source flow/scripts/backend.tcl
+source flow/scripts/global_estimate.tcl
 
 set ::clock_tree_built 1
 open_stage $::env(BUILD_DIR)/4_cts.odb
@@ -16,9 +17,10 @@ set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4-M7 0.25
 
+# Every estimate of this stage charges each net for the other nets in its gcells (estimate_global_route).
 pin_access
 global_route -congestion_iterations 100 -congestion_report_file [stage_report grt_congestion.rpt] -verbose
-estimate_parasitics -global_routing
+estimate_global_route {ss ff} $::env(BUILD_DIR)/grt_estimate
 stage_timing "global route" $report
 
 # Repair against the global route. Routed wires came out longer than these estimates, and 40 pins then passed the
@@ -28,9 +30,9 @@ repair_design -slew_margin 30 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file [stage_report grt_congestion_design.rpt]
-estimate_parasitics -global_routing
+estimate_global_route {ss ff} $::env(BUILD_DIR)/grt_estimate
 repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -repair_tns 100 -verbose
-estimate_parasitics -global_routing
+estimate_global_route {ss ff} $::env(BUILD_DIR)/grt_estimate
 repair_hold $::env(GRT_HOLD_MARGIN)
 global_route -start_incremental
 detailed_placement
@@ -38,7 +40,7 @@ global_route -end_incremental -congestion_report_file [stage_report grt_congesti
 check_placement -verbose
 
 # estimates for the correlation with extraction
-estimate_parasitics -global_routing
+estimate_global_route {ss ff} $::env(BUILD_DIR)/grt_estimate
 stage_timing "global route repaired" $report
 set channel [open [stage_report grt_wns.txt] w]
 puts $channel [format "wns_ss_ps %s" [ps [sta::worst_slack_scene ss max]]]

@@ -116,8 +116,9 @@ own-checks:
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks passed"
 
 # per-layer R and C of M1 to M7, C fitted against the global route as the estimate reads it, recorded in
-# $(CHECK_DIR)/rc_fit.tcl
+# $(CHECK_DIR)/rc_fit.tcl, and the base and neighbour C of the global-route estimate in $(CHECK_DIR)/rc_occupancy.txt
 RC_FIT_OUT ?= $(CHECK_DIR)/rc_fit.tcl
+RC_OCCUPANCY_OUT ?= $(CHECK_DIR)/rc_occupancy.txt
 RC_FIT_RUN ?= $(BUILD_DIR)
 
 rc-fit:
@@ -127,10 +128,12 @@ rc-fit:
 		$(OPENROAD) -exit -no_init scripts/checks/net_geometry.tcl > $(CHECK_DIR)/net_geometry.log 2>&1 \
 		|| { tail -5 $(CHECK_DIR)/net_geometry.log; echo "FAIL: rc_fit has no routed net geometry"; exit 1; }
 	@$(CHECK_ENV) GEOMETRY=global CHECK_ODB=$(BUILD_DIR)/5_1_grt.odb CHECK_OUT=$(CHECK_DIR)/global_geometry.csv \
+		CHECK_ROUTES=$(CHECK_DIR)/global_routes.txt \
 		$(OPENROAD) -exit -no_init scripts/checks/net_geometry.tcl > $(CHECK_DIR)/global_geometry.log 2>&1 \
 		|| { tail -5 $(CHECK_DIR)/global_geometry.log; echo "FAIL: rc_fit has no global-route net geometry"; exit 1; }
 	@$(PYTHON) flow/tech/rc_fit.py --platform-rc $(PLATFORM_DIR)/setRC.tcl --out $(RC_FIT_OUT) --run $(RC_FIT_RUN) \
-		--global-route $(CHECK_DIR)/global_geometry.csv $(CHECK_DIR)/net_geometry.csv 2>&1 | tee $(CHECK_DIR)/rc_fit.log; \
+		--global-route $(CHECK_DIR)/global_geometry.csv --routes $(CHECK_DIR)/global_routes.txt \
+		--occupancy-out $(RC_OCCUPANCY_OUT) $(CHECK_DIR)/net_geometry.csv 2>&1 | tee $(CHECK_DIR)/rc_fit.log; \
 		[ $${PIPESTATUS[0]} -eq 0 ] || { echo "FAIL: rc_fit"; exit 1; }
 
 # placed cells by kind on the tree-stage and final databases, against the floorplan's netlist

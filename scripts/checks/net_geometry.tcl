@@ -1,7 +1,8 @@
 # length per layer and vias per cut layer of every signal and clock net, for the RC fit. GEOMETRY=routed reads the
 # detailed route of a final layout with its extracted R and C; GEOMETRY=global reads the global route of
-# 5_1_grt.odb with the estimate that the flow's layer values give it.
+# 5_1_grt.odb with the estimate that the global-route stage gives it, and writes its gcell usage to CHECK_ROUTES.
 source scripts/checks/common.tcl
+source flow/scripts/global_estimate.tcl
 
 set geometry $::env(GEOMETRY)
 if {$geometry ni {routed global}} {
@@ -11,7 +12,8 @@ if {$geometry eq "routed"} {
   load_layout tt $::env(CHECK_ODB) $::env(FUNC_SDC) $::env(CHECK_SPEF)
 } else {
   load_layout tt $::env(CHECK_ODB) $::env(FUNC_SDC)
-  estimate_parasitics -global_routing
+  estimate_global_route tt $::env(CHECK_OUT).estimate
+  write_route_usage $::env(CHECK_ROUTES)
 }
 
 set tech [ord::get_db_tech]

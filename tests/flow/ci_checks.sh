@@ -100,6 +100,9 @@ for expected in 'while reading the SDC.*no_such_port' 'unconstrained endpoints' 
 done
 [ $bad -ne 0 ] || { echo "FAIL: selftest: the damaged copy passed"; status=1; }
 
+# the global-route stage's occupancy estimate on its hand-made case and on two bad inputs
+${PYTHON:-python3} tests/flow/route_occupancy_test.py || status=1
+
 if [ $status -eq 0 ]; then
   echo "PASS: flow checks"
 else
