@@ -436,11 +436,21 @@ if {[llength $unguided]} {
 puts "eco: [llength $added] cells added, [llength $resized] resized, [dict size $swapped] swapped,\
   $removed removed; [llength $reroute] nets to route again ($regrouted for new guides alone)"
 
-# detailed route of the open nets
+# Detailed route of the open nets. The incremental route can end with violations that no further route of the
+# nets named in them clears: in the first layout with the occupancy estimate (trial-1.4b), 92 shorts and spacing
+# violations between the wires of rerouted nets and of nets left routed, most within 10 um of a new hold cell,
+# stayed through three routes, the first of which also stopped on a pin without an access point. The whole design
+# is then routed again, as the route stage routes it.
 set_thread_count $::env(ROUTE_THREADS)
 set routed 0
+set full_route 0
 if {[llength $reroute]} {
-  set reroute [route_open_nets eco $reroute [stage_report eco_drc.rpt]]
+  if {[catch {set reroute [route_open_nets eco $reroute [stage_report eco_drc.rpt]]} message]} {
+    puts "eco: the incremental route failed ($message); the whole design is routed again"
+    file rename -force [stage_report eco_drc.rpt] [stage_report eco_drc_incremental.rpt]
+    set reroute [route_all_nets eco [stage_report eco_drc.rpt]]
+    set full_route 1
+  }
   set routed 1
 }
 set violations [expr {$routed ? [drt::detailed_route_num_drvs] : 0}]
@@ -468,6 +478,8 @@ foreach line $hold_skipped {
 dict for {name masters} $swapped {
   lappend lines "  swapped: $name [lindex $masters 0] to [lindex $masters 1] (wires kept)"
 }
+lappend lines [expr {$full_route ? "the incremental route failed, and every net was routed again" : \
+  "the incremental route passed"}]
 lappend lines "nets routed again [llength $reroute], $regrouted of them for new guides alone"
 lappend lines "  nets: [lrange [lsort $reroute] 0 29]"
 lappend lines [expr {$routed ? "router violations $violations" : "router not run, no net to route"}]

@@ -125,3 +125,20 @@ proc unguided_nets {names} {
   }
   return $unguided
 }
+
+# The whole design routed again: every signal and clock wire is destroyed and all nets are routed, as the route
+# stage routes them, with route_open_nets's handling of stops and violations. Returns the nets routed.
+proc route_all_nets {tag drc_report} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    lappend nets [$net getName]
+  }
+  puts "$tag: every wire destroyed, [llength $nets] nets to route"
+  return [route_open_nets $tag $nets $drc_report]
+}
