@@ -152,16 +152,44 @@ Per-layer RC fit
 ~~~~~~~~~~~~~~~~
 
 The M1 to M7 values in ``rc.tcl`` come from ``flow/tech/rc_fit.tcl``, which ``flow/tech/rc_fit.py`` wrote from
-the global route and the extracted layout of run fifth-pass and which is committed with its generator. The
-global-route estimate of a net is its global-route length on each layer times that layer's capacitance per micron,
-so the capacitance is fitted to exactly that: the global route's per-layer lengths of the 2,000 longest nets of
-``5_1_grt.odb`` against their capacitance in the TT SPEF, by least absolute relative error, with no via term,
-because ``estimate_parasitics`` carries none. Resistance per micron is fitted over the routed two-pin nets after
-the PDK's via resistances are taken off. A layer with too little length keeps the PDK's value, which left M1
-unchanged. M2 comes out at 0.086 fF/um, about half of its routed figure, because it absorbs the per-pin stubs that
-the global route counts on M2. ``make signoff`` fits every full run again into ``build/checks/rc_fit.tcl``, and a
-new fit replaces the committed file only by hand. The diagnosis and the three attempts behind the fit are in the
-record of run rc-correlation.
+the global route and the extracted layout of run trial-1.1b and which is committed with its generator. The
+capacitance is fitted to what ``estimate_parasitics -global_routing`` reads, the global route's per-layer lengths
+of the 2,000 longest nets of ``5_1_grt.odb``, against their capacitance in the TT SPEF, by least absolute relative
+error, with no via term, because ``estimate_parasitics`` carries none. Resistance per micron is fitted over the
+routed two-pin nets after the PDK's via resistances are taken off. A layer with too little length keeps the PDK's
+value, which left M1 unchanged. These values serve the estimates of placement and of the clock tree stage, and the
+resistance of the global-route estimate.
+
+Global-route occupancy fit
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Coupling to the wires on the neighbouring tracks is a large share of a wire's capacitance, so one value per micron
+of each layer estimates a wire among sparse routing high and one in a full channel low. Every estimate of the
+global-route stage therefore charges each net, per micron of each layer, a base value plus a value for each other
+net that shares its gcells on that layer (``estimate_global_route`` in ``flow/scripts/global_estimate.tcl``):
+
+- ``estimate_parasitics -global_routing`` writes its estimate as a SPEF file for each corner;
+- ``write_route_usage`` writes each net's global-route length per layer, as ``estimate_parasitics`` reads it
+  (with the pin stubs), and its guides, the gcells of its route on each layer;
+- ``flow/scripts/route_occupancy.py`` counts, for each net and layer, the mean number of other nets in the net's
+  gcells on that layer, and scales every capacitance of the net in the SPEF so that its total is the sum over the
+  layers of length times (base + neighbour value times that count). A net with length on a layer where it has
+  no gcell, such as a pin stub on M2 beside a route on M3, takes that layer's usage in all of its gcells.
+  Resistance is left as ``estimate_parasitics`` gave it;
+- the scaled SPEF is read back for both corners, and the stage's repairs, timing reports, ``grt_wns.txt`` and
+  ``grt_net_caps.txt`` use it. Nets that a repair changes afterwards are estimated again by the resizer with the
+  per-layer values until the stage's next estimate.
+
+The two values per layer come from ``flow/tech/rc_occupancy.txt``, which ``flow/tech/rc_fit.py`` fitted on the same
+2,000 nets and by the same measure as the per-layer fit, from the global route, its guides and the extraction of
+run release-1.4. There it gives a mean absolute error of 7.00% in sample, against 10.10% for a per-layer fit of
+the same nets; fitted on random halves of the sample and measured on the other halves, 7.72% against 10.16%. The
+technology set-up copies the file into ``build/tech/rc_occupancy.txt``, which the global-route stage stamps, and
+without it the stage estimates with the per-layer values alone and says so in its log. ``make signoff`` fits every
+full run again into ``build/checks/rc_fit.tcl`` and ``build/checks/rc_occupancy.txt``, and a new fit replaces a
+committed file only by hand. The diagnosis and the attempts behind both fits are in the record of run
+rc-correlation. ``tests/flow/route_occupancy_test.py`` runs the script on a hand-made case in
+``tests/cases/route_occupancy`` and on two bad inputs, in the flow checks of CI.
 
 Stages
 ------
@@ -184,7 +212,7 @@ the margins are in ps.
      - ``flow/tech/make_tech.py``
      - Three corners, three Vt flavours, five cell groups, don't-use patterns, routing layers, RC (see
        Technology set-up).
-     - ``make_tech.py``, ``flow/tech/rc_fit.tcl``, the output folder
+     - ``make_tech.py``, ``flow/tech/rc_fit.tcl``, ``flow/tech/rc_occupancy.txt``, the output folder
    * - Synthesis
      - ``synth``
      - ``flow/scripts/synth.tcl`` (Yosys)
@@ -244,8 +272,10 @@ the margins are in ps.
      - ``flow/scripts/grt.tcl``
      - Capacity adjustment 0.5 on M2, 0.35 on M3 and 0.25 on M4 to M7, 100 congestion iterations.
        ``repair_design`` with 30% slew and 20% capacitance margin, then repair with setup margin 40 and hold
-       margin 10, each followed by an incremental global route.
-     - ``grt.tcl``, ``open.tcl``, ``backend.tcl``, both SDC files, ``tech.tcl``, both margins
+       margin 10, each followed by an incremental global route. Every estimate charges each net for the other
+       nets in its gcells (Global-route occupancy fit).
+     - ``grt.tcl``, ``global_estimate.tcl``, ``route_occupancy.py``, ``open.tcl``, ``backend.tcl``, both SDC files,
+       ``tech.tcl``, ``rc_occupancy.txt``, both margins
    * - Detailed route
      - ``route``
      - ``flow/scripts/route.tcl``
@@ -263,8 +293,10 @@ the margins are in ps.
        wherever setup at SS has 80 ps of room. Unchanged cells stay locked while the new ones are legalized. Only
        the nets whose pins, cells or guides changed lose their wires and are routed again, then fill, and
        extraction for the figures. A DRT-1231 stop or router violations send the nets named back to the router,
-       three routes for each cause, and violations left after the third are an error.
-     - ``eco.tcl``, ``open.tcl``, ``backend.tcl``, both SDC files, ``tech.tcl``, hold margin, router threads
+       three routes for each cause. When violations are left after the third, every wire is destroyed and the
+       whole design is routed as the route stage routes it, with the same retries, and violations left after
+       that are an error (run trial-1.4b).
+     - ``eco.tcl``, ``reroute.tcl``, ``open.tcl``, ``backend.tcl``, both SDC files, ``tech.tcl``, hold margin, router threads
    * - Finish
      - ``finish``
      - ``flow/scripts/finish.tcl``
@@ -692,8 +724,9 @@ the largest amount by which its extracted slack falls below that target. The lim
 
 Every figure below is taken as written in the run's record, and none was measured again. A blank cell is a figure
 that the record does not give. Run fourth-pass stopped in its global-route repair and has none. Runs pass1 and
-first-pass used the PDK's layer values, second-pass to fifth-pass the fit of first-pass, and later runs the
-global-route fit of fifth-pass.
+first-pass used the PDK's layer values, second-pass to fifth-pass the fit of first-pass, sixth-pass to trial-1.1b
+the global-route fit of fifth-pass, and release-1.1 to release-1.4 that of trial-1.1b. Runs after release-1.4 add
+the occupancy fit of release-1.4 to the global-route estimate.
 
 .. list-table::
    :header-rows: 1

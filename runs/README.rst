@@ -48,6 +48,7 @@ trial-1.3e            2026-12-27  sign-off   +26.4   0       +12.0     0        
 release-1.3           2026-12-27  sign-off   +39.1   0       +11.5     0         0      43,627       66,928
 trial-1.4a            2026-12-27  place      \-      \-      \-        \-        \-     43,627       64,386
 release-1.4           2026-12-27  sign-off   +29.6   0       +11.7     0         0      43,627       67,456
+trial-1.4b            2026-12-27  eco        +40.7   0       +2.2      0         92     43,627       \-
 ====================  ==========  =========  ======  ======  ========  ========  =====  ===========  ======
 
 The DRC count of first-pass is the router's 5 markers and the sign-off deck's 171; that of second-pass is sign-off's
@@ -90,4 +91,6 @@ release-1.3 is make signoff of commit 0a85d3e and release 1.3; its sign-off figu
 trial-1.4a is make signoff of commit 115b37c, release 1.4's first RTL, stopped at the tree stage after its
 synthesis gave 617 more cells than release 1.3's RTL; its row gives the placement log's cell count, and
 runs/trial-1.4.rst the synthesis of each change. release-1.4 is make signoff of commit 271816a and release 1.4; its
-sign-off figures are in signoff.csv.
+sign-off figures are in signoff.csv. trial-1.4b is make finish of commit 5bffe8b, the occupancy estimate, on a copy
+of release-1.4's build folder from the global route on; its timing is the routed layout's at the start of the
+ECO, and its DRC count the 92 router violations at which its ECO stopped.
