@@ -293,9 +293,10 @@ the margins are in ps.
        wherever setup at SS has 80 ps of room. Unchanged cells stay locked while the new ones are legalized. Only
        the nets whose pins, cells or guides changed lose their wires and are routed again, then fill, and
        extraction for the figures. A DRT-1231 stop or router violations send the nets named back to the router,
-       three routes for each cause. When violations are left after the third, every wire is destroyed and the
-       whole design is routed as the route stage routes it, with the same retries, and violations left after
-       that are an error (run trial-1.4b).
+       three routes for each cause, except that the ECO takes no second route after a stop. When that route
+       fails, a child session reads the placed database, destroys every wire and routes the whole design as the
+       route stage routes it, with the same retries, then fills, writes and extracts it; violations left after
+       that are an error (runs trial-1.4b and release-1.4b).
      - ``eco.tcl``, ``reroute.tcl``, ``open.tcl``, ``backend.tcl``, both SDC files, ``tech.tcl``, hold margin, router threads
    * - Finish
      - ``finish``

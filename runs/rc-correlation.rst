@@ -266,6 +266,28 @@ All         2000  9.81%      +1.03%
 The row of ``signoff/pending`` was removed. The margin is 0.19 points, and the two-pin nets still carry a third of
 the error.
 
+Attempt 5: the occupancy of the global route
+--------------------------------------------
+
+With the fit of attempt 4, release-1.3 read 9.76% and release-1.4 10.19% (mean signed +1.85%), and release-1.4's
+own per-layer refit reached only 10.10% in sample. Its worst nets were again long wires with few neighbours:
+``scan_out[4]``, 133.0 um, estimated at 23.6 fF and extracted at 11.8 fF, and ``net7847``, 115.5 um, 20.6 against
+11.3 fF.
+
+The global route knows how full each gcell is. Its guides, the gcells of each net's route on each layer, are in
+``5_1_grt.odb``, so the number of other nets in a net's gcells on a layer is known when the stage estimates. The
+estimate now charges each net, per um of each layer, a base value plus a value for each such other net (flow
+document, Global-route occupancy fit). Fitted on release-1.4's 2,000 longest nets against its extraction, the two
+values per layer reach 7.00% in sample, against 10.10% for the per-layer values; fitted on random halves and
+measured on the other halves, 7.72% against 10.16%. The base values are 0.09 to 0.15 fF/um and each other net adds
+0.009 to 0.031 fF/um. The fit is ``flow/tech/rc_occupancy.txt``; the per-layer values of ``flow/tech/rc_fit.tcl``
+stay, for placement, the tree and the resistance.
+
+On release-1.4's own tree database (run trial-1.4b) the global-route stage with the new estimate read 7.14% on the
+1,947 of its 2,000 longest nets that kept their terminals, against release-1.4's extraction, where release-1.4's
+estimate read 9.91% on the same nets. ``scan_out[4]`` came to 14.7 fF and ``net7847`` to 14.8 fF. The extraction
+compared there is of release-1.4's wires, not of that route's.
+
 Not done
 --------
 

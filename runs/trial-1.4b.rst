@@ -82,5 +82,7 @@ stop on the pin did not cause them. A detailed route of every net of that databa
 session, ended with no violation after 1,431 s on seven threads (``RESULT failed=0 violations=0``), as the route
 stage's route does.
 
-The ECO stage therefore routes the whole design again when its incremental route fails (commit bc8ac2f). The
-script and the database of the fresh-session routes are in ``/var/cache/mwt-rc5``.
+The ECO stage therefore routes the whole design again when its incremental route fails. The first form of that
+(commit bc8ac2f) routed it in the same session, and in release-1.4b's first ECO that route also ended with the same
+92 violations, so the route of the whole design now runs in a child session from the placed database. The script
+and the database of the fresh-session routes are in ``/var/cache/mwt-rc5``.

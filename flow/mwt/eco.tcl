@@ -26,6 +26,21 @@ if {[info exists ::env(ECO_EXTRACT_ONLY)]} {
   exit
 }
 
+# the whole design routed in a child session of this script, from the database that the ECO placed (see the
+# detailed route below), then fill, the stage's database and its extraction
+if {[info exists ::env(ECO_FULL_ROUTE)]} {
+  read_db $eco_dir/placed.odb
+  set_routing_layers -signal $::min_routing_layer-$::max_routing_layer \
+    -clock $::min_clock_routing_layer-$::max_routing_layer
+  set_thread_count $::env(ROUTE_THREADS)
+  route_all_nets eco [stage_report eco_drc.rpt]
+  filler_placement $::fill_cells
+  check_placement -verbose
+  write_stage $::env(BUILD_DIR)/5_2_eco.odb
+  extract_to $eco_dir/eco.spef
+  exit
+}
+
 # extract_parasitics rewrites every wire and drops the router's patches, so this session never extracts before it
 # has written its database. The routed database is extracted by a child session instead.
 set openroad [expr {[info exists ::env(ECO_OPENROAD)] ? $::env(ECO_OPENROAD) : "openroad"}]
@@ -436,30 +451,46 @@ if {[llength $unguided]} {
 puts "eco: [llength $added] cells added, [llength $resized] resized, [dict size $swapped] swapped,\
   $removed removed; [llength $reroute] nets to route again ($regrouted for new guides alone)"
 
-# Detailed route of the open nets. The incremental route can end with violations that no further route of the
-# nets named in them clears: in the first layout with the occupancy estimate (trial-1.4b), 92 shorts and spacing
-# violations between the wires of rerouted nets and of nets left routed, most within 10 um of a new hold cell,
-# stayed through three routes, the first of which also stopped on a pin without an access point. The whole design
-# is then routed again, as the route stage routes it.
+# Detailed route of the open nets. In trial-1.4b the first route stopped on a pin without an access point
+# (DRT-1231), on a net that the ECO had not touched, with 92 violations made; the routes after it in the same
+# session, of the nets named (trial-1.4b) and then of the whole design from no wire (release-1.4b's first ECO), all
+# ended with the same 92, while a route of the whole design in a new session from the same placed database ended
+# with none. The router keeps its own copy of
+# the design between routes of one session. So the incremental route here takes no second route after a stop, and
+# when it fails, by a stop or by violations left after three routes of the nets named, a child session routes the
+# whole design from the placed database, as the route stage routes it, fills it, writes the stage's database and
+# extracts it.
 set_thread_count $::env(ROUTE_THREADS)
 set routed 0
 set full_route 0
 if {[llength $reroute]} {
+  write_db $eco_dir/placed.odb
+  set ::route_max_stops 1
   if {[catch {set reroute [route_open_nets eco $reroute [stage_report eco_drc.rpt]]} message]} {
-    puts "eco: the incremental route failed ($message); the whole design is routed again"
-    file rename -force [stage_report eco_drc.rpt] [stage_report eco_drc_incremental.rpt]
-    set reroute [route_all_nets eco [stage_report eco_drc.rpt]]
+    puts "eco: the incremental route failed ($message); a child session routes the whole design again"
+    if {[file exists [stage_report eco_drc.rpt]]} {
+      file rename -force [stage_report eco_drc.rpt] [stage_report eco_drc_incremental.rpt]
+    }
+    file delete $eco_dir/eco.spef
+    exec env ECO_FULL_ROUTE=1 $openroad -exit -no_init -threads $::env(NUM_CORES) [info script] >@ stdout 2>@ stderr
+    if {![file exists $eco_dir/eco.spef]} {
+      error "eco: the child session's route of the whole design wrote no $eco_dir/eco.spef"
+    }
     set full_route 1
   }
   set routed 1
 }
-set violations [expr {$routed ? [drt::detailed_route_num_drvs] : 0}]
-filler_placement $::fill_cells
-check_placement -verbose
-write_stage $::env(BUILD_DIR)/5_2_eco.odb
-
-# figures after the ECO, from a new extraction of the written database
-extract_to $eco_dir/eco.spef
+if {$full_route} {
+  # the child session ended without a violation, or it would have stopped with an error
+  set violations 0
+} else {
+  set violations [expr {$routed ? [drt::detailed_route_num_drvs] : 0}]
+  filler_placement $::fill_cells
+  check_placement -verbose
+  write_stage $::env(BUILD_DIR)/5_2_eco.odb
+  # figures after the ECO, from a new extraction of the written database
+  extract_to $eco_dir/eco.spef
+}
 read_both $eco_dir/eco.spef
 stage_timing "after the ECO" $report
 set checks_after [limit_checks $limit_margin]
@@ -478,7 +509,7 @@ foreach line $hold_skipped {
 dict for {name masters} $swapped {
   lappend lines "  swapped: $name [lindex $masters 0] to [lindex $masters 1] (wires kept)"
 }
-lappend lines [expr {$full_route ? "the incremental route failed, and every net was routed again" : \
+lappend lines [expr {$full_route ? "the incremental route failed, and a child session routed every net again" : \
   "the incremental route passed"}]
 lappend lines "nets routed again [llength $reroute], $regrouted of them for new guides alone"
 lappend lines "  nets: [lrange [lsort $reroute] 0 29]"

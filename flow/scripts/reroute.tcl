@@ -1,8 +1,8 @@
 # Detailed route of the nets whose wires were destroyed. The router can stop with DRT-1231 (a pin without an access
 # point) on a net that was not touched, or end with violations. The nets named then lose their wires and are routed
 # again. Each cause has three routes of its own, because in trial-1.3d two DRT-1231 stops took the routes that the
-# violations then needed, and violations left after the third route that ends with them are an error. Returns the
-# nets routed.
+# violations then needed, and violations left after the third route that ends with them are an error. A caller that
+# sets ::route_max_stops takes fewer routes after stops. Returns the nets routed.
 proc violation_nets {words} {
   set block [ord::get_db_block]
   set nets {}
@@ -39,7 +39,8 @@ proc route_open_nets {tag reroute drc_report args} {
       incr stops
       set text [join [regexp -all -inline -line {^.*DRT-1231.*$} "$log\n$message"] \n]
       set blocked [violation_nets [regexp -all -inline {[^\s,;()]+} $text]]
-      if {$stops >= 3 || ![llength $blocked]} {
+      set max_stops [expr {[info exists ::route_max_stops] ? $::route_max_stops : 3}]
+      if {$stops >= $max_stops || ![llength $blocked]} {
         error "$tag: detailed_route failed: $message"
       }
       set cause "DRT-1231"
@@ -127,7 +128,8 @@ proc unguided_nets {names} {
 }
 
 # The whole design routed again: every signal and clock wire is destroyed and all nets are routed, as the route
-# stage routes them, with route_open_nets's handling of stops and violations. Returns the nets routed.
+# stage routes them, with route_open_nets's handling of stops and violations. The ECO runs it in a session of its
+# own (flow/mwt/eco.tcl). Returns the nets routed.
 proc route_all_nets {tag drc_report} {
   set nets {}
   foreach net [[ord::get_db_block] getNets] {
