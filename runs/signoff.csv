@@ -1,18 +1,18 @@
 name,figure,value
 mwt,bench_parents_per_kcycle,335
-mwt,cell_area_um2,10315.3
+mwt,cell_area_um2,10311
 mwt,core_area_um2,43627.1
 mwt,die_area_um2,45450.4
 mwt,excepted_endpoints,16
 mwt,exceptions,10
-mwt,hold_slack_ns,0.011667
+mwt,hold_slack_ns,0.010605
 mwt,max_delays_ns,13.5294
 mwt,period_ns,1.17647
-mwt,power_mw,68.6052
-mwt,setup_slack_ns,0.029579
+mwt,power_mw,68.6087
+mwt,setup_slack_ns,0.042821
 mwt,synth_cells,61255
 mwt,timed_endpoints,63534
-mwt,wire_length_um,722111
+mwt,wire_length_um,722107
 mwt_eco,bench_parents_per_kcycle,332
 mwt_eco,cell_area_um2,10437.1
 mwt_eco,core_area_um2,43627.1
