@@ -183,7 +183,8 @@ net that shares its gcells on that layer (``estimate_global_route`` in ``flow/sc
 The two values per layer come from ``flow/tech/rc_occupancy.txt``, which ``flow/tech/rc_fit.py`` fitted on the same
 2,000 nets and by the same measure as the per-layer fit, from the global route, its guides and the extraction of
 run release-1.4. There it gives a mean absolute error of 7.00% in sample, against 10.10% for a per-layer fit of
-the same nets; fitted on random halves of the sample and measured on the other halves, 7.72% against 10.16%. The
+the same nets; fitted on random halves of the sample and measured on the other halves, 7.72% against 10.16%. On
+run release-1.4b, the first layout made with it, the correlation check read 7.22%. The
 technology set-up copies the file into ``build/tech/rc_occupancy.txt``, which the global-route stage stamps, and
 without it the stage estimates with the per-layer values alone and says so in its log. ``make signoff`` fits every
 full run again into ``build/checks/rc_fit.tcl`` and ``build/checks/rc_occupancy.txt``, and a new fit replaces a

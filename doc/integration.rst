@@ -8,7 +8,7 @@ interface manual and the block's behaviour in the Jhansi-MWT specification.
 
 The tables included from ``doc/handoff`` are written by ``make handoff`` from the final database, netlist and
 parasitics of one run and from that run's sign-off output. Each table names its generator and its run. The tables
-come from run release-1.4, the block's current release; a figure in the text names the run that it comes from.
+come from run release-1.4b, the block's current release; a figure in the text names the run that it comes from.
 
 Outline and pins
 ----------------

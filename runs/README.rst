@@ -49,6 +49,7 @@ release-1.3           2026-12-27  sign-off   +39.1   0       +11.5     0        
 trial-1.4a            2026-12-27  place      \-      \-      \-        \-        \-     43,627       64,386
 release-1.4           2026-12-27  sign-off   +29.6   0       +11.7     0         0      43,627       67,456
 trial-1.4b            2026-12-27  eco        +40.7   0       +2.2      0         92     43,627       \-
+release-1.4b          2026-12-27  sign-off   +42.8   0       +10.6     0         0      43,627       67,429
 ====================  ==========  =========  ======  ======  ========  ========  =====  ===========  ======
 
 The DRC count of first-pass is the router's 5 markers and the sign-off deck's 171; that of second-pass is sign-off's
@@ -93,4 +94,5 @@ synthesis gave 617 more cells than release 1.3's RTL; its row gives the placemen
 runs/trial-1.4.rst the synthesis of each change. release-1.4 is make signoff of commit 271816a and release 1.4; its
 sign-off figures are in signoff.csv. trial-1.4b is make finish of commit 5bffe8b, the occupancy estimate, on a copy
 of release-1.4's build folder from the global route on; its timing is the routed layout's at the start of the
-ECO, and its DRC count the 92 router violations at which its ECO stopped.
+ECO, and its DRC count the 92 router violations at which its ECO stopped. release-1.4b is make signoff of commit
+5bffe8b, resumed at its ECO stage at a3633fb, and release 1.4; its sign-off figures are in signoff.csv.

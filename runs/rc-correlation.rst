@@ -288,13 +288,29 @@ On release-1.4's own tree database (run trial-1.4b) the global-route stage with 
 estimate read 9.91% on the same nets. ``scan_out[4]`` came to 14.7 fF and ``net7847`` to 14.8 fF. The extraction
 compared there is of release-1.4's wires, not of that route's.
 
+Release-1.4b (make signoff of the same RTL with the occupancy estimate, its ECO routed in full) is the first layout
+made with the estimate, and its check is out of sample: the fit was made on release-1.4's nets, and the repairs and
+routes of release-1.4b differ from release-1.4's from the global route on::
+
+    capacitance: 2000 nets compared, 0 gone and 0 rebuilt since global route
+    capacitance: mean absolute error 7.22 % (limit 10.0 %), mean signed error -1.23 %
+    wns: global route 40.9 ps, extracted 47.9 ps, apart 7.0 ps (limit 58.8 ps)
+    PASS: rc_correlation, capacitance 7.22 % apart, WNS 7.0 ps apart
+
+Its worst nets are now estimated at most half above their extraction (``u_fanout.lba[5]_reg``, 90.1 um, 16.4 fF
+against 11.0 fF, +49.3%), where release-1.4's worst were twice theirs. The run's own refit (``make rc-fit``, in
+sample) gives 7.11% with occupancy and 10.16% with per-layer values alone, and its values lie within 10% of the
+committed ones on M3 to M7 (M2's base 0.078 against 0.100 fF/um, its neighbour value 0.0147 against 0.0129), so
+the committed fit was kept.
+
 Not done
 --------
 
-The first three attempts miss the 10% limit, and the fourth passes out of sample by 0.19 points. The causes left,
-neighbour occupancy and the per-pin stubs that the global route charges on nets of many pins, are outside what
-``estimate_parasitics`` can carry, and fitting the routed lengths themselves reaches 8.67% only. The WNS figures of
-attempts 1 to 3 are re-estimates of the repaired ``5_1_grt.odb``, so the global-route repairs are not in them.
-The splits of attempt 3 were computed from the net geometry and the final DEF by scripts outside the repository,
-and those of attempt 4 by ``scripts/checks/rc_split.py``. Neighbour occupancy was sampled in 0.5 um steps on
-preferred-direction wire only.
+Attempts 1 to 3 missed the 10% limit, and attempt 4 passed out of sample by 0.19 points on release-1.1 and
+missed on release-1.4. Attempt 5 passes out of sample at 7.22% on release-1.4b. The pin stubs that the global route
+charges on nets of many pins are still in the estimate, and the fanout limit keeps such nets few. The occupancy
+count takes every net whose guide covers a gcell on the layer, with no weight for the net's direction or track
+within the gcell, and it was fitted on one layout only. The WNS figures of attempts 1 to 3 are re-estimates of
+the repaired ``5_1_grt.odb``, so the global-route repairs are not in them. The splits of attempt 3 were computed
+from the net geometry and the final DEF by scripts outside the repository, and those of attempt 4 by
+``scripts/checks/rc_split.py``. Neighbour occupancy was sampled in 0.5 um steps on preferred-direction wire only.

@@ -140,3 +140,6 @@ which it sets ``init_busy``, and no access starts during the walk. ``make unit``
 Not run or not judged: the macro leads are the tree stage's placement estimates (50.7 to 87.5 ps ahead of the input
 registers at SS); the reset crossing of the mend in ``mwt_csr`` is not judged by sign-off, which takes ``clk`` and
 ``axi_clk`` as one domain (``signoff/pending``); the power figure has no back-pressure on the replica ports.
+
+Run release-1.4b lays out the same RTL again with the global-route occupancy estimate, and its RC correlation
+passes (``runs/release-1.4b.rst``).

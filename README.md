@@ -7,68 +7,74 @@ completion, and records in a dirty-region bitmap every region that some replica 
 bitmap and issues copy descriptors. The block is one flat level, `mwt`, in Verilog with 20 SRAM macros, implemented
 on ASAP7 at 850 MHz (SS, 0.63 V, 100 C, 5% OCV) by the project's own make-driven Tcl flow.
 
-![Layout of run release-1.4: SRAM macros outlined and named by unit, standard cells coloured by unit, the M8 and M9 supply mesh drawn lightly](runs/layout.png)
+![Layout of run release-1.4b: SRAM macros outlined and named by unit, standard cells coloured by unit, the M8 and M9 supply mesh drawn lightly](runs/layout.png)
 
 In the picture, cells that synthesis named without a unit prefix are coloured by the unit most common among the
 cells on their nets, and flow buffers and the clock trees are grey. The placed picture of release 1.0 is
 `runs/release-1.0-place.png`.
 
-**Not signed off.** Release 1.4 (commit 0cb9927) is built by run release-1.4 (`runs/release-1.4.rst`): one
-`make signoff` on a clean checkout of commit 271816a with an empty build folder, its record, the release run
-(`SIGNOFF PASS mwt`), `make views` and `make handoff HANDOFF_RUN=release-1.4`. It mends six faults of release 1.3 in the
-RTL (design review, section Faults of release 1.3), each with a test that fails on release 1.3. Sign-off passes,
-and every own check passed on its layout but one: the RC correlation, one of the two flow results, reads 10.19%
-against its 10% limit, so the release is not signed off. It stands in `signoff/pending` with its cause, as do the
-goals that earlier attempts did not reach (repair buffers, clock skew, hold at SS against release 1.0) and the reset
-crossing that sign-off cannot name. Release 1.3 (commit bf837ac, run release-1.3) is the same flow on the RTL before
-the mends, with every own check passing. Release 1.2 (commit 4d6e200, run release-1.2) is the metal-only ECO of the
-sticky `REPLICA_STALLED` on release 1.1's layout and is rebuilt from its commit, where `eco/` holds its patches and
-`signoff/mwt_eco.toml` its configuration. Release 1.1 is commit 3967166 and release 1.0 commit 817260f. The figures
-in `runs/signoff.csv` are release-1.4's at `mwt` and release-1.2's at `mwt_eco`.
+**Signed off.** Release 1.4 (commit 5e89f69) is built by run release-1.4b (`runs/release-1.4b.rst`): `make signoff`
+on a clean checkout of commit 5bffe8b with an empty build folder, resumed in the same folder at its ECO stage after
+two changes of the ECO's route (bc8ac2f, a3633fb), its record, the release run (`SIGNOFF PASS mwt`), `make views`
+and `make handoff HANDOFF_RUN=release-1.4b`. Sign-off passes and every own check of that make signoff passes, the
+two flow results among them: the RC correlation reads 7.22% and the stage margins 0.0 ps. Release 1.4 mends six
+faults of release 1.3 in the RTL (design review, section Faults of release 1.3), each with a test that fails on
+release 1.3, and its global-route estimate charges each net for the other nets in its gcells (flow document,
+Global-route occupancy fit). The first layout of the release's RTL, run release-1.4 (commit 0cb9927), read 10.19%
+for the RC correlation with the per-layer estimate. Goals that earlier attempts did not reach (repair buffers, clock
+skew, hold at SS against release 1.0) and the reset crossing that sign-off cannot name stand in `signoff/pending`.
+Release 1.3 (commit bf837ac, run release-1.3) is the same flow on the RTL before the mends. Release 1.2 (commit
+4d6e200, run release-1.2) is the metal-only ECO of the sticky `REPLICA_STALLED` on release 1.1's layout and is
+rebuilt from its commit, where `eco/` holds its patches and `signoff/mwt_eco.toml` its configuration. Release 1.1
+is commit 3967166 and release 1.0 commit 817260f. The figures in `runs/signoff.csv` are release-1.4b's at `mwt` and
+release-1.2's at `mwt_eco`.
 
 ## Targets and results
 
-Figures come from run release-1.4 (SS 0.63 V 100 C with 5% derates for setup, SS and FF for hold), unless the last
+Figures come from run release-1.4b (SS 0.63 V 100 C with 5% derates for setup, SS and FF for hold), unless the last
 column names another run: place-func (placement) and rtl-freeze (outline). Paths through the SRAM macros rest on
 their typical-only timing views and are estimates.
 
 | Target | Bar | Measured | Run |
 |---|---|---|---|
-| Core clock 850 MHz, setup at SS, 5% OCV | slack at least 0 | +29.6 ps, routed and extracted, both modes | release-1.4 |
-| Hold at SS and FF | slack at least 0 | +11.7 ps at FF, +22.7 ps at SS | release-1.4 |
+| Core clock 850 MHz, setup at SS, 5% OCV | slack at least 0 | +42.8 ps, routed and extracted, both modes | release-1.4b |
+| Hold at SS and FF | slack at least 0 | +10.6 ps at FF, +21.5 ps at SS | release-1.4b |
 | Placed timing within 5% of the period | WNS at least -59 ps | +68.8 ps | place-func |
-| Port budgets and port register skew | sign-off `clocks`, `sdc`, `constrained` | pass; port register skew 49.7 ps | release-1.4 |
-| Clock slew at TT | at most 60 ps | 59.5 ps (sign-off `clocks` passes) | release-1.4 |
-| Slew, capacitance and fanout | sign-off `electrical` | pass | release-1.4 |
-| Sustained rate at triple replication | at least 250 parents per 1,000 cycles | 335 | release-1.4 (bench `workload`) |
+| Port budgets and port register skew | sign-off `clocks`, `sdc`, `constrained` | pass; port register skew 48.8 ps | release-1.4b |
+| Clock slew at TT | at most 60 ps | 42.5 ps (sign-off `clocks` passes) | release-1.4b |
+| Slew, capacitance and fanout | sign-off `electrical` | pass | release-1.4b |
+| Sustained rate at triple replication | at least 250 parents per 1,000 cycles | 335 | release-1.4b (bench `workload`) |
 | Acceptance to first replica descriptor | at most 8 cycles | 8, and 8, 8, 8, 9, 9, 9, 10 and 10 for a back-to-back burst of eight | bench `workload` and `burst` |
-| Size | about 50,000 placed cells, 20 macros | 67,456 placed cells (61,255 synthesized), 20 macros | release-1.4 |
-| Placed cells, goal | at most 67,500 | 67,456 | release-1.4 |
-| Power at the workload, goal | at most 95 mW | 68.61 mW at TT (clock 6.73 mW, macros 54.85 mW), 2.68 mW leakage | release-1.4 |
-| SLVT share | at most 28% of cells | 0.06% | release-1.4 (own check) |
-| Outline | at most 45,451 um2, near square, 52% starting utilization | die 212.544 x 213.840 um (45,450 um2), core aspect 0.994, 56.3% routed | rtl-freeze, release-1.4 |
-| Routing | signals M1 to M7, M8 and M9 for power; no violation | sign-off `grid` and `routing` pass; 0 router violations | release-1.4 |
-| Static IR drop | at most 2% per rail | 0.52% (3.6 mV) | release-1.4 |
-| RC correlation, capacitance | at most 10% mean error, 2,000 longest nets | **missed**: 10.19% mean absolute error (+1.85% mean signed error) on the 1,999 nets that no later stage rebuilt (9.76% in release-1.3) | release-1.4 (own check) |
-| RC correlation, WNS | within 58.8 ps | 3.1 ps apart (global route +35.9 ps, extracted +32.8 ps) | release-1.4 (own check) |
-| Stage margins | miss at most 23.5 ps | largest miss 0.0 ps (every endpoint that met the post-CTS target of 25 ps still meets it) | release-1.4 (own check) |
-| Coverage | 90% of lines and branches | 99.9% and 99.6% | release-1.4 |
-| Mutants | 85% of 30, 70% of 20 | 30 of 30, 19 of 20 (the survivor cannot change an output in release 1.4, see Release 1.4) | release-1.4 |
-| Scan | about 16 chains, none mixing clocks | 16 chains of 103 to 943 flops (14,245 flops), `axi_clk` flops on their own chain; shift simulation passes on all | release-1.4 (own check) |
-| Four-state reset simulation | no control output unknown | pass, 576 samples | release-1.4 (own check) |
-| Shift hold with `scan_en` free | no violation, no unclocked scan register | +11.7 ps at SS and FF | release-1.4 (own check) |
-| LVS | pass | pass (macros taken as their LEF pins; the kit has no device-level deck) | release-1.4 |
-| DRC | no error beyond a stock block's | pass: 0 markers beyond the 49,213 in rules that stock blocks break | release-1.4 |
+| Size | about 50,000 placed cells, 20 macros | 67,429 placed cells (61,255 synthesized), 20 macros | release-1.4b |
+| Placed cells, goal | at most 67,500 | 67,429 | release-1.4b |
+| Power at the workload, goal | at most 95 mW | 68.61 mW at TT (clock 6.74 mW, macros 54.85 mW), 2.68 mW leakage | release-1.4b |
+| SLVT share | at most 28% of cells | 0.05% | release-1.4b (own check) |
+| Outline | at most 45,451 um2, near square, 52% starting utilization | die 212.544 x 213.840 um (45,450 um2), core aspect 0.994, 56.3% routed | rtl-freeze, release-1.4b |
+| Routing | signals M1 to M7, M8 and M9 for power; no violation | sign-off `grid` and `routing` pass; 0 router violations | release-1.4b |
+| Static IR drop | at most 2% per rail | 0.52% (3.7 mV) | release-1.4b |
+| RC correlation, capacitance | at most 10% mean error, 2,000 longest nets | 7.22% mean absolute error (-1.23% mean signed error) on the 2,000 nets, none rebuilt by a later stage (10.19% in release-1.4 with the per-layer estimate) | release-1.4b (own check) |
+| RC correlation, WNS | within 58.8 ps | 7.0 ps apart (global route +40.9 ps, extracted +47.9 ps) | release-1.4b (own check) |
+| Stage margins | miss at most 23.5 ps | largest miss 0.0 ps (every endpoint that met the post-CTS target of 25 ps still meets it) | release-1.4b (own check) |
+| Coverage | 90% of lines and branches | 99.9% and 99.6% | release-1.4b |
+| Mutants | 85% of 30, 70% of 20 | 30 of 30, 19 of 20 (the survivor cannot change an output in release 1.4, see Release 1.4) | release-1.4b |
+| Scan | about 16 chains, none mixing clocks | 16 chains of 103 to 943 flops (14,245 flops), `axi_clk` flops on their own chain; shift simulation passes on all | release-1.4b (own check) |
+| Four-state reset simulation | no control output unknown | pass, 576 samples | release-1.4b (own check) |
+| Shift hold with `scan_en` free | no violation, no unclocked scan register | +10.6 ps at SS and FF | release-1.4b (own check) |
+| LVS | pass | pass (macros taken as their LEF pins; the kit has no device-level deck) | release-1.4b |
+| DRC | no error beyond a stock block's | pass: 0 markers beyond the 49,231 in rules that stock blocks break | release-1.4b |
 | Murphi models | no error | messages 10,485,200 states, pipeline 1,977,084 states, no error | `make model` |
 | ECO goals (release 1.2) | no cell added, removed, moved or resized; at most 42 nets rerouted | 0, 0, 0, 0; 25 nets | release-1.2 |
 
 ## Release 1.4
 
-Release 1.4 is built by run release-1.4 (`runs/release-1.4.rst`): `make signoff` on a clean checkout of commit
-271816a with an empty build folder (the checkout advanced to d9cc438 before the sign-off branch, with the release's
-tests and documents and no stamped input changed), then `signoff run signoff/mwt.toml --record` on its files (rows
-committed as 0cb9927), `signoff run signoff/mwt.toml --release`, `make views` and
-`make handoff HANDOFF_RUN=release-1.4` at that commit on the same files.
+Release 1.4 is built by run release-1.4b (`runs/release-1.4b.rst`): `make signoff` on a clean checkout of commit
+5bffe8b with an empty build folder. Its ECO stage met router violations that three incremental routes kept, so the
+checkout was advanced twice with the ECO's route as the only stamped input changed (bc8ac2f, then a3633fb, whose
+ECO routes the whole design in a child session when the incremental route fails), and make signoff was run again in
+the same folder, from the ECO stage on. Then `signoff run signoff/mwt.toml --record` on its files (rows committed as
+5e89f69), `signoff run signoff/mwt.toml --release`, `make views` and `make handoff HANDOFF_RUN=release-1.4b` at that
+commit on the same files. The first layout of the same RTL, run release-1.4 (`runs/release-1.4.rst`, make signoff
+of 271816a), passed sign-off and every own check but the RC correlation (10.19%).
 
 It mends six faults of release 1.3 in the RTL. Each has a test that fails on release 1.3 and passes on release 1.4
 (design review, section Faults of release 1.3):
@@ -87,37 +93,43 @@ is a step of CI and of `make signoff`. The reset-skew bench runs two copies of `
 of registers late and sweeps 361 reset times across an access. Sign-off cannot name the mend's reset crossing, since
 it takes `clk` and `axi_clk` as one domain, so that bench stands in for it (`signoff/pending`, a `tool:` row).
 
-| Figure | release-1.3 | release-1.4 |
-|---|---|---|
-| Synthesized cells | 60,916 | 61,255 |
-| Placed cells | 66,928 | 67,456 |
-| Hold buffers (on data pins) | 1,229 (1,137) | 1,548 (1,440) |
-| Repair buffers | 5,020 | 4,894 |
-| Clock tree buffers | 1,583 | 1,592 |
-| Setup at SS | +39.1 ps | +29.6 ps |
-| Hold at FF, at SS | +11.5 ps, +19.6 ps | +11.7 ps, +22.7 ps |
-| Power at the workload (clock) | 75.33 mW (7.15 mW) | 68.61 mW (6.73 mW) |
-| Clock skew, sign-off | 118.5 ps | 129.1 ps |
-| Port register skew | 49.8 ps | 49.7 ps |
-| IR drop | 0.75% | 0.52% |
-| RC correlation, capacitance | 9.76% | 10.19% (misses the 10% limit) |
+The global-route stage's estimate now charges each net, per um of each layer, a base value plus a value for each
+other net in its gcells on that layer, fitted on release-1.4's global route and extraction (`flow/tech/rc_occupancy.txt`,
+`runs/rc-correlation.rst`, attempt 5). On release-1.4b, a layout that the fit had not seen, the RC correlation
+reads 7.22% against release-1.4's 10.19%.
 
-The macros draw less because the bypass takes every descriptor of the workload, whose replicas are always ready, so
-the queue register files are not clocked at all in it. Clock power (6.73 mW) now meets its goal of at most 7.06 mW.
+| Figure | release-1.3 | release-1.4 | release-1.4b |
+|---|---|---|---|
+| Synthesized cells | 60,916 | 61,255 | 61,255 |
+| Placed cells | 66,928 | 67,456 | 67,429 |
+| Hold buffers | 1,229 | 1,548 | 1,506 |
+| Repair buffers | 5,020 | 4,894 | 4,909 |
+| Clock tree buffers | 1,583 | 1,592 | 1,592 |
+| Setup at SS | +39.1 ps | +29.6 ps | +42.8 ps |
+| Hold at FF, at SS | +11.5 ps, +19.6 ps | +11.7 ps, +22.7 ps | +10.6 ps, +21.5 ps |
+| Power at the workload (clock) | 75.33 mW (7.15 mW) | 68.61 mW (6.73 mW) | 68.61 mW (6.74 mW) |
+| Clock skew, sign-off | 118.5 ps | 129.1 ps | 129.6 ps |
+| Port register skew | 49.8 ps | 49.7 ps | 48.8 ps |
+| Clock slew at TT | 43.4 ps | 59.5 ps | 42.5 ps |
+| IR drop | 0.75% | 0.52% | 0.52% |
+| RC correlation, capacitance | 9.76% | 10.19% | 7.22% |
 
-Verdicts as printed: make signoff's sign-off step `SIGNOFF FAIL mwt (not signed off): 28 passed; failed: record;
-not applicable: lock, frozen, antenna, rebuilt, levels`, because power moved from release 1.3's record (`fail
-power_mw: 68.605, recorded as 75.332 (within 1.51)`); every own check passed but `check-rc-correlation` (`FAIL:
-capacitance mean absolute error 10.19 % over 10.0 %`), and the RC fit, the unit benches and the three self-tests
-passed; the record run `SIGNOFF PASS mwt: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels,
-record`, which wrote `runs/signoff.csv`; the release run (`--release`) `SIGNOFF PASS mwt: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels`.
+The macros draw less than in release 1.3 because the bypass takes every descriptor of the workload, whose replicas
+are always ready, so the queue register files are not clocked at all in it. Clock power (6.74 mW) meets its goal of
+at most 7.06 mW.
 
-Not reached (listed in `signoff/pending`): the RC correlation (10.19%; a fit on this layout reaches only 10.10% in
-sample), repair buffers 4,894 against at most 4,500, sign-off clock skew 129.1 ps against at most 100, and hold at
-SS +22.7 ps against release 1.0's +24.3. One mutant of the bench's draw survives, `'~(req & req_write)' stuck at 1`
-in `u_csr.write_waiting`: the term matters only while the AXI half sees the core busy with its acknowledgement high,
-which release 1.4 cannot reach, since the core reset clears the acknowledgement at the edge at which it sets
-`init_busy`.
+Verdicts as printed: make signoff's sign-off step `SIGNOFF PASS mwt: 29 passed; not applicable: lock, frozen,
+antenna, rebuilt, levels` (its record check read the rows that the record run had written into the checkout while
+it ran); every own check passed, `PASS check-rc-correlation` among them, with the RC fit, the unit benches and the
+three self-tests, and it ended `make signoff passed`; the record run `SIGNOFF PASS mwt: 28 passed; not applicable: lock, frozen, antenna,
+rebuilt, levels, record`, which wrote `runs/signoff.csv`; the release run (`--release`) `SIGNOFF PASS mwt: 29
+passed; not applicable: lock, frozen, antenna, rebuilt, levels`.
+
+Not reached (listed in `signoff/pending`): repair buffers 4,909 against at most 4,500, sign-off clock skew 129.6 ps
+against at most 100, and hold at SS +21.5 ps against release 1.0's +24.3. One mutant of the bench's draw survives,
+`'~(req & req_write)' stuck at 1` in `u_csr.write_waiting`: the term matters only while the AXI half sees the core
+busy with its acknowledgement high, which release 1.4 cannot reach, since the core reset clears the acknowledgement
+at the edge at which it sets `init_busy`.
 
 ## Release 1.3
 
@@ -289,8 +301,8 @@ and the netlist with each SPEF. `make views-selftest` feeds each read-back check
 | `port_timing.txt` | The models' port timing beside the flat block's, per corner |
 
 The integration notes (`doc/integration.rst`) give the outline, pins, supply mesh, clock insertion delays, the
-tolerated skew between `clk` and `axi_clk`, port timing, power, IR drop and scan chains of run release-1.3, written
-by `make handoff HANDOFF_RUN=release-1.3` into `doc/handoff`, and the spare cells that a metal-only change can use.
+tolerated skew between `clk` and `axi_clk`, port timing, power, IR drop and scan chains of run release-1.4b, written
+by `make handoff HANDOFF_RUN=release-1.4b` into `doc/handoff`, and the spare cells that a metal-only change can use.
 
 ## Closed and open
 
@@ -324,27 +336,26 @@ Closed:
   the tree plan for the gates, hold repair with the `HB4xp67` delay cells (hold buffers 3,993 to 1,229, placed
   cells 70,147 to 66,928), the SDC read on each stage's wires, Liberty models whose output arcs equal the flat
   block (run views-output-hold), GDS files without time stamps, and the metal-ECO scripts as a flow library.
-- Release 1.4 (run release-1.4): six faults of release 1.3 mended in the RTL, each with a test that fails on
-  release 1.3, the unit benches in CI and `make signoff`, and the documents on the new rules. Clock power met its
-  goal (6.73 mW).
+- Release 1.4 (runs release-1.4 and release-1.4b): six faults of release 1.3 mended in the RTL, each with a test
+  that fails on release 1.3, the unit benches in CI and `make signoff`, and the documents on the new rules. Clock
+  power met its goal (6.74 mW). The global-route estimate charges each net for the other nets in its gcells, and
+  the RC correlation fell from 10.19% (release-1.4) to 7.22% (release-1.4b). The ECO stage routes the whole design
+  in a child session when its incremental route fails.
 
 Open:
 
-- The RC correlation of release-1.4 misses its limit: 10.19% against 10.0% (`signoff/pending`), so release 1.4 is
-  not signed off. A per-layer fit on this layout reaches 10.10% in sample, and the causes found in
-  `runs/rc-correlation.rst` (neighbour occupancy, pin stubs on nets of many pins) are not in the estimate.
 - Sign-off cannot name the reset crossing from the core reset into the AXI half's synchronizer
   (`signoff/pending`, `tool:`); the unit bench `csr_reset_tb` stands in.
 
-- Goals not reached, each in `signoff/pending` with its cause and the attempts made: repair buffers 4,894 in
-  release-1.4 (at most 4,500; four changes tried, one kept) and sign-off clock skew 129.1 ps (at most 100; four tree
+- Goals not reached, each in `signoff/pending` with its cause and the attempts made: repair buffers 4,909 in
+  release-1.4b (at most 4,500; four changes tried, one kept) and sign-off clock skew 129.6 ps (at most 100; four tree
   changes).
-- Hold at SS against release 1.0, listed in `signoff/pending`: +22.7 ps in release-1.4 (+19.6 ps in release-1.3)
-  against +24.3 ps, now on a window register of `u_overlap`.
+- Hold at SS against release 1.0, listed in `signoff/pending`: +21.5 ps in release-1.4b (+22.7 ps in release-1.4)
+  against +24.3 ps.
 - The flow and sign-off can still choose different port reference registers: sign-off chooses one a corner, each in
   a session of its own, and the flow one for both corners. In release-1.3 the own checks' worst setup (+42.0 ps)
   and sign-off's (+39.1 ps) differed by that choice.
-- Size: 67,456 placed cells against a plan of about 50,000, 44 under the placed-cell goal. The outstanding-write table's scoreboard (6,144 flops,
+- Size: 67,429 placed cells against a plan of about 50,000, 71 under the placed-cell goal. The outstanding-write table's scoreboard (6,144 flops,
   1,024 clock gates and two read trees) is most of it.
 - Macro timing views are typical only, so every figure on a path through a macro is an estimate.
 - The ECO's register keeps the spare's name, `spare_g40_flop_0`, and not the RTL's `u_csr.replica_stalled`,
@@ -363,7 +374,12 @@ Open:
   retirements. The message model does not cover a parent that waits in the fan-out register across a retirement. The
   reset-skew bench drives a stub of the core half with a short walk, and its
   `COMMAND` sweep ends before `MAP_READ`'s response. The workload's replicas are always ready, so its power has no
-  queue macro activity. Sign-off's clock slew at TT passes its 60 ps limit by 0.5 ps.
+  queue macro activity. The occupancy fit was made on one layout (release-1.4) and checked out of sample on one
+  (release-1.4b); its count weighs every net in a gcell alike, whatever its direction or track. The ECO's
+  incremental route cannot recover from a stop on a pin without an access point in its own session, so such a stop
+  costs a route of the whole design (about 20 minutes). Run release-1.4b is one make signoff resumed at its ECO
+  stage after two changes of that stage, not one uninterrupted run, and its sign-off step compared its figures with
+  the rows that its record run had just written.
 
 ## Use
 
