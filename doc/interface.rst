@@ -169,7 +169,8 @@ Status   Name          Meaning
 2        FAILED        No replica accepted. When the rejected ports include one that was retired after the
                        write's commit and before the table passed the write to completion, that replica may hold
                        the data, and the regions are marked in the bitmap before the completion (specification,
-                       section Return path). Otherwise no bitmap bit is set.
+                       section Return path). Otherwise no bitmap bit is set, except for the other FAILED parents
+                       that the table flags (specification, section Return path), which may be marked.
 3        UNMAPPED      The volume is not valid in the map. Nothing was sent.
 4        LENGTH_ZERO   The length is zero. Nothing was sent.
 5        RANGE         The last block lies beyond 2^48 - 1, or the last region is beyond 255. Nothing was sent.
